@@ -1,0 +1,725 @@
+// Flow bank: the state and window macros of one bank, its decide pipeline and its ring control.
+// An operation granted in cycle G reads both macros at the end of G. In the decide cycle the
+// read words, or the write-back register when the previous operation touched the same entry,
+// go through the window rules, and only the outcome is registered. The write-back register
+// takes the old words at that edge and the updates one cycle later, from registered values,
+// and then goes to the macros in the first cycle without a read. Slot tags, ages and ready
+// flags of the bank's 32 ring slots live in flops.
+module merger_flow_bank
+  import merger_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        init_active,
+  input  logic [7:0]  init_address,
+  input  logic        grant_valid,
+  input  logic [2:0]  grant_kind,
+  input  logic [7:0]  grant_index,
+  input  logic        grant_feed,
+  input  logic [31:0] sequence_a,
+  input  logic [31:0] sequence_b,
+  input  logic [4:0]  tag_a,
+  input  logic [4:0]  tag_b,
+  input  logic        retry_a,
+  input  logic        retry_b,
+  input  logic [3:0]  now,
+  input  logic [2:0]  timeout,
+  input  logic        tick,
+  output logic        service_valid,
+  output logic        service_release,
+  output logic [7:0]  service_index,
+  input  logic        free_valid,
+  input  logic [4:0]  free_slot,
+  output logic        result_valid,
+  output logic        result_feed,
+  output logic [2:0]  result_kind,
+  output logic [4:0]  result_slot,
+  output logic [7:0]  result_index,
+  output logic [63:0] result_state,
+  output logic [31:0] result_window,
+  output logic        count_duplicate,
+  output logic        count_conflict,
+  output logic        count_parked,
+  output logic        count_released,
+  output logic        count_timeout,
+  output logic [31:0] lost_increment
+);
+
+  // Window updates applied in the result cycle
+  localparam logic [2:0] KEEP           = 3'd0;
+  localparam logic [2:0] CLEAR          = 3'd1;
+  localparam logic [2:0] SHIFT_DISTANCE = 3'd2;
+  localparam logic [2:0] SET_BIT        = 3'd3;
+  localparam logic [2:0] SHIFT_TRAILING = 3'd4;
+  localparam logic [2:0] SHIFT_ONE      = 3'd5;
+
+  // Operation register, loaded at the grant
+  logic        op_valid_q;
+  logic [2:0]  op_kind_q;
+  logic [7:0]  op_index_q;
+  logic        op_feed_q;
+  logic [4:0]  op_slot_q;
+  logic        bypass_q;
+
+  // Write-back register
+  logic [15:0] wb_upper_q;
+  logic [31:0] wb_expected_q;
+  logic [15:0] wb_loss_q;
+  logic [63:0] wb_word;
+  logic [31:0] wb_window_q;
+  logic [7:0]  wb_index_q;
+  logic        wb_valid_q;
+  logic        wb_pending_q;
+
+  // Result register
+  logic        res_valid_q;
+  logic [2:0]  res_kind_q;
+  logic        res_feed_q;
+  logic [4:0]  res_slot_q;
+  logic [4:0]  res_sequence_q;
+  logic        res_flag_q;
+  logic [31:0] res_match_q;
+  logic        res_duplicate_q;
+  logic        res_conflict_q;
+  logic        res_parked_q;
+  logic        res_released_q;
+  logic        res_timeout_q;
+  logic [31:0] res_distance_q;
+  logic [4:0]  res_trailing_q;
+  logic        res_jump_q;
+  logic [31:0] res_lost;
+  logic        res_changed_q;
+  logic        res_step_q;
+  logic [4:0]  res_step_size_q;
+  logic        res_add_loss_q;
+  logic [2:0]  res_update_q;
+  logic [4:0]  res_distance_low_q;
+
+  // Ring slots
+  logic [31:0] slot_valid_q;
+  logic [31:0][7:0] slot_index_q;
+  logic [31:0][4:0] slot_sequence_q;
+  logic [2:0]  slot_age_q      [32];
+  logic [31:0] slot_ready_q;
+  logic [31:0] slot_leaving_q;
+
+  logic        op_clk;
+  logic        window_clk;
+  logic        count_clk;
+  logic        count_enable;
+  logic        finish;
+  logic [31:0] expected_finished;
+  logic [15:0] loss_finished;
+  logic [15:0] upper_finished;
+  logic [31:0] result_sequence;
+  logic [4:0]  result_tag;
+  logic        res_take_q;
+  logic        res_touch_q;
+  logic        res_expire_q;
+  logic        res_set_next_q;
+  logic [4:0]  expected_low;
+  logic [16:0] loss_sum;
+  logic        ring_clk;
+  logic        ring_enable;
+
+  logic        ram_ce;
+  logic        ram_we;
+  logic [7:0]  ram_address;
+  logic [63:0] state_rdata;
+  logic [31:0] window_rdata;
+  logic [63:0] state_wdata;
+  logic [31:0] window_wdata;
+
+  logic        release_grant;
+  logic [4:0]  service_slot;
+  logic [31:0] ready_pick;
+  logic [7:0]  ready_index;
+  logic [4:0]  ready_slot;
+  logic [4:0]  scan_q;
+  logic        scan_aged;
+  logic        scan_free;
+  logic        pick_release;
+  logic        pick_valid;
+  logic [7:0]  pick_index;
+  logic [4:0]  pick_slot;
+  logic [4:0]  express_slot;
+  logic        express_valid_q;
+  logic [7:0]  express_index_q;
+  logic [4:0]  express_slot_q;
+  logic        pick_valid_q;
+  logic        pick_release_q;
+  logic [7:0]  pick_index_q;
+  logic [4:0]  pick_slot_q;
+
+  logic [31:0] index_match;
+  logic        occupied;
+  logic        ring_full;
+  logic [4:0]  free_pick;
+
+  logic [63:0] state;
+  logic [31:0] window;
+  logic [31:0] sequence_value;
+  logic [4:0]  tag;
+  logic        retry;
+  logic [31:0] expected;
+  logic [3:0]  seen;
+  logic [4:0]  entry_tag;
+  logic        entry_valid;
+
+  logic [31:0] sequence_next;
+  logic [31:0] distance;
+  logic        below;
+  logic        in_window;
+  logic        at_expected;
+  logic        window_bit;
+  logic        empty;
+  logic [4:0]  trailing;
+  logic [31:0] shifted_trailing;
+  logic [31:0] shifted_one;
+  logic [4:0]  step_size;
+  logic [26:0] sequence_high;
+  logic [31:0] sequence_flip;
+  logic [4:0]  distance_low;
+  logic        same_high;
+  logic        next_high;
+  logic        ahead;
+  logic        within_half;
+  logic        same_macro;
+  logic        same_written;
+  logic        next_macro;
+  logic        next_written;
+  logic        low_covered;
+  logic [31:0] expected_stepped;
+  logic [31:0] shifted_distance;
+  logic [31:0] parked_window;
+  logic        parked_below;
+  logic [4:0]  idle_raw;
+  logic [3:0]  idle;
+  logic        expired;
+  logic        stale;
+
+  logic [2:0]  next_update;
+  logic [31:0] window_finished;
+  logic [2:0]  next_kind;
+  logic        changed;
+  logic        expected_moved;
+  logic        lookup;
+  logic        take_entry;
+  logic        conflict;
+  logic        matched;
+  logic        duplicate;
+  logic        fresh;
+  logic        direct;
+  logic        park;
+  logic        hold;
+  logic        close;
+  logic        jump;
+  logic        advance;
+  logic        closure;
+  logic        expire;
+  logic        step;
+  logic        add_loss;
+
+  logic        park_write;
+  logic        flag_write;
+  logic [31:0] flag_set;
+
+  // Clock gates
+  // The operation register loads only at a grant, the result register only at a decision and
+  // the write-back register at a decision and at its update. Each slot tag loads only when a
+  // record parks in its slot, and the slot states only when a slot changes or a tick ages them.
+  merger_clock_gate u_op_gate (
+    .clk         (clk),
+    .enable      (grant_valid),
+    .test_enable (scan_en),
+    .gclk        (op_clk)
+  );
+
+  merger_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (op_valid_q),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  assign finish       = res_valid_q & res_changed_q;
+  assign count_enable = op_valid_q | finish;
+
+  merger_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  assign release_grant = grant_valid & (grant_kind == OP_RELEASE);
+  assign park_write    = res_valid_q & (res_kind_q == RES_PARK);
+  assign flag_write    = res_valid_q & res_flag_q & window_finished[0];
+  assign ring_enable   = park_write | flag_write | release_grant | free_valid | tick | ~rst_n;
+
+  merger_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (ring_enable),
+    .test_enable (scan_en),
+    .gclk        (ring_clk)
+  );
+
+  // Macro port
+  // A grant reads, the pending write-back uses any cycle without a read, and the
+  // initialization sweep writes zero to every address after a core reset.
+  always_comb begin
+    ram_ce      = init_active | grant_valid | wb_pending_q;
+    ram_we      = init_active | ~grant_valid;
+    ram_address = wb_index_q;
+    if (init_active) begin
+      ram_address = init_address;
+    end else if (grant_valid) begin
+      ram_address = grant_index;
+    end
+  end
+
+  assign wb_word      = {wb_upper_q, wb_loss_q, wb_expected_q};
+  assign state_wdata  = wb_word & {64{~init_active}};
+  assign window_wdata = wb_window_q & {32{~init_active}};
+
+  merger_sram_256x64 u_state_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_address),
+    .wdata (state_wdata),
+    .rdata (state_rdata)
+  );
+
+  merger_sram_256x32 u_window_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_address),
+    .wdata (window_wdata),
+    .rdata (window_rdata)
+  );
+
+  // Grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid_q <= 1'b0;
+    end else begin
+      op_valid_q <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge op_clk) begin
+    op_kind_q  <= grant_kind;
+    op_index_q <= grant_index;
+    op_feed_q  <= grant_feed;
+    op_slot_q  <= service_slot;
+    bypass_q   <= wb_valid_q & (wb_index_q == grant_index);
+  end
+
+  // Ring state seen by the decision
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      index_match[k] = slot_valid_q[k] & (slot_index_q[k] == op_index_q);
+    end
+  end
+
+  assign occupied  = |index_match;
+  assign ring_full = &slot_valid_q;
+
+  always_comb begin
+    free_pick = 5'd0;
+    for (int k = 31; k >= 0; k--) begin
+      if (!slot_valid_q[k]) begin
+        free_pick = 5'(k);
+      end
+    end
+  end
+
+  // Decide inputs
+  assign state  = bypass_q ? wb_word : state_rdata;
+  assign window = bypass_q ? wb_window_q : window_rdata;
+
+  assign sequence_value = op_feed_q ? sequence_b : sequence_a;
+  assign tag            = op_feed_q ? tag_b : tag_a;
+  assign retry          = op_feed_q ? retry_b : retry_a;
+
+  assign expected    = state[31:0];
+  assign seen        = state[51:48];
+  assign entry_tag   = state[56:52];
+  assign entry_valid = state[63];
+
+  // Sequence compare
+  // The record's sequence is known a cycle before the macro data, so the window test compares
+  // the high bits of E with those of s and s - 32 rather than waiting for the subtraction. The
+  // compare is made on both the macro word and the write-back register, and the bypass select
+  // picks the result.
+  assign sequence_high = sequence_value[31:5] - 27'd1;
+  assign sequence_flip = {~sequence_value[31], sequence_value[30:0]};
+  assign distance      = sequence_value - expected;
+  assign distance_low  = sequence_value[4:0] - expected[4:0];
+  assign ahead         = (expected > sequence_value);
+  assign within_half   = (expected <= sequence_flip);
+  assign below         = sequence_value[31] ? (ahead | within_half) : (ahead & within_half);
+  assign same_macro    = (state_rdata[31:5] == sequence_value[31:5]);
+  assign same_written  = (wb_expected_q[31:5] == sequence_value[31:5]);
+  assign next_macro    = (state_rdata[31:5] == sequence_high);
+  assign next_written  = (wb_expected_q[31:5] == sequence_high);
+  assign same_high     = bypass_q ? same_written : same_macro;
+  assign next_high     = bypass_q ? next_written : next_macro;
+  assign low_covered   = (expected[4:0] <= sequence_value[4:0]);
+  assign in_window     = (same_high & low_covered) | (next_high & ~low_covered);
+  assign at_expected   = same_high & (expected[4:0] == sequence_value[4:0]);
+  assign window_bit    = window[distance_low];
+
+  // Window forms taken from the old word in parallel with the compare
+  assign empty = (window == 32'd0);
+
+  always_comb begin
+    trailing = 5'd0;
+    for (int k = 31; k >= 0; k--) begin
+      if (window[k]) begin
+        trailing = 5'(k);
+      end
+    end
+  end
+
+  assign parked_below     = ~empty & (~in_window | (trailing < distance_low));
+  assign step_size        = (op_kind_q == OP_RELEASE) ? 5'd1 : trailing;
+
+  // Idle time in ticks, modulo 15
+  assign idle_raw = {1'b0, now} - {1'b0, seen};
+  assign idle     = idle_raw[4] ? idle_raw[3:0] + 4'd15 : idle_raw[3:0];
+  assign expired  = (seen == 4'd15);
+  assign stale    = expired | (idle > {1'b0, timeout});
+
+  // Window rules
+  // A record that had to wait (rule 7) never parks on a retry: it closes the gap below its
+  // lowest parked record or, with none below it, jumps E to itself.
+  assign lookup     = (op_kind_q == OP_LOOKUP);
+  assign take_entry = lookup & (~entry_valid | ((entry_tag != tag) & stale & empty & ~occupied));
+  assign conflict   = lookup & entry_valid & (entry_tag != tag) & ~take_entry;
+  assign matched    = lookup & entry_valid & (entry_tag == tag);
+  assign duplicate  = matched & (below | (in_window & window_bit));
+  assign fresh      = matched & ~duplicate;
+  assign direct     = fresh & at_expected;
+  assign park       = fresh & ~at_expected & in_window & ~ring_full & ~retry;
+  assign hold       = fresh & ~at_expected & ~park & ~retry;
+  assign close      = fresh & ~at_expected & ~park & retry & parked_below;
+  assign jump       = fresh & ~at_expected & ~park & retry & ~parked_below;
+  assign advance    = (op_kind_q == OP_RELEASE) & window[0];
+  assign closure    = (op_kind_q == OP_TIMEOUT) & ~window[0] & ~empty;
+  assign expire     = (op_kind_q == OP_SWEEP) & entry_valid & ~expired & stale & empty & ~occupied;
+
+  always_comb begin
+    next_update = KEEP;
+    if (take_entry) begin
+      next_update = CLEAR;
+    end else if (direct | jump) begin
+      next_update = in_window ? SHIFT_DISTANCE : CLEAR;
+    end else if (park) begin
+      next_update = SET_BIT;
+    end else if (close | closure) begin
+      next_update = SHIFT_TRAILING;
+    end else if (advance) begin
+      next_update = SHIFT_ONE;
+    end
+  end
+
+  always_comb begin
+    next_kind = RES_NONE;
+    if (take_entry | direct | jump) begin
+      next_kind = RES_DIRECT;
+    end else if (conflict | duplicate) begin
+      next_kind = RES_DROP;
+    end else if (park) begin
+      next_kind = RES_PARK;
+    end else if (hold | close) begin
+      next_kind = RES_WAIT;
+    end else if (op_kind_q == OP_FLOW_READ) begin
+      next_kind = RES_REPLY;
+    end else if (advance) begin
+      next_kind = RES_RELEASE;
+    end else if (op_kind_q == OP_RELEASE) begin
+      next_kind = RES_RELEASE_NOP;
+    end
+  end
+
+  assign changed        = take_entry | matched | advance | closure | expire;
+  assign expected_moved = direct | jump | advance | closure | (close & (trailing != 5'd0));
+  assign step           = close | advance | closure;
+  assign add_loss       = close | closure | jump;
+
+  // Decision registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid_q  <= 1'b0;
+      wb_valid_q   <= 1'b0;
+      wb_pending_q <= 1'b0;
+    end else begin
+      res_valid_q <= op_valid_q;
+      if (op_valid_q) begin
+        wb_valid_q <= 1'b1;
+      end
+      if (res_valid_q) begin
+        wb_pending_q <= res_changed_q;
+      end else if (!grant_valid && !init_active) begin
+        wb_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    res_take_q      <= take_entry;
+    res_touch_q     <= matched;
+    res_expire_q    <= expire;
+    res_set_next_q  <= take_entry | direct | jump;
+    res_changed_q   <= changed;
+    res_step_q      <= step;
+    res_step_size_q <= step_size;
+    res_add_loss_q  <= add_loss;
+    res_update_q    <= next_update;
+    res_distance_low_q <= distance_low;
+    wb_index_q      <= op_index_q;
+    res_kind_q      <= next_kind;
+    res_feed_q      <= op_feed_q;
+    res_slot_q      <= (op_kind_q == OP_RELEASE) ? op_slot_q : free_pick;
+    res_sequence_q  <= sequence_value[4:0];
+    res_flag_q      <= expected_moved;
+    res_match_q     <= index_match & ~slot_leaving_q;
+    res_duplicate_q <= duplicate;
+    res_conflict_q  <= conflict;
+    res_parked_q    <= park;
+    res_released_q  <= advance;
+    res_timeout_q   <= closure;
+    res_distance_q  <= distance;
+    res_trailing_q  <= trailing;
+    res_jump_q      <= jump;
+  end
+
+  // Updates, applied in the result cycle
+  // The record register still holds the record, so s + 1 and the tag are taken from it again.
+  assign result_sequence   = res_feed_q ? sequence_b : sequence_a;
+  assign result_tag        = res_feed_q ? tag_b : tag_a;
+  assign sequence_next     = result_sequence + 32'd1;
+  assign res_lost          = res_jump_q ? res_distance_q : {27'd0, res_trailing_q};
+  assign expected_stepped  = wb_expected_q + {27'd0, res_step_size_q};
+  assign expected_finished = res_set_next_q ? sequence_next : (res_step_q ? expected_stepped : wb_expected_q);
+  assign expected_low      = expected_finished[4:0];
+  assign loss_sum          = {1'b0, wb_loss_q} + res_lost[16:0];
+
+  assign shifted_trailing = wb_window_q >> res_trailing_q;
+  assign shifted_distance = (wb_window_q >> 1) >> res_distance_low_q;
+  assign parked_window    = wb_window_q | (32'd1 << res_distance_low_q);
+  assign shifted_one      = wb_window_q >> 1;
+
+  always_comb begin
+    case (res_update_q)
+      CLEAR:          window_finished = 32'd0;
+      SHIFT_DISTANCE: window_finished = shifted_distance;
+      SET_BIT:        window_finished = parked_window;
+      SHIFT_TRAILING: window_finished = shifted_trailing;
+      SHIFT_ONE:      window_finished = shifted_one;
+      default:        window_finished = wb_window_q;
+    endcase
+  end
+
+  always_comb begin
+    upper_finished = wb_upper_q;
+    if (res_take_q) begin
+      upper_finished = {1'b1, 6'd0, result_tag, now};
+    end else if (res_touch_q) begin
+      upper_finished[3:0] = now;
+    end else if (res_expire_q) begin
+      upper_finished[3:0] = 4'd15;
+    end
+  end
+
+  always_comb begin
+    loss_finished = wb_loss_q;
+    if (res_take_q) begin
+      loss_finished = 16'd0;
+    end else if (res_add_loss_q) begin
+      loss_finished = ((res_lost[31:16] != 16'd0) | loss_sum[16]) ? 16'hffff : loss_sum[15:0];
+    end
+  end
+
+  always_ff @(posedge count_clk) begin
+    if (op_valid_q) begin
+      wb_expected_q <= expected;
+      wb_loss_q     <= state[47:32];
+      wb_upper_q    <= state[63:48];
+      wb_window_q   <= window;
+    end else begin
+      wb_expected_q <= expected_finished;
+      wb_loss_q     <= loss_finished;
+      wb_upper_q    <= upper_finished;
+      wb_window_q   <= window_finished;
+    end
+  end
+
+  assign result_valid    = res_valid_q;
+  assign result_feed     = res_feed_q;
+  assign result_kind     = res_kind_q;
+  assign result_slot     = res_slot_q;
+  assign result_index    = wb_index_q;
+  assign result_state    = wb_word;
+  assign result_window   = wb_window_q;
+  assign count_duplicate = res_valid_q & res_duplicate_q;
+  assign count_conflict  = res_valid_q & res_conflict_q;
+  assign count_parked    = res_valid_q & res_parked_q;
+  assign count_released  = res_valid_q & res_released_q;
+  assign count_timeout   = res_valid_q & res_timeout_q;
+  assign lost_increment  = res_lost & {32{res_valid_q & res_add_loss_q}};
+
+  // Service request
+  // Ready slots come first: they hold the record at E of a flow whose bit 0 is set. Timeouts
+  // are found by a pointer that looks at one slot per cycle and stops on a slot that is
+  // occupied, not ready, not on its way out and at least T ticks old, until its closure is
+  // granted. A released slot stays occupied until its ring read but asks for nothing.
+  function automatic logic [31:0] lowest(input logic [31:0] bits);
+    logic [31:0] lower;
+    lower = {bits[30:0], 1'b0};
+    for (int shift = 1; shift < 32; shift = shift * 2) begin
+      lower = lower | (lower << shift);
+    end
+    lowest = bits & ~lower;
+  endfunction
+
+  assign ready_pick = lowest(slot_ready_q);
+  assign scan_free  = ~slot_ready_q[scan_q] & ~slot_leaving_q[scan_q];
+  assign scan_aged  = slot_valid_q[scan_q] & scan_free & (slot_age_q[scan_q] >= timeout);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_q <= 5'd0;
+    end else if (!scan_aged || (grant_valid && grant_kind == OP_TIMEOUT)) begin
+      scan_q <= scan_q + 5'd1;
+    end
+  end
+
+  assign pick_release = |slot_ready_q;
+  assign pick_valid   = pick_release | scan_aged;
+
+  always_comb begin
+    ready_index  = 8'd0;
+    ready_slot   = 5'd0;
+    express_slot = 5'd0;
+    for (int k = 0; k < 32; k++) begin
+      ready_index  = ready_index | (slot_index_q[k] & {8{ready_pick[k]}});
+      ready_slot   = ready_slot | (5'(k) & {5{ready_pick[k]}});
+      express_slot = express_slot | (5'(k) & {5{flag_set[k]}});
+    end
+  end
+
+  assign pick_index = pick_release ? ready_index : slot_index_q[scan_q];
+  assign pick_slot  = pick_release ? ready_slot : scan_q;
+
+  // The request is registered to keep the slot search off the grant path. A flow whose
+  // decision has just set its ready flag is offered at once from the result cycle (express),
+  // so that its next release step goes ahead of a later lookup of the flow. Otherwise the
+  // search result of the cycle before is offered. It cannot name a slot granted in the cycle
+  // before, because a bank takes no grant right after one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      express_valid_q <= 1'b0;
+      pick_valid_q    <= 1'b0;
+      pick_release_q  <= 1'b0;
+    end else begin
+      express_valid_q <= |flag_set;
+      pick_valid_q    <= pick_valid & ~grant_valid;
+      pick_release_q  <= pick_release & ~grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    express_index_q <= wb_index_q;
+    express_slot_q  <= express_slot;
+    pick_index_q    <= pick_index;
+    pick_slot_q     <= pick_slot;
+  end
+
+  assign service_valid   = express_valid_q | pick_valid_q;
+  assign service_release = express_valid_q | pick_release_q;
+  assign service_index   = express_valid_q ? express_index_q : pick_index_q;
+  assign service_slot    = express_valid_q ? express_slot_q : pick_slot_q;
+
+  // Ring slots
+  // A park takes its slot one cycle after the decision, before the next decision of the bank.
+  // The ready flag goes to the slot of the new E when a decision moved E and left bit 0 set.
+  // A release grant moves its slot from ready to leaving until the ring read frees it.
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      flag_set[k] = flag_write & res_match_q[k] & (slot_sequence_q[k] == expected_low);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      slot_valid_q   <= 32'd0;
+      slot_ready_q   <= 32'd0;
+      slot_leaving_q <= 32'd0;
+    end else begin
+      for (int k = 0; k < 32; k++) begin
+        if (park_write && res_slot_q == 5'(k)) begin
+          slot_valid_q[k] <= 1'b1;
+        end else if (free_valid && free_slot == 5'(k)) begin
+          slot_valid_q[k] <= 1'b0;
+        end
+        if (flag_set[k]) begin
+          slot_ready_q[k] <= 1'b1;
+        end else if (release_grant && service_slot == 5'(k)) begin
+          slot_ready_q[k] <= 1'b0;
+        end
+        if (release_grant && service_slot == 5'(k)) begin
+          slot_leaving_q[k] <= 1'b1;
+        end else if (free_valid && free_slot == 5'(k)) begin
+          slot_leaving_q[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 32; k++) begin : g_slot
+    logic       tag_clk;
+    logic [7:0] index_q;
+    logic [4:0] sequence_q;
+
+    merger_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (park_write & (res_slot_q == 5'(k))),
+      .test_enable (scan_en),
+      .gclk        (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      index_q    <= wb_index_q;
+      sequence_q <= res_sequence_q;
+    end
+
+    assign slot_index_q[k]    = index_q;
+    assign slot_sequence_q[k] = sequence_q;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    for (int k = 0; k < 32; k++) begin
+      if (park_write && res_slot_q == 5'(k)) begin
+        slot_age_q[k] <= 3'd0;
+      end else if (tick && slot_age_q[k] != 3'd7) begin
+        slot_age_q[k] <= slot_age_q[k] + 3'd1;
+      end
+    end
+  end
+
+  // A release step always finds its record at E, and a park never finds the ring full.
+  always_ff @(posedge clk) begin
+    if (rst_n && op_valid_q && op_kind_q == OP_RELEASE) begin
+      assert (window[0] && expected[4:0] == slot_sequence_q[op_slot_q]);
+    end
+    if (rst_n && park_write) begin
+      assert (!slot_valid_q[res_slot_q]);
+    end
+  end
+
+endmodule
