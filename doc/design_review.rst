@@ -1,0 +1,180 @@
+==================================
+Sequence-gap merger: design review
+==================================
+
+The plan was reviewed against the requirements before design work began, by working
+concrete cases through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own hazards. Every fault
+below was shown with a failing case, and the specification carries the fix. A second review
+covered the changes that the first one caused (rows R2-1 to R2-5).
+
+Bench runs are named by their plusarg (``+test=NAME``). Directed cases are generated into
+``tests/cases/`` by ``model/make_cases.py`` and run by ``+test=cases``. They are named here
+by file and case number (``window`` case 4 is the fourth case of
+``tests/cases/window.hex``). Flow runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - After a core reset the bank macros keep their old words. Gate simulation starts
+       them at all ones, so every entry reads valid with tag 31 and a full window, the
+       first record waits for a window that never empties, and both feeds stall.
+     - serious
+     - An initialization sweep writes zero to all 256 addresses of the 16 bank macros
+       after the core reset releases. The feeds stay not ready until it has ended.
+     - ``+test=reset_core`` (power-up with every register at all ones, then core resets
+       in mid-traffic after which the first record must export), and the bench on the
+       netlist at sign-off
+   * - DR-02
+     - The export is stalled and 100 waits in direct A. 101 is lost on A, 102 and 103
+       park, and B's 101 fills the gap, so the run enters the release path. Holding 100
+       back only while its flow was in the release path let 101 to 103 leave first.
+     - serious
+     - Every record carries its flow index and a decision order number. A path head is
+       eligible only when no earlier record of its flow is in another path or in the
+       release read pipeline.
+     - ``window`` case 2 (gap filled by feed B) and ``export`` case 1 (export stalled),
+       per-flow order checked in every run, bank pipeline model
+   * - DR-03
+     - Flows f and g share an entry. A's g:40 updates it, A's f:7 takes it over at once,
+       then B's lagging g:40 and f:7 take it back in turn and both leave twice.
+     - serious
+     - A takeover needs the entry idle for more than T, and T x TICK_CYCLES must exceed
+       the largest lag between the feeds. Earlier the record is dropped as a table
+       conflict. Flow ID bits 10:0 map one-to-one onto bank and index.
+     - ``timeout`` case 4 (two flows on one entry, B lagging), random flow IDs in
+       ``+test=workload``
+   * - DR-04
+     - With ``export_ready`` only registered, the export register cannot know at a
+       clk_qtr edge whether its record was taken, so it idles a cycle after each offer
+       and the export runs at half rate.
+     - serious
+     - ``export_ready`` drives the export register's load enable directly, with about
+       2,150 ps left after the 1,500 ps input delay.
+     - ``+test=workload`` (feed_rate_permille 1000), port timing at sign-off
+   * - DR-05
+     - The divided clocks exist only inside the block, and the core synchronizer can
+       release one edge earlier or later, so the MACs and the host cannot know the
+       phase of clk_half and clk_qtr.
+     - serious
+     - Scanned core flops give ``half_phase`` and ``qtr_phase`` at the boundary.
+     - ``tests/reset_sim`` (four-state, after each core reset), and every bench run finds
+       the divided edges from these outputs
+   * - DR-06
+     - ``rst_qtr_n`` cleared the export register and the core-side holding register while
+       ``export_ready`` was low. Both records had advanced E, so two sequences went
+       missing without a count.
+     - serious
+     - ``rst_qtr_n`` clears only the export register and its handshake. The core side
+       keeps the record until a completed handshake and offers it again.
+     - ``export`` case 2 (``rst_qtr_n`` while a record is offered and not taken),
+       ``+test=reset_qtr``
+   * - DR-07
+     - The outline was to be sized from the synthesized area, before the swap to scan
+       flops. On 23,000 flops that adds 3.3 points, so placement would start near 55.5%
+       on an outline that cannot move after freeze.
+     - serious
+     - Utilization and the outline are computed with the flops already swapped.
+     - ``make ci-flow`` (``scripts/check_floorplan.tcl`` reports utilization of the
+       placed, scan-swapped design against 52%)
+   * - DR-08
+     - The plan allowed 5,000 buffers, but the kit predicts 7,070 to 16,170 (hold at
+       1,554 macro inputs, scan shift hold, ports, clock tree), so at depth 4 placed
+       instances would be 56,000 to 65,000.
+     - serious
+     - The buffer allowance is budgeted by line, MERGE_DEPTH is chosen from the
+       synthesized count plus the allowance, and macro input hold is met first by clock
+       arrival.
+     - first synthesis count and placed_cells of the first full pass in ``runs/``
+   * - DR-09
+     - The lookup started from beat 0. With idle cycles between beats, beat 1 could fail
+       the framing check after E had advanced, so B's good copy dropped as a duplicate
+       and the record was neither exported nor counted.
+     - minor
+     - A record goes to the hash only after beat 1 has passed the framing check.
+     - ``config`` case 5 (bad ``last`` on A, good copy on B)
+   * - DR-10
+     - The plan gave the divided clocks' first edges after release as 2k and 4k, which a
+       counter held at zero behind a three-stage synchronizer does not produce.
+     - minor
+     - The specification gives the exact edges (clk_half at 4, clk_qtr at 5).
+     - ``tests/reset_sim``
+   * - DR-11
+     - Port flops were to have no logic after them, yet ready and valid are gated by the
+       reset state, so a check written from the first rule would flag three ports.
+     - minor
+     - The reset gates on ``feed_a_ready``, ``feed_b_ready`` and ``export_valid``, and
+       ``export_ready`` into the load enable, are named as the only exceptions.
+     - ``make ci-flow`` (the port check allows exactly these four)
+   * - DR-12
+     - E = 100 with 101 parked and 102 to 140 lost on both feeds. 141 arrives beyond the
+       window, and one gap closure leaves it still beyond, with no legal action.
+     - minor
+     - The record waits in the arbiter while its flow's gaps close and its parked
+       records leave. E then jumps to it and the skipped sequences count as lost.
+     - ``window`` cases 7 and 8, window rule model
+   * - DR-13
+     - The read data pins lie in the lower 18 um of each bank macro. In the south row at
+       R0 or MY they face the closed end of the channel, adding 24 to 42 um of wire to
+       the decide cycle.
+     - minor
+     - The south row is mirrored top to bottom (MX or R180) as well.
+     - ``make ci-flow`` (macro orientation), placed timing of the decide cycle in
+       ``runs/``
+   * - R2-1
+     - Flow X has E = 100 with 101 to 103 parked and the ring full. 100 arrives on feed
+       B, finds no slot, is counted lost, and E moves back.
+     - serious
+     - A waiting record closes gaps and releases parked records only below its own
+       sequence, then is released directly and E passes it. A record at E is always
+       released directly. E never moves backwards.
+     - ``window`` case 4 (ring filled by another flow of the bank), window rule model
+   * - R2-2
+     - One holding register cannot keep the offered record for a possible repeat and
+       also supply the next record, so the export either idles or loses the record on
+       ``rst_qtr_n``.
+     - serious
+     - A second core-side register retains the offered record until its handshake
+       completes. After ``rst_qtr_n`` the retained record is offered first.
+     - ``+test=workload`` (rate), ``export`` case 3 (one record per clk_qtr cycle across
+       ``rst_qtr_n``), ``+test=reset_qtr``
+   * - R2-3
+     - A single-domain reset asserted asynchronously into running logic reaches the two
+       sides of a transfer between clocks in different cycles, and they disagree about
+       whether it happened.
+     - serious
+     - ``rst_half_n`` and ``rst_qtr_n`` are synchronized on assertion as well as release,
+       and port gating and handshakes run from that registered state. ``rst_core_n``
+       keeps asynchronous assertion.
+     - ``export`` case 4, ``+test=reset_half``, ``reset_qtr``, ``reset_core`` and
+       ``reset_all`` (each reset alone and together at minimum length, from a random state
+       and in each cycle of a transfer between clocks)
+   * - R2-4
+     - An entry could be taken over while its old flow still had parked records, which
+       then left under the new flow or corrupted its window.
+     - serious
+     - Takeover only when the window is empty and none of the entry's ring slots is
+       occupied.
+     - ``timeout`` case 5 (takeover blocked while the old flow has parked records)
+   * - R2-5
+     - The 4-bit last-seen time wraps, so a long-dead flow looks recent and blocks a new
+       flow on its entry for good.
+     - serious
+     - Code 15 of 16 means expired, ticks count modulo 15, and a background sweep marks
+       idle entries expired before the time can wrap.
+     - ``timeout`` cases 6 and 7 (a flow idle past the wrap gives way, and is then the
+       conflict)
+
+Points that held on recomputation: the flow-state pipeline alternating reads and writes
+with the two-cycle bypass at full bank load, sequence wrap with slot tags modulo 32, the
+ring port at half an access per cycle, the four setup uncertainties, scan shift with chains
+inside one domain, the outline's fit for the 21 macros and the pins, about 620 ps of logic
+time in the decide cycle after derates, about 670 ps on the single-period crossings after
+80 ps of skew, and 41.6 mW of macro power.
