@@ -1,0 +1,115 @@
+# merger: RTL to GDS with OpenROAD-flow-scripts, and the checks around it
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+# design sources
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_DIR ?= build/flow
+
+RESULTS := $(FLOW_DIR)/results/asap7/merger/base
+LOGS := $(FLOW_DIR)/logs/asap7/merger/base
+REPORTS := $(FLOW_DIR)/reports/asap7/merger/base
+STAMPS := $(FLOW_DIR)/stamps
+
+export MERGER_ROOT := $(ROOT)
+export MERGER_RTL := $(addprefix $(ROOT)/,$(RTL_FILES))
+export MERGER_FLOW_DIR := $(ROOT)/$(FLOW_DIR)
+export TMPDIR ?= /tmp
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can extend it.
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(FLOW_DIR) \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+
+STAMP = $(PYTHON) flow/stamp.py --dir $(STAMPS) --config flow/config.mk
+
+# stage(name, inputs, stage before, database, commands)
+define stage
+.PHONY: $(1)
+$(1): $(3)
+	@if $$(STAMP) check $(1) $(if $(3),--after $(STAMPS)/$(3).sha256) --output $(4) \
+	    --setting 'DONT_USE=$$(DONT_USE)' $(2); then :; else \
+	  rm -f $(STAMPS)/$(1).sha256; \
+	  $(5); \
+	  $$(STAMP) write $(1) $(if $(3),--after $(STAMPS)/$(3).sha256) \
+	    --setting 'DONT_USE=$$(DONT_USE)' $(2); fi
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc
+FLOORPLAN_INPUTS := flow/floorplan.py flow/layout.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/global_connect.tcl
+CTS_INPUTS := flow/post_cts.tcl constraints/func.sdc
+ROUTE_INPUTS := flow/global_connect.tcl
+FINAL_INPUTS := flow/layer_rc.tcl
+
+$(eval $(call stage,synth,$(SYNTH_INPUTS),,$(RESULTS)/1_synth.odb,\
+  $$(ORFS) do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,$(RESULTS)/2_floorplan.odb,\
+  $$(PYTHON) flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --out $(FLOW_DIR)/floorplan && \
+  $$(ORFS) do-floorplan))
+$(eval $(call stage,place,$(PLACE_INPUTS),floorplan,$(RESULTS)/3_place.odb,\
+  $$(ORFS) do-place))
+$(eval $(call stage,cts,$(CTS_INPUTS),place,$(RESULTS)/4_cts.odb,\
+  $$(ORFS) do-cts))
+$(eval $(call stage,route,$(ROUTE_INPUTS),cts,$(RESULTS)/5_route.odb,\
+  $$(ORFS) do-route))
+$(eval $(call stage,final,$(FINAL_INPUTS),route,$(RESULTS)/6_final.gds,\
+  $$(ORFS) do-finish do-gds))
+
+.PHONY: flow
+flow: final
+
+# CI: the flow through placement, then the gates on the placed database
+CHECK_ENV = FLOW_HOME=$(FLOW_HOME) CHECK_ODB=$(RESULTS)/3_place.odb \
+  CHECK_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_CONFIG=flow/config.mk
+
+.PHONY: ci-flow
+ci-flow: place check-flow check-floorplan
+	signoff run signoff/merger.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+# The flow's own constraints (func). In shift, OpenSTA passes no clock through an ICG whose
+# SE is held at 1, so every register behind a clock gate reads as unconstrained there;
+# signoff --early judges the shift file instead.
+.PHONY: check-flow
+check-flow:
+	$(CHECK_ENV) CHECK_SDC=constraints/func.sdc openroad -exit -no_splash -threads $(NUM_CORES) \
+	  scripts/check_flow.tcl 2>&1 | tee $(REPORTS)/check_flow.log
+
+.PHONY: check-floorplan
+check-floorplan:
+	$(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.log
+
+# layout picture of the placed database
+.PHONY: picture
+picture:
+	mkdir -p runs/img
+	DUMP_ODB=$(RESULTS)/3_place.odb DUMP_JSON=$(REPORTS)/place_layout.json openroad -exit -no_splash scripts/layout_dump.tcl
+	$(PYTHON) scripts/layout_image.py $(REPORTS)/place_layout.json runs/img/place.png
+
+# models and testbench
+.PHONY: model
+model:
+	bash model/murphi/run.sh
+
+.PHONY: test
+test:
+	@echo "test: no testbench target yet"; exit 1
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+.PHONY: help
+help:
+	@echo "targets: synth floorplan place cts route final flow ci-flow check-flow check-floorplan picture model test clean-flow"
+	@echo "options: NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR)"

@@ -1,0 +1,61 @@
+# ORFS design configuration for the merger. MERGER_ROOT, MERGER_RTL and MERGER_FLOW_DIR
+# come from the repository Makefile.
+
+# common
+export DESIGN_NAME = merger
+export DESIGN_NICKNAME = merger
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export MACRO_NAMES = fakeram_256x64 fakeram7_256x32 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export SDC_FILE = $(MERGER_ROOT)/constraints/func.sdc
+export MERGER_SCAN_EN_FREE = 1
+export SKIP_REPORT_METRICS = 1
+
+# synth
+export VERILOG_FILES = $(MERGER_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+-include $(MERGER_FLOW_DIR)/floorplan/outline.mk
+export FOOTPRINT_TCL = $(MERGER_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(MERGER_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MERGER_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(MERGER_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# place
+export PLACE_DENSITY = 0.62
+# Timing-driven global placement aborts in OpenSTA (RequiredCmp::requiredsSave, assertion
+# in a worker thread) once the pins are fixed on the L, so timing is repaired after placement.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(MERGER_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(MERGER_ROOT)/flow/global_connect.tcl
+
+# cts
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MERGER_ROOT)/flow/post_cts.tcl
+export MERGER_SDC = $(SDC_FILE)
+
+# route
+export POST_GLOBAL_ROUTE_TCL = $(MERGER_ROOT)/flow/global_connect.tcl
+
+# final
+export PRE_FINAL_REPORT_TCL = $(MERGER_ROOT)/flow/layer_rc.tcl

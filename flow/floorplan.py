@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""L-shaped outline of the merger, sized from the synthesized netlist with scan flops."""
+import argparse
+import json
+import math
+import os
+import pathlib
+import re
+
+PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
+
+TARGET_UTILIZATION = 0.52
+ASPECT = 1.6
+NOTCH_WIDTH = 0.40
+NOTCH_HEIGHT = 0.45
+MARGIN = 1.08
+X_GRID = 0.432
+Y_GRID = 2.16
+TAP_DISTANCE = 25.0
+ROW_HEIGHT = 0.27
+
+# Every DFFHQN becomes the SDFH of the same drive before placement.
+SCAN_SWAP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
+
+
+def lef_sizes():
+    sizes = {}
+    for lef in sorted((PLATFORM / "lef").glob("*.lef")):
+        master = None
+        for line in lef.read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif words[:1] == ["SIZE"] and master:
+                sizes[master] = float(words[1]) * float(words[3])
+    return sizes
+
+
+def netlist_cells(path):
+    counts = {}
+    pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    for line in pathlib.Path(path).read_text().splitlines():
+        found = pattern.match(line)
+        if found and found.group(1) not in ("module", "input", "output", "wire", "assign"):
+            counts[found.group(1)] = counts.get(found.group(1), 0) + 1
+    return counts
+
+
+def scan_master(master):
+    for flop, scan in SCAN_SWAP.items():
+        if master.startswith(flop + "_ASAP7_75t_"):
+            return master.replace(flop, scan)
+    return master
+
+
+def snap(value, grid):
+    return round(math.ceil(value / grid - 1e-9) * grid, 4)
+
+
+def outline(core_area_needed):
+    # L area over the die box: 1 - 0.4 * 0.45 = 0.82; the core is the die inset by MARGIN.
+    height = math.sqrt(core_area_needed / (ASPECT * (1 - NOTCH_WIDTH * NOTCH_HEIGHT)))
+    while True:
+        die_w = snap(ASPECT * height, X_GRID)
+        die_h = snap(height, Y_GRID)
+        notch_w = snap(NOTCH_WIDTH * die_w, X_GRID)
+        notch_h = snap(NOTCH_HEIGHT * die_h, Y_GRID)
+        core = (die_w - 2 * MARGIN) * (die_h - 2 * MARGIN) - notch_w * notch_h
+        if core >= core_area_needed:
+            return die_w, die_h, notch_w, notch_h, core
+        height += 0.1
+
+
+def polygon(width, height, notch_w, notch_h, inset):
+    x0, y0 = inset, inset
+    x1, y1 = width - inset, height - inset
+    xn, yn = width - notch_w - inset, height - notch_h - inset
+    return [(x0, y0), (x1, y0), (x1, yn), (xn, yn), (xn, y1), (x0, y1)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--frozen", help="JSON outline to keep instead of sizing a new one")
+    args = parser.parse_args()
+
+    sizes = lef_sizes()
+    counts = netlist_cells(args.netlist)
+    missing = sorted(m for m in counts if scan_master(m) not in sizes)
+    if missing:
+        raise SystemExit(f"floorplan: no LEF size for {', '.join(missing)}")
+
+    macro_area = sum(n * sizes[m] for m, n in counts.items() if m.startswith("fakeram"))
+    cell_area = sum(n * sizes[scan_master(m)] for m, n in counts.items() if not m.startswith("fakeram"))
+    flops = sum(n for m, n in counts.items() if scan_master(m) != m)
+    tap_area = sizes["TAPCELL_ASAP7_75t_L"]
+
+    # Taps: one per row end and one every TAP_DISTANCE along a row, so iterate once on the outline.
+    needed = (cell_area + macro_area) / TARGET_UTILIZATION
+    for _ in range(3):
+        die_w, die_h, notch_w, notch_h, core = outline(needed)
+        rows = (die_h - 2 * MARGIN) / ROW_HEIGHT
+        taps = rows * (2 + (die_w - 2 * MARGIN) / TAP_DISTANCE)
+        needed = (cell_area + macro_area + taps * tap_area) / TARGET_UTILIZATION
+
+    if args.frozen:
+        frozen = json.loads(pathlib.Path(args.frozen).read_text())
+        die_w, die_h, notch_w, notch_h = (frozen[k] for k in ("die_w", "die_h", "notch_w", "notch_h"))
+        core = (die_w - 2 * MARGIN) * (die_h - 2 * MARGIN) - notch_w * notch_h
+
+    die = polygon(die_w, die_h, notch_w, notch_h, 0)
+    core_poly = polygon(die_w, die_h, notch_w, notch_h, MARGIN)
+    used = cell_area + macro_area + taps * tap_area
+    result = {
+        "die_w": die_w, "die_h": die_h, "notch_w": notch_w, "notch_h": notch_h,
+        "margin": MARGIN, "core_area": round(core, 2),
+        "cell_area_scan": round(cell_area, 2), "macro_area": round(macro_area, 2),
+        "tap_estimate": round(taps), "flops": flops,
+        "instances": sum(counts.values()),
+        "utilization": round(used / core, 4),
+        "die": die, "core": core_poly,
+    }
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "outline.json").write_text(json.dumps(result, indent=1) + "\n")
+
+    flat = lambda points: " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
+    (out / "outline.mk").write_text(
+        "# generated by flow/floorplan.py\n"
+        f"export DIE_AREA = {flat(die)}\n"
+        f"export CORE_AREA = {flat(core_poly)}\n")
+
+    with open(out / "outline.tcl", "w") as tcl:
+        tcl.write("# generated by flow/floorplan.py\n")
+        for key in ("die_w", "die_h", "notch_w", "notch_h", "margin"):
+            tcl.write(f"set ::outline({key}) {result[key]}\n")
+    print(f"floorplan: die {die_w} x {die_h} um, notch {notch_w} x {notch_h} um, "
+          f"core {core:.0f} um2, utilization {100 * used / core:.1f}% "
+          f"({flops} flops as scan flops, {len(counts)} masters)")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,151 @@
+# Scan insertion, step 2: 16 chains stitched by location after global placement, each in one
+# clock domain (14 clk_core, 1 clk_half, 1 clk_qtr). SDFH has only QN, so every chain inverts
+# at each stage; the shift test accounts for that.
+
+set block [ord::get_db_block]
+
+# Clock domain of a register: walk back from its clock pin through clock gates and
+# buffers to one of the three clock muxes.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set name [string map {\\ {}} [$driver getName]]
+    if {[regexp {^u_clock_reset\.u_(core|half|qtr)_mux\.u_cell$} $name -> domain]} {
+      return $domain
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set flops {core {} half {} qtr {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [clock_domain $inst]
+  if {$domain eq ""} {
+    utl::error FLW 301 "no clock domain found for scan flop [$inst getName]"
+  }
+  lassign [center $inst] x y
+  dict lappend flops $domain [list $x $y $inst]
+}
+
+# Core flops are cut into 14 vertical stripes of equal count, each a chain running
+# up and down its stripe. The two divided domains are small and get one chain each.
+proc stripes {members count} {
+  set sorted [lsort -integer -index 0 $members]
+  set total [llength $sorted]
+  set chains {}
+  for {set k 0} {$k < $count} {incr k} {
+    set first [expr {$k * $total / $count}]
+    set last [expr {($k + 1) * $total / $count - 1}]
+    set stripe [lsort -integer -index 1 [lrange $sorted $first $last]]
+    lappend chains $stripe
+  }
+  return $chains
+}
+
+# Greedy nearest neighbour from the flop nearest the south pins.
+proc nearest_path {members} {
+  set left [lsort -integer -index 1 $members]
+  set path [list [lindex $left 0]]
+  set left [lrange $left 1 end]
+  while {[llength $left]} {
+    lassign [lindex $path end] x y
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $left {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lappend path [lindex $left $best]
+    set left [lreplace $left $best $best]
+  }
+  return $path
+}
+
+set chains [stripes [dict get $flops core] 14]
+lappend chains [nearest_path [dict get $flops half]]
+lappend chains [nearest_path [dict get $flops qtr]]
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# stitch: scan_in[k] -> SI, QN -> next SI, last QN -> scan_out[k]
+set index 0
+foreach chain $chains {
+  if {![llength $chain]} {
+    utl::error FLW 302 "scan chain $index is empty"
+  }
+  set net [port_net $block "scan_in\[$index\]"]
+  foreach item $chain {
+    set inst [lindex $item 2]
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain_${index}_[$inst getId]"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+
+  # scan_out is tied low in the RTL; its tie cell goes once the chain drives the port.
+  set out [$block findBTerm "scan_out\[$index\]"]
+  set old [$out getNet]
+  $out disconnect
+  $out connect $net
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      set tie [$iterm getInst]
+      if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+      odb::dbNet_destroy $old
+    }
+  }
+  incr index
+}
+
+set lengths {}
+foreach chain $chains {
+  lappend lengths [llength $chain]
+}
+utl::info FLW 303 "scan chains stitched: [llength $chains] chains, lengths $lengths"
