@@ -125,21 +125,24 @@ foreach chain $chains {
     }
   }
 
-  # scan_out is tied low in the RTL; its tie cell goes once the chain drives the port.
+  # scan_out is tied low in the RTL, and synthesis drives it through a buffer from the tie.
+  # Once the chain drives the port, that buffer and tie go, or the port keeps two drivers.
   set out [$block findBTerm "scan_out\[$index\]"]
   set old [$out getNet]
   $out disconnect
   $out connect $net
-  if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $tie
-      }
+  while {$old ne "NULL" && ![llength [$old getBTerms]] && [llength [$old getITerms]] == 1} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    set next NULL
+    if {[string match BUF* $master]} {
+      set next [[$driver findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      break
     }
-    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-      odb::dbNet_destroy $old
-    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $next
   }
   incr index
 }

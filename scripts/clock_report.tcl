@@ -1,0 +1,237 @@
+# Clock tree figures of one mode and corner against the specification's limits
+
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set root [file dirname [file dirname [file normalize [info script]]]]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform $flow_home/platforms/asap7
+set failures 0
+
+proc figure {name value unit limit {detail ""} {at_least 0}} {
+  global mode corner failures
+  if {![string is double -strict $value]} {
+    puts [format "%-6s %-3s %-34s %10s       limit %6s %s  FAIL  %s" $mode $corner $name "unmeasured" $limit $unit $detail]
+    incr failures
+    return
+  }
+  set pass [expr {$at_least ? $value >= $limit : $value <= $limit}]
+  if {!$pass} {
+    incr failures
+  }
+  puts [format "%-6s %-3s %-34s %10.1f %-5s limit %6s %s  %s  %s" $mode $corner $name $value $unit \
+    [expr {$at_least ? ">= $limit" : $limit}] $unit [expr {$pass ? "PASS" : "FAIL"}] $detail]
+}
+
+# design and libraries
+read_db $::env(CLOCK_ODB)
+set block [ord::get_db_block]
+
+set library_corner [dict get {ss SS ff FF} $corner]
+foreach flavor {RVT LVT SLVT} {
+  foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${library_corner}_nldm_$date
+  }
+}
+# The SRAM macros have a typical view only, which serves both corners.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [[$inst getMaster] getName] 1
+  }
+}
+foreach macro [dict keys $macros] {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# constraints of the mode, as sign-off reads them
+unset -nocomplain ::env(MERGER_SCAN_EN_FREE)
+set ::clock_tree_built 1
+read_sdc $root/constraints/$mode.sdc
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every
+# gated register of shift mode without a clock. scan_en selects no clock path, so we release it.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# parasitics
+# ASAP7 has one set of extraction rules, so the same SPEF serves the slow and fast corner.
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# Largest clock arrival difference between the launch and capture register of any timed
+# path from one clock to another; returns the difference, both clock pins and the pair count.
+proc worst_pair {from to} {
+  global latency mode
+  set worst {0 "" ""}
+  set pairs 0
+  foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                 -group_path_count 10000000 -endpoint_path_count 1] {
+    set endpoint [get_property $end endpoint]
+    # With scan_en released, shift mode counts the scan inputs only.
+    if {$mode eq "shift" && ![string match */SI [get_full_name $endpoint]]} {
+      continue
+    }
+    set capture [get_full_name [get_property $end endpoint_clock_pin]]
+    if {![info exists latency($to,$capture)]} {
+      continue
+    }
+    foreach start [get_fanin -to $endpoint -flat -startpoints_only] {
+      set launch [get_full_name $start]
+      if {![info exists latency($from,$launch)]} {
+        continue
+      }
+      incr pairs
+      set difference [expr {abs($latency($from,$launch) - $latency($to,$capture))}]
+      if {$pairs == 1 || $difference > [lindex $worst 0]} {
+        set worst [list $difference $launch $capture]
+      }
+    }
+  }
+  return [list {*}$worst $pairs]
+}
+
+# insertion delay, tree and skew per domain
+# Latency counts from the clock port, so the divided clocks include the divider and mux.
+set domains [dict get {func {clk_core clk_half clk_qtr} shift {scan_clk}} $mode]
+set insertion_limits {clk_core 350 clk_half 420 clk_qtr 420}
+foreach domain $domains {
+  set master [expr {$domain eq "scan_clk" ? "scan_clk" : "clk_core"}]
+  set port_arrival [get_property [sta::find_pin $master] arrival_max_rise]
+  set pins [all_registers -clock [get_clocks $domain] -clock_pins]
+  if {![llength $pins]} {
+    figure "$domain registers" 0 "" 1 "no register clock pins" 1
+    continue
+  }
+
+  set latest {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      figure "$domain insertion" "" ps "" "no clock arrival at [get_full_name $pin]"
+      set latest {}
+      break
+    }
+    set latency($domain,[get_full_name $pin]) [expr {$arrival - $port_arrival}]
+    if {![llength $latest] || $arrival - $port_arrival > [lindex $latest 0]} {
+      set latest [list [expr {$arrival - $port_arrival}] [get_full_name $pin]]
+    }
+  }
+  if {![llength $latest]} {
+    continue
+  }
+
+  # A built tree drives the registers from clock buffers, not from the mux or gate.
+  set leaves {}
+  foreach net [get_nets -of_objects $pins] {
+    dict set leaves [get_full_name $net] $net
+  }
+  set buffered 0
+  foreach net [dict values $leaves] {
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      if {[string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        incr buffered
+      }
+    }
+  }
+  figure "$domain leaf nets on buffers" $buffered "" 1 "of [dict size $leaves], [llength $pins] registers" 1
+
+  if {[dict exists $insertion_limits $domain]} {
+    figure "$domain insertion" [lindex $latest 0] ps [dict get $insertion_limits $domain] \
+      "from $master at [lindex $latest 1]"
+  } else {
+    puts [format "%-6s %-3s %-34s %10.1f ps    no limit  at %s" $mode $corner "$domain insertion" {*}$latest]
+  }
+
+  lassign [worst_pair $domain $domain] difference launch capture pairs
+  if {$pairs} {
+    figure "$domain skew" $difference ps 80 "$pairs pairs, $launch to $capture"
+  } else {
+    figure "$domain skew" "" ps 80 "no register-to-register paths"
+  }
+}
+
+# skew at the crossing registers, both directions
+foreach domain [lrange $domains 1 end] {
+  lassign [worst_pair clk_core $domain] difference launch capture pairs
+  lassign [worst_pair $domain clk_core] back_difference back_launch back_capture back_pairs
+  if {$back_pairs && (!$pairs || $back_difference > $difference)} {
+    lassign [list $back_difference $back_launch $back_capture] difference launch capture
+  }
+  if {$pairs + $back_pairs} {
+    figure "$domain crossing skew" $difference ps 80 "[expr {$pairs + $back_pairs}] pairs, $launch to $capture"
+  } else {
+    figure "$domain crossing skew" "" ps 80 "no crossing register pairs found"
+  }
+}
+
+# SLVT share of the standard cells, taps, fill and decaps left out
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+      || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+if {$cells} {
+  figure "SLVT share" [expr {100.0 * $slvt / $cells}] % 28 "$slvt of $cells cells"
+} else {
+  figure "SLVT share" "" % 28 "no placed standard cells"
+}
+
+# clock pin slew, only where the SDC limits it
+set sdc_text [read [open $root/constraints/$mode.sdc]]
+set slew_limit ""
+foreach line [split $sdc_text "\n"] {
+  if {[regexp {^\s*set_max_transition\s.*-clock_path} $line]} {
+    if {![regexp {set_max_transition\s+(?:-\S+\s+)*?([0-9.]+)} $line -> slew_limit]} {
+      figure "clock slew" "" ps "" "cannot read the limit in: $line"
+    }
+  }
+}
+if {$slew_limit ne ""} {
+  # clock network pins, and the divider path ahead of each generated clock
+  set tree {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[llength [get_property $pin clocks]]} {
+      lappend tree $pin
+    }
+  }
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      lappend tree {*}[get_fanin -to [get_property $clock sources] -flat]
+    }
+  }
+  set checked 0
+  set worst {0 ""}
+  foreach pin $tree {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      figure "clock slew" "" ps $slew_limit "no slew at [get_full_name $pin]"
+      continue
+    }
+    incr checked
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $pin]]
+    }
+  }
+  if {$checked} {
+    figure "clock slew" [lindex $worst 0] ps $slew_limit "$checked pins, worst at [lindex $worst 1]"
+  } else {
+    figure "clock slew" "" ps $slew_limit "no clock pins found"
+  }
+} else {
+  puts [format "%-6s %-3s %-34s no set_max_transition -clock_path in the SDC, not checked" $mode $corner "clock slew"]
+}
+
+puts "clock_report $mode $corner: [expr {$failures ? "FAIL, $failures figures" : "PASS"}]"
+exit [expr {$failures ? 1 : 0}]
