@@ -304,23 +304,27 @@ Flow-state pipeline
 ===================
 
 Each bank macro has one port. An operation granted in cycle G presents its address to both
-macros at the end of G. In the decide cycle D that follows, the read data, or the bank's
-write-back register when the previous operation of the bank touched the same entry (a
-select registered at G), is classified by the window rules, and the old words are copied
-into the write-back register. In the result cycle W the field updates are applied to the
-write-back register (E, loss, seen, tag, valid and the new window), a direct record is
-written into its staging path and a parked record into its ring slot. The write-back goes to
-both macros in the first cycle after W without a read, which is always before the next
-decision of the bank. A bank starts at most one operation every two cycles, so at full load
-the port alternates read and write and an updated word reaches the next lookup of the same
-entry through the bypass.
+macros at the end of G, and at the same edge the bank copies the record's sequence, tag and
+retry flag from the record register. In the decide cycle D that follows, the read data, or
+the bank's write-back register when the previous operation of the bank touched the same
+entry (a select registered at G), is classified by the window rules, and the old words are
+copied into the write-back register. In the result cycle W the field updates are applied to
+the write-back register (E, loss, seen, tag, valid and the new window), a direct record is
+written into its staging path and a parked record takes its ring slot (the ring write
+follows one cycle later). The write-back goes to both macros in the first cycle after W
+without a read, which is always before the next decision of the bank. A bank starts at
+most one operation every two cycles, so at full load the port alternates read and write and
+an updated word reaches the next lookup of the same entry through the bypass.
 
 Cycle D is the longest path of the design: macro clock-to-output (218 ps in the typical
 view, with a 10% derate because no slow view exists), the bypass multiplexer and the
 classification. To keep D short, the window test compares E directly with s and with
 s - 32, the test for s below E uses two magnitude compares, tz(w), idle time, tag compare
 and slot occupancy are ready before the macro data arrives, and every field update waits
-for the result cycle.
+for the result cycle. The bank's own copy of the sequence keeps the wire from the record
+registers out of D and W, and the state and window words have a bypass select each, to
+halve its load. The result kind leaves the bank one-hot, so the record registers, the
+release queue and the merge decode it with no more than an AND and the OR over the banks.
 
 Bank port load
 --------------
@@ -373,7 +377,9 @@ Each bank owns a ring of 32 slots. All eight rings share five macros at address
 and one 256x64 descriptor macro, which holds the sequence, flow ID, bank and index of the
 parked record. Each slot has flags in flops beside its bank (valid, ready, leaving), a tag
 (flow index, sequence mod 32) and a 3-bit age. A park takes the lowest free slot of its bank
-in the result cycle and writes the record from the record register into the ring.
+in the result cycle. Its record register keeps the ring address in a flop at the end of that
+cycle and writes the record into the ring in the next one, so the ring port sees only
+registered requests from across the die.
 
 When a decision moves E and leaves bit 0 of the new window set, the slot whose tag is the
 flow's index and the new E mod 32 is marked ready. Each bank offers one registered service
@@ -392,10 +398,12 @@ Ring port load
 
 Parking writes and release reads share the single port of the ring macros. Park writes go
 first (feed A before feed B), then the oldest queued release read. The read data goes
-straight into the release staging path in the next cycle, and the slot is freed at the
-read. Every parked record is written once and read once, and neither can exceed the unique
-rate of 0.25 records per cycle for long, so the port carries at most 0.5 accesses per cycle.
-A park that loses the port to the other feed holds its record register one more cycle.
+straight into the release staging path in the next cycle, and the slot is freed in its bank
+in that same cycle, from a register beside the ring. Every parked record is written once and
+read once, and neither can exceed the unique rate of 0.25 records per cycle for long, so the
+port carries at most 0.5 accesses per cycle.
+A parked record holds its record register one cycle past the result cycle, and a park that
+loses the port to the other feed holds it one more cycle.
 
 Merge and export
 ================

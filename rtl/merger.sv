@@ -74,8 +74,6 @@ module merger
   logic [7:0]   ring_address_a;
   logic         ring_request_b;
   logic [7:0]   ring_address_b;
-  logic         ring_grant_a;
-  logic         ring_grant_b;
   logic         register_request;
   logic         register_done;
   logic         config_b_drop;
@@ -98,7 +96,7 @@ module merger
   logic [7:0]       bank_free;
   logic [7:0]       result_valid;
   logic [7:0]       result_feed;
-  logic [7:0][2:0]  result_kind;
+  logic [7:0][7:0]  result_kind;
   logic [7:0][4:0]  result_slot;
   logic [7:0][7:0]  result_index;
   logic [7:0][63:0] result_state;
@@ -242,7 +240,6 @@ module merger
     .park_a           (park_a),
     .wait_a           (wait_a),
     .park_slot_a      (park_slot_a),
-    .ring_grant_a     (ring_grant_a),
     .ring_request_a   (ring_request_a),
     .ring_address_a   (ring_address_a),
     .pending_b        (pending_b),
@@ -256,7 +253,6 @@ module merger
     .park_b           (park_b),
     .wait_b           (wait_b),
     .park_slot_b      (park_slot_b),
-    .ring_grant_b     (ring_grant_b),
     .ring_request_b   (ring_request_b),
     .ring_address_b   (ring_address_b),
     .register_request (register_request),
@@ -364,60 +360,56 @@ module merger
     order_step      = 1'b0;
     for (int b = 0; b < 8; b++) begin
       if (result_valid[b]) begin
-        case (result_kind[b])
-          RES_DIRECT: begin
-            order_step = 1'b1;
-            if (result_feed[b]) begin
-              direct_b = 1'b1;
-              done_b   = 1'b1;
-            end else begin
-              direct_a = 1'b1;
-              done_a   = 1'b1;
-            end
+        if (result_kind[b][RES_DIRECT]) begin
+          order_step = 1'b1;
+          if (result_feed[b]) begin
+            direct_b = 1'b1;
+            done_b   = 1'b1;
+          end else begin
+            direct_a = 1'b1;
+            done_a   = 1'b1;
           end
-          RES_PARK: begin
-            if (result_feed[b]) begin
-              park_b      = 1'b1;
-              park_slot_b = park_slot_b | result_slot[b];
-            end else begin
-              park_a      = 1'b1;
-              park_slot_a = park_slot_a | result_slot[b];
-            end
+        end
+        if (result_kind[b][RES_PARK]) begin
+          if (result_feed[b]) begin
+            park_b      = 1'b1;
+            park_slot_b = park_slot_b | result_slot[b];
+          end else begin
+            park_a      = 1'b1;
+            park_slot_a = park_slot_a | result_slot[b];
           end
-          RES_DROP: begin
-            if (result_feed[b]) begin
-              drop_b = 1'b1;
-              done_b = 1'b1;
-            end else begin
-              drop_a = 1'b1;
-              done_a = 1'b1;
-            end
+        end
+        if (result_kind[b][RES_DROP]) begin
+          if (result_feed[b]) begin
+            drop_b = 1'b1;
+            done_b = 1'b1;
+          end else begin
+            drop_a = 1'b1;
+            done_a = 1'b1;
           end
-          RES_WAIT: begin
-            if (result_feed[b]) begin
-              wait_b = 1'b1;
-            end else begin
-              wait_a = 1'b1;
-            end
+        end
+        if (result_kind[b][RES_WAIT]) begin
+          if (result_feed[b]) begin
+            wait_b = 1'b1;
+          end else begin
+            wait_a = 1'b1;
           end
-          RES_REPLY: begin
-            done_a      = 1'b1;
-            flow_reply  = 1'b1;
-            flow_state  = flow_state | result_state[b];
-            flow_window = flow_window | result_window[b];
-          end
-          RES_RELEASE: begin
-            order_step      = 1'b1;
-            release_push    = 1'b1;
-            release_address = release_address | {3'(b), result_slot[b]};
-            release_index   = release_index | result_index[b];
-          end
-          RES_RELEASE_NOP: begin
-            release_cancel = 1'b1;
-          end
-          default: begin
-          end
-        endcase
+        end
+        if (result_kind[b][RES_REPLY]) begin
+          done_a      = 1'b1;
+          flow_reply  = 1'b1;
+          flow_state  = flow_state | result_state[b];
+          flow_window = flow_window | result_window[b];
+        end
+        if (result_kind[b][RES_RELEASE]) begin
+          order_step      = 1'b1;
+          release_push    = 1'b1;
+          release_address = release_address | {3'(b), result_slot[b]};
+          release_index   = release_index | result_index[b];
+        end
+        if (result_kind[b][RES_RELEASE_NOP]) begin
+          release_cancel = 1'b1;
+        end
       end
     end
   end
@@ -435,8 +427,6 @@ module merger
     .park_address_b (ring_address_b),
     .park_index_b   (index_b),
     .record_b       (record_b),
-    .park_grant_a   (ring_grant_a),
-    .park_grant_b   (ring_grant_b),
     .push_valid     (release_push),
     .push_address   (release_address),
     .push_index     (release_index),

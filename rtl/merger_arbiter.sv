@@ -40,7 +40,7 @@ module merger_arbiter
   logic [7:0]  init_address_q;
   logic [7:0]  busy_q;
   logic [7:0]  turn_b_q;
-  logic [2:0]  release_last_q;
+  logic [7:0]  release_after_q;
   logic [3:0]  sweep_timer_q;
   logic [7:0]  sweep_pending;
   logic [7:0][7:0] sweep_index;
@@ -52,7 +52,8 @@ module merger_arbiter
   logic [7:0]  free;
   logic [7:0]  release_candidate;
   logic [7:0]  release_pick;
-  logic [15:0] release_rotated;
+  logic [7:0]  release_later;
+  logic [7:0]  release_next;
   logic [7:0]  feed_a_here;
   logic [7:0]  feed_b_here;
   logic [7:0]  take_a;
@@ -133,26 +134,25 @@ module merger_arbiter
     end
   end
 
-  assign release_rotated = {release_candidate, release_candidate} >> (release_last_q + 3'd1);
+  // The banks after the one served last are kept as a mask, so the pick is the lowest
+  // candidate above it, or else the lowest candidate of all.
+  function automatic logic [7:0] lowest(input logic [7:0] bits);
+    logic [7:0] lower;
+    lower = {bits[6:0], 1'b0};
+    for (int shift = 1; shift < 8; shift = shift * 2) begin
+      lower = lower | (lower << shift);
+    end
+    lowest = bits & ~lower;
+  endfunction
 
-  always_comb begin
-    logic [2:0] offset;
-    logic       found;
-    offset = 3'd0;
-    found  = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      if (!found && release_rotated[k]) begin
-        offset = 3'(k);
-        found  = 1'b1;
-      end
-    end
-    release_pick = 8'd0;
-    if (found && release_credit && !order_stall) begin
-      release_pick[release_last_q + 3'd1 + offset] = 1'b1;
-    end
-  end
+  assign release_later = release_candidate & release_after_q;
+  assign release_next  = (release_later != 8'd0) ? lowest(release_later) : lowest(release_candidate);
+  assign release_pick  = release_next & {8{release_credit & ~order_stall}};
 
   // Per-bank choice
+  // The release pick comes last out of the round robin, so the choice among the other
+  // requests is made first and the release step then overrides it. A picked bank is free and
+  // has no urgent sweep visit, so the priority order is unchanged.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       grant_valid[b] = 1'b0;
@@ -168,9 +168,6 @@ module merger_arbiter
           grant_kind[b]  = OP_SWEEP;
           grant_index[b] = sweep_index[b];
           take_sweep[b]  = 1'b1;
-        end else if (release_pick[b]) begin
-          grant_valid[b] = 1'b1;
-          grant_kind[b]  = OP_RELEASE;
         end else if (feed_a_here[b] && (!feed_b_here[b] || !turn_b_q[b])) begin
           grant_valid[b] = 1'b1;
           grant_kind[b]  = (kind_a == KIND_FLOW_READ) ? OP_FLOW_READ : OP_LOOKUP;
@@ -191,6 +188,15 @@ module merger_arbiter
           grant_kind[b]  = OP_TIMEOUT;
         end
       end
+      if (release_pick[b]) begin
+        grant_valid[b] = 1'b1;
+        grant_kind[b]  = OP_RELEASE;
+        grant_index[b] = service_index[b];
+        grant_feed[b]  = 1'b0;
+        take_a[b]      = 1'b0;
+        take_b[b]      = 1'b0;
+        take_sweep[b]  = 1'b0;
+      end
     end
   end
 
@@ -200,9 +206,9 @@ module merger_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_q         <= 8'd0;
-      turn_b_q       <= 8'd0;
-      release_last_q <= 3'd7;
+      busy_q          <= 8'd0;
+      turn_b_q        <= 8'd0;
+      release_after_q <= 8'd0;
     end else begin
       busy_q <= grant_valid;
       for (int b = 0; b < 8; b++) begin
@@ -211,9 +217,9 @@ module merger_arbiter
         end else if (take_b[b]) begin
           turn_b_q[b] <= 1'b0;
         end
-        if (release_pick[b]) begin
-          release_last_q <= 3'(b);
-        end
+      end
+      if (release_pick != 8'd0) begin
+        release_after_q <= ~((release_pick << 1) - 8'd1);
       end
     end
   end

@@ -33,7 +33,7 @@ module merger_flow_bank
   input  logic [4:0]  free_slot,
   output logic        result_valid,
   output logic        result_feed,
-  output logic [2:0]  result_kind,
+  output logic [7:0]  result_kind,
   output logic [4:0]  result_slot,
   output logic [7:0]  result_index,
   output logic [63:0] result_state,
@@ -60,7 +60,11 @@ module merger_flow_bank
   logic [7:0]  op_index_q;
   logic        op_feed_q;
   logic [4:0]  op_slot_q;
+  logic [31:0] op_sequence_q;
+  logic [4:0]  op_tag_q;
+  logic        op_retry_q;
   logic        bypass_q;
+  logic        window_macro_q;
 
   // Write-back register
   logic [15:0] wb_upper_q;
@@ -74,7 +78,7 @@ module merger_flow_bank
 
   // Result register
   logic        res_valid_q;
-  logic [2:0]  res_kind_q;
+  logic [7:0]  res_kind_q;
   logic        res_feed_q;
   logic [4:0]  res_slot_q;
   logic [4:0]  res_sequence_q;
@@ -112,8 +116,6 @@ module merger_flow_bank
   logic [31:0] expected_finished;
   logic [15:0] loss_finished;
   logic [15:0] upper_finished;
-  logic [31:0] result_sequence;
-  logic [4:0]  result_tag;
   logic        res_take_q;
   logic        res_touch_q;
   logic        res_expire_q;
@@ -160,8 +162,6 @@ module merger_flow_bank
   logic [63:0] state;
   logic [31:0] window;
   logic [31:0] sequence_value;
-  logic [4:0]  tag;
-  logic        retry;
   logic [31:0] expected;
   logic [3:0]  seen;
   logic [4:0]  entry_tag;
@@ -201,7 +201,7 @@ module merger_flow_bank
 
   logic [2:0]  next_update;
   logic [31:0] window_finished;
-  logic [2:0]  next_kind;
+  logic [7:0]  next_kind;
   logic        changed;
   logic        expected_moved;
   logic        lookup;
@@ -254,7 +254,7 @@ module merger_flow_bank
   );
 
   assign release_grant = grant_valid & (grant_kind == OP_RELEASE);
-  assign park_write    = res_valid_q & (res_kind_q == RES_PARK);
+  assign park_write    = res_valid_q & res_kind_q[RES_PARK];
   assign flag_write    = res_valid_q & res_flag_q & window_finished[0];
   assign ring_enable   = park_write | flag_write | release_grant | free_valid | tick | ~rst_n;
 
@@ -267,14 +267,13 @@ module merger_flow_bank
 
   // Macro port
   // A grant reads, the pending write-back uses any cycle without a read, and the
-  // initialization sweep writes zero to every address after a core reset.
+  // initialization sweep writes zero to every address after a core reset. The arbiter grants
+  // nothing during the sweep, so the late grant can select last.
   always_comb begin
     ram_ce      = init_active | grant_valid | wb_pending_q;
-    ram_we      = init_active | ~grant_valid;
-    ram_address = wb_index_q;
-    if (init_active) begin
-      ram_address = init_address;
-    end else if (grant_valid) begin
+    ram_we      = ~grant_valid;
+    ram_address = init_active ? init_address : wb_index_q;
+    if (grant_valid) begin
       ram_address = grant_index;
     end
   end
@@ -310,12 +309,18 @@ module merger_flow_bank
     end
   end
 
+  // The record's sequence, tag and retry flag are copied at the grant, so that neither the
+  // decide cycle nor the result cycle waits for a wire from the record registers.
   always_ff @(posedge op_clk) begin
-    op_kind_q  <= grant_kind;
-    op_index_q <= grant_index;
-    op_feed_q  <= grant_feed;
-    op_slot_q  <= service_slot;
-    bypass_q   <= wb_valid_q & (wb_index_q == grant_index);
+    op_kind_q      <= grant_kind;
+    op_index_q     <= grant_index;
+    op_feed_q      <= grant_feed;
+    op_slot_q      <= service_slot;
+    op_sequence_q  <= grant_feed ? sequence_b : sequence_a;
+    op_tag_q       <= grant_feed ? tag_b : tag_a;
+    op_retry_q     <= grant_feed ? retry_b : retry_a;
+    bypass_q       <= wb_valid_q & (wb_index_q == grant_index);
+    window_macro_q <= ~wb_valid_q | (wb_index_q != grant_index);
   end
 
   // Ring state seen by the decision
@@ -338,12 +343,12 @@ module merger_flow_bank
   end
 
   // Decide inputs
+  // The window word has its own, inverted copy of the bypass select, so that neither select
+  // drives all 96 bits of the multiplexer in the decide cycle.
   assign state  = bypass_q ? wb_word : state_rdata;
-  assign window = bypass_q ? wb_window_q : window_rdata;
+  assign window = window_macro_q ? window_rdata : wb_window_q;
 
-  assign sequence_value = op_feed_q ? sequence_b : sequence_a;
-  assign tag            = op_feed_q ? tag_b : tag_a;
-  assign retry          = op_feed_q ? retry_b : retry_a;
+  assign sequence_value = op_sequence_q;
 
   assign expected    = state[31:0];
   assign seen        = state[51:48];
@@ -398,16 +403,16 @@ module merger_flow_bank
   // A record that had to wait (rule 7) never parks on a retry: it closes the gap below its
   // lowest parked record or, with none below it, jumps E to itself.
   assign lookup     = (op_kind_q == OP_LOOKUP);
-  assign take_entry = lookup & (~entry_valid | ((entry_tag != tag) & stale & empty & ~occupied));
-  assign conflict   = lookup & entry_valid & (entry_tag != tag) & ~take_entry;
-  assign matched    = lookup & entry_valid & (entry_tag == tag);
+  assign take_entry = lookup & (~entry_valid | ((entry_tag != op_tag_q) & stale & empty & ~occupied));
+  assign conflict   = lookup & entry_valid & (entry_tag != op_tag_q) & ~take_entry;
+  assign matched    = lookup & entry_valid & (entry_tag == op_tag_q);
   assign duplicate  = matched & (below | (in_window & window_bit));
   assign fresh      = matched & ~duplicate;
   assign direct     = fresh & at_expected;
-  assign park       = fresh & ~at_expected & in_window & ~ring_full & ~retry;
-  assign hold       = fresh & ~at_expected & ~park & ~retry;
-  assign close      = fresh & ~at_expected & ~park & retry & parked_below;
-  assign jump       = fresh & ~at_expected & ~park & retry & ~parked_below;
+  assign park       = fresh & ~at_expected & in_window & ~ring_full & ~op_retry_q;
+  assign hold       = fresh & ~at_expected & ~park & ~op_retry_q;
+  assign close      = fresh & ~at_expected & ~park & op_retry_q & parked_below;
+  assign jump       = fresh & ~at_expected & ~park & op_retry_q & ~parked_below;
   assign advance    = (op_kind_q == OP_RELEASE) & window[0];
   assign closure    = (op_kind_q == OP_TIMEOUT) & ~window[0] & ~empty;
   assign expire     = (op_kind_q == OP_SWEEP) & entry_valid & ~expired & stale & empty & ~occupied;
@@ -427,22 +432,24 @@ module merger_flow_bank
     end
   end
 
+  // The result kind is registered one-hot, so the units that act on it need no decoder
+  // behind the long wires from the bank.
   always_comb begin
-    next_kind = RES_NONE;
+    next_kind = 8'd0;
     if (take_entry | direct | jump) begin
-      next_kind = RES_DIRECT;
+      next_kind[RES_DIRECT] = 1'b1;
     end else if (conflict | duplicate) begin
-      next_kind = RES_DROP;
+      next_kind[RES_DROP] = 1'b1;
     end else if (park) begin
-      next_kind = RES_PARK;
+      next_kind[RES_PARK] = 1'b1;
     end else if (hold | close) begin
-      next_kind = RES_WAIT;
+      next_kind[RES_WAIT] = 1'b1;
     end else if (op_kind_q == OP_FLOW_READ) begin
-      next_kind = RES_REPLY;
+      next_kind[RES_REPLY] = 1'b1;
     end else if (advance) begin
-      next_kind = RES_RELEASE;
+      next_kind[RES_RELEASE] = 1'b1;
     end else if (op_kind_q == OP_RELEASE) begin
-      next_kind = RES_RELEASE_NOP;
+      next_kind[RES_RELEASE_NOP] = 1'b1;
     end
   end
 
@@ -499,10 +506,9 @@ module merger_flow_bank
   end
 
   // Updates, applied in the result cycle
-  // The record register still holds the record, so s + 1 and the tag are taken from it again.
-  assign result_sequence   = res_feed_q ? sequence_b : sequence_a;
-  assign result_tag        = res_feed_q ? tag_b : tag_a;
-  assign sequence_next     = result_sequence + 32'd1;
+  // The operation register is loaded again at the earliest at the end of the result cycle,
+  // so s + 1 and the tag are still taken from it here.
+  assign sequence_next     = op_sequence_q + 32'd1;
   assign res_lost          = res_jump_q ? res_distance_q : {27'd0, res_trailing_q};
   assign expected_stepped  = wb_expected_q + {27'd0, res_step_size_q};
   assign expected_finished = res_set_next_q ? sequence_next : (res_step_q ? expected_stepped : wb_expected_q);
@@ -528,7 +534,7 @@ module merger_flow_bank
   always_comb begin
     upper_finished = wb_upper_q;
     if (res_take_q) begin
-      upper_finished = {1'b1, 6'd0, result_tag, now};
+      upper_finished = {1'b1, 6'd0, op_tag_q, now};
     end else if (res_touch_q) begin
       upper_finished[3:0] = now;
     end else if (res_expire_q) begin

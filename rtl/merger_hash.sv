@@ -28,7 +28,6 @@ module merger_hash
   input  logic         park_a,
   input  logic         wait_a,
   input  logic [4:0]   park_slot_a,
-  input  logic         ring_grant_a,
   output logic         ring_request_a,
   output logic [7:0]   ring_address_a,
   output logic         pending_b,
@@ -42,7 +41,6 @@ module merger_hash
   input  logic         park_b,
   input  logic         wait_b,
   input  logic [4:0]   park_slot_b,
-  input  logic         ring_grant_b,
   output logic         ring_request_b,
   output logic [7:0]   ring_address_b,
   output logic         register_request,
@@ -104,8 +102,8 @@ module merger_hash
     leave_a = 1'b0;
     case (state_a_q)
       PENDING:  leave_a = ~half_rst_n;
-      FLIGHT:   leave_a = done_a | (park_a & ring_grant_a) | (wait_a & ~half_rst_n);
-      PARKING:  leave_a = ring_grant_a;
+      FLIGHT:   leave_a = done_a | (wait_a & ~half_rst_n);
+      PARKING:  leave_a = 1'b1;
       REGISTER: leave_a = register_done | ~half_rst_n;
       default:  leave_a = 1'b0;
     endcase
@@ -115,8 +113,8 @@ module merger_hash
     leave_b = 1'b0;
     case (state_b_q)
       PENDING:  leave_b = ~half_rst_n;
-      FLIGHT:   leave_b = done_b | (park_b & ring_grant_b) | (wait_b & ~half_rst_n);
-      PARKING:  leave_b = ring_grant_b;
+      FLIGHT:   leave_b = done_b | (wait_b & ~half_rst_n);
+      PARKING:  leave_b = (state_a_q != PARKING);
       default:  leave_b = 1'b0;
     endcase
   end
@@ -241,10 +239,12 @@ module merger_hash
   assign record_b  = data_b_q;
 
   // Park writes
-  // The ring port takes one write per cycle, so a park can wait a cycle for the other feed.
-  assign ring_request_a = ((state_a_q == FLIGHT) & park_a) | (state_a_q == PARKING);
-  assign ring_address_a = (state_a_q == PARKING) ? ring_address_a_q : {bank_a_q, park_slot_a};
-  assign ring_request_b = ((state_b_q == FLIGHT) & park_b) | (state_b_q == PARKING);
-  assign ring_address_b = (state_b_q == PARKING) ? ring_address_b_q : {bank_b_q, park_slot_b};
+  // A park decision is registered here before it crosses the die to the ring, so the ring
+  // port sees only registered requests. The port takes one write per cycle, feed A first,
+  // and a park of feed B can wait a cycle for feed A.
+  assign ring_request_a = (state_a_q == PARKING);
+  assign ring_address_a = ring_address_a_q;
+  assign ring_request_b = (state_b_q == PARKING);
+  assign ring_address_b = ring_address_b_q;
 
 endmodule

@@ -54,6 +54,9 @@ module merger_merge
   logic [3:0][DEPTH-1:0]                  write_q;
   logic [3:0][DEPTH-1:0]                  read_q;
   logic [3:0][COUNT_BITS-1:0]             used_q;
+  logic [3:0][COUNT_BITS-1:0]             used_next;
+  logic [3:0]                             credit_q;
+  logic [3:0]                             full_next;
   logic [3:0]                             head_ok_q;
   logic [3:0][3:0]                        beats_q;
   logic [3:0][DEPTH-1:0]                  select_q;
@@ -149,13 +152,26 @@ module merger_merge
     end
   end
 
+  // The credits are registered with the count, so the arbiter gets them straight from flops.
+  // Because the count never exceeds DEPTH, a path is full after this edge only when it is
+  // full and its count holds, or one short and it only gains. The late reserve from the
+  // arbiter then enters just the last gates.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      used_next[p] = used_q[p] + COUNT_BITS'(reserve[p]) - COUNT_BITS'(cancel[p]) - COUNT_BITS'(pop[p]);
+      full_next[p] = ((used_q[p] == COUNT_BITS'(DEPTH)) & (reserve[p] ? (cancel[p] ^ pop[p]) : ~(cancel[p] | pop[p])))
+                   | ((used_q[p] == COUNT_BITS'(DEPTH - 1)) & reserve[p] & ~cancel[p] & ~pop[p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
-        valid_q[p] <= '0;
-        write_q[p] <= DEPTH'(1);
-        read_q[p]  <= DEPTH'(1);
-        used_q[p]  <= '0;
+        valid_q[p]  <= '0;
+        write_q[p]  <= DEPTH'(1);
+        read_q[p]   <= DEPTH'(1);
+        used_q[p]   <= '0;
+        credit_q[p] <= 1'b1;
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
@@ -166,15 +182,25 @@ module merger_merge
         if (pop[p]) begin
           read_q[p] <= {read_q[p][DEPTH-2:0], read_q[p][DEPTH-1]};
         end
-        used_q[p] <= used_q[p] + COUNT_BITS'(reserve[p]) - COUNT_BITS'(cancel[p]) - COUNT_BITS'(pop[p]);
+        used_q[p]   <= used_next[p];
+        credit_q[p] <= ~full_next[p];
       end
     end
   end
 
-  assign direct_a_credit = (used_q[0] != COUNT_BITS'(DEPTH));
-  assign direct_b_credit = (used_q[1] != COUNT_BITS'(DEPTH));
-  assign release_credit  = (used_q[2] != COUNT_BITS'(DEPTH));
-  assign reply_credit    = (used_q[3] != COUNT_BITS'(DEPTH));
+  // The registered credit always matches the count.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (rst_n) begin
+        assert (credit_q[p] == (used_q[p] != COUNT_BITS'(DEPTH)));
+      end
+    end
+  end
+
+  assign direct_a_credit = credit_q[0];
+  assign direct_b_credit = credit_q[1];
+  assign release_credit  = credit_q[2];
+  assign reply_credit    = credit_q[3];
 
   // Decision order
   always_ff @(posedge clk) begin
@@ -253,14 +279,14 @@ module merger_merge
   assign head_ok = head_valid & {1'b1, ~blocked} & ~pop;
 
   // Timestamp order, ties to the lower path number
+  // Only the six pairs with p < q are compared, since head q beats head p exactly when head
+  // p does not beat head q.
   always_comb begin
     beats = '0;
     for (int p = 0; p < 4; p++) begin
       for (int q = 0; q < 4; q++) begin
         if (p < q) begin
           beats[p][q] = (head_time[p] <= head_time[q]);
-        end else if (p > q) begin
-          beats[p][q] = (head_time[p] < head_time[q]);
         end
       end
     end
@@ -285,7 +311,10 @@ module merger_merge
     for (int p = 0; p < 4; p++) begin
       winner[p] = available[p];
       for (int q = 0; q < 4; q++) begin
-        if (q != p && available[q] && !beats_q[p][q]) begin
+        if (p < q && available[q] && !beats_q[p][q]) begin
+          winner[p] = 1'b0;
+        end
+        if (p > q && available[q] && beats_q[q][p]) begin
           winner[p] = 1'b0;
         end
       end

@@ -14,8 +14,7 @@ package merger_pkg;
   localparam logic [2:0] OP_TIMEOUT   = 3'd3;
   localparam logic [2:0] OP_SWEEP     = 3'd4;
 
-  // Bank results, one cycle after the decision
-  localparam logic [2:0] RES_NONE        = 3'd0;
+  // Bank results, one cycle after the decision, as bit positions of a one-hot kind
   localparam logic [2:0] RES_DIRECT      = 3'd1;
   localparam logic [2:0] RES_PARK        = 3'd2;
   localparam logic [2:0] RES_DROP        = 3'd3;

@@ -2,7 +2,9 @@
 // All eight rings share four 256x128 data macros and one 256x64 descriptor macro at address
 // {bank, slot}. Park writes from the record registers take the port first. A released record
 // waits in a short queue, in decision order, until the port is free, and its read data goes
-// straight into the release staging path of the merge in the cycle after the read.
+// straight into the release staging path of the merge in the cycle after the read. Every
+// control input of the port is a register, and the slot free goes back to the banks from a
+// register, because the banks sit 100 to 300 um away from the ring.
 module merger_release
   import merger_pkg::*;
 #(
@@ -18,8 +20,6 @@ module merger_release
   input  logic [7:0]                      park_address_b,
   input  logic [7:0]                      park_index_b,
   input  logic [511:0]                    record_b,
-  output logic                            park_grant_a,
-  output logic                            park_grant_b,
   input  logic                            push_valid,
   input  logic [7:0]                      push_address,
   input  logic [7:0]                      push_index,
@@ -47,6 +47,7 @@ module merger_release
 
   logic                  read_valid_q;
   logic [ORDER_BITS-1:0] read_order_q;
+  logic [7:0]            free_address_q;
 
   logic                  park;
   logic                  read;
@@ -61,8 +62,6 @@ module merger_release
   // verilator lint_on UNUSEDSIGNAL
 
   // Ring port
-  assign park_grant_a = park_request_a;
-  assign park_grant_b = park_request_b & ~park_request_a;
   assign park         = park_request_a | park_request_b;
   assign read         = ~park & entry_valid_q[read_pointer_q];
 
@@ -141,12 +140,14 @@ module merger_release
 
   always_ff @(posedge clk) begin
     if (read) begin
-      read_order_q <= entry_order_q[read_pointer_q];
+      read_order_q   <= entry_order_q[read_pointer_q];
+      free_address_q <= entry_address_q[read_pointer_q];
     end
   end
 
-  assign free_valid   = read;
-  assign free_address = entry_address_q[read_pointer_q];
+  // The slot is freed in the bank one cycle after its read.
+  assign free_valid   = read_valid_q;
+  assign free_address = free_address_q;
 
   assign out_valid = read_valid_q;
   assign out_flow  = descriptor_rdata[FLOW_BITS-1:0];
