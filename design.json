@@ -21,28 +21,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_half_n", "active": "low", "sync": false},
-    {"port": "rst_qtr_n", "active": "low", "sync": false}
+    {
+      "port": "rst_half_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_qtr_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "merger_tb",
-    "files": ["tb/merger_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/merger_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=cases +cases=tests/cases/window.hex",
+      "+test=cases +cases=tests/cases/timeout.hex",
+      "+test=cases +cases=tests/cases/config.hex",
+      "+test=cases +cases=tests/cases/export.hex",
+      "+test=random +seed=1",
+      "+test=reset_half +seed=1",
+      "+test=reset_qtr +seed=1",
+      "+test=reset_core +seed=1 +verilator+rand+reset+1",
+      "+test=reset_all +seed=2 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=takeover +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/merger_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_feed_rate_permille", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_feed_rate_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
