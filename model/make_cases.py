@@ -1,0 +1,798 @@
+#!/usr/bin/env python3
+"""Directed cases for merger_tb, with their expected results from the reference model."""
+
+import os
+import sys
+
+from merger_model import (
+    COUNTER_ADDRESS, COUNTERS, CONFIG_FLOW, MASK32, Merger, OP_FLOW_READ, OP_READ, OP_WRITE,
+    REG_ID, REG_TICK_CYCLES, REG_TIMEOUT, flow_entry, flow_for_entry,
+)
+
+OP_SEND = 0x01
+OP_BEAT = 0x02
+OP_WAIT = 0x03
+OP_WAIT_TICKS = 0x04
+OP_DRAIN = 0x05
+OP_READY = 0x06
+OP_CONFIG = 0x07
+OP_EXPECT = 0x08
+OP_CHECK = 0x09
+OP_CASE = 0x0A
+OP_RESET = 0x0B
+OP_RATE = 0x0C
+OP_END = 0xFF
+
+FEED_A = 0
+FEED_B = 1
+PERIOD_PS = 941
+
+
+def command(op, feed=0, a=0, b=0, body=0):
+    return (op << 248) | (feed << 240) | ((a & MASK32) << 208) | ((b & 0xFFFF) << 192) | body
+
+
+def header(flow, seq, timestamp):
+    return (flow & 0xFFFF) | ((seq & MASK32) << 32) | ((timestamp & ((1 << 64) - 1)) << 64)
+
+
+class CaseFile:
+    """Commands of one file, applied to the model as they are written."""
+
+    def __init__(self, name, title):
+        self.name = name
+        self.title = title
+        self.words = []
+        self.model = Merger()
+        self.timestamp = 1 << 40
+        self.case_number = 0
+        self.export_mark = 0
+        self.used_entries = set()
+        self.in_flight = (set(), set())
+        self.comments = []
+
+    # flows
+
+    def flow(self, bank=None, index=None, tag=None):
+        """A flow ID on an entry that no earlier case used."""
+        for candidate in range(1, 0xFFFF):
+            flow = (candidate * 0x9E37 + 0x1234) & 0xFFFF
+            if flow == CONFIG_FLOW:
+                continue
+            b, i, t = flow_entry(flow)
+            if (b, i) in self.used_entries:
+                continue
+            if bank is not None and b != bank:
+                continue
+            if index is not None and i != index:
+                continue
+            if tag is not None and t != tag:
+                continue
+            self.used_entries.add((b, i))
+            return flow
+        raise ValueError("no free entry")
+
+    def partner(self, flow, tag):
+        """Another flow ID on the same entry, with another tag."""
+        bank, index, own = flow_entry(flow)
+        assert tag != own
+        return flow_for_entry(bank, index, tag)
+
+    # commands
+
+    def emit(self, word):
+        self.words.append(word)
+
+    def begin(self, comment):
+        self.case_number += 1
+        self.emit(command(OP_CASE, a=self.case_number))
+        self.comments.append("case %d: %s" % (self.case_number, comment))
+        self.export_mark = len(self.model.exports)
+        for name in COUNTERS.values():
+            self.config(OP_WRITE, COUNTER_ADDRESS[name], 0)
+
+    def next_timestamp(self):
+        self.timestamp += 1
+        return self.timestamp
+
+    def order_after_other_feed(self, feed, flow):
+        """Drain first when the other feed still has a record of this flow in flight,
+        because the model decides records in command order."""
+        if flow in self.in_flight[1 - feed]:
+            self.drain()
+        self.in_flight[feed].add(flow)
+
+    def send(self, feed, flow, seq, timestamp=None):
+        self.order_after_other_feed(feed, flow)
+        if timestamp is None:
+            timestamp = self.next_timestamp()
+        self.emit(command(OP_SEND, feed, body=header(flow, seq, timestamp)))
+        self.model.record(feed, header(flow, seq, 0))
+
+    def send_config_on_b(self, opcode, address):
+        body = CONFIG_FLOW | (opcode << 16) | (self.next_timestamp() << 64) | (address << 128)
+        self.emit(command(OP_SEND, FEED_B, body=body))
+        self.model.record(FEED_B, body)
+
+    def beat(self, feed, flow, seq, half, last, timestamp):
+        self.order_after_other_feed(feed, flow)
+        self.emit(command(OP_BEAT, feed, a=half, b=int(last), body=header(flow, seq, timestamp)))
+        self.model.beat(feed, (header(flow, seq, 0), half), last)
+
+    def wait(self, cycles):
+        self.emit(command(OP_WAIT, a=cycles))
+
+    def wait_ticks(self, ticks):
+        self.emit(command(OP_WAIT_TICKS, a=ticks))
+        for _ in range(ticks):
+            self.model.tick()
+
+    def drain(self, quiet=300):
+        self.emit(command(OP_DRAIN, a=quiet))
+        self.in_flight = (set(), set())
+
+    def ready(self, mode, permille=1000):
+        self.emit(command(OP_READY, mode, a=permille))
+        self.model.set_export_ready(mode != 0)
+
+    def config(self, opcode, address, data=0, check_flow=False, wait=True):
+        record = CONFIG_FLOW | (opcode << 16) | (address << 128) | ((data & MASK32) << 160)
+        error, value, state, window = self.model.config(record)
+        body = (data & MASK32) | (value << 32) | (error << 64) | (1 << 65) | (int(not wait) << 67)
+        if opcode == OP_FLOW_READ:
+            body &= ~(1 << 65)
+            if check_flow:
+                body |= 1 << 66
+                body |= (state & MASK32) << 96
+                body |= ((state >> 32) & 0xFFFF) << 128
+                body |= ((state >> 52) & 0x1F) << 144
+                body |= ((state >> 63) & 1) << 149
+                body |= (window & MASK32) << 160
+        self.emit(command(OP_CONFIG, a=opcode, b=address, body=body))
+
+    def read_flow(self, flow):
+        self.config(OP_FLOW_READ, flow, check_flow=True)
+
+    def reset_qtr(self, offset_ps, length, condition=0):
+        self.emit(command(OP_RESET, 4, a=offset_ps, b=length, body=condition))
+
+    def rate(self, on):
+        self.emit(command(OP_RATE, int(on)))
+
+    def check(self, counters=True):
+        """Drain, then compare exports and counters with the model."""
+        self.drain()
+        for flow, seq in self.model.exports[self.export_mark:]:
+            self.emit(command(OP_EXPECT, body=header(flow, seq, 0)))
+        self.export_mark = len(self.model.exports)
+        self.emit(command(OP_CHECK))
+        if counters:
+            for name in COUNTERS.values():
+                self.config(OP_READ, COUNTER_ADDRESS[name])
+
+    def write(self, folder):
+        path = os.path.join(folder, self.name)
+        with open(path, "w") as out:
+            out.write("// Generated by model/make_cases.py; do not edit. %s\n" % self.title)
+            for line in self.comments:
+                out.write("// %s\n" % line)
+            for word in self.words + [command(OP_END)]:
+                out.write("%064x\n" % word)
+        return path
+
+
+def new_file(name, title):
+    return CaseFile(name, title)
+
+
+# ---------------------------------------------------------------- window rules
+
+def window_cases():
+    c = new_file("window.hex", "Window rules, ring, duplicates and sequence wrap.")
+
+    c.begin("in-order records, copies on B, a record below the first one")
+    x = c.flow()
+    for seq in (10, 11, 12):
+        c.send(FEED_A, x, seq)
+    c.drain()
+    for seq in (10, 11, 12, 9):
+        c.send(FEED_B, x, seq)
+    c.check()
+    c.read_flow(x)
+
+    c.begin("gap filled by feed B (example in the specification)")
+    x = c.flow()
+    c.send(FEED_A, x, 99)
+    for seq in (101, 102, 103):
+        c.send(FEED_A, x, seq)
+    c.drain()
+    c.read_flow(x)
+    c.send(FEED_B, x, 100)
+    c.check()
+    c.read_flow(x)
+
+    c.begin("duplicate of a parked record, then the gap fills")
+    x = c.flow()
+    c.send(FEED_A, x, 0)
+    c.send(FEED_A, x, 2)
+    c.send(FEED_A, x, 5)
+    c.drain()
+    c.send(FEED_B, x, 2)
+    c.send(FEED_B, x, 5)
+    c.drain()
+    c.send(FEED_B, x, 1)
+    c.drain()
+    c.send(FEED_B, x, 3)
+    c.send(FEED_B, x, 4)
+    c.check()
+    c.read_flow(x)
+
+    bank = 3
+    c.begin("gap filler finds the ring full (R2-1: X holds 3 slots, Z the other 29)")
+    x = c.flow(bank=bank)
+    z = c.flow(bank=bank)
+    c.send(FEED_A, x, 99)
+    for seq in (101, 102, 103):
+        c.send(FEED_A, x, seq)
+    c.send(FEED_A, z, 0)
+    for seq in range(2, 31):
+        c.send(FEED_A, z, seq)
+    c.drain()
+    c.read_flow(x)
+    c.read_flow(z)
+    c.send(FEED_B, x, 100)
+    c.drain()
+    c.read_flow(x)
+    c.send(FEED_B, z, 1)
+    c.check()
+    c.read_flow(x)
+    c.read_flow(z)
+
+    # the same start, then a record above E with the ring full
+    bank = 5
+    c.begin("record above E with the ring full (second example in the specification)")
+    x = c.flow(bank=bank)
+    z = c.flow(bank=bank)
+    c.send(FEED_A, x, 99)
+    for seq in (101, 102, 103):
+        c.send(FEED_A, x, seq)
+    c.send(FEED_A, z, 0)
+    for seq in range(2, 31):
+        c.send(FEED_A, z, seq)
+    c.drain()
+    c.send(FEED_A, x, 105)
+    c.drain()
+    c.read_flow(x)
+    c.send(FEED_B, x, 100)
+    c.send(FEED_B, x, 104)
+    c.drain()
+    c.send(FEED_B, z, 1)
+    c.check()
+    c.read_flow(x)
+    c.read_flow(z)
+
+    bank = 6
+    c.begin("new flow with the ring full: a record in the window jumps")
+    w = c.flow(bank=bank)
+    z = c.flow(bank=bank)
+    y = c.flow(bank=bank)
+    c.send(FEED_A, z, 0)
+    for seq in range(2, 32):
+        c.send(FEED_A, z, seq)
+    c.send(FEED_A, y, 0)
+    c.send(FEED_A, y, 2)
+    c.send(FEED_A, y, 3)
+    c.drain()
+    c.send(FEED_A, w, 0)
+    c.drain()
+    c.send(FEED_A, w, 2)
+    c.drain()
+    c.send(FEED_A, w, 3)
+    c.drain()
+    c.send(FEED_B, z, 1)
+    c.send(FEED_B, y, 1)
+    c.check()
+    c.read_flow(w)
+    c.read_flow(y)
+
+    c.begin("record far beyond the window with a parked record below it (DR-12)")
+    x = c.flow()
+    c.send(FEED_A, x, 99)
+    c.send(FEED_A, x, 101)
+    c.drain()
+    c.send(FEED_A, x, 141)
+    c.drain()
+    c.send(FEED_B, x, 100)
+    c.send(FEED_B, x, 120)
+    c.check()
+    c.read_flow(x)
+
+    c.begin("record beyond the window with two parked runs below it")
+    x = c.flow()
+    c.send(FEED_A, x, 0)
+    for seq in (2, 3, 5):
+        c.send(FEED_A, x, seq)
+    c.drain()
+    c.send(FEED_A, x, 40)
+    c.send(FEED_A, x, 41)
+    c.check()
+    c.read_flow(x)
+
+    c.begin("record exactly 32 beyond E")
+    x = c.flow()
+    c.send(FEED_A, x, 1000)
+    c.send(FEED_A, x, 1032)
+    c.send(FEED_A, x, 1031)
+    c.send(FEED_A, x, 1033)
+    c.check()
+    c.read_flow(x)
+
+    c.begin("sequence wrap at 2^32 and the half-range boundary")
+    x = c.flow()
+    c.send(FEED_A, x, 0xFFFFFFFD)
+    c.send(FEED_A, x, 0xFFFFFFFF)
+    c.send(FEED_A, x, 0x00000001)
+    c.drain()
+    c.read_flow(x)
+    c.send(FEED_B, x, 0xFFFFFFFE)
+    c.drain()
+    c.send(FEED_B, x, 0x00000000)
+    c.drain()
+    c.send(FEED_A, x, 0xFFFFFFF0)
+    c.send(FEED_A, x, 0x80000001)
+    c.drain()
+    c.send(FEED_B, x, 0x00000002)
+    c.send(FEED_B, x, 0x80000002)
+    c.drain()
+    c.config(OP_READ, COUNTER_ADDRESS["LOST"])
+    c.send(FEED_A, x, 0x00000002)
+    c.drain()
+    c.config(OP_READ, COUNTER_ADDRESS["LOST"])
+    c.send(FEED_A, x, 0x80000001)
+    c.check()
+    c.read_flow(x)
+
+    c.begin("every bank: ring full, gap filler, jump with the ring full, far record, loss saturation")
+    per_bank = []
+    for bank in range(8):
+        per_bank.append((bank, c.flow(bank=bank), c.flow(bank=bank), c.flow(bank=bank)))
+    for bank, x, z, y in per_bank:
+        c.send(FEED_A, x, 99)
+        for seq in (101, 102, 103):
+            c.send(FEED_A, x, seq)
+        c.send(FEED_A, z, 0)
+        for seq in range(2, 31):
+            c.send(FEED_A, z, seq)
+    c.drain()
+    for bank, x, z, y in per_bank:
+        c.send(FEED_A, y, 10)
+        c.send(FEED_A, y, 15)
+    c.drain()
+    for bank, x, z, y in per_bank:
+        c.send(FEED_B, x, 100)
+    c.drain()
+    for bank, x, z, y in per_bank:
+        c.send(FEED_A, z, 1)
+        c.send(FEED_B, x, 106)
+        c.send(FEED_B, x, 108)
+    c.drain()
+    for bank, x, z, y in per_bank:
+        c.send(FEED_A, x, 150)
+        c.send(FEED_A, y, 15 + 0x7FFFFFFF)
+    c.check()
+    for bank, x, z, y in per_bank:
+        c.read_flow(x)
+        c.read_flow(y)
+        c.read_flow(z)
+
+    c.begin("parked records across the wrap, filled in reverse")
+    x = c.flow()
+    c.send(FEED_A, x, 0xFFFFFFF0)
+    for seq in range(0xFFFFFFF0 + 31, 0xFFFFFFF0, -1):
+        c.send(FEED_B, x, seq & MASK32)
+    c.check()
+    c.read_flow(x)
+
+    return c
+
+
+# ---------------------------------------------------------------- time, conflicts
+
+def timeout_cases():
+    c = new_file("timeout.hex", "Timeouts, table conflicts, takeover and the time code wrap.")
+
+    c.begin("short tick and timeout")
+    c.config(OP_WRITE, REG_TICK_CYCLES, 1024)
+    c.config(OP_WRITE, REG_TIMEOUT, 2)
+
+    c.begin("gap closed by timeout")
+    x = c.flow()
+    c.send(FEED_A, x, 0)
+    c.send(FEED_A, x, 2)
+    c.send(FEED_A, x, 3)
+    c.drain()
+    c.wait_ticks(4)
+    c.send(FEED_B, x, 1)
+    c.send(FEED_B, x, 4)
+    c.check()
+    c.read_flow(x)
+
+    c.begin("three gaps closed by repeated timeouts")
+    x = c.flow()
+    c.send(FEED_A, x, 0)
+    for seq in (2, 4, 5, 7):
+        c.send(FEED_A, x, seq)
+    c.drain()
+    c.read_flow(x)
+    c.wait_ticks(4)
+    c.send(FEED_B, x, 1)
+    c.send(FEED_B, x, 3)
+    c.send(FEED_B, x, 8)
+    c.check()
+    c.read_flow(x)
+
+    c.begin("two flows on one entry with B lagging (DR-03)")
+    g = c.flow()
+    f = c.partner(g, (flow_entry(g)[2] + 7) % 32)
+    c.send(FEED_A, g, 40)
+    c.drain()
+    c.send(FEED_A, f, 7)
+    c.drain()
+    c.send(FEED_B, g, 40)
+    c.drain()
+    c.send(FEED_B, f, 7)
+    c.drain()
+    c.read_flow(g)
+    c.send(FEED_A, g, 41)
+    c.drain()
+    c.wait_ticks(5)
+    c.send(FEED_A, f, 8)
+    c.drain()
+    c.send(FEED_A, g, 42)
+    c.drain()
+    c.send(FEED_B, f, 8)
+    c.send(FEED_B, g, 42)
+    c.check()
+    c.read_flow(f)
+
+    c.begin("takeover blocked while the old flow has parked records (R2-4)")
+    x = c.flow()
+    y = c.partner(x, (flow_entry(x)[2] + 3) % 32)
+    c.send(FEED_A, x, 99)
+    for seq in range(101, 111):
+        c.send(FEED_A, x, seq)
+    c.drain()
+    c.ready(0)
+    c.wait_ticks(5)
+    c.send(FEED_A, y, 500)
+    c.wait(400)
+    c.ready(1)
+    c.drain()
+    c.read_flow(x)
+    c.wait_ticks(5)
+    c.send(FEED_A, y, 501)
+    c.check()
+    c.read_flow(y)
+
+    c.begin("time code wrap: a long-dead flow gives way at once (R2-5)")
+    c.config(OP_WRITE, REG_TIMEOUT, 4)
+    x = c.flow()
+    y = c.partner(x, (flow_entry(x)[2] + 11) % 32)
+    for seq in range(4):
+        c.send(FEED_A, x, seq)
+    c.drain()
+    c.wait_ticks(17)
+    c.send(FEED_A, y, 1000)
+    c.send(FEED_A, y, 1001)
+    c.check()
+    c.read_flow(y)
+
+    c.begin("time code wrap at 16 ticks, then the old flow is the conflict")
+    x = c.flow()
+    y = c.partner(x, (flow_entry(x)[2] + 13) % 32)
+    for seq in range(4):
+        c.send(FEED_A, x, seq)
+    c.drain()
+    c.wait_ticks(16)
+    c.send(FEED_B, y, 7)
+    c.drain()
+    c.send(FEED_A, x, 4)
+    c.check()
+    c.read_flow(y)
+
+    c.begin("a flow idle for less than its timeout keeps its entry")
+    c.config(OP_WRITE, REG_TIMEOUT, 6)
+    x = c.flow()
+    y = c.partner(x, (flow_entry(x)[2] + 5) % 32)
+    c.send(FEED_A, x, 20)
+    c.drain()
+    c.wait_ticks(3)
+    c.send(FEED_A, y, 1)
+    c.drain()
+    c.send(FEED_A, x, 21)
+    c.check()
+    c.read_flow(x)
+
+    c.begin("TIMEOUT lowered below the age of parked records closes the gap at once")
+    c.config(OP_WRITE, REG_TIMEOUT, 7)
+    x = c.flow()
+    c.send(FEED_A, x, 50)
+    c.send(FEED_A, x, 53)
+    c.send(FEED_A, x, 54)
+    c.drain()
+    c.wait_ticks(3)
+    c.read_flow(x)
+    c.config(OP_WRITE, REG_TIMEOUT, 2)
+    c.wait(300)
+    c.read_flow(x)
+    c.send(FEED_B, x, 52)
+    c.send(FEED_B, x, 55)
+    c.check()
+
+    c.begin("flow reads during the idle time do not keep an entry")
+    c.config(OP_WRITE, REG_TIMEOUT, 2)
+    x = c.flow()
+    y = c.partner(x, (flow_entry(x)[2] + 9) % 32)
+    c.send(FEED_A, x, 8)
+    c.drain()
+    for _ in range(4):
+        c.wait_ticks(1)
+        c.read_flow(x)
+    c.send(FEED_A, y, 3)
+    c.check()
+    c.read_flow(y)
+
+    c.begin("every ring slot of every bank holds a record that times out")
+    c.config(OP_WRITE, REG_TIMEOUT, 4)
+    flows = [c.flow(bank=bank) for bank in range(8) for _ in range(32)]
+    for n, flow in enumerate(flows):
+        c.send(n % 2, flow, 0)
+        c.send(n % 2, flow, 2)
+    c.drain()
+    for bank in range(8):
+        c.read_flow(flows[32 * bank])
+    c.wait_ticks(6)
+    c.check()
+    for bank in range(8):
+        c.read_flow(flows[32 * bank + 31])
+
+    c.begin("tick and timeout back to their reset values")
+    c.config(OP_WRITE, REG_TICK_CYCLES, 4096)
+    c.config(OP_WRITE, REG_TIMEOUT, 4)
+    c.check()
+    return c
+
+
+# ---------------------------------------------------------------- configuration, framing
+
+def config_cases():
+    c = new_file("config.hex", "Configuration requests and replies, feed B requests, framing errors.")
+
+    c.begin("register map")
+    c.config(OP_READ, REG_ID)
+    c.config(OP_READ, REG_TICK_CYCLES)
+    c.config(OP_READ, REG_TIMEOUT)
+    c.config(OP_WRITE, REG_TICK_CYCLES, 5)
+    c.config(OP_WRITE, REG_TICK_CYCLES, 0x12345)
+    c.config(OP_READ, REG_TICK_CYCLES)
+    c.config(OP_WRITE, REG_TICK_CYCLES, 0xFFFF)
+    c.config(OP_WRITE, REG_TICK_CYCLES, 1023)
+    c.config(OP_WRITE, REG_TICK_CYCLES, 4096)
+    c.config(OP_WRITE, REG_TIMEOUT, 0)
+    c.config(OP_READ, REG_TIMEOUT)
+    c.config(OP_WRITE, REG_TIMEOUT, 7)
+    c.config(OP_WRITE, REG_TIMEOUT, 9)
+    c.config(OP_WRITE, REG_TIMEOUT, 4)
+    for address in (0x0003, 0x000F, 0x0019, 0x0100, 0xFFFF):
+        c.config(OP_READ, address)
+        c.config(OP_WRITE, address, 0x55)
+    for opcode in (0x0000, 0x0004, 0x8001, 0xFFFF):
+        c.config(opcode, REG_ID)
+    c.config(OP_WRITE, REG_ID, 0x12345678)
+    c.config(OP_READ, REG_ID)
+    c.check()
+
+    c.begin("requests back to back, each reply after every earlier request")
+    for address, data in ((REG_TIMEOUT, 3), (REG_TICK_CYCLES, 2000), (REG_TIMEOUT, 5),
+                          (REG_TICK_CYCLES, 1500), (REG_TIMEOUT, 0), (REG_TICK_CYCLES, 4096),
+                          (REG_TIMEOUT, 4)):
+        c.config(OP_WRITE, address, data, wait=False)
+        c.config(OP_READ, REG_TIMEOUT, wait=False)
+        c.config(OP_READ, REG_TICK_CYCLES, wait=False)
+    c.config(OP_WRITE, COUNTER_ADDRESS["CONFIG_B"], 0, wait=False)
+    c.config(0x0005, REG_ID, wait=False)
+    c.config(OP_READ, REG_ID, wait=False)
+    c.check()
+
+    c.begin("counters count, read back and clear on write")
+    x = c.flow()
+    c.send(FEED_A, x, 5)
+    c.send(FEED_A, x, 7)
+    c.drain()
+    c.send(FEED_B, x, 5)
+    c.send(FEED_B, x, 7)
+    c.send(FEED_B, x, 4)
+    c.drain()
+    c.config(OP_READ, COUNTER_ADDRESS["DUPLICATES"])
+    c.config(OP_READ, COUNTER_ADDRESS["PARKED"])
+    c.config(OP_WRITE, COUNTER_ADDRESS["DUPLICATES"], 0x1234)
+    c.config(OP_READ, COUNTER_ADDRESS["DUPLICATES"])
+    c.send(FEED_B, x, 6)
+    c.check()
+
+    c.begin("flow reads: unused entry, parked window, other tag")
+    x = c.flow()
+    c.read_flow(x)
+    c.send(FEED_A, x, 300)
+    c.send(FEED_A, x, 302)
+    c.send(FEED_A, x, 310)
+    c.drain()
+    c.read_flow(x)
+    c.read_flow(c.partner(x, (flow_entry(x)[2] + 1) % 32))
+    c.send(FEED_B, x, 301)
+    c.send(FEED_B, x, 303)
+    c.drain()
+    for seq in range(304, 310):
+        c.send(FEED_B, x, seq)
+    c.check()
+    c.read_flow(x)
+
+    c.begin("configuration records on feed B are dropped and counted")
+    c.send_config_on_b(OP_READ, REG_ID)
+    c.send_config_on_b(OP_WRITE, REG_TIMEOUT)
+    c.drain()
+    c.config(OP_READ, REG_TIMEOUT)
+    c.check()
+
+    c.begin("bad last on A, good copy on B (DR-09)")
+    x = c.flow()
+    c.send(FEED_A, x, 4)
+    c.drain()
+    t5 = c.next_timestamp()
+    t6 = c.next_timestamp()
+    c.beat(FEED_A, x, 5, 0, False, t5)
+    c.beat(FEED_A, x, 5, 1, False, t5)
+    c.beat(FEED_A, x, 6, 0, False, t6)
+    c.beat(FEED_A, x, 6, 1, True, t6)
+    c.drain()
+    c.read_flow(x)
+    c.send(FEED_B, x, 4)
+    c.send(FEED_B, x, 5)
+    c.send(FEED_B, x, 6)
+    c.check()
+    c.read_flow(x)
+
+    c.begin("lone beat 1 on A, beat 0 twice on B")
+    x = c.flow()
+    c.send(FEED_A, x, 70)
+    c.drain()
+    t = c.next_timestamp()
+    c.beat(FEED_A, x, 71, 1, True, t)
+    c.beat(FEED_A, x, 71, 0, False, t)
+    c.beat(FEED_A, x, 71, 1, True, t)
+    c.drain()
+    t = c.next_timestamp()
+    c.beat(FEED_B, x, 72, 0, False, t)
+    c.beat(FEED_B, x, 72, 0, False, t)
+    c.beat(FEED_B, x, 72, 1, True, t)
+    c.check()
+    c.read_flow(x)
+
+    c.begin("requests between records of one flow")
+    x = c.flow()
+    for seq in range(8):
+        c.send(FEED_A, x, seq)
+        c.config(OP_READ, REG_ID)
+    c.read_flow(x)
+    c.check()
+    return c
+
+
+# ---------------------------------------------------------------- export
+
+def export_cases():
+    c = new_file("export.hex", "Export backpressure, rate with ready high, and rst_qtr_n.")
+
+    flows_a = [c.flow() for _ in range(8)]
+    flows_b = [c.flow() for _ in range(8)]
+    next_seq = {flow: 1000 * n for n, flow in enumerate(flows_a + flows_b)}
+
+    def backlog(count):
+        for n in range(count):
+            for feed, flows in ((FEED_A, flows_a), (FEED_B, flows_b)):
+                flow = flows[n % len(flows)]
+                c.send(feed, flow, next_seq[flow])
+                next_seq[flow] += 1
+
+    c.begin("export_ready random at 30 percent")
+    c.ready(2, 300)
+    backlog(60)
+    c.check(counters=False)
+    c.ready(1)
+    c.check()
+
+    c.begin("rst_qtr_n while a record is offered and not taken (DR-06)")
+    c.ready(0)
+    backlog(4)
+    c.wait(200)
+    c.reset_qtr(2000, 8, condition=2)
+    c.wait(100)
+    c.ready(1)
+    c.check(counters=False)
+    c.ready(0)
+    backlog(4)
+    c.wait(200)
+    c.reset_qtr(400, 30, condition=2)
+    c.wait(60)
+    c.ready(1)
+    c.check()
+
+    c.begin("one record per clk_qtr cycle with ready high, across rst_qtr_n (R2-2)")
+    c.ready(0)
+    backlog(150)
+    c.wait(100)
+    c.ready(1)
+    c.wait(40)
+    c.rate(True)
+    c.wait(300)
+    c.rate(False)
+    c.reset_qtr(1700, 8)
+    c.wait(60)
+    c.rate(True)
+    c.wait(300)
+    c.rate(False)
+    c.check()
+
+    c.begin("rst_qtr_n falling just before a clk_qtr edge that completes a transfer (R2-3)")
+    c.ready(0)
+    backlog(80)
+    c.wait(100)
+    c.ready(1)
+    c.wait(40)
+    for offset in (300, 100, 50, 600, 1200, 2500, 3500):
+        c.reset_qtr(offset, 8, condition=1)
+        c.wait(30)
+    c.check()
+
+    c.begin("rst_qtr_n with ready toggling")
+    c.ready(2, 500)
+    backlog(40)
+    c.wait(50)
+    for offset in (300, 900, 1800, 2900):
+        c.reset_qtr(offset, 9)
+        c.wait(25)
+    c.ready(1)
+    c.check()
+
+    c.begin("gap filled on B while the record before the gap waits in staging (DR-02)")
+    x = c.flow()
+    y = c.flow()
+    c.send(FEED_A, x, 99)
+    c.drain()
+    c.ready(0)
+    early = c.next_timestamp()
+    c.send(FEED_A, y, 5)
+    c.send(FEED_A, x, 100)
+    c.send(FEED_A, x, 102)
+    c.send(FEED_A, x, 103)
+    c.wait(100)
+    c.send(FEED_B, x, 101, timestamp=early - 1000)
+    c.wait(200)
+    c.ready(1)
+    c.check()
+    c.read_flow(x)
+    return c
+
+
+def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.normpath(os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    os.makedirs(folder, exist_ok=True)
+    for build in (window_cases, timeout_cases, config_cases, export_cases):
+        case_file = build()
+        print("%s: %d cases, %d commands" % (case_file.write(folder), case_file.case_number,
+                                              len(case_file.words)))
+
+
+if __name__ == "__main__":
+    main()
