@@ -2,10 +2,15 @@ include = "signoff/merger.limits.toml"
 design = "design.json"
 patience = 4
 
+# -D flow=build/ci_check -D final=3_place judges an earlier database while working
+[vars]
+flow = "build/flow"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/merger/base/1_synth.v"
-odb = "build/flow/results/asap7/merger/base/6_final.odb"
-gds = "build/flow/results/asap7/merger/base/6_final.gds"
+synth = "$flow/results/asap7/merger/base/1_2_yosys.v"
+odb = "$flow/results/asap7/merger/base/$final.odb"
+gds = "$flow/results/asap7/merger/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,3 +34,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_half_n", "rst_qtr_n"]
+modes = ["func"]
+reason = "the feed and export resets are asynchronous pins, synchronized on assertion and release in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clock_reset.u_core_sync.stage_q"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released by its three-stage synchronizer"
