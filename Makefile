@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 ROOT := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 PYTHON ?= python3
 
 # design sources
@@ -46,9 +46,11 @@ $(1): $(3)
 endef
 
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc
-FLOORPLAN_INPUTS := flow/floorplan.py flow/layout.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS := flow/floorplan.py flow/layout.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
+  flow/fastroute.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/global_connect.tcl
-CTS_INPUTS := flow/post_cts.tcl constraints/func.sdc
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
+GRT_INPUTS := flow/global_connect.tcl
 ROUTE_INPUTS := flow/global_connect.tcl
 FINAL_INPUTS := flow/layer_rc.tcl
 
@@ -61,8 +63,10 @@ $(eval $(call stage,place,$(PLACE_INPUTS),floorplan,$(RESULTS)/3_place.odb,\
   $$(ORFS) do-place))
 $(eval $(call stage,cts,$(CTS_INPUTS),place,$(RESULTS)/4_cts.odb,\
   $$(ORFS) do-cts))
-$(eval $(call stage,route,$(ROUTE_INPUTS),cts,$(RESULTS)/5_route.odb,\
-  $$(ORFS) do-route))
+$(eval $(call stage,grt,$(GRT_INPUTS),cts,$(RESULTS)/5_1_grt.odb,\
+  $$(ORFS) do-5_1_grt))
+$(eval $(call stage,route,$(ROUTE_INPUTS),grt,$(RESULTS)/5_route.odb,\
+  $$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,final,$(FINAL_INPUTS),route,$(RESULTS)/6_final.gds,\
   $$(ORFS) do-finish do-gds))
 
@@ -89,6 +93,21 @@ check-flow:
 check-floorplan:
 	$(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.log
 
+# hand-off views from the final database: LEF, netlist, SPEF, and per corner the Liberty
+# model and the SDC of each mode, each corner in a session of its own
+VIEWS := $(FLOW_DIR)/views
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+  VIEW_OUT=$(VIEWS)
+
+.PHONY: views
+views: final
+	mkdir -p $(VIEWS)
+	$(VIEW_ENV) VIEW_MODE=func VIEW_CORNER=ss VIEW_FIRST=1 openroad -exit -no_splash scripts/handoff_views.tcl
+	$(VIEW_ENV) VIEW_MODE=func VIEW_CORNER=ff openroad -exit -no_splash scripts/handoff_views.tcl
+	$(VIEW_ENV) VIEW_MODE=shift VIEW_CORNER=ss openroad -exit -no_splash scripts/handoff_views.tcl
+	$(VIEW_ENV) VIEW_MODE=shift VIEW_CORNER=ff openroad -exit -no_splash scripts/handoff_views.tcl
+	cp $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(VIEWS)/
+
 # layout picture of the placed database
 .PHONY: picture
 picture:
@@ -101,9 +120,31 @@ picture:
 model:
 	bash model/murphi/run.sh
 
-.PHONY: test
-test:
-	@echo "test: no testbench target yet"; exit 1
+# The README's test command, run by CI: function checks, the reset simulation, then the
+# flow through placement with its gates.
+.PHONY: test test-function
+test: test-function ci-flow
+	signoff run signoff/merger.toml -D flow=$(FLOW_DIR) -D final=3_place --only size,structure,crossings \
+	  --out build/signoff/logic
+
+test-function:
+	signoff run signoff/merger.toml --only lock,design,bench,mutants --out build/signoff/function
+	bash tests/reset_sim/run.sh
+
+# Sign-off from a clean checkout: the flow to GDS, the signoff command, then the project's
+# own scripts (scan shift, reset simulation, clock report per mode and corner). Every part
+# runs; the target fails if any of them does.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run signoff/merger.toml || status=1; \
+	$(PYTHON) scripts/scan_shift/scan_shift.py --odb $(RESULTS)/6_final.odb --work build/scan_shift || status=1; \
+	bash tests/reset_sim/run.sh || status=1; \
+	for mode in func shift; do for corner in ss ff; do \
+	  CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_MODE=$$mode \
+	  CLOCK_CORNER=$$corner openroad -exit -no_splash -threads 4 scripts/clock_report.tcl || status=1; \
+	done; done; \
+	exit $$status
 
 .PHONY: clean-flow
 clean-flow:
@@ -111,5 +152,5 @@ clean-flow:
 
 .PHONY: help
 help:
-	@echo "targets: synth floorplan place cts route final flow ci-flow check-flow check-floorplan picture model test clean-flow"
+	@echo "targets: synth floorplan place cts grt route final views flow ci-flow check-flow check-floorplan picture model test clean-flow"
 	@echo "options: NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR)"

@@ -27,13 +27,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # mode
 # Functional mode selects the divided clocks at the muxes and bypasses nothing.
 set_case_analysis 0 [get_ports test_mode]
-# Scan enable is off in functional mode. The flow sets MERGER_SCAN_EN_FREE so that the
-# shift paths through the scan inputs are timed at clk_core and get hold repair. The
-# enable itself then reaches 20,000 SE pins. It changes only between shift and capture,
-# with tester cycles to spare, so the flow does not time it against one core period.
+# The flow sets MERGER_SCAN_EN_FREE so that the shift paths through the scan inputs are
+# timed at clk_core and get hold repair; sign-off reads this file without it.
 if {![info exists ::env(MERGER_SCAN_EN_FREE)]} {
+  # Scan enable is off in functional mode.
   set_case_analysis 0 [get_ports scan_en]
 } else {
+  # With the enable free, it would be timed as a clk_core input into 20,000 SE pins and
+  # 302 clock gate SE pins. It changes only between shift and capture, with tester cycles
+  # to spare, and neither mode times it (0 here, 1 in shift), so the flow cuts it too.
   set_false_path -from [get_ports scan_en]
 }
 

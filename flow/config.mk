@@ -36,10 +36,10 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(MERGER_ROOT)/flow/pdn.tcl
+# ORFS sources the global-route settings at the floorplan and keeps them in the database.
+export FASTROUTE_TCL = $(MERGER_ROOT)/flow/fastroute.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
 
 # place
 export PLACE_DENSITY = 0.62
@@ -50,12 +50,23 @@ export POST_GLOBAL_PLACE_TCL = $(MERGER_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(MERGER_ROOT)/flow/global_connect.tcl
 
 # cts
+export PRE_CTS_TCL = $(MERGER_ROOT)/flow/pre_cts.tcl
+# SLVT clock buffers: the core tree is deep (302 clock gates, 20,000 registers) and its
+# insertion delay is limited to 350 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repair margins, also used after global routing. Every one of the 20,000 scan shift paths
+# is short, so each picosecond of hold margin costs buffers by the thousand: 20 ps gave
+# 21,336 hold endpoints and stopped at 23,332 buffers (runs/r06).
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
 export POST_CTS_TCL = $(MERGER_ROOT)/flow/post_cts.tcl
 export MERGER_SDC = $(SDC_FILE)
 
-# route
+# grt
 export POST_GLOBAL_ROUTE_TCL = $(MERGER_ROOT)/flow/global_connect.tcl
+
+# route
 
 # final
 export PRE_FINAL_REPORT_TCL = $(MERGER_ROOT)/flow/layer_rc.tcl

@@ -17,11 +17,18 @@ r03b  RTL, long bank paths registered  placement    -575.9     -236.7      n/a  
 r03c  r03b, arbiter, merge, bypass     placement    -568.9     -174.4      n/a     n/a       n/a    0.0 ps after repair
 r04   r03 with planted faults          own check    n/a        n/a         n/a     n/a       n/a    check fails, exit 1
 r05   r03 placement                    tree (stop)  -870.7     -1152.5     22,643  n/a       n/a    stopped in repair
+r06   r03 placement                    tree (stop)  -633.2     -737.4      -214.8  n/a       n/a    23,332 hold buffers
+r07   r03 placement                    tree         -160.6     -55.7       -45.7   n/a       n/a    119,073 cells
+r08   r07 tree (t4)                    global (st)  n/a        n/a         n/a     36,453    n/a    stopped, 6,448 gcells
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
-(see its record); its hold figure is a count of failing endpoints. Global-route overflow and
-DRC have no figure yet: no run has reached global routing or the deck.
+(see its record); its hold figure is a count of failing endpoints. From r06 on, WNS, TNS and
+hold are after the tree with propagated clocks and placement parasitics, worst over SS and
+FF; r06's are before repair (it stopped in hold repair), r07's after a setup repair of the
+worst 10% of endpoints and a full hold repair. Hold is the worst hold slack in ps. r08's
+overflow is the total over capacity after 25 of the router's iterations; DRC has no figure
+yet, since no run has reached detailed routing.
 
 Records:
 
@@ -31,6 +38,10 @@ Records:
 * r03b-rtl-timing.rst: the long bank paths registered in the RTL (r03b, r03c)
 * r04-floorplan-check-faults.rst: the own floorplan check failing on a planted bad database
 * r05-first-tree.rst: the first tree, stopped; the scan enable was timed against one core period
+* r06-tree-structure.rst: the divider's delay chain, the roots, the root trim and the hold margin
+* r07-tree-repair.rst: the tree with repair, four ways of clocking the SRAMs, tree figures
+* r08-global-route.rst: first global route, stopped with overflow in the ring column
 
 Pictures: img/place.png (r03, placed; macros brown, cells blue, feed pins green, export pins
-magenta, clock, reset and test pins yellow), drawn by ``make picture``.
+magenta, clock, reset and test pins yellow), drawn by ``make picture``; img/grt_congestion.png
+(r08, overflowing gcells in red over the macros), drawn by scripts/congestion_image.py.
