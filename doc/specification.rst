@@ -1158,7 +1158,8 @@ the records sent, exported and lost. Each run is selected by a plusarg and ends 
        (limit 20).
    * - ``+test=cases +cases=tests/cases/window.hex``
      - window rules, ring, duplicates, both examples above, review case R2-1, DR-12, d = 32,
-       sequence wrap and the 2^31 boundary
+       sequence wrap and the 2^31 boundary, two new flows of one bank in one cycle, and both
+       feeds waiting under rule 7 for one flow (either decision order accepted)
    * - ``+test=cases +cases=tests/cases/timeout.hex``
      - timeouts, DR-03, review cases R2-4 and R2-5, TIMEOUT lowered below slot ages, flow
        reads that must not refresh seen

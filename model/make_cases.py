@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Directed cases for merger_tb, with their expected results from the reference model."""
 
+import copy
 import os
 import sys
 
@@ -21,6 +22,8 @@ OP_CHECK = 0x09
 OP_CASE = 0x0A
 OP_RESET = 0x0B
 OP_RATE = 0x0C
+OP_OUTCOME = 0x0D
+OP_OUTCOMES_END = 0x0E
 OP_END = 0xFF
 
 FEED_A = 0
@@ -72,6 +75,13 @@ class CaseFile:
             return flow
         raise ValueError("no free entry")
 
+    def claim(self, flow):
+        """A given flow ID, whose entry no earlier case used."""
+        entry = flow_entry(flow)[:2]
+        assert entry not in self.used_entries, "entry of flow %04x already used" % flow
+        self.used_entries.add(entry)
+        return flow
+
     def partner(self, flow, tag):
         """Another flow ID on the same entry, with another tag."""
         bank, index, own = flow_entry(flow)
@@ -108,6 +118,13 @@ class CaseFile:
             timestamp = self.next_timestamp()
         self.emit(command(OP_SEND, feed, body=header(flow, seq, timestamp)))
         self.model.record(feed, header(flow, seq, 0))
+
+    def send_together(self, records):
+        """Records offered at the same clk_half edge; the model decides them later, in an
+        order given to outcomes()."""
+        for feed, flow, seq in records:
+            self.emit(command(OP_SEND, feed, body=header(flow, seq, self.next_timestamp())))
+            self.in_flight[feed].add(flow)
 
     def send_config_on_b(self, opcode, address):
         body = CONFIG_FLOW | (opcode << 16) | (self.next_timestamp() << 64) | (address << 128)
@@ -169,6 +186,30 @@ class CaseFile:
         if counters:
             for name in COUNTERS.values():
                 self.config(OP_READ, COUNTER_ADDRESS[name])
+
+    def outcomes(self, orders, flows):
+        """Drain, then accept exactly one of the outcomes that the model gives for each
+        order of decisions (records as in send_together). The model goes on with the first."""
+        self.drain()
+        models = []
+        for order in orders:
+            model = copy.deepcopy(self.model)
+            for feed, flow, seq in order:
+                model.record(feed, header(flow, seq, 0))
+            models.append(model)
+        for number, model in enumerate(models, 1):
+            self.emit(command(OP_OUTCOME, number, a=len(models)))
+            self.model = model
+            for flow, seq in model.exports[self.export_mark:]:
+                self.emit(command(OP_EXPECT, body=header(flow, seq, 0)))
+            self.emit(command(OP_CHECK))
+            for name in COUNTERS.values():
+                self.config(OP_READ, COUNTER_ADDRESS[name])
+            for flow in flows:
+                self.read_flow(flow)
+        self.emit(command(OP_OUTCOMES_END))
+        self.model = models[0]
+        self.export_mark = len(self.model.exports)
 
     def write(self, folder):
         path = os.path.join(folder, self.name)
@@ -392,6 +433,50 @@ def window_cases():
         c.send(FEED_B, x, seq & MASK32)
     c.check()
     c.read_flow(x)
+
+    # Both new flows start at 15, so a decision that took the other entry's pending word
+    # would drop the second record as a duplicate.
+    for lag, (f, h) in enumerate(((0x0001, 0x0009), (0x0011, 0x0019), (0x0021, 0x0029))):
+        c.begin("new flows on two entries of bank 1, H %d clk_half edges after F" % lag)
+        f = c.claim(f)
+        h = c.claim(h)
+        c.send(FEED_B, f, 15)
+        if lag:
+            c.wait(2 * lag)
+        c.send(FEED_A, h, 15)
+        c.drain()
+        c.send(FEED_A, f, 16)
+        c.send(FEED_B, h, 16)
+        c.check()
+        c.read_flow(f)
+        c.read_flow(h)
+
+    # The bank alternates the retries of the two waiting records, and which comes first
+    # is not visible at the ports, so both outcomes are accepted.
+    for lag in range(2):
+        bank = 1 + lag
+        c.begin("records of one flow waiting on both feeds with the ring full (R2-1), "
+                "B %d clk_half edges later" % lag)
+        f = c.flow(bank=bank)
+        h = c.flow(bank=bank)
+        assert not any(c.model.rings[bank])
+        c.send(FEED_A, f, 100)
+        c.send(FEED_B, f, 100)
+        for seq in range(103, 133):
+            c.send(FEED_B, f, seq)
+        for seq in (10, 12, 13):
+            c.send(FEED_A, h, seq)
+            c.send(FEED_B, h, seq)
+        c.drain()
+        assert c.model.ring_full(bank)
+        c.read_flow(f)
+        waiting_a = (FEED_A, f, 102)
+        waiting_b = (FEED_B, f, 133)
+        c.send_together([waiting_a])
+        if lag:
+            c.wait(2 * lag)
+        c.send_together([waiting_b])
+        c.outcomes([[waiting_b, waiting_a], [waiting_a, waiting_b]], [f, h])
 
     return c
 

@@ -360,6 +360,13 @@
   logic [255:0] case_words [CASE_WORDS];
 
   task automatic compare_case(input int number);
+    int mismatches;
+    export_mismatches(number, 1'b1, mismatches);
+    case_exports.delete();
+    case_expect.delete();
+  endtask
+
+  task automatic export_mismatches(input int number, input logic report, output int mismatches);
     logic [15:0] flows [$];
     logic seen_flow [logic [15:0]];
     logic [31:0] got [$];
@@ -372,12 +379,15 @@
       seen_flow[case_expect[i][47:32]] = 1'b1;
       flows.push_back(case_expect[i][47:32]);
     end
+    mismatches = 0;
     foreach (flows[n]) begin
       got.delete();
       want.delete();
       foreach (case_exports[i]) if (case_exports[i][47:32] == flows[n]) got.push_back(case_exports[i][31:0]);
       foreach (case_expect[i]) if (case_expect[i][47:32] == flows[n]) want.push_back(case_expect[i][31:0]);
       if (got.size() != want.size()) begin
+        mismatches++;
+        if (!report) continue;
         fail($sformatf("case %0d flow %h: %0d records exported, %0d expected", number, flows[n],
                        got.size(), want.size()));
         foreach (got[i]) if (i < 40) $display("  exported %h", got[i]);
@@ -385,12 +395,11 @@
         continue;
       end
       foreach (got[i]) if (got[i] != want[i]) begin
-        fail($sformatf("case %0d flow %h: record %0d is %h, expected %h", number, flows[n], i, got[i], want[i]));
+        mismatches++;
+        if (report) fail($sformatf("case %0d flow %h: record %0d is %h, expected %h", number, flows[n], i, got[i], want[i]));
         break;
       end
     end
-    case_exports.delete();
-    case_expect.delete();
   endtask
 
   // Requests marked to go without waiting are checked when the case next drains.
@@ -418,24 +427,37 @@
   endtask
 
   task automatic check_config_reply(input logic [255:0] word, input logic [511:0] reply);
+    int mismatches;
+    reply_mismatches(word, reply, 1'b1, mismatches);
+  endtask
+
+  task automatic reply_mismatches(input logic [255:0] word, input logic [511:0] reply,
+                                  input logic report, output int mismatches);
     logic [15:0] opcode;
     logic [15:0] address;
     logic [191:0] body;
     body = word[191:0];
     opcode = word[223:208];
     address = word[207:192];
-    if (reply[31] !== body[64])
-      fail($sformatf("request %h at %h: error bit %b, expected %b", opcode, address, reply[31], body[64]));
-    if (body[65] && reply[191:160] !== body[63:32])
-      fail($sformatf("request %h at %h: value %h, expected %h", opcode, address, reply[191:160], body[63:32]));
+    mismatches = 0;
+    if (reply[31] !== body[64]) begin
+      mismatches++;
+      if (report) fail($sformatf("request %h at %h: error bit %b, expected %b", opcode, address, reply[31], body[64]));
+    end
+    if (body[65] && reply[191:160] !== body[63:32]) begin
+      mismatches++;
+      if (report) fail($sformatf("request %h at %h: value %h, expected %h", opcode, address, reply[191:160], body[63:32]));
+    end
     if (body[66]) begin
       logic [63:0] state;
       state = reply[255:192];
       if (state[63] !== body[149] || (body[149] && (state[31:0] !== body[127:96] || state[47:32] !== body[143:128]
-          || state[56:52] !== body[148:144] || reply[287:256] !== body[191:160])))
-        fail($sformatf("flow %h: valid %b E %h loss %h tag %h window %h; expected %b %h %h %h %h", address,
+          || state[56:52] !== body[148:144] || reply[287:256] !== body[191:160]))) begin
+        mismatches++;
+        if (report) fail($sformatf("flow %h: valid %b E %h loss %h tag %h window %h; expected %b %h %h %h %h", address,
                        state[63], state[31:0], state[47:32], state[56:52], reply[287:256],
                        body[149], body[127:96], body[143:128], body[148:144], body[191:160]));
+      end
     end
     if (opcode == OP_WRITE && address == REG_TICK_CYCLES && !reply[31]) tick_cycles_now = int'(reply[175:160]);
     if (opcode == OP_WRITE && address == REG_TIMEOUT && !reply[31]) timeout_now = int'(reply[162:160]);
@@ -468,6 +490,90 @@
     end else begin
       pulse_resets(mask, offset, length, length, length);
     end
+  endtask
+
+  // Where the order of two decisions is free, the file lists one block of expectations per
+  // allowed order. Their requests are sent once, from the first block, and the case passes
+  // when every expectation of exactly one block holds.
+  task automatic case_outcomes(inout int pc, input int number);
+    logic [255:0] blocks [$][$];
+    logic [511:0] replies [$];
+    logic [511:0] reply;
+    logic [255:0] sent [$];
+    logic [31:0] request;
+    logic [255:0] word;
+    int count;
+    int mismatches;
+    int total;
+    int matched [$];
+    int requests;
+
+    count = int'(case_words[pc][239:208]);
+    for (int k = 0; k < count; k++) begin
+      logic [255:0] block [$];
+      if (case_words[pc][255:248] != 8'h0D || int'(case_words[pc][247:240]) != k + 1) begin
+        fail($sformatf("case file word %0d: outcome %0d of %0d expected", pc, k + 1, count));
+        finish_run();
+      end
+      pc++;
+      while (case_words[pc][255:248] != 8'h0D && case_words[pc][255:248] != 8'h0E) begin
+        if (!(case_words[pc][255:248] inside {8'h07, 8'h08, 8'h09})) begin
+          fail($sformatf("case file word %0d: operation %h inside an outcome", pc, case_words[pc][255:248]));
+          finish_run();
+        end
+        block.push_back(case_words[pc]);
+        pc++;
+      end
+      blocks.push_back(block);
+    end
+    if (case_words[pc][255:248] != 8'h0E) begin
+      fail($sformatf("case file word %0d: end of outcomes expected", pc));
+      finish_run();
+    end
+
+    foreach (blocks[0][i]) if (blocks[0][i][255:248] == 8'h07) begin
+      config_send(blocks[0][i][223:208], blocks[0][i][207:192], blocks[0][i][31:0], request);
+      config_wait(request, reply);
+      replies.push_back(reply);
+      sent.push_back(blocks[0][i]);
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      matched.delete();
+      for (int k = 0; k < count; k++) begin
+        total = 0;
+        requests = 0;
+        case_expect.delete();
+        foreach (blocks[k][i]) begin
+          word = blocks[k][i];
+          case (word[255:248])
+            8'h07: begin
+              if (requests >= replies.size() || word[223:192] != sent[requests][223:192]) begin
+                fail($sformatf("case %0d: outcome %0d reads other registers than outcome 1", number, k + 1));
+                finish_run();
+              end
+              reply_mismatches(word, replies[requests], pass == 1, mismatches);
+              requests++;
+            end
+            8'h08: begin
+              case_expect.push_back({word[15:0], word[63:32]});
+              mismatches = 0;
+            end
+            default: export_mismatches(number, pass == 1, mismatches);
+          endcase
+          total += mismatches;
+        end
+        if (pass == 1) $display("case %0d: outcome %0d of %0d has %0d mismatches", number, k + 1, count, total);
+        if (total == 0) matched.push_back(k + 1);
+      end
+      if (pass == 0 && matched.size() == 1) begin
+        $display("case %0d: outcome %0d of %0d", number, matched[0], count);
+        break;
+      end
+      if (pass == 0) fail($sformatf("case %0d: %0d of %0d allowed outcomes match", number, matched.size(), count));
+    end
+    case_exports.delete();
+    case_expect.delete();
   endtask
 
   task automatic case_drain(input int quiet);
@@ -552,6 +658,7 @@
                              number, rate_check_misses, rate_check_edges));
           end
         end
+        8'h0D: case_outcomes(pc, number);
         8'hFF: break;
         default: begin
           fail($sformatf("case file word %0d has unknown operation %h", pc, op));
