@@ -18,8 +18,9 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-Figures below come from the commit this README lands with unless a run is named; run
-records are in [runs/](runs/README.rst).
+Function figures (bench, coverage, mutants) come from commit f6ed90c, whose RTL is that of
+0e1a9aa; layout figures name their run, and run records are in [runs/](runs/README.rst).
+Runs r06 to r08 used the r03 placement, from before the RTL timing fixes of r03c.
 
 Closed:
 
@@ -43,11 +44,15 @@ Open (see `signoff/pending`):
   ceiling of 100,000. MERGE_DEPTH is 3, the smallest depth that keeps full rate. The logic,
   not the merge depth, is what is large: the flow banks' slot searches and the lack of a
   MUX2 cell in ASAP7. `signoff`'s own size bar (1.5 times 100,000 synthesized cells) is met.
-* Clock tree. The tree is built and trimmed (run r06) but insertion delay is about 500 ps
-  against 350 ps on clk_core and 420 ps on the divided clocks, and hold repair is still being
-  sized. Skew, crossing skew and SLVT share have no figure from a finished tree yet.
-* Routing, GDS, IR drop, DRC, LVS, the full `signoff run` in both modes and the hand-off
-  views have not run. The design is not signed off, and the RTL is not frozen.
+* Clock tree. The tree stage runs with repair (run r07, on the r03 placement from before the
+  RTL timing fixes), but insertion delay misses on all three clocks, because the core tree
+  runs through 302 clock gates with up to 531 registers each; clk_qtr skew is about 100 ps
+  over the export registers on both notch edges. After the tree, the reset input bound fails
+  by about 200 ps because the 470 ps input delay counts from the mean clock arrival.
+* Global routing overflowed in the column between the ring macros and the notch (run r08);
+  the ring channels must widen. Detailed routing, GDS, IR drop, DRC, LVS, the full
+  `signoff run` in both modes and the hand-off views (`make views`) have not run. The design
+  is not signed off, and the RTL is not frozen.
 
 ## Targets against results
 
@@ -62,10 +67,12 @@ Open (see `signoff/pending`):
 | Starting utilization over the L, scan flops counted | 52% | 51.4% (52.4% placed) | r03 |
 | Outline | L, 1.6:1 box, notch 40% x 45% | die 339.12 x 213.84 um, notch 135.6 x 97.2 um (1.59:1) | r03 |
 | Synthesized cells | estimate about 50,000 placed | 97,841 synthesized, 101,282 placed | r03c |
-| SLVT share | at most 28% | 10.2% after synthesis | r02 |
+| SLVT share | at most 28% | 13.5% after the tree | r07 |
 | Scan chains | 16, one clock domain each | 16 (14 clk_core, 1 clk_half, 1 clk_qtr), 19,977 flops, shift simulation passes | CI placement |
-| Insertion delay clk_core / divided | 350 / 420 ps | about 500 ps, open | r06 |
-| Skew per domain and at the crossings | 80 ps | not measured on a finished tree | |
+| Insertion delay clk_core / clk_half / clk_qtr, SS | 350 / 420 / 420 ps | 577 / 510 / 610 ps, open | r07 (old placement r03, placement parasitics) |
+| Crossing skew clk_half / clk_qtr, SS | 80 ps | 34 / 105 ps, clk_qtr open | r07 |
+| Skew within clk_half / clk_qtr, SS | 80 ps | 15 / 99 ps, clk_qtr open | r07 |
+| Skew within clk_core, SS | 80 ps | 447 ps as measured against the divider flops on the raw port, open | r07 |
 | Setup and hold after routing, IR drop, DRC, LVS | signoff | not run | |
 
 ## Building and testing
@@ -77,8 +84,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/merger.toml --only lock,design,bench,mutants`, the four-state
 reset simulation (`tests/reset_sim/run.sh`), and then `make ci-flow`: the flow through
 placement, the flow's constraint gate (no unconstrained endpoint, no constraint that matches
-nothing, legal macros, every supply pin connected), the own floorplan and scan check, and
-`signoff run --early` on the placed database.
+nothing, legal macros, every supply pin connected), the own floorplan and scan check,
+`signoff run --early` on the placed database, and `size`, `structure` and `crossings` on it.
+From an empty build it took 29 minutes at six threads (commit 2a5e045).
 
 | Target | Does |
 |---|---|
