@@ -3,6 +3,9 @@
 source $::env(MERGER_FLOW_DIR)/floorplan/outline.tcl
 
 set ::layout(channel) 10.0
+# The ring macros' channels each take two macros' data pins (about 780) and the registers
+# beside them; 10 um overflowed in global routing (runs/r08).
+set ::layout(ring_channel) 26.0
 set ::layout(ring_gap) 2.0
 set ::layout(pin_window) 20.0
 set ::layout(bank_gap_max) 12.0
@@ -26,7 +29,7 @@ lassign [master_size fakeram_256x128] ::layout(ring_w) ::layout(ring_h)
 set ::layout(bank_w) [expr {$::layout(window_w) + $::layout(channel) + $::layout(state_w)}]
 
 # ring on the south edge under the notch, from the east edge: two mirrored pairs, then the descriptor
-set ::layout(ring_x) [expr {$::layout(x1) - 5 * $::layout(ring_w) - 2 * $::layout(channel) - 2 * $::layout(ring_gap)}]
+set ::layout(ring_x) [expr {$::layout(x1) - 5 * $::layout(ring_w) - 2 * $::layout(ring_channel) - 2 * $::layout(ring_gap)}]
 
 # bank rows: the north row spans the core up to the notch, the south row stops short of the pin window
 set north_span [expr {$::layout(notch_x) - $::layout(x0)}]

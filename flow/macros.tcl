@@ -63,7 +63,7 @@ place_on_track [find_macro "u_release.u_desc_ram.u_macro"] $x $::layout(y0) MX 1
 set x [expr {$x + $::layout(ring_w) + $::layout(ring_gap)}]
 foreach {left right} {0 1 2 3} {
   place_on_track [find_macro "u_release.g_ring_data\[$left\].u_data_ram.u_macro"] $x $::layout(y0) R180 1 1
-  set x [expr {$x + $::layout(ring_w) + $::layout(channel)}]
+  set x [expr {$x + $::layout(ring_w) + $::layout(ring_channel)}]
   place_on_track [find_macro "u_release.g_ring_data\[$right\].u_data_ram.u_macro"] $x $::layout(y0) MX 0 1
   set x [expr {$x + $::layout(ring_w) + $::layout(ring_gap)}]
 }
