@@ -103,7 +103,8 @@ set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {[$pin_box yMax] + [ord::microns_to_dbu 3.0]}]
 set entry [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] u_clock_reset.clk_core_entry]
-set entry_net [odb::dbNet_create $block u_clock_reset.clk_core_entry]
+# The net takes a name of its own: a netlist cannot give an instance and a net one name.
+set entry_net [odb::dbNet_create $block u_clock_reset.clk_core_entry_net]
 $entry_net setSigType CLOCK
 foreach iterm $generator_pins {
   $iterm disconnect

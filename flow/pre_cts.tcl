@@ -62,6 +62,80 @@ foreach {name cell} {count_q[0]$_SDFF_PN0_ DFFHQNx2_ASAP7_75t_SL count_q[1]$_SDF
   [find_inst u_clock_reset.$name] swapMaster [[ord::get_db] findMaster $cell]
 }
 
+# clock gate groups
+# Synthesis gives one clock gate to each enable, and some drive 256 to 531 registers, so the
+# builder put three or four buffer levels under each gate and delayed every other branch to
+# the same depth (runs/r07). Each gate's registers are split by location into groups of at
+# most 32, with a copy of the gate for each group; every copy has the gate's clock, enable
+# and test enable, so each register sees the same gated clock. On the r09 placement this
+# took the core registers' mean arrival at SS from 470 to 404 ps (runs/r10).
+set group_size 32
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+
+proc split_group {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set count [llength $sorted]
+  set parts [expr {int(ceil(double($count) / $size))}]
+  set half [expr {int(ceil($parts / 2.0)) * $count / $parts}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_group [lrange $sorted $half end] $size]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  $gate swapMaster $gate_master
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set index 0
+  foreach group [split_group $sinks $group_size] {
+    if {$index > 0} {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr index
+  }
+}
+utl::info FLW 405 "[llength $gates] clock gates, $copies copies for groups of at most $group_size registers"
+
 # clock gates
 # The placer puts each clock gate by its enable logic, often far from the registers it
 # drives, so the tree would run a long wire into the gate and another out of it. Each gate

@@ -22,13 +22,14 @@ r07   r03 placement                    tree         -160.6     -55.7       -45.7
 r08   r07 tree (t4)                    global (st)  n/a        n/a         n/a     36,453    n/a    stopped, 6,448 gcells
 r09   RTL 0e1a9aa, 26 um channels      tree         -91.3      -0.45       -49.0   n/a       n/a    118,758 cells
 r09   r09 tree                         global (st)  n/a        n/a         n/a     20,238    n/a    stopped, 9,824 gcells
+r10   r09 placement, gate groups       tree         -23.7      -0.08       +5.0    n/a       n/a    115,090 cells
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
 (see its record); its hold figure is a count of failing endpoints. From r06 on, WNS, TNS and
 hold are after the tree with propagated clocks and placement parasitics, worst over SS and
 FF; r06's are before repair (it stopped in hold repair), r07's after a setup repair of the
-worst 10% of endpoints and a full hold repair, r09's after a full setup and hold repair. Hold is the worst hold slack in ps. r08's
+worst 10% of endpoints and a full hold repair, r09's and r10's after a full setup and hold repair. Hold is the worst hold slack in ps. r08's
 overflow is the total over capacity after 25 of the router's iterations, r09's after 50; DRC has no figure
 yet, since no run has reached detailed routing.
 
@@ -45,6 +46,8 @@ Records:
 * r08-global-route.rst: first global route, stopped with overflow in the ring column
 * r09-ring-channels.rst: current RTL through the tree with 26 um ring channels; global route
   stopped with overflow at the ring's west edge
+* r10-clock-gate-groups.rst: clock gates copied for groups of at most 32 registers; hold
+  meets, insertion still misses at SS; where the core insertion goes
 
 Pictures: img/place.png (r09, placed; macros brown, cells blue, feed pins green, export pins
 magenta, clock, reset and test pins yellow), drawn by ``make picture``; img/grt_congestion.png

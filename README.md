@@ -9,7 +9,7 @@ and configuration-reply records merge by timestamp onto a 512-bit export stream 
 The block is flat, in ASAP7, at clk_core = 1.0625 GHz with clk_half and clk_qtr divided on the
 block, 21 SRAM macros, and modes `func` and `shift`.
 
-![Placed layout, run r03](runs/img/place.png)
+![Placed layout, run r09](runs/img/place.png)
 
 The specification is [doc/specification.rst](doc/specification.rst); ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review table in
@@ -19,8 +19,10 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 ## Status
 
 Function figures (bench, coverage, mutants) come from commit f6ed90c, whose RTL is that of
-0e1a9aa; layout figures name their run, and run records are in [runs/](runs/README.rst).
-Runs r06 to r08 used the r03 placement, from before the RTL timing fixes of r03c.
+0e1a9aa and unchanged since; layout figures name their run, and run records are in
+[runs/](runs/README.rst). Runs r09 and r10 are the current RTL with the floorplan and tree
+scripts of the commit that records them (r09: 7b16d74; r10: the commit that adds
+runs/r10-clock-gate-groups.rst).
 
 Closed:
 
@@ -32,27 +34,33 @@ Closed:
 * The four-state reset simulation (`tests/reset_sim/run.sh`) passes.
 * Placement on the L-shaped polygon die with scan flops in 16 chains; the flow's constraint
   gate, the own floorplan and scan check, and `signoff run --early` pass on the placed
-  database. After placement and repair, setup at SS meets on every clock (run r03c, ideal
-  clocks, placement parasitics; figures through the SRAMs are estimates).
+  database (r09). After placement and repair, setup at SS met on every clock (run r03c,
+  ideal clocks, placement parasitics; figures through the SRAMs are estimates).
 * The scan shift simulation (`scripts/scan_shift/scan_shift.py`) passes through all 16 chains
   of the placed netlist.
+* Clock tree (r10, placement parasitics): skew within clk_half, clk_qtr and scan_clk and at
+  both crossings is within 80 ps at SS and FF; hold meets at SS and FF after repair with a
+  5 ps margin; SLVT share 13.4%.
 
 Open (see `signoff/pending`):
 
-* Size. The design synthesizes to 97,841 cells and places 101,282 instances before the clock
-  tree (run r03c), twice the specification's estimate of 50,000 and above the limits file's
-  ceiling of 100,000. MERGE_DEPTH is 3, the smallest depth that keeps full rate. The logic,
-  not the merge depth, is what is large: the flow banks' slot searches and the lack of a
-  MUX2 cell in ASAP7. `signoff`'s own size bar (1.5 times 100,000 synthesized cells) is met.
-* Clock tree. The tree stage runs with repair (run r07, on the r03 placement from before the
-  RTL timing fixes), but insertion delay misses on all three clocks, because the core tree
-  runs through 302 clock gates with up to 531 registers each; clk_qtr skew is about 100 ps
-  over the export registers on both notch edges. After the tree, the reset input bound fails
-  by about 200 ps because the 470 ps input delay counts from the mean clock arrival.
-* Global routing overflowed in the column between the ring macros and the notch (run r08);
-  the ring channels must widen. Detailed routing, GDS, IR drop, DRC, LVS, the full
-  `signoff run` in both modes and the hand-off views (`make views`) have not run. The design
-  is not signed off, and the RTL is not frozen.
+* Size. The design synthesizes to 97,841 cells and places 101,433 instances before the clock
+  tree (r09) and 115,090 after it (r10), twice the specification's estimate of 50,000 and above
+  the limits file's ceiling of 100,000. MERGE_DEPTH is 3, the smallest depth that keeps full
+  rate. The logic, not the merge depth, is what is large: the flow banks' slot searches and
+  the lack of a MUX2 cell in ASAP7. `signoff`'s own size bar (1.5 times 100,000 synthesized
+  cells) is met.
+* Clock tree (r10). Insertion delay misses at SS on all three clocks (463, 439 and 476 ps
+  against 350, 420 and 420) and meets at FF; the port wire to the generator in the middle of
+  the die and the mux take 100 ps, and each tree level 30 ps. clk_core skew reads 380 ps,
+  measured against the divider flops on the raw port. Setup after the tree's repair misses
+  by 23.7 ps. The reset inputs' 0.94 ns bound missed by 37 ps before repair, because the
+  input delay counts from the mean clock arrival.
+* Global routing overflows at the ring's west edge (r09: 20,238 tracks), where 2,265 nets
+  cross and only M6 runs over the macros; the 26 um ring channels cured the overflow of r08
+  inside the ring. Detailed routing, GDS, IR drop, DRC, LVS, the full `signoff run` in both
+  modes and the hand-off views (`make views`) have not run. The design is not signed off,
+  and the RTL is not frozen.
 
 ## Targets against results
 
@@ -66,13 +74,16 @@ Open (see `signoff/pending`):
 | Setup at SS after placement, clk_half / clk_qtr | within about 5% | no failing endpoint | r03c |
 | Starting utilization over the L, scan flops counted | 52% | 51.4% (52.4% placed) | r03 |
 | Outline | L, 1.6:1 box, notch 40% x 45% | die 339.12 x 213.84 um, notch 135.6 x 97.2 um (1.59:1) | r03 |
-| Synthesized cells | estimate about 50,000 placed | 97,841 synthesized, 101,282 placed | r03c |
-| SLVT share | at most 28% | 13.5% after the tree | r07 |
+| Synthesized cells | estimate about 50,000 placed | 97,841 synthesized, 101,433 placed, 115,090 after the tree | r09, r10 |
+| SLVT share | at most 28% | 13.4% after the tree | r10 |
 | Scan chains | 16, one clock domain each | 16 (14 clk_core, 1 clk_half, 1 clk_qtr), 19,977 flops, shift simulation passes | CI placement |
-| Insertion delay clk_core / clk_half / clk_qtr, SS | 350 / 420 / 420 ps | 577 / 510 / 610 ps, open | r07 (old placement r03, placement parasitics) |
-| Crossing skew clk_half / clk_qtr, SS | 80 ps | 34 / 105 ps, clk_qtr open | r07 |
-| Skew within clk_half / clk_qtr, SS | 80 ps | 15 / 99 ps, clk_qtr open | r07 |
-| Skew within clk_core, SS | 80 ps | 447 ps as measured against the divider flops on the raw port, open | r07 |
+| Insertion delay clk_core / clk_half / clk_qtr, SS | 350 / 420 / 420 ps | 463 / 439 / 476 ps, open | r10 (placement parasitics) |
+| Insertion delay clk_core / clk_half / clk_qtr, FF | 350 / 420 / 420 ps | 333 / 300 / 351 ps | r10 |
+| Crossing skew clk_half / clk_qtr, SS | 80 ps | 26 / 60 ps | r10 |
+| Skew within clk_half / clk_qtr / scan_clk, SS | 80 ps | 23 / 63 / 63 ps | r10 |
+| Skew within clk_core, SS | 80 ps | 380 ps as measured against the divider flops on the raw port, open | r10 |
+| Setup / hold after the tree and repair, worst of SS and FF | 0 | -23.7 / +5.0 ps | r10 (placement parasitics, estimate through the SRAMs) |
+| Global route overflow | 0 | 20,238 tracks, open | r09 |
 | Setup and hold after routing, IR drop, DRC, LVS | signoff | not run | |
 
 ## Building and testing
