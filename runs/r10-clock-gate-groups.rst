@@ -89,3 +89,11 @@ Verilog netlist cannot hold both. The net is now ``u_clock_reset.clk_core_entry_
 With that net renamed in a copy of the database, ``signoff run --only equiv`` passes (6 of
 6 items, 52 s, compared with scan_en = 0 and test_mode = 0): the gate copies are proved
 equal to the synthesized netlist's gates.
+
+Other checks on the tree database
+---------------------------------
+
+On the same copy (``-D final=4_cts``): ``structure`` (6 of 6), ``crossings`` (4 of 4),
+``placement`` (4 of 4), ``grid`` (7 of 7) and ``macros`` (15 of 15) pass. ``clocks`` cannot
+run before routing (no routed net to extract) and failed for that reason; the other checks
+were not run on this database.

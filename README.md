@@ -21,8 +21,7 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 Function figures (bench, coverage, mutants) come from commit f6ed90c, whose RTL is that of
 0e1a9aa and unchanged since; layout figures name their run, and run records are in
 [runs/](runs/README.rst). Runs r09 and r10 are the current RTL with the floorplan and tree
-scripts of the commit that records them (r09: 7b16d74; r10: the commit that adds
-runs/r10-clock-gate-groups.rst).
+scripts of the commit that records them (r09: 7b16d74; r10: 42d31dd).
 
 Closed:
 
@@ -40,7 +39,8 @@ Closed:
   of the placed netlist.
 * Clock tree (r10, placement parasitics): skew within clk_half, clk_qtr and scan_clk and at
   both crossings is within 80 ps at SS and FF; hold meets at SS and FF after repair with a
-  5 ps margin; SLVT share 13.4%.
+  5 ps margin; SLVT share 13.4%. On the tree database, `signoff run --only` equiv,
+  structure, crossings, placement, grid and macros pass (r10).
 
 Open (see `signoff/pending`):
 
