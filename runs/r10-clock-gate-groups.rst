@@ -88,7 +88,10 @@ the clock entry buffer and its net the same name (``u_clock_reset.clk_core_entry
 Verilog netlist cannot hold both. The net is now ``u_clock_reset.clk_core_entry_net``.
 With that net renamed in a copy of the database, ``signoff run --only equiv`` passes (6 of
 6 items, 52 s, compared with scan_en = 0 and test_mode = 0): the gate copies are proved
-equal to the synthesized netlist's gates.
+equal to the synthesized netlist's gates. The stage was then run again with the fixed
+script (42d31dd): the same figures to the last digit (WNS -23.68 ps, TNS -82.43 ps, hold
++5.00 ps, 8,065 hold buffers), and ``equiv`` and ``structure`` pass on that database as it
+stands (67 and 48 s).
 
 Other checks on the tree database
 ---------------------------------
