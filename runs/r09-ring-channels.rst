@@ -94,13 +94,27 @@ Cause, from the placed database:
   (236, 75) um, in the first ring channel, so the feed records and bank replies cross the
   west ring macros to reach them.
 
+Which logic crosses
+-------------------
+
+A second count on the placed database, by the named register or macro at each pin of the
+2,248 signal nets (clocks left out) that cross x = 216 um: east of the line, 370 pins belong
+to the merge's path entries (``u_merge.g_path``), 267 to its reply entries, 316 to the ring
+macros, 225 to the hash's record registers and 145 to feed A's ingress; west of it, 906 to
+the merge's path entries, 328 to the hash's records, 205 to the ingress entries and 48 to
+the descriptor macro. The rest are unnamed logic pins (3,634 east, 3,892 west). So the
+merge, the hash and the ingress are each split across the ring's west edge: the placer
+spread the central logic into the free space of the ring channels and the band above the
+ring, and their own wiring then has to cross the ring macros.
+
 Decided
 -------
 
 * The 26 um channels stay: the channels themselves no longer overflow.
 * Detailed routing does not start from this database.
-* Next floorplan change, to be judged at global routing: take the descriptor macro out of
-  the ring row and keep the region from x = 198 to the first data macro free of macros, so
-  that the crossing at the ring's west edge has M2 and M4 over its full height; or keep the
-  merge west of the ring with a region, so that only the ring data crosses. Either reruns
-  placement (48 minutes) and global routing.
+* Next floorplan change, to be judged at global routing: keep the central logic out of the
+  ring area (the ring channels and the band between the ring and the notch) with partial
+  placement blockages, so that only the ring's own registers sit there and only the ring's
+  data crosses its west edge. Taking the descriptor macro out of the ring row alone would
+  not help, since the nets would still cross data macro 0. Either change reruns placement
+  (48 minutes) and global routing.
