@@ -81,8 +81,9 @@ and x = 260 to 280. The notch is clear.
 Cause, from the placed database:
 
 * 2,265 nets cross the vertical line x = 216 um (the descriptor's east edge), 2,538 cross
-  x = 200 and 1,816 cross x = 236 (a count of nets whose pins lie on both sides;
-  /var/cache scripts, not committed). Most are unnamed logic nets; of the named ones, the
+  x = 200 and 1,816 cross x = 236, counting every net with pins on both sides, clock nets
+  too; without the clock nets, 2,248 cross x = 216 (``scripts/cut_nets.tcl``, with
+  ``CUT_ODB`` the placed database and ``CUT_X=216``). Most are unnamed logic nets; of the named ones, the
   ring data (``rdata`` 186, ``wdata`` 92), the feed records (``rec_data_a``/``_b``, 112),
   the descriptor data (48), the export data (37) and the merge's inputs (``record_a``,
   ``reply_entry``, 62).
@@ -97,8 +98,8 @@ Cause, from the placed database:
 Which logic crosses
 -------------------
 
-A second count on the placed database, by the named register or macro at each pin of the
-2,248 signal nets (clocks left out) that cross x = 216 um: east of the line, 370 pins belong
+``scripts/cut_nets.tcl`` on the placed database, by the named register or macro at each pin
+of the 2,248 signal nets (clocks left out) that cross x = 216 um: east of the line, 370 pins belong
 to the merge's path entries (``u_merge.g_path``), 267 to its reply entries, 316 to the ring
 macros, 225 to the hash's record registers and 145 to feed A's ingress; west of it, 906 to
 the merge's path entries, 328 to the hash's records, 205 to the ingress entries and 48 to
