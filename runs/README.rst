@@ -23,6 +23,7 @@ r08   r07 tree (t4)                    global (st)  n/a        n/a         n/a  
 r09   RTL 0e1a9aa, 26 um channels      tree         -91.3      -0.45       -49.0   n/a       n/a    118,758 cells
 r09   r09 tree                         global (st)  n/a        n/a         n/a     20,238    n/a    stopped, 9,824 gcells
 r10   r09 placement, gate groups       tree         -23.7      -0.08       +5.0    n/a       n/a    115,090 cells
+r11   r09 with a ring blockage         place (st)   n/a        n/a         n/a     n/a       n/a    1,000+ cells unplaced
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -48,6 +49,8 @@ Records:
   stopped with overflow at the ring's west edge
 * r10-clock-gate-groups.rst: clock gates copied for groups of at most 32 registers; hold
   meets, insertion still misses at SS; where the core insertion goes
+* r11-ring-blockage.rst: a partial placement blockage over the ring area, failed in detailed
+  placement, with little change in the demand across the ring's west edge
 
 Pictures: img/place.png (r09, placed; macros brown, cells blue, feed pins green, export pins
 magenta, clock, reset and test pins yellow), drawn by ``make picture``; img/grt_congestion.png

@@ -58,7 +58,8 @@ Open (see `signoff/pending`):
   input delay counts from the mean clock arrival.
 * Global routing overflows at the ring's west edge (r09: 20,238 tracks), where 2,265 nets
   cross and only M6 runs over the macros; the 26 um ring channels cured the overflow of r08
-  inside the ring. Detailed routing, GDS, IR drop, DRC, LVS, the full `signoff run` in both
+  inside the ring; a partial placement blockage over the ring (r11) did not reduce the
+  crossing. Detailed routing, GDS, IR drop, DRC, LVS, the full `signoff run` in both
   modes and the hand-off views (`make views`) have not run. The design is not signed off,
   and the RTL is not frozen.
 
