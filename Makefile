@@ -48,7 +48,7 @@ endef
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.py flow/layout.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
   flow/fastroute.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/global_connect.tcl
+PLACE_INPUTS := flow/east_region.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flow/global_connect.tcl
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
 GRT_INPUTS := flow/global_connect.tcl
 ROUTE_INPUTS := flow/global_connect.tcl

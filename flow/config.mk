@@ -46,7 +46,11 @@ export PLACE_DENSITY = 0.62
 # Timing-driven global placement aborts in OpenSTA (RequiredCmp::requiredsSave, assertion
 # in a worker thread) once the pins are fixed on the L, so timing is repaired after placement.
 export GPL_TIMING_DRIVEN = 0
+# The region under the notch (runs/r12): the ports are buffered in the hook, before it.
+export PRE_GLOBAL_PLACE_TCL = $(MERGER_ROOT)/flow/east_region.tcl
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(MERGER_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(MERGER_ROOT)/flow/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MERGER_ROOT)/flow/global_connect.tcl
 
 # cts
