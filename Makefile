@@ -50,7 +50,7 @@ FLOORPLAN_INPUTS := flow/floorplan.py flow/layout.tcl flow/pins.tcl flow/scan_sw
   flow/fastroute.tcl
 PLACE_INPUTS := flow/east_region.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flow/global_connect.tcl
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
-GRT_INPUTS := flow/global_connect.tcl
+GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl
 ROUTE_INPUTS := flow/global_connect.tcl
 FINAL_INPUTS := flow/layer_rc.tcl
 

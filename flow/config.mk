@@ -68,6 +68,7 @@ export POST_CTS_TCL = $(MERGER_ROOT)/flow/post_cts.tcl
 export MERGER_SDC = $(SDC_FILE)
 
 # grt
+export PRE_GLOBAL_ROUTE_TCL = $(MERGER_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MERGER_ROOT)/flow/global_connect.tcl
 
 # route

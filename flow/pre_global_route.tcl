@@ -1,0 +1,10 @@
+# Before global routing: less capacity held back on M6 and M7
+#
+# flow/fastroute.tcl holds back a quarter of every layer's tracks for the detailed router,
+# and the placer reads that too. Below the notch the ring macros block M1 to M4, so over
+# them M6 is the only horizontal layer, and the last overflow of runs/r12 stood there, over
+# the ring's west macros (x = 200 to 240 um, y = 40 to 85 um). M6 and M7 carry no cell pins,
+# so the detailed router needs little room of its own there: a tenth is held back instead.
+# Set here, at global routing only, so that placement keeps the stricter figure.
+
+set_global_routing_layer_adjustment M6-M7 0.10
