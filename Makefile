@@ -137,7 +137,7 @@ test-function:
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run signoff/merger.toml || status=1; \
+	signoff run signoff/merger.toml -D flow=$(FLOW_DIR) || status=1; \
 	$(PYTHON) scripts/scan_shift/scan_shift.py --odb $(RESULTS)/6_final.odb --work build/scan_shift || status=1; \
 	bash tests/reset_sim/run.sh || status=1; \
 	for mode in func shift; do for corner in ss ff; do \
