@@ -24,15 +24,19 @@ r09   RTL 0e1a9aa, 26 um channels      tree         -91.3      -0.45       -49.0
 r09   r09 tree                         global (st)  n/a        n/a         n/a     20,238    n/a    stopped, 9,824 gcells
 r10   r09 placement, gate groups       tree         -23.7      -0.08       +5.0    n/a       n/a    115,090 cells
 r11   r09 with a ring blockage         place (st)   n/a        n/a         n/a     n/a       n/a    1,000+ cells unplaced
+r12   RTL 0e1a9aa, notch region      tree         -61.9      -0.93       -11.9   n/a       n/a    115,388 cells
+r12   r12 tree                         global       -59.4      -1.13       -18.9   0         n/a    117,612 cells
+r12   r12 global route                 detail (st)  n/a        n/a         n/a     0         6,023  stopped in iteration 3
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
 (see its record); its hold figure is a count of failing endpoints. From r06 on, WNS, TNS and
 hold are after the tree with propagated clocks and placement parasitics, worst over SS and
 FF; r06's are before repair (it stopped in hold repair), r07's after a setup repair of the
-worst 10% of endpoints and a full hold repair, r09's and r10's after a full setup and hold repair. Hold is the worst hold slack in ps. r08's
-overflow is the total over capacity after 25 of the router's iterations, r09's after 50; DRC has no figure
-yet, since no run has reached detailed routing.
+worst 10% of endpoints and a full hold repair, r09's, r10's and r12's after a full setup and hold repair; r12's global-route row is after the
+global-route stage's repair, with global-route parasitics. Hold is the worst hold slack in ps. r08's
+overflow is the total over capacity after 25 of the router's iterations, r09's after 50; DRC is the detailed
+router's violation count after the last iteration that ended (r12: iteration 2).
 
 Records:
 
@@ -51,8 +55,10 @@ Records:
   meets, insertion still misses at SS; where the core insertion goes
 * r11-ring-blockage.rst: a partial placement blockage over the ring area, failed in detailed
   placement, with little change in the demand across the ring's west edge
+* r12-notch-region.rst: the logic kept west of the notch in global placement; global routing
+  with no overflow
 
-Pictures: img/place.png (r09, placed; macros brown, cells blue, feed pins green, export pins
+Pictures: img/r12_place.png (r12, placed), img/place.png (r09, placed; macros brown, cells blue, feed pins green, export pins
 magenta, clock, reset and test pins yellow), drawn by ``make picture``; img/grt_congestion.png
 (r08, overflowing gcells in red over the macros) and img/r09_grt_congestion.png (r09), drawn by
 scripts/congestion_image.py.

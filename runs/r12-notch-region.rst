@@ -25,7 +25,12 @@ Placement
   repair after global placement put inside the region, mostly on the ring's nets, up to
   60 um from its edge), then with those buffers added to the group (DPL-0017 on a buffer
   beside ring data macro 0). With the region removed before it, detailed placement moved
-  cells 0.3 um on average and 21.3 um at most.
+  cells 0.3 um on average and 21.3 um at most. These detailed placement runs were started
+  by hand with the flow's own targets (``do-3_5_place_dp do-3_place``) on the saved
+  3_4_place_resized.odb, and the stage's stamp was then written for the committed hooks.
+  The whole stage was run once more from the floorplan with the committed files, the way CI
+  runs it (``make ci-flow``, 3 threads, scratch build folder): placement, the flow's gate,
+  the floorplan check and ``signoff run --early`` pass there too.
 * 101,773 instances placed. ``scripts/cut_nets.tcl`` (``CUT_X=216``): 1,776 signal nets
   cross the line on the global placement (2,261 in r09) and 1,763 on the placed database
   (2,248 in r09). East of the line their pins are now the ring macros' (723), the export
@@ -111,10 +116,47 @@ endpoints, the worst at bank 3's state macro address (``addr_in[5]``); hold repa
 1,219 buffers and stopped at -18.9 ps on a scan input (RSZ-0064). 117,612 cells. The router
 found no antenna violation. The whole stage took 45 minutes.
 
+Detailed route (stopped)
+------------------------
+
+``make final NUM_CORES=12`` from 5_1_grt.odb, started right after the global-route stage.
+Pin access and track assignment took 6 minutes. Violations after each of the router's
+iterations, from the stage log:
+
+=========  ==========  =========  ====================================================
+Iteration  Violations  Minutes    Most frequent
+=========  ==========  =========  ====================================================
+0          54,972      41         eolKeepOut on M2 (13,572), Recheck on M2 (6,894), Short on M2 (5,377)
+1          8,066       63         eolKeepOut on M2 (2,295), Metal Spacing on M3 (1,173)
+2          6,023       51         eolKeepOut on M2 (1,713), Metal Spacing on M3 (869)
+=========  ==========  =========  ====================================================
+
+Memory peaked at 44.6 GB in iteration 0 and 47.7 GB in iteration 1, on a machine of 47 GB;
+a 16 GB swap file was added by hand during iteration 1 so that the run would not be killed
+(not part of the repository). At 12 threads an iteration of this size takes about an hour,
+and from iteration 1 to 2 the count fell by only a quarter, so the route could not end
+within the session: it was stopped in iteration 3 to land, and no routed database was
+written. Two thirds of the violations are on M2, at the pins of the densely
+placed logic west of the notch.
+
+On 5_1_grt.odb (``signoff run -D flow=build/flow_r12 -D final=5_1_grt --only
+equiv,structure,crossings,placement,grid,macros``): all six pass (equiv 6 of 6 items, compared
+with scan_en = 0 and test_mode = 0; structure 6 of 6; crossings 4 of 4; placement, grid 7 of
+7, macros 15 of 15), so the ports buffered in the region hook and the regrouped placement
+leave the netlist equal to the synthesized one.
+
 Decided
 -------
 
 * The region stays, with the lighter adjustment on M6 and M7 at global routing.
 * Detailed routing starts from this database (timing within 60 ps, no overflow); the last
-  setup and hold misses are for an ECO on the routed database.
-* The SRAM clock taps of the ring macros need a change in flow/post_cts.tcl (above).
+  setup and hold misses are for an ECO on the routed database. It needs a session of its own
+  (three hours or more at 12 threads, by the first iterations) and fewer threads or more
+  memory than 47 GB without swap.
+* The SRAM clock taps of the ring macros need a change in flow/post_cts.tcl (above). One
+  was tried and dropped: a BUFx12 repeater every 40 um on the way from the tap (one to three
+  for the four ring data macros), in a tree stage run on the same placement (3 threads, stopped
+  after the SRAM step, not committed). The stage's own estimate of the macros' clock against
+  the core registers' mean went from +30, +36, +42 and +43 ps to +21, +26, +56 and +80 ps:
+  the repeaters cost more than the wire they split. A tap earlier in the tree, nearer the
+  ring, is the next thing to try.

@@ -9,7 +9,7 @@ and configuration-reply records merge by timestamp onto a 512-bit export stream 
 The block is flat, in ASAP7, at clk_core = 1.0625 GHz with clk_half and clk_qtr divided on the
 block, 21 SRAM macros, and modes `func` and `shift`.
 
-![Placed layout, run r09](runs/img/place.png)
+![Placed layout, run r12](runs/img/r12_place.png)
 
 The specification is [doc/specification.rst](doc/specification.rst); ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review table in
@@ -20,8 +20,9 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 Function figures (bench, coverage, mutants) come from commit f6ed90c, whose RTL is that of
 0e1a9aa and unchanged since; layout figures name their run, and run records are in
-[runs/](runs/README.rst). Runs r09 and r10 are the current RTL with the floorplan and tree
-scripts of the commit that records them (r09: 7b16d74; r10: 42d31dd).
+[runs/](runs/README.rst). Run r12 is the current RTL with the flow of commit 05929f3 (the
+placement region of 66beb60 and the global-route setting of 05929f3); r09 and r10 are the
+same RTL with the floorplan and tree scripts of 7b16d74 and 42d31dd.
 
 Closed:
 
@@ -33,35 +34,43 @@ Closed:
 * The four-state reset simulation (`tests/reset_sim/run.sh`) passes.
 * Placement on the L-shaped polygon die with scan flops in 16 chains; the flow's constraint
   gate, the own floorplan and scan check, and `signoff run --early` pass on the placed
-  database (r09). After placement and repair, setup at SS met on every clock (run r03c,
+  database (r12). After placement and repair, setup at SS met on every clock (run r03c,
   ideal clocks, placement parasitics; figures through the SRAMs are estimates).
 * The scan shift simulation (`scripts/scan_shift/scan_shift.py`) passes through all 16 chains
   of the placed netlist.
-* Clock tree (r10, placement parasitics): skew within clk_half, clk_qtr and scan_clk and at
-  both crossings is within 80 ps at SS and FF; hold meets at SS and FF after repair with a
-  5 ps margin; SLVT share 13.4%. On the tree database, `signoff run --only` equiv,
-  structure, crossings, placement, grid and macros pass (r10).
+* Global routing with no overflow (r12): a placement region keeps the logic west of the notch
+  during global placement (flow/east_region.tcl), so that only the ring's data and the
+  export row's inputs cross the ring's west edge (1,763 nets, from 2,248 in r09), and global
+  routing holds back a tenth of M6 and M7 instead of a quarter (flow/pre_global_route.tcl).
+* Clock tree (r12, placement parasitics): skew within clk_half, clk_qtr and scan_clk and at
+  both crossings is within 80 ps at SS and FF; SLVT share 14.2%. On the r12 global-route database,
+  `signoff run --only` equiv, structure, crossings, placement, grid and macros pass.
 
 Open (see `signoff/pending`):
 
-* Size. The design synthesizes to 97,841 cells and places 101,433 instances before the clock
-  tree (r09) and 115,090 after it (r10), twice the specification's estimate of 50,000 and above
-  the limits file's ceiling of 100,000. MERGE_DEPTH is 3, the smallest depth that keeps full
-  rate. The logic, not the merge depth, is what is large: the flow banks' slot searches and
-  the lack of a MUX2 cell in ASAP7. `signoff`'s own size bar (1.5 times 100,000 synthesized
-  cells) is met.
-* Clock tree (r10). Insertion delay misses at SS on all three clocks (463, 439 and 476 ps
-  against 350, 420 and 420) and meets at FF; the port wire to the generator in the middle of
-  the die and the mux take 100 ps, and each tree level 30 ps. clk_core skew reads 380 ps,
-  measured against the divider flops on the raw port. Setup after the tree's repair misses
-  by 23.7 ps. The reset inputs' 0.94 ns bound missed by 37 ps before repair, because the
-  input delay counts from the mean clock arrival.
-* Global routing overflows at the ring's west edge (r09: 20,238 tracks), where 2,265 nets
-  cross and only M6 runs over the macros; the 26 um ring channels cured the overflow of r08
-  inside the ring; a partial placement blockage over the ring (r11) did not reduce the
-  crossing. Detailed routing, GDS, IR drop, DRC, LVS, the full `signoff run` in both
-  modes and the hand-off views (`make views`) have not run. The design is not signed off,
-  and the RTL is not frozen.
+* Size. The design synthesizes to 97,841 cells and places 101,773 instances before the clock
+  tree, 115,388 after it and 117,612 after the global-route repair (r12), twice the
+  specification's estimate of 50,000 and above the limits file's ceiling of 100,000.
+  MERGE_DEPTH is 3, the smallest depth that keeps full rate. The logic, not the merge depth,
+  is what is large: the flow banks' slot searches and the lack of a MUX2 cell in ASAP7.
+  `signoff`'s own size bar (1.5 times 100,000 synthesized cells) is met.
+* Clock tree (r12). Insertion delay misses at SS on all three clocks (559, 463 and 493 ps
+  against 350, 420 and 420) and on clk_core at FF (431 ps). The worst clk_core sink is ring
+  data macro 3's clock: with no logic under the notch, flow/post_cts.tcl hangs the ring
+  macros' clocks on tree nets 69 to 157 um away. Before that, in r10, the port wire to the
+  generator in the middle of the die and the mux took 100 ps and each tree level 30 ps.
+  clk_core skew reads 405 ps, measured against the divider flops on the raw port.
+* Timing after the global-route repair (r12, global-route parasitics, worst of SS and FF):
+  setup -59.4 ps (37 endpoints, into bank 3's state macro address, arbiter to merge and
+  banks, inside the banks) and hold -18.9 ps on a scan input; figures through the SRAMs are
+  estimates. The reset inputs' 0.94 ns bound missed before repair, because the input delay
+  counts from the mean clock arrival.
+* Detailed routing of r12 (12 threads) was stopped in its fourth iteration, to land: its
+  iterations 0, 1 and 2 ended with 54,972, 8,066 and 6,023 violations, mostly on M2, took 41,
+  63 and 51 minutes and peaked at 47.7 GB (see runs/r12-notch-region.rst); no routed
+  database exists. GDS, IR drop, DRC, LVS, the full `signoff run` in both modes and the
+  hand-off views (`make views`) have not run. The design is not signed off, and the RTL is
+  not frozen.
 
 ## Targets against results
 
@@ -75,16 +84,17 @@ Open (see `signoff/pending`):
 | Setup at SS after placement, clk_half / clk_qtr | within about 5% | no failing endpoint | r03c |
 | Starting utilization over the L, scan flops counted | 52% | 51.4% (52.4% placed) | r03 |
 | Outline | L, 1.6:1 box, notch 40% x 45% | die 339.12 x 213.84 um, notch 135.6 x 97.2 um (1.59:1) | r03 |
-| Synthesized cells | estimate about 50,000 placed | 97,841 synthesized, 101,433 placed, 115,090 after the tree | r09, r10 |
-| SLVT share | at most 28% | 13.4% after the tree | r10 |
+| Synthesized cells | estimate about 50,000 placed | 97,841 synthesized, 101,773 placed, 115,388 after the tree, 117,612 after the global-route repair | r12 |
+| SLVT share | at most 28% | 14.2% after the tree | r12 |
 | Scan chains | 16, one clock domain each | 16 (14 clk_core, 1 clk_half, 1 clk_qtr), 19,977 flops, shift simulation passes | CI placement |
-| Insertion delay clk_core / clk_half / clk_qtr, SS | 350 / 420 / 420 ps | 463 / 439 / 476 ps, open | r10 (placement parasitics) |
-| Insertion delay clk_core / clk_half / clk_qtr, FF | 350 / 420 / 420 ps | 333 / 300 / 351 ps | r10 |
-| Crossing skew clk_half / clk_qtr, SS | 80 ps | 26 / 60 ps | r10 |
-| Skew within clk_half / clk_qtr / scan_clk, SS | 80 ps | 23 / 63 / 63 ps | r10 |
-| Skew within clk_core, SS | 80 ps | 380 ps as measured against the divider flops on the raw port, open | r10 |
-| Setup / hold after the tree and repair, worst of SS and FF | 0 | -23.7 / +5.0 ps | r10 (placement parasitics, estimate through the SRAMs) |
-| Global route overflow | 0 | 20,238 tracks, open | r09 |
+| Insertion delay clk_core / clk_half / clk_qtr, SS | 350 / 420 / 420 ps | 559 / 463 / 493 ps, open | r12 (placement parasitics) |
+| Insertion delay clk_core / clk_half / clk_qtr, FF | 350 / 420 / 420 ps | 431 / 329 / 359 ps, clk_core open | r12 |
+| Crossing skew clk_half / clk_qtr, SS | 80 ps | 35 / 58 ps | r12 |
+| Skew within clk_half / clk_qtr / scan_clk, SS | 80 ps | 32 / 35 / 57 ps | r12 |
+| Skew within clk_core, SS | 80 ps | 405 ps as measured against the divider flops on the raw port, open | r12 |
+| Setup / hold after the tree and repair, worst of SS and FF | 0 | -61.9 / -11.9 ps | r12 (placement parasitics, estimate through the SRAMs) |
+| Setup / hold after the global-route repair, worst of SS and FF | 0 | -59.4 / -18.9 ps | r12 (global-route parasitics, estimate through the SRAMs) |
+| Global route overflow | 0 | 0 | r12 |
 | Setup and hold after routing, IR drop, DRC, LVS | signoff | not run | |
 
 ## Building and testing
