@@ -26,7 +26,7 @@ r10   r09 placement, gate groups       tree         -23.7      -0.08       +5.0 
 r11   r09 with a ring blockage         place (st)   n/a        n/a         n/a     n/a       n/a    1,000+ cells unplaced
 r12   RTL 0e1a9aa, notch region      tree         -61.9      -0.93       -11.9   n/a       n/a    115,388 cells
 r12   r12 tree                         global       -59.4      -1.13       -18.9   0         n/a    117,612 cells
-r12   r12 global route                 detail (st)  n/a        n/a         n/a     0         6,023  stopped in iteration 3
+r12   r12 global route                 detail       n/a        n/a         n/a     0         0      final stage stopped, ODB-1111
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -36,7 +36,7 @@ FF; r06's are before repair (it stopped in hold repair), r07's after a setup rep
 worst 10% of endpoints and a full hold repair, r09's, r10's and r12's after a full setup and hold repair; r12's global-route row is after the
 global-route stage's repair, with global-route parasitics. Hold is the worst hold slack in ps. r08's
 overflow is the total over capacity after 25 of the router's iterations, r09's after 50; DRC is the detailed
-router's violation count after the last iteration that ended (r12: iteration 2).
+router's violation count at its end (r12).
 
 Records:
 

@@ -116,8 +116,8 @@ endpoints, the worst at bank 3's state macro address (``addr_in[5]``); hold repa
 1,219 buffers and stopped at -18.9 ps on a scan input (RSZ-0064). 117,612 cells. The router
 found no antenna violation. The whole stage took 45 minutes.
 
-Detailed route (stopped)
-------------------------
+Detailed route
+-------------
 
 ``make final NUM_CORES=12`` from 5_1_grt.odb, started right after the global-route stage.
 Pin access and track assignment took 6 minutes. Violations after each of the router's
@@ -129,15 +129,20 @@ Iteration  Violations  Minutes    Most frequent
 0          54,972      41         eolKeepOut on M2 (13,572), Recheck on M2 (6,894), Short on M2 (5,377)
 1          8,066       63         eolKeepOut on M2 (2,295), Metal Spacing on M3 (1,173)
 2          6,023       51         eolKeepOut on M2 (1,713), Metal Spacing on M3 (869)
+3          165         31
+4          3           a few
+5 to 7     1, 1, 0     a few
 =========  ==========  =========  ====================================================
 
 Memory peaked at 44.6 GB in iteration 0 and 47.7 GB in iteration 1, on a machine of 47 GB;
 a 16 GB swap file was added by hand during iteration 1 so that the run would not be killed
 (not part of the repository). At 12 threads an iteration of this size takes about an hour,
-and from iteration 1 to 2 the count fell by only a quarter, so the route could not end
-within the session: it was stopped in iteration 3 to land, and no routed database was
-written. Two thirds of the violations are on M2, at the pins of the densely
-placed logic west of the notch.
+and the route took 3 hours 18 minutes in all. It ended with no violation after iteration 7,
+and check_antennas found no net or pin violation. Fill and 5_route.odb followed. The final
+stage then stopped in the flow's final_report.tcl, after writing 6_final.odb:
+``[ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved)``, in its
+deleteRoutingObstructions step, so no GDS or final report exists yet. Two thirds of the
+violations of the early iterations were on M2.
 
 On 5_1_grt.odb (``signoff run -D flow=build/flow_r12 -D final=5_1_grt --only
 equiv,structure,crossings,placement,grid,macros``): all six pass (equiv 6 of 6 items, compared
@@ -149,10 +154,10 @@ Decided
 -------
 
 * The region stays, with the lighter adjustment on M6 and M7 at global routing.
-* Detailed routing starts from this database (timing within 60 ps, no overflow); the last
-  setup and hold misses are for an ECO on the routed database. It needs a session of its own
-  (three hours or more at 12 threads, by the first iterations) and fewer threads or more
-  memory than 47 GB without swap.
+* Detailed routing started from this database (timing within 60 ps, no overflow) and ended
+  clean; the last setup and hold misses are for an ECO on the routed database. At 12
+  threads it needs more memory than 47 GB without swap.
+* Next: the final stage's ODB-1111, then GDS and the full signoff run.
 * The SRAM clock taps of the ring macros need a change in flow/post_cts.tcl (above). One
   was tried and dropped: a BUFx12 repeater every 40 um on the way from the tap (one to three
   for the four ring data macros), in a tree stage run on the same placement (3 threads, stopped

@@ -65,10 +65,11 @@ Open (see `signoff/pending`):
   banks, inside the banks) and hold -18.9 ps on a scan input; figures through the SRAMs are
   estimates. The reset inputs' 0.94 ns bound missed before repair, because the input delay
   counts from the mean clock arrival.
-* Detailed routing of r12 (12 threads) was stopped in its fourth iteration, to land: its
-  iterations 0, 1 and 2 ended with 54,972, 8,066 and 6,023 violations, mostly on M2, took 41,
-  63 and 51 minutes and peaked at 47.7 GB (see runs/r12-notch-region.rst); no routed
-  database exists. GDS, IR drop, DRC, LVS, the full `signoff run` in both modes and the
+* Detailed routing of r12 (12 threads, 3 h 18 min) ended with no violation after seven
+  iterations (54,972 after the first), and no antenna violation; memory peaked at 47.7 GB
+  (see runs/r12-notch-region.rst). The final stage then stopped in the flow's
+  final_report.tcl (ODB-1111, deleting a system-reserved obstruction), so there is no GDS
+  yet. IR drop, DRC, LVS, timing after routing, the full `signoff run` in both modes and the
   hand-off views (`make views`) have not run. The design is not signed off, and the RTL is
   not frozen.
 
