@@ -27,6 +27,18 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds the resets inactive while it shifts, so the synchronizer bypass
 # keeps every synchronous reset released.
 set_case_analysis 1 [get_ports {rst_core_n rst_half_n rst_qtr_n}]
+# With scan_en at 1 every scan flop (SDFH) takes SI, so its D pin captures nothing in this
+# mode; the cells' Liberty puts no condition on SE for the D checks, so they are taken off
+# here. Without this, shift timed the functional paths into D: from the divider, which
+# clk_core still runs, to the ingress registers (1 ns, clk_core to scan_clk), and between
+# the clk_half and clk_core trees, which in shift both start at the scan_clk mux and differ
+# by the divider's delay (23 ps of hold at FF; run r12). SI, SE and CLK keep every check,
+# and the flops that are not on a chain (divider, synchronizers) keep their D checks.
+# Proof: scripts/scan_shift/scan_shift.py shifts a pattern through every chain of the final
+# netlist with every scan flop's D held at X, and fails on any X or wrong bit at scan_out;
+# the 16 chains hold all 19,977 scan flops.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] \
+  -filter "lib_pin_name == D"]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
