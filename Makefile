@@ -52,7 +52,12 @@ PLACE_INPUTS := flow/east_region.tcl flow/scan_stitch.tcl flow/pre_detail_place.
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
 GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl
 ROUTE_INPUTS := flow/global_connect.tcl
-FINAL_INPUTS := flow/layer_rc.tcl
+ECO_INPUTS := flow/eco.tcl
+FINAL_INPUTS := flow/pre_final_report.tcl
+
+# The ECO and the final stage work in the flow variant 'eco', which starts from base's
+# routed database; signoff reads the variant's 6_final.odb and GDS.
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/merger/eco
 
 $(eval $(call stage,synth,$(SYNTH_INPUTS),,$(RESULTS)/1_synth.odb,\
   $$(ORFS) do-yosys-canonicalize do-yosys do-1_synth))
@@ -67,8 +72,11 @@ $(eval $(call stage,grt,$(GRT_INPUTS),cts,$(RESULTS)/5_1_grt.odb,\
   $$(ORFS) do-5_1_grt))
 $(eval $(call stage,route,$(ROUTE_INPUTS),grt,$(RESULTS)/5_route.odb,\
   $$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,final,$(FINAL_INPUTS),route,$(RESULTS)/6_final.gds,\
-  $$(ORFS) do-finish do-gds))
+$(eval $(call stage,eco,$(ECO_INPUTS),route,$(ECO_RESULTS)/6_1_fill.odb,\
+  mkdir -p $(ECO_RESULTS) && cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
+  $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
+$(eval $(call stage,final,$(FINAL_INPUTS),eco,$(ECO_RESULTS)/6_final.gds,\
+  $$(ORFS) FLOW_VARIANT=eco do-6_report do-gds))
 
 .PHONY: flow
 flow: final
@@ -96,7 +104,7 @@ check-floorplan:
 # hand-off views from the final database: LEF, netlist, SPEF, and per corner the Liberty
 # model and the SDC of each mode, each corner in a session of its own
 VIEWS := $(FLOW_DIR)/views
-VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
   VIEW_OUT=$(VIEWS)
 
 .PHONY: views
@@ -106,7 +114,7 @@ views: final
 	$(VIEW_ENV) VIEW_MODE=func VIEW_CORNER=ff openroad -exit -no_splash scripts/handoff_views.tcl
 	$(VIEW_ENV) VIEW_MODE=shift VIEW_CORNER=ss openroad -exit -no_splash scripts/handoff_views.tcl
 	$(VIEW_ENV) VIEW_MODE=shift VIEW_CORNER=ff openroad -exit -no_splash scripts/handoff_views.tcl
-	cp $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(VIEWS)/
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.gds $(VIEWS)/
 
 # layout picture of the placed database
 .PHONY: picture
@@ -124,7 +132,7 @@ model:
 # flow through placement with its gates.
 .PHONY: test test-function
 test: test-function ci-flow
-	signoff run signoff/merger.toml -D flow=$(FLOW_DIR) -D final=3_place --only size,structure,crossings \
+	signoff run signoff/merger.toml -D flow=$(FLOW_DIR) -D final=3_place -D variant=base --only size,structure,crossings \
 	  --out build/signoff/logic
 
 test-function:
@@ -138,10 +146,10 @@ test-function:
 signoff: final
 	status=0; \
 	signoff run signoff/merger.toml -D flow=$(FLOW_DIR) || status=1; \
-	$(PYTHON) scripts/scan_shift/scan_shift.py --odb $(RESULTS)/6_final.odb --work build/scan_shift || status=1; \
+	$(PYTHON) scripts/scan_shift/scan_shift.py --odb $(ECO_RESULTS)/6_final.odb --work build/scan_shift || status=1; \
 	bash tests/reset_sim/run.sh || status=1; \
 	for mode in func shift; do for corner in ss ff; do \
-	  CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_MODE=$$mode \
+	  CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_MODE=$$mode \
 	  CLOCK_CORNER=$$corner openroad -exit -no_splash -threads 4 scripts/clock_report.tcl || status=1; \
 	done; done; \
 	exit $$status
@@ -152,5 +160,5 @@ clean-flow:
 
 .PHONY: help
 help:
-	@echo "targets: synth floorplan place cts grt route final views flow ci-flow check-flow check-floorplan picture model test clean-flow"
+	@echo "targets: synth floorplan place cts grt route eco final views flow ci-flow check-flow check-floorplan picture model test clean-flow"
 	@echo "options: NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR)"

@@ -74,4 +74,4 @@ export POST_GLOBAL_ROUTE_TCL = $(MERGER_ROOT)/flow/global_connect.tcl
 # route
 
 # final
-export PRE_FINAL_REPORT_TCL = $(MERGER_ROOT)/flow/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(MERGER_ROOT)/flow/pre_final_report.tcl

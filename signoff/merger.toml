@@ -2,15 +2,17 @@ include = "signoff/merger.limits.toml"
 design = "design.json"
 patience = 4
 
-# -D flow=build/ci_check -D final=3_place judges an earlier database while working
+# -D flow=build/ci_check -D final=3_place -D variant=base judges an earlier database while
+# working. The ECO and final stages write the flow variant 'eco'.
 [vars]
 flow = "build/flow"
 final = "6_final"
+variant = "eco"
 
 [files]
 synth = "$flow/results/asap7/merger/base/1_2_yosys.v"
-odb = "$flow/results/asap7/merger/base/$final.odb"
-gds = "$flow/results/asap7/merger/base/6_final.gds"
+odb = "$flow/results/asap7/merger/$variant/$final.odb"
+gds = "$flow/results/asap7/merger/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

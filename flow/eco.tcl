@@ -1,0 +1,145 @@
+# ECO on the routed database: threshold-voltage swaps only, so that no wire changes.
+# Run by `make eco` through the flow's `run` target with FLOW_VARIANT=eco; the Makefile
+# copies base/5_route.odb and .sdc into this variant first. Writes 6_1_fill.odb and
+# 6_1_fill.sdc of the variant, which the final stage reports and streams.
+#
+# The kit's LVT, RVT and SLVT cells of one function and size have the same outline, pins
+# and metal; only the threshold implant layers differ. A swap between them leaves every
+# wire, via and filler valid, and the detailed router does not run again. (An ECO that
+# also inserted buffers and routed again was tried and stopped: runs/r13.)
+#
+# The round:
+#   parasitics from the flow's RCX rules at both corners; setup repair by threshold swaps
+#   alone; then every driver of a pin over the Liberty slew limit swapped to SLVT.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# --- parasitics: the flow's RCX rules, read for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc report_slack {label} {
+  puts "== $label"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+report_slack "routed"
+
+# Each instance's outline and pins before the swaps, to prove afterwards that none moved
+# or changed its outline.
+proc footprint {inst} {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  return [list $x $y [$inst getOrient] [$master getWidth] [$master getHeight] \
+    [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [footprint $inst]]
+}
+
+# --- setup: threshold swaps alone
+# repair_timing on a routed design re-estimates each net that it touches from the global
+# routes, which a routed database read from disk does not hold (RSZ-0074 in the first
+# attempt). A swap changes no net, so the repair runs as on a placed design; the nets keep
+# the extracted parasitics.
+rename design_is_routed merger_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp \
+  -skip_size_down -match_cell_footprint -verbose
+rename design_is_routed ""
+rename merger_design_is_routed design_is_routed
+report_slack "after the threshold swaps for setup"
+
+# --- slew: drivers of pins over the Liberty limit (320 ps at SS) to SLVT
+# signoff found 365 such pins on r12 (worst 412 ps). A faster threshold gives a sharper
+# edge into the same wire; pins that stay over need a buffer, and are listed.
+proc slvt_twin {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base flavor]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+set limit 320.0
+set swapped 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set over {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $limit} {
+      lappend over $pin
+    }
+  }
+  utl::info FLW 446 "ECO pass $pass: [llength $over] input pins over $limit ps"
+  set changed 0
+  foreach pin $over {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set twin [slvt_twin [[$inst getMaster] getName]]
+      if {$twin ne ""} {
+        $inst swapMaster $twin
+        incr changed
+      }
+    }
+  }
+  incr swapped $changed
+  if {$changed == 0} {
+    break
+  }
+}
+set remaining {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $limit} {
+    lappend remaining "[get_full_name $pin] [format %.1f [get_property $pin slew_max]]"
+  }
+}
+utl::info FLW 447 "ECO: $swapped drivers swapped to SLVT for slew; [llength $remaining] input pins still over $limit ps"
+foreach line [lrange $remaining 0 19] {
+  puts "  over: $line"
+}
+report_slack "after the threshold swaps for slew"
+
+# --- proof that only thresholds changed
+set flavors [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 448 "ECO: instance $name is new"
+  }
+  lassign [dict get $before $name] master shape
+  if {$shape ne [footprint $inst]} {
+    utl::error FLW 449 "ECO: instance $name changed its place, outline or pins"
+  }
+  set now [[$inst getMaster] getName]
+  if {$now ne $master} {
+    dict incr flavors "[regsub {^.*_ASAP7_75t_} $master {}] to [regsub {^.*_ASAP7_75t_} $now {}]"
+  }
+}
+if {[dict size $before] != [llength [$block getInsts]]} {
+  utl::error FLW 450 "ECO: [expr {[dict size $before] - [llength [$block getInsts]]}] instances removed"
+}
+utl::info FLW 451 "ECO: threshold swaps by flavor: [expr {[dict size $flavors] ? $flavors : "none"}]"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
