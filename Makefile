@@ -52,7 +52,7 @@ PLACE_INPUTS := flow/east_region.tcl flow/scan_stitch.tcl flow/pre_detail_place.
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
 GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl
 ROUTE_INPUTS := flow/global_connect.tcl
-ECO_INPUTS := flow/eco.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl
 FINAL_INPUTS := flow/pre_final_report.tcl
 
 # The ECO and the final stage work in the flow variant 'eco', which starts from base's
@@ -74,7 +74,8 @@ $(eval $(call stage,route,$(ROUTE_INPUTS),grt,$(RESULTS)/5_route.odb,\
   $$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,eco,$(ECO_INPUTS),route,$(ECO_RESULTS)/6_1_fill.odb,\
   mkdir -p $(ECO_RESULTS) && cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
-  $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
+  $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+  $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply))
 $(eval $(call stage,final,$(FINAL_INPUTS),eco,$(ECO_RESULTS)/6_final.gds,\
   $$(ORFS) FLOW_VARIANT=eco do-6_report do-gds))
 

@@ -1,7 +1,8 @@
 # ECO on the routed database: threshold-voltage swaps only, so that no wire changes.
 # Run by `make eco` through the flow's `run` target with FLOW_VARIANT=eco; the Makefile
-# copies base/5_route.odb and .sdc into this variant first. Writes 6_1_fill.odb and
-# 6_1_fill.sdc of the variant, which the final stage reports and streams.
+# copies base/5_route.odb and .sdc into this variant first. Writes the list of swaps,
+# 5_4_eco_swaps.txt, which flow/eco_apply.tcl applies to 5_route.odb in a session of its
+# own and writes as 6_1_fill.odb and .sdc of the variant.
 #
 # The kit's LVT, RVT and SLVT cells of one function and size have the same outline, pins
 # and metal; only the threshold implant layers differ. A swap between them leaves every
@@ -35,17 +36,10 @@ proc report_slack {label} {
 }
 report_slack "routed"
 
-# Each instance's outline and pins before the swaps, to prove afterwards that none moved
-# or changed its outline.
-proc footprint {inst} {
-  set master [$inst getMaster]
-  lassign [$inst getLocation] x y
-  return [list $x $y [$inst getOrient] [$master getWidth] [$master getHeight] \
-    [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]]
-}
+# Each instance's master before the swaps.
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [footprint $inst]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # --- setup: threshold swaps alone
@@ -120,26 +114,19 @@ foreach line [lrange $remaining 0 19] {
 }
 report_slack "after the threshold swaps for slew"
 
-# --- proof that only thresholds changed
-set flavors [dict create]
+# --- the swaps, for flow/eco_apply.tcl
+# Extraction rewrites the wires in the database it reads (their encoding, not their shapes),
+# and a GDS streamed from such a database lost 15 M2 shapes (runs/r13). So this session
+# writes only the list of swaps, and a fresh session applies it to the routed database.
+set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+set count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
-    utl::error FLW 448 "ECO: instance $name is new"
-  }
-  lassign [dict get $before $name] master shape
-  if {$shape ne [footprint $inst]} {
-    utl::error FLW 449 "ECO: instance $name changed its place, outline or pins"
-  }
-  set now [[$inst getMaster] getName]
-  if {$now ne $master} {
-    dict incr flavors "[regsub {^.*_ASAP7_75t_} $master {}] to [regsub {^.*_ASAP7_75t_} $now {}]"
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne $master} {
+    puts $swaps [list $name $master]
+    incr count
   }
 }
-if {[dict size $before] != [llength [$block getInsts]]} {
-  utl::error FLW 450 "ECO: [expr {[dict size $before] - [llength [$block getInsts]]}] instances removed"
-}
-utl::info FLW 451 "ECO: threshold swaps by flavor: [expr {[dict size $flavors] ? $flavors : "none"}]"
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+close $swaps
+utl::info FLW 452 "ECO: $count threshold swaps written to 5_4_eco_swaps.txt"

@@ -1,0 +1,57 @@
+# ECO on the routed database, second session: applies the threshold swaps that
+# flow/eco.tcl chose (5_4_eco_swaps.txt) to the routed database as it was read from disk,
+# proves that no instance moved, appeared, disappeared or changed its outline or pins, and
+# writes 6_1_fill.odb and 6_1_fill.sdc of the variant 'eco'.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc footprint {inst} {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  return [list $x $y [$inst getOrient] [$master getWidth] [$master getHeight] \
+    [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [footprint $inst]
+}
+
+set flavors [dict create]
+set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt]
+set count 0
+while {[gets $file line] >= 0} {
+  if {[llength $line] != 2} {
+    utl::error FLW 453 "ECO: unreadable line in 5_4_eco_swaps.txt: $line"
+  }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 454 "ECO: no instance $name or no master $master_name"
+  }
+  set old [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_(R|L|SL)$} $old {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]} {
+    utl::error FLW 455 "ECO: $name would change from $old to $master_name, not only its threshold"
+  }
+  $inst swapMaster $master
+  dict incr flavors "[regsub {^.*_ASAP7_75t_} $old {}] to [regsub {^.*_ASAP7_75t_} $master_name {}]"
+  incr count
+}
+close $file
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
+    utl::error FLW 456 "ECO: instance $name is new or changed its place, outline or pins"
+  }
+}
+if {[dict size $before] != [llength [$block getInsts]]} {
+  utl::error FLW 457 "ECO: the number of instances changed"
+}
+utl::info FLW 458 "ECO: $count threshold swaps applied: [expr {$count ? $flavors : "none"}]"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
