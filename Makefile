@@ -47,7 +47,7 @@ endef
 
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.py flow/layout.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
-  flow/fastroute.tcl
+  flow/fastroute.tcl flow/outline_frozen.json
 PLACE_INPUTS := flow/east_region.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flow/global_connect.tcl
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
 GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl
@@ -62,7 +62,8 @@ ECO_RESULTS := $(FLOW_DIR)/results/asap7/merger/eco
 $(eval $(call stage,synth,$(SYNTH_INPUTS),,$(RESULTS)/1_synth.odb,\
   $$(ORFS) do-yosys-canonicalize do-yosys do-1_synth))
 $(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,$(RESULTS)/2_floorplan.odb,\
-  $$(PYTHON) flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --out $(FLOW_DIR)/floorplan && \
+  $$(PYTHON) flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --out $(FLOW_DIR)/floorplan \
+    --frozen flow/outline_frozen.json && \
   $$(ORFS) do-floorplan))
 $(eval $(call stage,place,$(PLACE_INPUTS),floorplan,$(RESULTS)/3_place.odb,\
   $$(ORFS) do-place))
@@ -137,7 +138,7 @@ test: test-function ci-flow
 	  --out build/signoff/logic
 
 test-function:
-	signoff run signoff/merger.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/merger.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 	bash tests/reset_sim/run.sh
 
 # Sign-off from a clean checkout: the flow to GDS, the signoff command, then the project's

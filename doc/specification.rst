@@ -943,9 +943,10 @@ four cycles and needs ceil(9 / 4) = 3 entries. At depth 2 the feeds stall.
      - 110,700 to 119,800
      - yes
 
-MERGE_DEPTH is 3. Even so the placed count is about twice the 50,000 of the estimate and
-above the ceiling of 100,000 cells in the limits file, so the logic has to shrink before
-sign-off can pass.
+MERGE_DEPTH is 3. Even so the placed count is about twice the 50,000 of the estimate and,
+after the clock tree and repair, above the limits file's 100,000 cells (117,612 in r12).
+signoff's own size bar, 1.5 times that on the synthesized netlist, is met; the placed count
+stays listed in signoff/pending. The RTL is frozen at this size (doc/rtl_freeze.rst).
 
 Floorplan
 =========
@@ -983,8 +984,8 @@ holds the content at 52%.
      - 137.376 x 97.2 um
 
 The plan expected a box of 314 by 196 um (an L of 50,500 um2) from its estimate of 49,500
-cells. The outline is frozen at RTL freeze from the netlist of that time, and
-``flow/floorplan.py --frozen`` keeps it after that.
+cells. The outline is frozen at RTL freeze from the netlist of that time (flow/outline_frozen.json,
+doc/rtl_freeze.rst), and ``flow/floorplan.py --frozen`` keeps it after that.
 
 ::
 
