@@ -24,9 +24,10 @@ r09   RTL 0e1a9aa, 26 um channels      tree         -91.3      -0.45       -49.0
 r09   r09 tree                         global (st)  n/a        n/a         n/a     20,238    n/a    stopped, 9,824 gcells
 r10   r09 placement, gate groups       tree         -23.7      -0.08       +5.0    n/a       n/a    115,090 cells
 r11   r09 with a ring blockage         place (st)   n/a        n/a         n/a     n/a       n/a    1,000+ cells unplaced
-r12   RTL 0e1a9aa, notch region      tree         -61.9      -0.93       -11.9   n/a       n/a    115,388 cells
+r12   RTL 0e1a9aa, notch region        tree         -61.9      -0.93       -11.9   n/a       n/a    115,388 cells
 r12   r12 tree                         global       -59.4      -1.13       -18.9   0         n/a    117,612 cells
-r12   r12 global route                 detail       n/a        n/a         n/a     0         0      final stage stopped, ODB-1111
+r12   r12 global route                 detail       -61.1      -3.77       -0.07   0         0      GDS; signoff: 4 checks fail
+r13   r12 routed                       ECO (swaps)  -40.4      -0.38       -7.6    0         0      202 threshold swaps
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -36,7 +37,10 @@ FF; r06's are before repair (it stopped in hold repair), r07's after a setup rep
 worst 10% of endpoints and a full hold repair, r09's, r10's and r12's after a full setup and hold repair; r12's global-route row is after the
 global-route stage's repair, with global-route parasitics. Hold is the worst hold slack in ps. r08's
 overflow is the total over capacity after 25 of the router's iterations, r09's after 50; DRC is the detailed
-router's violation count at its end (r12).
+router's violation count at its end (r12). The routed rows of r12 and r13 are signoff's own
+timing (extracted parasitics, worst of modes and corners; r12's hold is that of func, before
+the shift constraints of r13 were changed), and their DRC is signoff's routing and deck
+count.
 
 Records:
 
@@ -57,8 +61,12 @@ Records:
   placement, with little change in the demand across the ring's west edge
 * r12-notch-region.rst: the logic kept west of the notch in global placement; global routing
   with no overflow
+* r13-final-signoff-eco.rst: the final stage past ODB-1111, the first full sign-off, the
+  shift constraints at the scan flops' D pins, the ECO stage (buffers and a new route,
+  stopped; threshold swaps, kept) and the full sign-off of its result
 
-Pictures: img/r12_place.png (r12, placed), img/place.png (r09, placed; macros brown, cells blue, feed pins green, export pins
+Pictures: img/r12_route.png (r12, routed; the flow's final picture, shrunk by
+scripts/png_shrink.py), img/r12_place.png (r12, placed), img/place.png (r09, placed; macros brown, cells blue, feed pins green, export pins
 magenta, clock, reset and test pins yellow), drawn by ``make picture``; img/grt_congestion.png
 (r08, overflowing gcells in red over the macros) and img/r09_grt_congestion.png (r09), drawn by
 scripts/congestion_image.py.

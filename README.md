@@ -9,7 +9,7 @@ and configuration-reply records merge by timestamp onto a 512-bit export stream 
 The block is flat, in ASAP7, at clk_core = 1.0625 GHz with clk_half and clk_qtr divided on the
 block, 21 SRAM macros, and modes `func` and `shift`.
 
-![Placed layout, run r12](runs/img/r12_place.png)
+![Routed layout, run r12 (r13 differs from it only in threshold implants)](runs/img/r12_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst); ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review table in
@@ -18,60 +18,63 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
+The design is not signed off. The full `signoff run` on run r13 (build folder build/flow_r13,
+flow of commit 2a24ebd, RTL of 0e1a9aa, `--record`) passed 24 checks and failed four: slack,
+electrical, clocks and constrained. Those four are rows of `signoff/pending` since, with
+their figures and causes (below).
 Function figures (bench, coverage, mutants) come from commit f6ed90c, whose RTL is that of
 0e1a9aa and unchanged since; layout figures name their run, and run records are in
-[runs/](runs/README.rst). Run r12 is the current RTL with the flow of commit 05929f3 (the
-placement region of 66beb60 and the global-route setting of 05929f3); r09 and r10 are the
-same RTL with the floorplan and tree scripts of 7b16d74 and 42d31dd.
+[runs/](runs/README.rst). r12 is the routed database (flow of commit 05929f3, the final
+stage of e326d52); r13 is r12 after the threshold-swap ECO (commit 768e3a4). The RTL is
+frozen at 0e1a9aa, with the outline ([doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
 
 Closed:
 
 * Specification, interface, review table (DR-01 to DR-13 and the second review's five cases),
   protocol models (`make model`), reference model, RTL at full size and the testbench.
-* Function: `signoff run --only lock,design,bench,mutants` passes: twelve bench runs, feed rate
-  1000 per mille, in-order latency 15 cycles, mutants 27 of 30 and 16 of 20 caught. Coverage
-  (run outside CI) is 100% of lines and 99.7% of branches.
+* Function: bench, coverage and mutants pass in CI (`make test`) and in the full run on r13:
+  twelve bench runs, feed rate 1000 per mille, in-order latency 15 cycles, mutants 27 of 30
+  and 16 of 20 caught, coverage 100% of lines and 99.7% of branches; gatesim passes on the
+  synthesized and final netlists.
 * The four-state reset simulation (`tests/reset_sim/run.sh`) passes.
-* Placement on the L-shaped polygon die with scan flops in 16 chains; the flow's constraint
-  gate, the own floorplan and scan check, and `signoff run --early` pass on the placed
-  database (r12). After placement and repair, setup at SS met on every clock (run r03c,
-  ideal clocks, placement parasitics; figures through the SRAMs are estimates).
-* The scan shift simulation (`scripts/scan_shift/scan_shift.py`) passes through all 16 chains
-  of the placed netlist.
-* Global routing with no overflow (r12): a placement region keeps the logic west of the notch
-  during global placement (flow/east_region.tcl), so that only the ring's data and the
-  export row's inputs cross the ring's west edge (1,763 nets, from 2,248 in r09), and global
-  routing holds back a tenth of M6 and M7 instead of a quarter (flow/pre_global_route.tcl).
-* Clock tree (r12, placement parasitics): skew within clk_half, clk_qtr and scan_clk and at
-  both crossings is within 80 ps at SS and FF; SLVT share 14.2%. On the r12 global-route database,
-  `signoff run --only` equiv, structure, crossings, placement, grid and macros pass.
+* Layout (r13 in the full run): placement, macros, grid, routing (0 opens, 0 shorts, 0 rule
+  violations, 1.35 m of wire), lvs (the GDS traced to the database's pins; the kit has no
+  LVS deck), drc (0 violations, on 150 of 748 windows, and no class beyond a stock block's),
+  static IR drop 1.75% on VDD and 1.73% on VSS against 3% (supplies ideal at the M9 pins),
+  power 140.9 mW at TT on the workload.
+* Logic: size, structure, equiv, rtl and crossings pass.
+* Timing constraints: sdc, exceptions, corners and parasitics pass; hold in func and setup
+  and hold in shift meet except on scan_in[0] (below).
+* Scan: 16 chains (14 clk_core, one clk_half, one clk_qtr), 19,977 flops; the scan shift
+  simulation passes through all 16 chains of the final netlist (r13).
+* Clock tree after routing (r13, `scripts/clock_report.tcl`): skew within clk_half, clk_qtr
+  and scan_clk and at both crossings within 80 ps at SS and FF; clk_half insertion within
+  420 ps at SS; all three insertions within their limits at FF; SLVT share 14.5%.
 
 Open (see `signoff/pending`):
 
-* Size. The design synthesizes to 97,841 cells and places 101,773 instances before the clock
-  tree, 115,388 after it and 117,612 after the global-route repair (r12), twice the
-  specification's estimate of 50,000 and above the limits file's ceiling of 100,000.
-  MERGE_DEPTH is 3, the smallest depth that keeps full rate. The logic, not the merge depth,
-  is what is large: the flow banks' slot searches and the lack of a MUX2 cell in ASAP7.
-  `signoff`'s own size bar (1.5 times 100,000 synthesized cells) is met.
-* Clock tree (r12). Insertion delay misses at SS on all three clocks (559, 463 and 493 ps
-  against 350, 420 and 420) and on clk_core at FF (431 ps). The worst clk_core sink is ring
-  data macro 3's clock: with no logic under the notch, flow/post_cts.tcl hangs the ring
-  macros' clocks on tree nets 69 to 157 um away. Before that, in r10, the port wire to the
-  generator in the middle of the die and the mux took 100 ps and each tree level 30 ps.
-  clk_core skew reads 405 ps, measured against the divider flops on the raw port.
-* Timing after the global-route repair (r12, global-route parasitics, worst of SS and FF):
-  setup -59.4 ps (37 endpoints, into bank 3's state macro address, arbiter to merge and
-  banks, inside the banks) and hold -18.9 ps on a scan input; figures through the SRAMs are
-  estimates. The reset inputs' 0.94 ns bound missed before repair, because the input delay
-  counts from the mean clock arrival.
-* Detailed routing of r12 (12 threads, 3 h 18 min) ended with no violation after seven
-  iterations (54,972 after the first), and no antenna violation; memory peaked at 47.7 GB
-  (see runs/r12-notch-region.rst). The final stage then stopped in the flow's
-  final_report.tcl (ODB-1111, deleting a system-reserved obstruction), so there is no GDS
-  yet. IR drop, DRC, LVS, timing after routing, the full `signoff run` in both modes and the
-  hand-off views (`make views`) have not run. The design is not signed off, and the RTL is
-  not frozen.
+* Setup in func at SS misses by 40.4 ps on 28 endpoints (0.38 ns in all), into bank 3's state
+  macro address, the merge's reply registers and, by 5.3 and 1.1 ps, the reset inputs'
+  0.94 ns bound; hold misses by 7.6 ps in shift on scan_in[0]. Figures through the SRAMs
+  are estimates. The ECO stage (`flow/eco.tcl`, `flow/eco_apply.tcl`) swaps thresholds
+  only, so that no wire changes; it took setup from -61.1 ps on 329 endpoints. An ECO that
+  adds buffers and routes again was built and stopped: on this machine detailed routing
+  takes the whole die's memory (48 GB) even for a few hundred nets (runs/r13).
+* Slew: 76 pins over 320 ps at SS (from 365 before the ECO) and 12 clock-gate test-enable
+  pins at TT and FF; scan_in[0] has no input buffer; four register clock pins over 60 ps
+  at TT (a detoured leaf net and the divider flops at the end of the port wire).
+* In shift, the divider reaches 3,096 scan flops' D pins, which carry a false path (scan_en
+  deselects them); signoff's constrained check wants a bound on that clk_core to scan_clk
+  crossing, which the paths of about 1.2 ns cannot meet within 0.94 ns.
+* Insertion delay at SS on clk_core (435.0 ps against 350) and clk_qtr (429.1 against 420);
+  clk_core skew reads 361.4 ps, measured against the divider flops on the raw port.
+* Size: 97,841 synthesized cells, 117,612 after the tree and repair, against the
+  specification's estimate of 50,000 and the limits file's 100,000 (signoff's size bar of
+  1.5 times is met).
+* The hand-off views (`make views`) were written from r13 and not compared with anything.
+  Their Liberty models carry arcs only for ports timed against clk_core; the feed and export
+  ports, on clocks divided inside the block, have none. They rest on the typical-only SRAM
+  models.
 
 ## Targets against results
 
@@ -81,22 +84,24 @@ Open (see `signoff/pending`):
 | In-order latency | at most 20 clk_core cycles | 15 | bench `+test=latency` |
 | RTL line / branch coverage | 90% / 90% | 100% / 99.7% | `signoff --only coverage` |
 | Mutants caught, all / control | 85% / 70% | 90% / 80% | `signoff --only mutants` |
-| Setup at SS after placement, clk_core | within about 5% (-47 ps) | 0.0 ps after repair | r03c (ideal clocks, estimate through the SRAMs) |
-| Setup at SS after placement, clk_half / clk_qtr | within about 5% | no failing endpoint | r03c |
-| Starting utilization over the L, scan flops counted | 52% | 51.4% (52.4% placed) | r03 |
-| Outline | L, 1.6:1 box, notch 40% x 45% | die 339.12 x 213.84 um, notch 135.6 x 97.2 um (1.59:1) | r03 |
-| Synthesized cells | estimate about 50,000 placed | 97,841 synthesized, 101,773 placed, 115,388 after the tree, 117,612 after the global-route repair | r12 |
-| SLVT share | at most 28% | 14.2% after the tree | r12 |
-| Scan chains | 16, one clock domain each | 16 (14 clk_core, 1 clk_half, 1 clk_qtr), 19,977 flops, shift simulation passes | CI placement |
-| Insertion delay clk_core / clk_half / clk_qtr, SS | 350 / 420 / 420 ps | 559 / 463 / 493 ps, open | r12 (placement parasitics) |
-| Insertion delay clk_core / clk_half / clk_qtr, FF | 350 / 420 / 420 ps | 431 / 329 / 359 ps, clk_core open | r12 |
-| Crossing skew clk_half / clk_qtr, SS | 80 ps | 35 / 58 ps | r12 |
-| Skew within clk_half / clk_qtr / scan_clk, SS | 80 ps | 32 / 35 / 57 ps | r12 |
-| Skew within clk_core, SS | 80 ps | 405 ps as measured against the divider flops on the raw port, open | r12 |
-| Setup / hold after the tree and repair, worst of SS and FF | 0 | -61.9 / -11.9 ps | r12 (placement parasitics, estimate through the SRAMs) |
-| Setup / hold after the global-route repair, worst of SS and FF | 0 | -59.4 / -18.9 ps | r12 (global-route parasitics, estimate through the SRAMs) |
-| Global route overflow | 0 | 0 | r12 |
-| Setup and hold after routing, IR drop, DRC, LVS | signoff | not run | |
+| Outline | L, 1.6:1 box, notch 40% x 45% | die 339.12 x 213.84 um, notch 135.648 x 97.2 um, frozen | r12 netlist |
+| Utilization over the L, scan flops counted | 52% | 51.5% | floorplan of r12 |
+| Cells | estimate about 50,000 | 97,841 synthesized, 117,612 after the tree and repair | r12 |
+| SLVT share | at most 28% | 14.5% | r13 |
+| Scan chains | 16, one clock domain each | 16, 19,977 flops, shift simulation passes | r13 |
+| Setup / hold, worst of modes and corners | 0 | -40.4 ps (func, SS) / -7.6 ps (shift, SS, scan_in[0]) | r13, signoff (estimate through the SRAMs) |
+| Setup / hold before the ECO | 0 | -61.1 ps / -0.07 ps in func | r12, signoff |
+| Insertion delay clk_core / clk_half / clk_qtr, SS | 350 / 420 / 420 ps | 435.0 / 405.0 / 429.1 ps | r13 |
+| Insertion delay clk_core / clk_half / clk_qtr, FF | 350 / 420 / 420 ps | 301.5 / 272.7 / 297.5 ps | r13 |
+| Skew within clk_half / clk_qtr / scan_clk, SS | 80 ps | 31.0 / 22.5 / 58.6 ps | r13 |
+| Skew within clk_core, SS | 80 ps | 361.4 ps, against the divider flops | r13 |
+| Crossing skew clk_half / clk_qtr, SS | 80 ps | 27.5 / 34.7 ps | r13 |
+| Register clock-pin slew, TT | 60 ps | 129 ps on 4 of 19,988 pins | r13, signoff |
+| Slew, Liberty limit | 320 ps | 76 pins over at SS (369.5 ps worst) | r13, signoff |
+| Static IR drop per rail | 3% | 1.75% VDD, 1.73% VSS | r13, signoff |
+| Power, workload at TT | none | 140.9 mW | r13, signoff |
+| Routing: opens, shorts, DRC | 0 | 0, 0, 0 | r13, signoff |
+| LVS | pass | pass | r13, signoff |
 
 ## Building and testing
 
@@ -104,7 +109,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run signoff/merger.toml --only lock,design,bench,mutants`, the four-state
+It runs `signoff run signoff/merger.toml --only lock,design,bench,mutants,coverage`, the four-state
 reset simulation (`tests/reset_sim/run.sh`), and then `make ci-flow`: the flow through
 placement, the flow's constraint gate (no unconstrained endpoint, no constraint that matches
 nothing, legal macros, every supply pin connected), the own floorplan and scan check,
@@ -113,12 +118,13 @@ From an empty build it took 29 minutes at six threads (commit 2a5e045).
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, into `build/flow/`; a stage is redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, into `build/flow/`; a stage is redone when the content of its inputs changes; `eco` and `final` work in the flow variant `eco` |
 | `make flow` | the whole flow to GDS |
 | `make ci-flow` | placement and the gates above |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `make picture` | `runs/img/place.png` from the placed database |
 | `make signoff` | the full sign-off run and the project's own scripts |
+| `make views` | hand-off views from the final database: LEF, netlist, SPEF, GDS, and per mode and corner the SDC and (func) the Liberty model |
 
 `build/` may be a link to a cache folder; the Makefile creates it if missing.
 
