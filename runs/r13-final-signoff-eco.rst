@@ -203,6 +203,13 @@ parasitics pass as on r12. The project's own scripts on r13: scan shift PASS (16
 19,977 flops); the reset simulation PASS; the clock report gives the figures of the table
 above unchanged (the swaps touched no clock cell), SLVT share 14.5%.
 
+With the four failing checks as rows of signoff/pending (commit b068516), the same full run
+(``--out build/signoff/r13_open``, no ``--record``) gives SIGNOFF OPEN: 25 checks pass, record
+among them (the figures within 2% of runs/signoff.csv), and slack, electrical, clocks and
+constrained are open. CI's early run on the placed database reads no ordinary pending row,
+and failed on the same shift crossing; a row ``early/merger:constrained:crossings/shift``
+(commit 5f74270) lists it there.
+
 ``make views FLOW_DIR=build/flow_r13`` wrote the LEF, netlist, SPEF, GDS, each mode's SDC
 at SS and FF and the func Liberty model at SS and FF, one corner a session. The models
 carry arcs only for ports timed against clk_core (half_phase, qtr_phase, scan and reset

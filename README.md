@@ -19,9 +19,10 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 ## Status
 
 The design is not signed off. The full `signoff run` on run r13 (build folder build/flow_r13,
-flow of commit 2a24ebd, RTL of 0e1a9aa, `--record`) passed 24 checks and failed four: slack,
-electrical, clocks and constrained. Those four are rows of `signoff/pending` since, with
-their figures and causes (below).
+flow of commit 2a24ebd, RTL of 0e1a9aa) gives SIGNOFF OPEN with the pending list of commit
+b068516: 25 checks pass, and slack, electrical, clocks and constrained are open, each a row
+of `signoff/pending` with its figures and cause (below). runs/signoff.csv holds that run's
+recorded figures.
 Function figures (bench, coverage, mutants) come from commit f6ed90c, whose RTL is that of
 0e1a9aa and unchanged since; layout figures name their run, and run records are in
 [runs/](runs/README.rst). r12 is the routed database (flow of commit 05929f3, the final
