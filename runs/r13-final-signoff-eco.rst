@@ -167,7 +167,11 @@ chooses the swaps and writes their list, and flow/eco_apply.tcl applies them to
 5_route.odb as read from disk, checks that each keeps the cell's function and size, and that
 no instance moved, appeared or changed its outline or pins. r13 is that database (build
 folder build/flow_r13, whose stages up to routing are r12's): 202 swaps applied,
-6_final.def 169 MB again, 6_final.gds 199 MB.
+6_final.def 169 MB again, 6_final.gds 199 MB. Planted fault: with its first line changed to
+give that instance another size as well (``_092355_ BUFx4_ASAP7_75t_SL`` for BUFx3),
+flow/eco_apply.tcl stopped with ``[ERROR FLW-0455] ECO: _092355_ would change from
+BUFx3_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, not only its threshold`` (run in a scratch variant
+of build/flow_r13).
 
 The floorplan stage of build/flow_r13 takes flow/outline_frozen.json since the RTL freeze
 (doc/rtl_freeze.rst). ``flow/floorplan.py --frozen`` on r12's netlist writes outline.json,
