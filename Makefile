@@ -40,7 +40,7 @@ $(1): $(3)
 	@if $$(STAMP) check $(1) $(if $(3),--after $(STAMPS)/$(3).sha256) --output $(4) \
 	    --setting 'DONT_USE=$$(DONT_USE)' $(2); then :; else \
 	  rm -f $(STAMPS)/$(1).sha256; \
-	  $(5); \
+	  $(5) && \
 	  $$(STAMP) write $(1) $(if $(3),--after $(STAMPS)/$(3).sha256) \
 	    --setting 'DONT_USE=$$(DONT_USE)' $(2); fi
 endef
@@ -52,11 +52,13 @@ PLACE_INPUTS := flow/east_region.tcl flow/scan_stitch.tcl flow/pre_detail_place.
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
 GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl
 ROUTE_INPUTS := flow/global_connect.tcl
-ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl
-FINAL_INPUTS := flow/pre_final_report.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_edit.tcl flow/eco_route.tcl
+FINAL_INPUTS := flow/pre_final_report.tcl scripts/eco_held_check.py
 
 # The ECO and the final stage work in the flow variant 'eco', which starts from base's
-# routed database; signoff reads the variant's 6_final.odb and GDS.
+# routed database; signoff reads the variant's 6_final.odb and GDS. flow/eco_route.tcl
+# stops when the router leaves a violation against a held wire, after listing that net
+# in 5_7_eco_release.txt; each further round routes the listed nets too.
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/merger/eco
 
 $(eval $(call stage,synth,$(SYNTH_INPUTS),,$(RESULTS)/1_synth.odb,\
@@ -76,9 +78,16 @@ $(eval $(call stage,route,$(ROUTE_INPUTS),grt,$(RESULTS)/5_route.odb,\
 $(eval $(call stage,eco,$(ECO_INPUTS),route,$(ECO_RESULTS)/6_1_fill.odb,\
   mkdir -p $(ECO_RESULTS) && cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
   $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-  $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply))
+  $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply && \
+  $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=5_6_eco_edit && \
+  rm -f $(ECO_RESULTS)/5_7_eco_release.txt $(ECO_RESULTS)/6_1_fill.odb && \
+  for round in 1 2 3; do \
+    $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco_route && break; \
+  done && test -f $(ECO_RESULTS)/6_1_fill.odb))
 $(eval $(call stage,final,$(FINAL_INPUTS),eco,$(ECO_RESULTS)/6_final.gds,\
-  $$(ORFS) FLOW_VARIANT=eco do-6_report do-gds))
+  $$(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+  $$(PYTHON) scripts/eco_held_check.py $(ECO_RESULTS)/5_6_eco_edit.def $(ECO_RESULTS)/6_final.def \
+    $(ECO_RESULTS)/5_7_eco_routed.txt $(FLOW_DIR)/logs/asap7/merger/eco/5_7_eco_route.log))
 
 .PHONY: flow
 flow: final

@@ -1,7 +1,7 @@
 # ECO on the routed database, second session: applies the threshold swaps that
 # flow/eco.tcl chose (5_4_eco_swaps.txt) to the routed database as it was read from disk,
 # proves that no instance moved, appeared, disappeared or changed its outline or pins, and
-# writes 6_1_fill.odb and 6_1_fill.sdc of the variant 'eco'.
+# writes 5_5_eco_swapped.odb and .sdc of the variant 'eco', which flow/eco_edit.tcl edits.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -53,5 +53,5 @@ if {[dict size $before] != [llength [$block getInsts]]} {
 }
 utl::info FLW 458 "ECO: $count threshold swaps applied: [expr {$count ? $flavors : "none"}]"
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/5_5_eco_swapped.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco_swapped.sdc
