@@ -296,6 +296,7 @@ if {![file exists $report]} {
 }
 set markers 0
 set release {}
+set places {}
 set file [open $report]
 while {[gets $file line] >= 0} {
   if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
@@ -309,9 +310,45 @@ while {[gets $file line] >= 0} {
         lappend release $name
       }
     }
+  } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+    lappend places [list $x1 $y1 $x2 $y2 $layer]
   }
 }
 close $file
+# A violation between routed nets alone (r14's second round: a short on M2 between two of
+# them, in a place the held wires left too narrow) gets room: the held nets with metal
+# within 1 um of it, on its layer or the next, are routed in the next round too.
+if {$markers && ![llength $release]} {
+  set margin [ord::microns_to_dbu 1.0]
+  set near {}
+  foreach place $places {
+    lassign $place x1 y1 x2 y2 layer_name
+    set level [[$tech findLayer $layer_name] getRoutingLevel]
+    lappend near [list [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
+                    [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}] $level]
+  }
+  foreach entry $held {
+    lassign $entry net wire swire
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        set layer [expr {$via ne "NULL" ? [$via getBottomLayer] : [[$sbox getBlockVia] getBottomLayer]}]
+      } else {
+        set layer [$sbox getTechLayer]
+      }
+      set level [$layer getRoutingLevel]
+      set box [$sbox getBox]
+      foreach area $near {
+        lassign $area ax1 ay1 ax2 ay2 alevel
+        if {abs($level - $alevel) <= 1 && [$box xMin] < $ax2 && [$box xMax] > $ax1 && [$box yMin] < $ay2 && [$box yMax] > $ay1} {
+          lappend release [$net getName]
+          break
+        }
+      }
+    }
+  }
+  utl::info FLW 481 "ECO: [llength [lsort -unique $release]] held nets within 1 um of the [llength $places] violation areas"
+}
 if {$markers} {
   if {[llength $release]} {
     set file [open $release_file a]
