@@ -317,9 +317,11 @@ while {[gets $file line] >= 0} {
 close $file
 # A violation between routed nets alone (r14's second round: a short on M2 between two of
 # them, in a place the held wires left too narrow) gets room: the held nets with metal
-# within 1 um of it, on its layer or the next, are routed in the next round too.
+# within 0.3 um of it, on its layer or the next, are routed in the next round too (1 um,
+# tried in r14, released 74 nets around one short in bank 2's logic and left 141
+# violations there).
 if {$markers && ![llength $release]} {
-  set margin [ord::microns_to_dbu 1.0]
+  set margin [ord::microns_to_dbu 0.3]
   set near {}
   foreach place $places {
     lassign $place x1 y1 x2 y2 layer_name
@@ -347,7 +349,7 @@ if {$markers && ![llength $release]} {
       }
     }
   }
-  utl::info FLW 481 "ECO: [llength [lsort -unique $release]] held nets within 1 um of the [llength $places] violation areas"
+  utl::info FLW 481 "ECO: [llength [lsort -unique $release]] held nets within 0.3 um of the [llength $places] violation areas"
 }
 if {$markers} {
   if {[llength $release]} {
