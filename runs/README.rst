@@ -28,6 +28,7 @@ r12   RTL 0e1a9aa, notch region        tree         -61.9      -0.93       -11.9
 r12   r12 tree                         global       -59.4      -1.13       -18.9   0         n/a    117,612 cells
 r12   r12 global route                 detail       -61.1      -3.77       -0.07   0         0      GDS; signoff: 4 checks fail
 r13   r12 routed                       ECO (swaps)  -40.4      -0.38       -7.6    0         0      202 threshold swaps
+r14   r13 routed                       ECO (cells)  +0.2 est.  0.00 est.   n/a     n/a       60     route stopped, 4 rounds
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -40,7 +41,9 @@ overflow is the total over capacity after 25 of the router's iterations, r09's a
 router's violation count at its end (r12). The routed rows of r12 and r13 are signoff's own
 timing (extracted parasitics, worst of modes and corners; r12's hold is that of func, before
 the shift constraints of r13 were changed), and their DRC is signoff's routing and deck
-count.
+count. r14's WNS and TNS are the ECO session's own estimate after its repair (RCX
+parasitics for kept nets, placement estimates for changed ones), and its DRC is the violations
+the detailed router left in the last round of the held-nets route; r14 has no routed database.
 
 Records:
 
@@ -64,6 +67,8 @@ Records:
 * r13-final-signoff-eco.rst: the final stage past ODB-1111, the first full sign-off, the
   shift constraints at the scan flops' D pins, the ECO stage (buffers and a new route,
   stopped; threshold swaps, kept) and the full sign-off of its result
+* r14-held-nets-eco.rst: the ECO with new cells, routed with every other net held as fixed
+  metal; the edits, the rounds of the route and why none ended clean
 
 Pictures: img/r12_route.png (r12, routed; the flow's final picture, shrunk by
 scripts/png_shrink.py), img/r12_place.png (r12, placed), img/place.png (r09, placed; macros brown, cells blue, feed pins green, export pins

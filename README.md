@@ -27,7 +27,9 @@ Function figures (bench, coverage, mutants) come from commit f6ed90c, whose RTL 
 0e1a9aa and unchanged since; layout figures name their run, and run records are in
 [runs/](runs/README.rst). r12 is the routed database (flow of commit 05929f3, the final
 stage of e326d52); r13 is r12 after the threshold-swap ECO (commit 768e3a4). The RTL is
-frozen at 0e1a9aa, with the outline ([doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
+frozen at 0e1a9aa, with the outline ([doc/rtl_freeze.rst](doc/rtl_freeze.rst)). r14 (build/flow_r14,
+ECO scripts of commits ba023cd to e20e83d) is the ECO with new cells on r13; its route
+stopped with violations left, so it has no routed database ([runs/r14](runs/r14-held-nets-eco.rst)).
 
 Closed:
 
@@ -57,10 +59,14 @@ Open (see `signoff/pending`):
 * Setup in func at SS misses by 40.4 ps on 28 endpoints (0.38 ns in all), into bank 3's state
   macro address, the merge's reply registers and, by 5.3 and 1.1 ps, the reset inputs'
   0.94 ns bound; hold misses by 7.6 ps in shift on scan_in[0]. Figures through the SRAMs
-  are estimates. The ECO stage (`flow/eco.tcl`, `flow/eco_apply.tcl`) swaps thresholds
-  only, so that no wire changes; it took setup from -61.1 ps on 329 endpoints. An ECO that
-  adds buffers and routes again was built and stopped: on this machine detailed routing
-  takes the whole die's memory (48 GB) even for a few hundred nets (runs/r13).
+  are estimates. The threshold swaps of the ECO stage (`flow/eco.tcl`, `flow/eco_apply.tcl`)
+  took setup from -61.1 ps on 329 endpoints to r13's figure. The stage now also adds cells
+  (`flow/eco_edit.tcl`: a repeater at the clock generator, port buffers on scan_in[0] and
+  test_mode, slew and setup repair, new routes for two slow clock leaf nets) and routes only
+  the changed nets with every other wire held (`flow/eco_route.tcl`). Its first run, r14,
+  reached +0.2 ps of setup in its own estimate, but no round of its route has ended clean
+  (7, 1 and 141 violations left in three rounds, and 60 when the fourth was stopped; runs/r14), so r13 stays the
+  database of the figures here.
 * Slew: 76 pins over 320 ps at SS (from 365 before the ECO) and 12 clock-gate test-enable
   pins at TT and FF; scan_in[0] has no input buffer; four register clock pins over 60 ps
   at TT (a detoured leaf net and the divider flops at the end of the port wire).
