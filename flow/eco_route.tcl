@@ -105,28 +105,12 @@ if {!$in_nets} {
   utl::error FLW 464 "ECO: no NETS section in $def"
 }
 
-# --- held nets that an earlier round found in the router's way
-set release_file $::env(RESULTS_DIR)/5_7_eco_release.txt
-set released 0
-if {[file exists $release_file]} {
-  set file [open $release_file]
-  while {[gets $file name] >= 0} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 477 "ECO: net $name of 5_7_eco_release.txt is not in the design"
-    }
-    if {![dict exists $reroute $name]} {
-      dict set reroute $name $net
-      incr released
-    }
-  }
-  close $file
-}
-
 # --- cells of the changed nets, for the test below
 # A new or moved cell can sit where a held net's metal on M1 or its via to M2 reaches
 # beyond its own cell (r14's first route: 7 shorts between new buffers' nets and held
-# nets, which the router may not move). Such a held net is routed again instead.
+# nets, which the router may not move). Such a held net is routed again instead. The cells
+# are those of the nets flow/eco_edit.tcl changed, not of nets released by a round before:
+# with those too, the set grew from 429 to 799 held nets in r14's third round.
 set bin 2000
 set cell_bins [dict create]
 set seen [dict create]
@@ -147,6 +131,24 @@ dict for {name net} $reroute {
     }
   }
 }
+# --- held nets that an earlier round found in the router's way
+set release_file $::env(RESULTS_DIR)/5_7_eco_release.txt
+set released 0
+if {[file exists $release_file]} {
+  set file [open $release_file]
+  while {[gets $file name] >= 0} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 477 "ECO: net $name of 5_7_eco_release.txt is not in the design"
+    }
+    if {![dict exists $reroute $name]} {
+      dict set reroute $name $net
+      incr released
+    }
+  }
+  close $file
+}
+
 proc over_changed_cell {net x1 y1 x2 y2} {
   upvar #0 cell_bins cell_bins bin bin
   for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
@@ -339,10 +341,9 @@ if {$markers && ![llength $release]} {
         set layer [$sbox getTechLayer]
       }
       set level [$layer getRoutingLevel]
-      set box [$sbox getBox]
       foreach area $near {
         lassign $area ax1 ay1 ax2 ay2 alevel
-        if {abs($level - $alevel) <= 1 && [$box xMin] < $ax2 && [$box xMax] > $ax1 && [$box yMin] < $ay2 && [$box yMax] > $ay1} {
+        if {abs($level - $alevel) <= 1 && [$sbox xMin] < $ax2 && [$sbox xMax] > $ax1 && [$sbox yMin] < $ay2 && [$sbox yMax] > $ay1} {
           lappend release [$net getName]
           break
         }
