@@ -28,7 +28,7 @@ r12   RTL 0e1a9aa, notch region        tree         -61.9      -0.93       -11.9
 r12   r12 tree                         global       -59.4      -1.13       -18.9   0         n/a    117,612 cells
 r12   r12 global route                 detail       -61.1      -3.77       -0.07   0         0      GDS; signoff: 4 checks fail
 r13   r12 routed                       ECO (swaps)  -40.4      -0.38       -7.6    0         0      202 threshold swaps
-r14   r13 routed                       ECO (cells)  +0.2 est.  0.00 est.   n/a     n/a       60     route stopped, 4 rounds
+r14   r13 routed                       ECO (cells)  +0.2 est.  0.00 est.   n/a     n/a       16     route stopped, 5 rounds
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable

@@ -102,11 +102,12 @@ round 3               1017   799, and 4, and 74     5,457               141 (64 
                              within 1 um
 round 4               763    596, and 4, and 23     4,720               60 (stopped, pass 36)
                              within 0.3 um
+round 5               595    428, and round 4's 26  3,755               16 (64 passes)
 ====================  =====  =====================  ==================  ==========================
 
 The first form and the in-session rounds were earlier versions of flow/eco_route.tcl that
 were not committed; rounds 1 and 2 ran the script of commit ba023cd, round 3 that of
-dc31fd6 and round 4 that of e20e83d (rounds 1 and 2 without the list of routed nets,
+dc31fd6, round 4 that of e20e83d and round 5 that of f2005be (rounds 1 and 2 without the list of routed nets,
 5_7_eco_routed.txt, which was added while round 2 ran).
 
 * First form: all violations left were shorts on M2 between the nets of new buffers and
@@ -135,13 +136,25 @@ dc31fd6 and round 4 that of e20e83d (rounds 1 and 2 without the list of routed n
 * Round 4 started again from round 2's list with the 23 nets within 0.3 um. It came down
   to 7 violations by its 19th pass, rose to 86 and 60 in the 34th and 35th, and was
   stopped in its 36th to land this record.
+* The M1 test had taken the cells of the released nets too, so its set grew with every
+  round (429, 457, 799, 596 held nets); it now takes only the cells of the nets that
+  flow/eco_edit.tcl changed. The room rule's box test called a method that special-wiring
+  boxes lack; it had never run on r14, and a planted report on the trial design showed it
+  (fixed, commit f2005be; there it then released 12 held nets, and the next round routed
+  33 nets with no violation). Round 5 is round 4's list with that script. It ended with
+  16 violations (6 shorts, 7 end-of-line, 2 spacing, 1 cut spacing on M2 to M5), 12 of them
+  within 2 um of x 105, y 153 um in bank 2's logic, the place of rounds 2 to 4, and 4 at
+  x 79.7, y 153.8; three held nets went to the release list.
+
+The place in bank 2 has stopped every round since the second. What sits there (which new
+or resized cells, which pins) was not examined in this session.
 
 
 
 What r14 did not reach
 ----------------------
 
-No round ended with a clean route, so r14 has no 6_1_fill.odb, no final stage and no
+None of the five rounds ended with a clean route, so r14 has no 6_1_fill.odb, no final stage and no
 sign-off; r13 stays the database of the README's figures and of signoff/pending. What the
 edits would give is known only from the edit session's own estimate above (setup +0.2 ps,
 37 slew violations repaired, the port buffers and the repeater in place); hold after the
@@ -159,8 +172,9 @@ rerouted net, sits in a spot that the held wires leave too narrow.
 Decided
 -------
 
-* The held-nets form of the ECO stays in the flow; a clean route is the next step. Ideas
-  in the order they will be tried: keep repair from placing cells where the held metal
+* The held-nets form of the ECO stays in the flow; a clean route is the next step. First,
+  what sits at x 105, y 153 um in bank 2, where rounds 2 to 5 stopped. Then, in this
+  order: keep repair from placing cells where the held metal
   leaves no room (legalize new cells away from the router's first-round violations, or mark
   such places as placement blockages for the ECO's legalization); release only the nets of
   a violation itself and its direct neighbours on the same layer; and, failing those, the

@@ -28,7 +28,7 @@ Function figures (bench, coverage, mutants) come from commit f6ed90c, whose RTL 
 [runs/](runs/README.rst). r12 is the routed database (flow of commit 05929f3, the final
 stage of e326d52); r13 is r12 after the threshold-swap ECO (commit 768e3a4). The RTL is
 frozen at 0e1a9aa, with the outline ([doc/rtl_freeze.rst](doc/rtl_freeze.rst)). r14 (build/flow_r14,
-ECO scripts of commits ba023cd to e20e83d) is the ECO with new cells on r13; its route
+ECO scripts of commits ba023cd to f2005be) is the ECO with new cells on r13; its route
 stopped with violations left, so it has no routed database ([runs/r14](runs/r14-held-nets-eco.rst)).
 
 Closed:
@@ -65,7 +65,7 @@ Open (see `signoff/pending`):
   test_mode, slew and setup repair, new routes for two slow clock leaf nets) and routes only
   the changed nets with every other wire held (`flow/eco_route.tcl`). Its first run, r14,
   reached +0.2 ps of setup in its own estimate, but no round of its route has ended clean
-  (7, 1 and 141 violations left in three rounds, and 60 when the fourth was stopped; runs/r14), so r13 stays the
+  (7, 1, 141 and 16 violations left in four rounds, 60 when another was stopped; runs/r14), so r13 stays the
   database of the figures here.
 * Slew: 76 pins over 320 ps at SS (from 365 before the ECO) and 12 clock-gate test-enable
   pins at TT and FF; scan_in[0] has no input buffer; four register clock pins over 60 ps
