@@ -10,7 +10,9 @@ set_clock_uncertainty -setup 150 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # clk_core
-# It still runs the divider counter, whose outputs stop at the muxes.
+# It still runs the divider counter, whose outputs stop at the muxes; test_mode holds the
+# phase enables and the phase registers' inputs at 0 (rtl/merger_clock_reset.sv), so the
+# counter reaches no scanned register in this mode.
 create_clock -name clk_core -period 941.176 [get_ports clk_core]
 set_clock_uncertainty -setup 28.24 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
@@ -30,9 +32,10 @@ set_case_analysis 1 [get_ports {rst_core_n rst_half_n rst_qtr_n}]
 # With scan_en at 1 every scan flop (SDFH) takes SI, so its D pin captures nothing in this
 # mode; the cells' Liberty puts no condition on SE for the D checks, so they are taken off
 # here. Without this, shift timed the functional paths into D: from the divider, which
-# clk_core still runs, to the ingress registers (1 ns, clk_core to scan_clk), and between
-# the clk_half and clk_core trees, which in shift both start at the scan_clk mux and differ
-# by the divider's delay (23 ps of hold at FF; run r12). SI, SE and CLK keep every check,
+# clk_core still runs, to the ingress registers (1 ns, clk_core to scan_clk; run r12, before
+# test_mode blocked the phase enables), and between the clk_half and clk_core trees, which
+# in shift both start at the scan_clk mux and differ by the divider's delay (23 ps of hold
+# at FF; run r12). SI, SE and CLK keep every check,
 # and the flops that are not on a chain (divider, synchronizers) keep their D checks.
 # Proof: scripts/scan_shift/scan_shift.py shifts a pattern through every chain of the final
 # netlist with every scan flop's D held at X, and fails on any X or wrong bit at scan_out;

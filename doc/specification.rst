@@ -555,7 +555,7 @@ under the enable ``half_capture`` or ``qtr_capture``. A divided-clock register s
 core registers at its own edge, and those core registers are kept stable in the core
 cycle marked ``half_edge`` or ``qtr_edge``.
 
-.. list-table:: Phase enables (combinational decodes of count_q, low in core reset)
+.. list-table:: Phase enables (combinational decodes of count_q, low in core reset and while test_mode is 1)
    :header-rows: 1
    :widths: 25 15 60
 
@@ -575,8 +575,12 @@ cycle marked ``half_edge`` or ``qtr_edge``.
      - c = 2
      - one core edge after a clk_qtr edge
 
+In test mode the counter, which the raw clk_core still runs, would otherwise reach
+scanned registers that scan_clk clocks; ``test_mode`` holds the four enables and the inputs
+of the two phase registers at 0, so no path leads from the counter to a scanned register.
+
 The outputs ``half_phase`` and ``qtr_phase`` are scanned clk_core flops with a synchronous
-reset to 0. ``half_phase`` is high during exactly the core cycles that end with a rising
+reset to 0, and their inputs are held at 0 while ``test_mode`` is 1. ``half_phase`` is high during exactly the core cycles that end with a rising
 clk_half edge, and ``qtr_phase`` during those that end with a rising clk_qtr edge. The MACs
 and the host DMA controller align their own clk_half and clk_qtr to them, because the
 release of the core reset synchronizer depends on where the asynchronous reset falls.

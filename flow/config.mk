@@ -63,6 +63,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # is short, so each picosecond of hold margin costs buffers by the thousand: 20 ps gave
 # 21,336 hold endpoints and stopped at 23,332 buffers (runs/r06).
 export HOLD_SLACK_MARGIN = 5
+# Slew repair aims 20% under Liberty's limit: after detailed routing, 365 pins of r12 read
+# up to 412 ps at SS against the 320 ps that repair had met with estimated wires (runs/r13).
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export POST_CTS_TCL = $(MERGER_ROOT)/flow/post_cts.tcl
 export MERGER_SDC = $(SDC_FILE)

@@ -114,6 +114,22 @@ foreach iterm $generator_pins {
 [$entry findITerm Y] connect $entry_net
 $entry setLocation $pin_x $pin_y
 $entry setPlacementStatus PLACED
+# A repeater halfway along the wire: unbroken, its 143 um left the divider flops' clock pins
+# at 76 to 132 ps of slew at SS and over signoff's 60 ps at TT (runs/r13). It goes in here,
+# through the database, since inserting it once timing is computed crashed OpenSTA
+# (Genclks::copyGenClkSrcPaths, runs/r14).
+set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] \
+  u_clock_reset.clk_core_repeater]
+set repeater_net [odb::dbNet_create $block u_clock_reset.clk_core_repeater_net]
+$repeater_net setSigType CLOCK
+foreach iterm $generator_pins {
+  $iterm disconnect
+  $iterm connect $repeater_net
+}
+[$repeater findITerm A] connect $entry_net
+[$repeater findITerm Y] connect $repeater_net
+$repeater setLocation [expr {($pin_x + $x) / 2}] [expr {($pin_y + $y) / 2}]
+$repeater setPlacementStatus PLACED
 detailed_placement
 utl::info FLW 427 [format "clock generator at (%.1f, %.1f) um, entry buffer at the clk_core pin" \
   [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]

@@ -108,13 +108,31 @@ proc port_net {block name} {
   return $net
 }
 
-# stitch: scan_in[k] -> SI, QN -> next SI, last QN -> scan_out[k]
+# A buffer beside each scan_in pin drives the chain's first SI. The ports were buffered
+# before placement, while scan_in had no load, so without it a chain head hung straight on
+# its port: scan_in[0], whose first flop lay near the pin, got no repair buffer and missed
+# hold in shift by 7.6 ps and signoff's port buffer rule (runs/r13).
+proc scan_in_buffer {block index} {
+  set name "scan_in\[$index\]"
+  set port [$block findBTerm $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$index]
+  set net [odb::dbNet_create $block scan_in_buffered_$index]
+  [$buffer findITerm A] connect [port_net $block $name]
+  [$buffer findITerm Y] connect $net
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# stitch: scan_in[k] -> buffer -> SI, QN -> next SI, last QN -> scan_out[k]
 set index 0
 foreach chain $chains {
   if {![llength $chain]} {
     utl::error FLW 302 "scan chain $index is empty"
   }
-  set net [port_net $block "scan_in\[$index\]"]
+  set net [scan_in_buffer $block $index]
   foreach item $chain {
     set inst [lindex $item 2]
     [$inst findITerm SI] connect $net

@@ -2,7 +2,8 @@
 // A two-bit counter on the raw clk_core gives clk_half (bit 0) and clk_qtr (bit 1), and the
 // core reset holds it at zero, so both divided clocks leave reset in a fixed phase to clk_core.
 // Each domain has its own three-stage reset synchronizer, and the counter also gives the
-// core the phase enables for the single-period crossings and the phase outputs at the ports.
+// core the phase enables for the single-period crossings and the phase outputs at the ports;
+// test_mode holds both at zero.
 module merger_clock_reset (
   input  logic clk_core,
   input  logic scan_clk,
@@ -94,10 +95,17 @@ module merger_clock_reset (
   );
 
   // Phase enables
-  assign half_edge    = core_rst_n & ~count_q[0];
-  assign half_capture = core_rst_n & count_q[0];
-  assign qtr_edge     = core_rst_n & (count_q == 2'd1);
-  assign qtr_capture  = core_rst_n & (count_q == 2'd2);
+  // In test mode the scan clock runs every register while clk_core still runs the counter,
+  // so the counter would reach scan flops from another clock. test_mode holds the enables
+  // and the phase registers' inputs at zero there, which removes that crossing (signoff
+  // 'constrained' in shift, runs/r13) and makes capture independent of the counter.
+  logic count_live;
+  assign count_live = core_rst_n & ~test_mode;
+
+  assign half_edge    = count_live & ~count_q[0];
+  assign half_capture = count_live & count_q[0];
+  assign qtr_edge     = count_live & (count_q == 2'd1);
+  assign qtr_capture  = count_live & (count_q == 2'd2);
 
   // Phase outputs
   // Each flop announces the divided edge at the end of the next core cycle. The first clk_half
@@ -107,8 +115,8 @@ module merger_clock_reset (
       half_phase_q <= 1'b0;
       qtr_phase_q  <= 1'b0;
     end else begin
-      half_phase_q <= count_q[0];
-      qtr_phase_q  <= (count_q == 2'd0);
+      half_phase_q <= count_q[0] & ~test_mode;
+      qtr_phase_q  <= (count_q == 2'd0) & ~test_mode;
     end
   end
 
