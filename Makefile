@@ -33,16 +33,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAMP = $(PYTHON) flow/stamp.py --dir $(STAMPS) --config flow/config.mk
 
-# stage(name, inputs, stage before, database, commands)
+# stage(name, inputs, stage before, database, commands, further settings for the stamp)
 define stage
 .PHONY: $(1)
 $(1): $(3)
 	@if $$(STAMP) check $(1) $(if $(3),--after $(STAMPS)/$(3).sha256) --output $(4) \
-	    --setting 'DONT_USE=$$(DONT_USE)' $(2); then :; else \
+	    --setting 'DONT_USE=$$(DONT_USE)' $(6) $(2); then :; else \
 	  rm -f $(STAMPS)/$(1).sha256; \
 	  $(5) && \
 	  $$(STAMP) write $(1) $(if $(3),--after $(STAMPS)/$(3).sha256) \
-	    --setting 'DONT_USE=$$(DONT_USE)' $(2); fi
+	    --setting 'DONT_USE=$$(DONT_USE)' $(6) $(2); fi
 endef
 
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc
@@ -56,10 +56,28 @@ ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_edit.tcl flow/eco_route.t
 FINAL_INPUTS := flow/pre_final_report.tcl scripts/eco_held_check.py
 
 # The ECO and the final stage work in the flow variant 'eco', which starts from base's
-# routed database; signoff reads the variant's 6_final.odb and GDS. flow/eco_route.tcl
-# stops when the router leaves a violation against a held wire, after listing that net
-# in 5_7_eco_release.txt; each further round routes the listed nets too.
+# routed database; signoff reads the variant's 6_final.odb and GDS. The ECO swaps threshold
+# flavours on the routed database (flow/eco.tcl, flow/eco_apply.tcl), which needs no new
+# routing. With ECO_EDIT=1 it also adds cells (flow/eco_edit.tcl) and routes the changed
+# nets with every other net held (flow/eco_route.tcl), which stops when the router leaves a
+# violation against a held wire, after listing that net in 5_7_eco_release.txt; each
+# further round routes the listed nets too. No round of that route has ended clean yet
+# (runs/r14), and the flow now makes the edits before routing, so it is off by default.
+ECO_EDIT ?= 0
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/merger/eco
+ifeq ($(ECO_EDIT),1)
+ECO_CELLS = $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=5_6_eco_edit && \
+  rm -f $(ECO_RESULTS)/5_7_eco_release.txt $(ECO_RESULTS)/6_1_fill.odb && \
+  for round in 1 2 3; do \
+    $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco_route && break; \
+  done && test -f $(ECO_RESULTS)/6_1_fill.odb
+ECO_CHECK = && $(PYTHON) scripts/eco_held_check.py $(ECO_RESULTS)/5_6_eco_edit.def $(ECO_RESULTS)/6_final.def \
+    $(ECO_RESULTS)/5_7_eco_routed.txt $(FLOW_DIR)/logs/asap7/merger/eco/5_7_eco_route.log
+else
+ECO_CELLS = cp $(ECO_RESULTS)/5_5_eco_swapped.odb $(ECO_RESULTS)/6_1_fill.odb && \
+  cp $(ECO_RESULTS)/5_5_eco_swapped.sdc $(ECO_RESULTS)/6_1_fill.sdc
+ECO_CHECK =
+endif
 
 $(eval $(call stage,synth,$(SYNTH_INPUTS),,$(RESULTS)/1_synth.odb,\
   $$(ORFS) do-yosys-canonicalize do-yosys do-1_synth))
@@ -79,15 +97,9 @@ $(eval $(call stage,eco,$(ECO_INPUTS),route,$(ECO_RESULTS)/6_1_fill.odb,\
   mkdir -p $(ECO_RESULTS) && cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
   $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
   $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply && \
-  $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=5_6_eco_edit && \
-  rm -f $(ECO_RESULTS)/5_7_eco_release.txt $(ECO_RESULTS)/6_1_fill.odb && \
-  for round in 1 2 3; do \
-    $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco_route && break; \
-  done && test -f $(ECO_RESULTS)/6_1_fill.odb))
+  $(ECO_CELLS),--setting ECO_EDIT=$(ECO_EDIT)))
 $(eval $(call stage,final,$(FINAL_INPUTS),eco,$(ECO_RESULTS)/6_final.gds,\
-  $$(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
-  $$(PYTHON) scripts/eco_held_check.py $(ECO_RESULTS)/5_6_eco_edit.def $(ECO_RESULTS)/6_final.def \
-    $(ECO_RESULTS)/5_7_eco_routed.txt $(FLOW_DIR)/logs/asap7/merger/eco/5_7_eco_route.log))
+  $$(ORFS) FLOW_VARIANT=eco do-6_report do-gds $(ECO_CHECK)))
 
 .PHONY: flow
 flow: final
@@ -172,4 +184,4 @@ clean-flow:
 .PHONY: help
 help:
 	@echo "targets: synth floorplan place cts grt route eco final views flow ci-flow check-flow check-floorplan picture model test clean-flow"
-	@echo "options: NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR)"
+	@echo "options: NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) ECO_EDIT=$(ECO_EDIT)"
