@@ -161,6 +161,7 @@ test: test-function ci-flow
 test-function:
 	signoff run signoff/merger.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 	bash tests/reset_sim/run.sh
+	sh scripts/rtl_test_mode_equiv.sh
 
 # Sign-off from a clean checkout: the flow to GDS, the signoff command, then the project's
 # own scripts (scan shift, reset simulation, clock report per mode and corner). Every part
@@ -171,6 +172,7 @@ signoff: final
 	signoff run signoff/merger.toml -D flow=$(FLOW_DIR) || status=1; \
 	$(PYTHON) scripts/scan_shift/scan_shift.py --odb $(ECO_RESULTS)/6_final.odb --work build/scan_shift || status=1; \
 	bash tests/reset_sim/run.sh || status=1; \
+	sh scripts/rtl_test_mode_equiv.sh || status=1; \
 	for mode in func shift; do for corner in ss ff; do \
 	  CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_MODE=$$mode \
 	  CLOCK_CORNER=$$corner openroad -exit -no_splash -threads 4 scripts/clock_report.tcl || status=1; \
