@@ -118,7 +118,8 @@ Ports
      - 1
      - clk_core, scan_clk
      - 470 ps func, 1,500 ps shift
-     - 0 in func, 1 in shift (selects scan_clk and bypasses the reset synchronizers)
+     - 0 in func, 1 in shift (selects scan_clk, bypasses the reset synchronizers, and holds
+       the phase enables and the inputs of the half_phase and qtr_phase registers at 0)
    * - scan_en
      - in
      - 1

@@ -29,6 +29,9 @@ r12   r12 tree                         global       -59.4      -1.13       -18.9
 r12   r12 global route                 detail       -61.1      -3.77       -0.07   0         0      GDS; signoff: 4 checks fail
 r13   r12 routed                       ECO (swaps)  -40.4      -0.38       -7.6    0         0      202 threshold swaps
 r14   r13 routed                       ECO (cells)  +0.2 est.  0.00 est.   n/a     n/a       16     route stopped, 5 rounds
+r15   RTL c12ff30, test_mode gate      tree         -39.1      -0.18       -28.3   n/a       n/a    116,850 cells
+r15   r15 tree                         global       -49.2      -0.45       -23.3   0         n/a    119,443 cells
+r15   r15 global route                 ECO (swaps)  -60.7      -0.37       +2.6    0         0      GDS; signoff: 3 fail
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -43,7 +46,9 @@ timing (extracted parasitics, worst of modes and corners; r12's hold is that of 
 the shift constraints of r13 were changed), and their DRC is signoff's routing and deck
 count. r14's WNS and TNS are the ECO session's own estimate after its repair (RCX
 parasitics for kept nets, placement estimates for changed ones), and its DRC is the violations
-the detailed router left in the last round of the held-nets route; r14 has no routed database.
+the detailed router left in the last round of the held-nets route; r14 has no routed database. r15's tree and global-route hold figures are
+the flow's two-corner session, which gives the divided clocks the slow corner's latency at
+the fast one (runs/r15); its last row is signoff's, like r13's.
 
 Records:
 
@@ -69,8 +74,12 @@ Records:
   stopped; threshold swaps, kept) and the full sign-off of its result
 * r14-held-nets-eco.rst: the ECO with new cells, routed with every other net held as fixed
   metal; the edits, the rounds of the route and why none ended clean
+* r15-test-mode-phase.rst: the RTL with test_mode on the phase enables, the flow's scan_in
+  buffers, port-wire repeater and slew margin, from synthesis through the full sign-off; the
+  rtl check's failure on the new RTL, and the RTL freeze at c12ff30
 
-Pictures: img/r12_route.png (r12, routed; the flow's final picture, shrunk by
+Pictures: img/r15_route.png (r15, routed; the flow's final picture, shrunk by
+scripts/png_shrink.py), img/r12_route.png (r12, routed; the flow's final picture, shrunk by
 scripts/png_shrink.py), img/r12_place.png (r12, placed), img/place.png (r09, placed; macros brown, cells blue, feed pins green, export pins
 magenta, clock, reset and test pins yellow), drawn by ``make picture``; img/grt_congestion.png
 (r08, overflowing gcells in red over the macros) and img/r09_grt_congestion.png (r09), drawn by
