@@ -99,6 +99,11 @@ row of signoff/pending; scripts/rtl_test_mode_equiv.sh stands in for it and prov
 modules equal with test_mode at 0 (97 points, by induction in Yosys). It failed, as it
 should, on two planted changes (a wrong decode of qtr_edge, and the gate's polarity).
 
+With the pending list of commit 66abfdf (the row removed, the new figures recorded, the
+rtl row added), ``--only rtl,constrained,record`` on the same database
+(build/signoff/r15_pending) gave constrained PASS (19 of 19 items), record PASS and rtl
+OPEN.
+
 Figures (signoff, r15):
 
 * slack: setup in func at SS -60.7 ps on 16 endpoints, -0.37 ns in all: bank 7's state
