@@ -102,7 +102,8 @@ should, on two planted changes (a wrong decode of qtr_edge, and the gate's polar
 With the pending list of commit 66abfdf (the row removed, the new figures recorded, the
 rtl row added), ``--only rtl,constrained,record`` on the same database
 (build/signoff/r15_pending) gave constrained PASS (19 of 19 items), record PASS and rtl
-OPEN.
+OPEN. The full run repeated with that list (build/signoff/r15_full2, 27 min) gives SIGNOFF
+OPEN: 25 checks pass, and rtl, slack, clocks and electrical are open.
 
 Figures (signoff, r15):
 

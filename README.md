@@ -27,8 +27,9 @@ because runs/signoff.csv held r13's figures. Both are updated in commit 66abfdf.
 is signoff's rtl check, which fails on the RTL of c12ff30 and passes on the same netlist
 given the RTL of 0e1a9aa; it is a `tool:` row (below). With the pending list of 66abfdf,
 `signoff run --only rtl,constrained,record` on the same database (build/signoff/r15_pending)
-gives constrained and record PASS and rtl OPEN. The full run was not repeated with that list,
-so no run has yet shown the verdict that it would give (OPEN, if nothing else changed).
+gives constrained and record PASS and rtl OPEN, and the full run repeated with that list on
+the same database (build/signoff/r15_full2) gives SIGNOFF OPEN: 25 pass, and rtl, slack,
+clocks and electrical are open.
 Function figures (bench, coverage, mutants) come from the same run and equal those of
 0e1a9aa. Layout figures name their run, and run records are in [runs/](runs/README.rst). The
 RTL is frozen at c12ff30, with the outline ([doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
