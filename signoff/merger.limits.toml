@@ -88,3 +88,9 @@ min = 1000
 [[goal]]
 figure = "bench_inorder_latency_cycles"
 max = 20
+
+# outline frozen at RTL freeze: the L at 52% utilization, bounding box 339.12 x 213.84 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 72518
