@@ -1,9 +1,11 @@
 // Clock and reset generation for the merger.
-// A two-bit counter on the raw clk_core gives clk_half (bit 0) and clk_qtr (bit 1), and the
+// A two-bit divider on the raw clk_core gives clk_half (bit 0) and clk_qtr (bit 1), and the
 // core reset holds it at zero, so both divided clocks leave reset in a fixed phase to clk_core.
-// Each domain has its own three-stage reset synchronizer, and the counter also gives the
-// core the phase enables for the single-period crossings and the phase outputs at the ports;
-// test_mode holds both at zero.
+// The divider flops are clock-only: they drive their own next state and the clock muxes.
+// A phase counter on the core tree, cleared and released by the same core reset, counts in
+// step with the divider and gives the core the phase enables for the single-period crossings
+// and the phase outputs at the ports; test_mode holds both at zero. Each domain has its own
+// three-stage reset synchronizer.
 module merger_clock_reset (
   input  logic clk_core,
   input  logic scan_clk,
@@ -28,6 +30,7 @@ module merger_clock_reset (
 );
 
   logic [1:0] count_q;
+  logic [1:0] phase_q;
   logic       half_phase_q;
   logic       qtr_phase_q;
 
@@ -37,6 +40,19 @@ module merger_clock_reset (
       count_q <= 2'd0;
     end else begin
       count_q <= count_q + 2'd1;
+    end
+  end
+
+  // Phase counter
+  // The divider is clocked from the clk_core pin, ahead of the core tree, so logic that it
+  // drove in the core domain set the core skew against it (329 ps at SS in runs/r15). This
+  // copy runs on the core tree instead. Both see the same core_rst_n at the same clk_core
+  // edge and count from zero, so phase_q equals count_q in every cycle.
+  always_ff @(posedge clk_core_root) begin
+    if (!core_rst_n) begin
+      phase_q <= 2'd0;
+    end else begin
+      phase_q <= phase_q + 2'd1;
     end
   end
 
@@ -95,17 +111,17 @@ module merger_clock_reset (
   );
 
   // Phase enables
-  // In test mode the scan clock runs every register while clk_core still runs the counter,
-  // so the counter would reach scan flops from another clock. test_mode holds the enables
-  // and the phase registers' inputs at zero there, which removes that crossing (signoff
-  // 'constrained' in shift, runs/r13) and makes capture independent of the counter.
+  // In test mode the scan clock runs every register, the phase counter among them, while
+  // clk_core still runs the divider. test_mode holds the enables and the phase registers'
+  // inputs at zero there, so capture does not depend on the counter's scan state (this first
+  // removed the divider's crossing into scan flops, runs/r13 and runs/r15).
   logic count_live;
   assign count_live = core_rst_n & ~test_mode;
 
-  assign half_edge    = count_live & ~count_q[0];
-  assign half_capture = count_live & count_q[0];
-  assign qtr_edge     = count_live & (count_q == 2'd1);
-  assign qtr_capture  = count_live & (count_q == 2'd2);
+  assign half_edge    = count_live & ~phase_q[0];
+  assign half_capture = count_live & phase_q[0];
+  assign qtr_edge     = count_live & (phase_q == 2'd1);
+  assign qtr_capture  = count_live & (phase_q == 2'd2);
 
   // Phase outputs
   // Each flop announces the divided edge at the end of the next core cycle. The first clk_half
@@ -115,8 +131,8 @@ module merger_clock_reset (
       half_phase_q <= 1'b0;
       qtr_phase_q  <= 1'b0;
     end else begin
-      half_phase_q <= count_q[0] & ~test_mode;
-      qtr_phase_q  <= (count_q == 2'd0) & ~test_mode;
+      half_phase_q <= phase_q[0] & ~test_mode;
+      qtr_phase_q  <= (phase_q == 2'd0) & ~test_mode;
     end
   end
 
