@@ -83,9 +83,15 @@ module merger_clock_reset (
   // and clk_qtr synchronizers asynchronously. We take it from u_core_sync rather than the port
   // because a four-state simulation with rst_core_n low from time zero has no port edge to
   // clear them. Its release at edge 3 comes one clk_core period before the first divided edge.
+  // test_mode also clears it, so that leaving test mode is a core reset: the divider runs on
+  // clk_core throughout test mode while phase_q is scanned, and the release brings them back
+  // in step.
+  logic core_clear_n;
+  assign core_clear_n = rst_core_n & ~test_mode;
+
   merger_sync u_core_sync (
     .clk       (clk_core_root),
-    .clear_n   (rst_core_n),
+    .clear_n   (core_clear_n),
     .d         (1'b1),
     .test_mode (test_mode),
     .bypass    (rst_core_n),

@@ -1,7 +1,8 @@
 #!/bin/sh
-# Proof that merger_clock_reset with test_mode at 0 behaves as the module of commit 0e1a9aa
-# This stands in for signoff's rtl check, which fails inside the tool on the current module
-# (signoff/pending, merger:rtl) and passes on the RTL of 0e1a9aa.
+# Proof that merger_clock_reset with test_mode at 0 behaves as the module of commit 0e1a9aa,
+# and that with test_mode free its phase counter equals the divider in func after release
+# The first stands in for signoff's rtl check, which fails inside the tool on the current
+# module (signoff/pending, merger:rtl) and passes on the RTL of 0e1a9aa.
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
 old=$root/tests/cases/merger_clock_reset_0e1a9aa.sv
@@ -20,58 +21,92 @@ fi
 # Inputs and tools
 new=${1:-$root/rtl/merger_clock_reset.sv}
 miter=$root/tests/cases/merger_clock_reset_miter.sv
+check=$root/tests/cases/merger_clock_reset_phase_check.sv
 out=${BUILD_DIR:-$root/build/rtl_test_mode_equiv}
 for tool in sby yosys yosys-smtbmc yices-smt2; do
   command -v $tool > /dev/null || { echo "FAIL rtl_test_mode_equiv: $tool not found"; exit 1; }
 done
-for f in "$old" "$new" "$miter" "$root/rtl/merger_clock_mux.sv" "$root/rtl/merger_sync.sv" "$root/tests/cases/clock_mux_cells.v"; do
+for f in "$old" "$new" "$miter" "$check" "$root/rtl/merger_clock_mux.sv" "$root/rtl/merger_sync.sv" "$root/tests/cases/clock_mux_cells.v"; do
   [ -f "$f" ] || { echo "FAIL rtl_test_mode_equiv: missing $f"; exit 1; }
 done
 mkdir -p "$out" || { echo "FAIL rtl_test_mode_equiv: cannot create $out"; exit 1; }
 
-# Proof and cover
+# Proofs and covers
 # multiclock on turns every clock into a signal sampled once a step (clk2fflogic). With
 # test_mode at 0 the mux model makes clk_core_root equal to clk_core, so both counters step on
 # the same edges, and the divided clocks rise in the step where count_q changes.
+#
+# The phase tasks leave clk_core, scan_clk, test_mode and the resets free in every step, and
+# the mux model switches in the step where test_mode changes. A root can therefore rise in
+# that step (clk_core high, scan_clk low), as a real mux does. The model has no delays, so
+# count_q on the clk_core pin and phase_q on the core tree see a clk_core edge in the same
+# step, and the timing of the clear between them is left to STA. clk2fflogic lets an
+# asynchronous clear win when it releases in the step of a clock edge. The edge that the
+# core mux makes as test_mode falls is therefore not a synchronizer edge here, while the
+# reset simulation lets it load the first stage. Both orders release the two counters at one
+# edge.
 cat > "$out/equiv.sby" <<SBY
 [tasks]
-prove
-cover
+prove equiv
+cover equiv
+phase_prove phase
+phase_cover phase
 
 [options]
 prove: mode prove
 prove: depth 16
 cover: mode cover
 cover: depth 40
+phase_prove: mode prove
+phase_prove: depth 16
+phase_cover: mode cover
+phase_cover: depth 40
 multiclock on
-timeout 120
+timeout 25
 
 [engines]
 smtbmc yices
 
 [script]
 read_verilog -sv $root/tests/cases/clock_mux_cells.v
-read_slang $old $new $root/rtl/merger_clock_mux.sv $root/rtl/merger_sync.sv $miter --top merger_clock_reset_miter
-prep -top merger_clock_reset_miter
+equiv: read_slang $old $new $root/rtl/merger_clock_mux.sv $root/rtl/merger_sync.sv $miter --top merger_clock_reset_miter
+equiv: prep -top merger_clock_reset_miter
+phase: read_slang $new $root/rtl/merger_clock_mux.sv $root/rtl/merger_sync.sv $check --top merger_clock_reset_phase_check
+phase: prep -top merger_clock_reset_phase_check
 SBY
-sby -f "$out/equiv.sby" > "$out/sby.log" 2>&1
+sby -j 2 -f "$out/equiv.sby" > "$out/sby.log" 2>&1
 status=$?
-grep -E "DONE|ERROR|failed assertion|unreached|summary: +merger_clock_reset_miter" "$out/sby.log" |
+grep -E "DONE|ERROR|failed assertion|unreached|summary: +merger_clock_reset_(miter|phase_check)" "$out/sby.log" |
   sed 's|^SBY [0-9:]* \[.*/\([^]/]*\)\] |\1: |'
 [ $status -eq 0 ] || { echo "FAIL rtl_test_mode_equiv: sby returned $status (see $out/sby.log)"; exit 1; }
 
 # Property count
-# Every assert and cover in the miter must come back as passed, so one that the frontend
-# drops cannot pass unseen.
+# Every assert and cover in the miter and the phase check must come back as passed in its
+# own tasks, so one that the frontend drops cannot pass unseen.
 sby --statusfmt csv --latest "$out/equiv_prove" > "$out/status.csv" 2>> "$out/sby.log" ||
   { echo "FAIL rtl_test_mode_equiv: no status from sby"; exit 1; }
+others=$(awk -F, 'NR > 1 && $8 != "PASS"' "$out/status.csv" | wc -l)
+[ "$others" -eq 0 ] || { echo "FAIL rtl_test_mode_equiv: $others properties not passed (see $out/status.csv)"; exit 1; }
+
+count() {
+  awk -F, -v task="$1" -v kind="$2" '$2 == task && $7 == kind && $8 == "PASS"' "$out/status.csv" | wc -l
+}
+
 want_asserts=$(grep -c ': *assert (' "$miter")
 want_covers=$(grep -c ': *cover (' "$miter")
-asserts=$(awk -F, '$7 == "ASSERT" && $8 == "PASS"' "$out/status.csv" | wc -l)
-covers=$(awk -F, '$7 == "COVER" && $8 == "PASS"' "$out/status.csv" | wc -l)
-others=$(awk -F, 'NR > 1 && $8 != "PASS"' "$out/status.csv" | wc -l)
-if [ "$asserts" -ne "$want_asserts" ] || [ "$covers" -ne "$want_covers" ] || [ "$others" -ne 0 ] || [ "$asserts" -eq 0 ]; then
-  echo "FAIL rtl_test_mode_equiv: $asserts of $want_asserts asserts and $covers of $want_covers covers passed (see $out/status.csv)"
+asserts=$(count prove ASSERT)
+covers=$(count cover COVER)
+if [ "$asserts" -ne "$want_asserts" ] || [ "$covers" -ne "$want_covers" ] || [ "$asserts" -eq 0 ] || [ "$covers" -eq 0 ]; then
+  echo "FAIL rtl_test_mode_equiv: $asserts of $want_asserts asserts and $covers of $want_covers covers of the miter passed (see $out/status.csv)"
   exit 1
 fi
-echo "PASS rtl_test_mode_equiv: $(basename "$new") with test_mode = 0 equals merger_clock_reset of 0e1a9aa ($asserts properties proved by k-induction, $covers cover reached)"
+
+want_phase_asserts=$(grep -c ': *assert (' "$check")
+want_phase_covers=$(grep -c ': *cover (' "$check")
+phase_asserts=$(count phase_prove ASSERT)
+phase_covers=$(count phase_cover COVER)
+if [ "$phase_asserts" -ne "$want_phase_asserts" ] || [ "$phase_covers" -ne "$want_phase_covers" ] || [ "$phase_asserts" -eq 0 ] || [ "$phase_covers" -eq 0 ]; then
+  echo "FAIL rtl_test_mode_equiv: $phase_asserts of $want_phase_asserts asserts and $phase_covers of $want_phase_covers covers of the phase check passed (see $out/status.csv)"
+  exit 1
+fi
+echo "PASS rtl_test_mode_equiv: $(basename "$new") with test_mode = 0 equals merger_clock_reset of 0e1a9aa ($asserts properties proved by k-induction, $covers cover reached), and with test_mode free phase_q equals count_q in func after release ($phase_asserts property proved by k-induction, $phase_covers cover reached)"
