@@ -49,8 +49,8 @@ SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.py flow/layout.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
   flow/fastroute.tcl flow/outline_frozen.json
 PLACE_INPUTS := flow/east_region.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flow/global_connect.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
-GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl
+CTS_INPUTS := flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/hold_repair.tcl constraints/func.sdc
+GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl flow/hold_repair.tcl
 ROUTE_INPUTS := flow/global_connect.tcl
 ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_edit.tcl flow/eco_route.tcl
 FINAL_INPUTS := flow/pre_final_report.tcl scripts/eco_held_check.py
@@ -87,10 +87,17 @@ $(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,$(RESULTS)/2_floorplan.o
   $$(ORFS) do-floorplan))
 $(eval $(call stage,place,$(PLACE_INPUTS),floorplan,$(RESULTS)/3_place.odb,\
   $$(ORFS) do-place))
+# Hold is repaired in a session of each corner alone (flow/hold_repair.tcl).
+HOLD_REPAIR = $$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_repair.tcl
+
 $(eval $(call stage,cts,$(CTS_INPUTS),place,$(RESULTS)/4_cts.odb,\
-  $$(ORFS) do-cts))
+  $$(ORFS) do-cts && \
+  MERGER_HOLD_STAGE=cts $(HOLD_REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=4_2_hold_slow && \
+  MERGER_HOLD_STAGE=cts $(HOLD_REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=4_3_hold_fast))
 $(eval $(call stage,grt,$(GRT_INPUTS),cts,$(RESULTS)/5_1_grt.odb,\
-  $$(ORFS) do-5_1_grt))
+  $$(ORFS) do-5_1_grt && \
+  MERGER_HOLD_STAGE=grt $(HOLD_REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=5_1_hold_slow && \
+  MERGER_HOLD_STAGE=grt $(HOLD_REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=5_1_hold_fast))
 $(eval $(call stage,route,$(ROUTE_INPUTS),grt,$(RESULTS)/5_route.odb,\
   $$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,eco,$(ECO_INPUTS),route,$(ECO_RESULTS)/6_1_fill.odb,\
@@ -172,6 +179,8 @@ signoff: final
 	signoff run signoff/merger.toml -D flow=$(FLOW_DIR) || status=1; \
 	$(PYTHON) scripts/scan_shift/scan_shift.py --odb $(ECO_RESULTS)/6_final.odb --work build/scan_shift || status=1; \
 	bash tests/reset_sim/run.sh || status=1; \
+	NETLIST=$(RESULTS)/1_2_yosys.v BUILD_DIR=build/reset_sim_synth bash tests/reset_sim/run.sh || status=1; \
+	NETLIST=$(ECO_RESULTS)/6_final.v BUILD_DIR=build/reset_sim_final bash tests/reset_sim/run.sh || status=1; \
 	sh scripts/rtl_test_mode_equiv.sh || status=1; \
 	for mode in func shift; do for corner in ss ff; do \
 	  CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_MODE=$$mode \

@@ -172,9 +172,131 @@ by file and case number (``window`` case 4 is the fourth case of
      - ``timeout`` cases 6 and 7 (a flow idle past the wrap gives way, and is then the
        conflict)
 
+
 Points that held on recomputation: the flow-state pipeline alternating reads and writes
 with the two-cycle bypass at full bank load, sequence wrap with slot tags modulo 32, the
 ring port at half an access per cycle, the four setup uncertainties, scan shift with chains
 inside one domain, the outline's fit for the 21 macros and the pins, about 620 ps of logic
 time in the decide cycle after derates, about 670 ps on the single-period crossings after
 80 ps of skew, and 41.6 mW of macro power.
+
+Clock structure after r15
+-------------------------
+
+r15's clock report led to two changes: the divider flops became clock-only, with a phase
+counter on the core tree for the enables (``rtl/merger_clock_reset.sv``), and the flow
+builds the clk_core tree itself (``flow/clock_tree.tcl``), with hold repaired in a session
+of each corner alone (``flow/hold_repair.tcl``). The plan of both was reviewed by an
+engineer who had no part in it. Each finding below gives the fix taken, or says that none
+was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Leaving test mode without a core reset leaves ``phase_q`` and the divider out of
+       step, because ``phase_q`` runs on scan_clk in test mode while the divider keeps
+       running. Every crossing then captures on the wrong edge until the next reset.
+     - fault
+     - ``test_mode`` also clears the core reset synchronizer, so leaving test mode is a
+       core reset. ``test_mode`` may change only while scan_clk is high.
+     - reset simulation (test-mode exits at every position of a clk_qtr period), and the
+       phase property of ``scripts/rtl_test_mode_equiv.sh`` with test_mode free
+   * - R3-2
+     - With scan_clk low and clk_core high when test_mode falls, the core clock root rises
+       at that moment and the synchronizer releases one edge early.
+     - risk
+     - The rule above. The specification gives the behavior outside it, and the counters
+       still start together.
+     - reset simulation, exits outside the rule
+   * - R3-3
+     - The core reset's clear of the divider is launched on the tree and captured about
+       250 ps earlier, with 8.6 ps of setup slack in r15. A miss would leave the divider
+       one edge behind for good.
+     - fault
+     - The synchronizer moves into the clock generator, and the divider's clear gates take
+       the reset from the root of its buffer tree. The clock report requires 50 ps.
+     - clock report, clock generator slack at SS and FF (run r16)
+   * - R3-4
+     - The divider flops were counted as tree sinks, so the skew figure stood for the clock
+       generator's own offset.
+     - remark
+     - The clock report counts them apart and gives their input's slack instead.
+     - clock report (r15 database: 69.8 ps at SS without them, 329.4 ps with)
+   * - R3-5
+     - The estimate for the new tree (339 ps mean, 385 ps latest at SS before routing) does
+       not meet the budget with routing added, and a late divided tree would put trim on
+       the core root.
+     - fault
+     - None beyond the budget in the specification; run r16 measures it.
+     - clock report after routing (run r16), ``cts_root_trim.txt``
+   * - R3-6
+     - The tree is level by construction but not balanced by measurement.
+     - risk
+     - None taken.
+     - clock report skew at SS and FF (run r16)
+   * - R3-7
+     - The divided roots are trimmed at SS only.
+     - risk
+     - None taken.
+     - clock report crossing skew at FF (run r16)
+   * - R3-8
+     - The SRAM clock lead of 25 ps is not derived from each macro's read and write slack,
+       and an early macro is left alone.
+     - risk
+     - None taken.
+     - sign-off slack on the SRAM paths (run r16)
+   * - R3-9
+     - Legalization may move tree buffers away from their centroids unseen.
+     - risk
+     - None taken.
+     - clock report slew and skew (run r16)
+   * - R3-10
+     - The last port-wire segment counted as a leaf for the trunk rule.
+     - remark
+     - The divider flops no longer make a net a leaf.
+     - FLW-0424 count (run r16)
+   * - R3-11
+     - Hold at SS was no longer repaired in the flow.
+     - risk
+     - A slow-corner hold session runs before the fast one, at both stages.
+     - ``4_2_hold_slow`` and ``5_1_hold_slow`` logs (run r16)
+   * - R3-12
+     - A fast-corner hold repair can cost setup at SS unseen.
+     - fault
+     - The hold sessions report worst setup slack before and after. No guard stops the
+       stage.
+     - hold session logs, sign-off setup (run r16)
+   * - R3-13
+     - The hold session estimated clock wires with the platform's clock RC, not the M5
+       figure that the tree was built with.
+     - fault
+     - The tree stage's hold session sets the same clock wire RC.
+     - ``flow/hold_repair.tcl``
+   * - R3-14
+     - The hold session's buffers were not joined to the supply nets.
+     - remark
+     - The session runs ``global_connect``.
+     - sign-off grid check (run r16)
+   * - R3-15
+     - ``half_capture`` and ``qtr_capture`` now launch from one core-tree flop into
+       thousands of registers.
+     - remark
+     - None taken.
+     - sign-off setup (run r16)
+   * - R3-16
+     - Documents and the pending list carried the old figures.
+     - remark
+     - Updated with run r16.
+     - this commit and runs/r16
+   * - R3-17
+     - The 71 ps clock slew of the estimate is at SS with placement parasitics only.
+     - risk
+     - None taken.
+     - sign-off clocks check (run r16)

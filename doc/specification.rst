@@ -535,14 +535,36 @@ Clocks
      - 5,000 ps
      - every scanned register in mode shift
 
-One 2-bit counter ``count_q`` in ``merger_clock_reset`` is clocked by the raw ``clk_core``
+One 2-bit divider ``count_q`` in ``merger_clock_reset`` is clocked by the raw ``clk_core``
 port, held at 0 while the synchronized core reset is active and otherwise incremented every
 clk_core cycle. It is not scanned. Its bits pass through clock muxes (``u_half_mux``,
 ``u_qtr_mux``) to the roots of the clk_half and clk_qtr trees, and clk_core passes through a
 matching mux (``u_core_mux``). ``test_mode`` selects scan_clk on all three. The generated
 clocks are defined on the mux outputs.
 
-With c the counter value before a clk_core edge, clk_half rises at the edges where c is 0 or
+The divider flops drive nothing but their own next state and the two clock muxes. They are
+clocked from the pin, ahead of the core tree, so any core logic that they drove would see
+them as registers clocked 300 ps early (runs/r15). A second 2-bit counter ``phase_q`` on the
+core tree gives the phase enables and the phase outputs. It is released by the same
+``core_rst_n`` at the same clk_core edge and counts in the same way, so from that edge on
+``phase_q`` equals ``count_q`` in every cycle of mode func. While the core reset asserts, the
+two may clear one edge apart, because the clear is asynchronous and the divider's clock is
+about 250 ps ahead of the tree; the enables and phase outputs are held at 0 then. The
+four-state reset simulation checks that the enables agree with the divided clocks in every
+cycle after release.
+
+In test mode ``phase_q`` runs on scan_clk while the divider keeps running on clk_core, so
+``test_mode`` also clears the core reset synchronizer. ``test_mode`` changes only while
+scan_clk is high. Leaving test mode is then a core reset: ``core_rst_n`` goes low at once and
+is released three clk_core edges after ``test_mode`` falls, and both counters start together
+as after a port reset. If ``test_mode`` falls while scan_clk is low and clk_core is high, the
+core clock root sees a short rising edge at that moment. The synchronizer may take it as its
+first edge, depending on whether its clear has released by then, so ``core_rst_n`` is
+released after the next two or three clk_core edges. Either way the counters start
+together, and the enables and phase outputs agree with the divided clocks from the release
+on.
+
+With c the value of either counter before a clk_core edge, clk_half rises at the edges where c is 0 or
 2 and clk_qtr at the edge where c is 1. The two divided clocks never rise together and no
 path joins them.
 
@@ -555,7 +577,7 @@ under the enable ``half_capture`` or ``qtr_capture``. A divided-clock register s
 core registers at its own edge, and those core registers are kept stable in the core
 cycle marked ``half_edge`` or ``qtr_edge``.
 
-.. list-table:: Phase enables (combinational decodes of count_q, low in core reset and while test_mode is 1)
+.. list-table:: Phase enables (combinational decodes of phase_q, low in core reset and while test_mode is 1)
    :header-rows: 1
    :widths: 25 15 60
 
@@ -575,9 +597,9 @@ cycle marked ``half_edge`` or ``qtr_edge``.
      - c = 2
      - one core edge after a clk_qtr edge
 
-In test mode the counter, which the raw clk_core still runs, would otherwise reach
-scanned registers that scan_clk clocks; ``test_mode`` holds the four enables and the inputs
-of the two phase registers at 0, so no path leads from the counter to a scanned register.
+In test mode ``phase_q`` is a scanned register like any other, while the raw clk_core still
+runs the divider. ``test_mode`` holds the four enables and the inputs of the two phase
+registers at 0, so capture does not depend on the counter's scan state.
 
 The outputs ``half_phase`` and ``qtr_phase`` are scanned clk_core flops with a synchronous
 reset to 0, and their inputs are held at 0 while ``test_mode`` is 1. ``half_phase`` is high during exactly the core cycles that end with a rising
@@ -843,40 +865,131 @@ the macros take 2.0, 1.2 and 3.5 mW each, 41.6 mW in all.
 Size
 ====
 
-The plan estimated 23,000 flops and 26,500 other cells at MERGE_DEPTH 4. The first
-synthesis of the RTL (run r02, MERGE_DEPTH 4, slow corner) gives:
+The requirements estimate about 50,000 placed instances, and the plan split that into 23,000
+flops and 26,500 other cells at MERGE_DEPTH 4. The flops came out close to the plan, but the
+logic is about three times larger, so the planned size is now the measured one. The design
+is at its sizing parameter's accepted value (MERGE_DEPTH 3, the smallest that keeps the
+rate, see below), and nothing is padded or cut to meet the first estimate.
 
-.. list-table::
+.. list-table:: Planned size
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 45 20 35
 
    * - Item
-     - Plan
-     - r02
-   * - Flops
-     - 23,000
-     - 21,551
-   * - Clock gates
-     -
-     - 306
-   * - Other standard cells
-     - 26,500
-     - about 81,800
-   * - Synthesized instances
-     - 49,500
-     - 103,647
-   * - Standard-cell area with scan flops
-     -
-     - 15,827 um2
-   * - Macro area
-     - 14,747 um2
-     - 14,747 um2
+     - Instances
+     - Source
+   * - Requirements' estimate
+     - about 50,000
+     - the requirements
+   * - Synthesized, flat
+     - 97,849
+     - run r16 (flow synthesis)
+   * - Synthesized, units kept
+     - 101,546
+     - ``scripts/size_by_unit.sh`` on the RTL of run r16
 
-The flop count is close to the plan, but the logic is three times larger. ASAP7 has no
-two-input multiplexer, so every multiplexer bit becomes an AO or OA cell, and the slot tag
-searches of the banks and the order check of the merge are XNOR trees. Each bank holds 608
-flops of slot state (tags, ages and flags of 32 slots) with about 2,300 cells of search
-logic.
+The flat figure is the planned size. Synthesis with each unit kept as a level of its own is
+3.8% larger, because it cannot share or restructure logic across unit boundaries, and it
+gives the split by unit:
+
+.. list-table:: Synthesized cells by unit (``scripts/size_by_unit.sh``, RTL of run r16)
+   :header-rows: 1
+   :widths: 34 12 10 10 8 14 12
+
+   * - Unit
+     - Instances
+     - Flops
+     - Clock gates
+     - Macros
+     - Other cells
+     - Share
+   * - Ingress A and B
+     - 20,762
+     - 3,614
+     - 0
+     - 0
+     - 17,148
+     - 20.4%
+   * - Hash and record registers
+     - 2,372
+     - 1,080
+     - 2
+     - 0
+     - 1,290
+     - 2.3%
+   * - Arbiter
+     - 1,416
+     - 132
+     - 0
+     - 0
+     - 1,284
+     - 1.4%
+   * - Flow banks, eight
+     - 50,198
+     - 7,336
+     - 288
+     - 16
+     - 42,558
+     - 49.4%
+   * - Release
+     - 1,792
+     - 114
+     - 0
+     - 5
+     - 1,673
+     - 1.8%
+   * - Merge, MERGE_DEPTH 3
+     - 13,157
+     - 5,626
+     - 12
+     - 0
+     - 7,519
+     - 13.0%
+   * - Export
+     - 6,144
+     - 1,547
+     - 0
+     - 0
+     - 4,597
+     - 6.1%
+   * - Configuration
+     - 4,763
+     - 518
+     - 0
+     - 0
+     - 4,245
+     - 4.7%
+   * - Clocks and resets
+     - 56
+     - 15
+     - 0
+     - 0
+     - 41
+     - 0.1%
+   * - Top level (bank result collection)
+     - 886
+     - 0
+     - 0
+     - 0
+     - 886
+     - 0.9%
+   * - Total
+     - 101,546
+     - 19,982
+     - 302
+     - 21
+     - 81,241
+     - 100%
+
+The logic is larger than the plan for three reasons. ASAP7 as the flow uses it has no
+two-input multiplexer and no flop with an enable, so every register bit that loads under an
+enable without a clock gate costs a feedback multiplexer of AO or OA gates, often with an
+inverter. That is most of the ingress buffers (about 5,300 cells per feed), the export
+registers (about 4,300) and the slot flags of the banks. Wide selects become AND-OR trees,
+and every adder and comparator maps to a Kogge-Stone carry network. Each bank spends about
+2,700 cells on holding and searching its 608 flops of slot state and about 2,200 on the
+decision and window update, which the plan did not size. The speed-driven mapping adds
+about 7,300 buffers and 10,600 inverters, 18% of the netlist.
 
 Buffer allowance
 ----------------
@@ -947,10 +1060,10 @@ four cycles and needs ceil(9 / 4) = 3 entries. At depth 2 the feeds stall.
      - 110,700 to 119,800
      - yes
 
-MERGE_DEPTH is 3. Even so the placed count is about twice the 50,000 of the estimate and,
-after the clock tree and repair, above the limits file's 100,000 cells (117,612 in r12).
-signoff's own size bar, 1.5 times that on the synthesized netlist, is met; the placed count
-stays listed in signoff/pending. The RTL is frozen at this size (doc/rtl_freeze.rst).
+MERGE_DEPTH is 3. The placed count is then about twice the estimate and, after the clock
+tree and repair, above the limits file's ceiling of 100,000 cells. signoff's own size bar,
+1.5 times that ceiling on the synthesized netlist, is met. The RTL is frozen at this size
+(doc/rtl_freeze.rst), and the README gives the placed count of the latest run.
 
 Floorplan
 =========
@@ -1066,9 +1179,58 @@ reason.
 Clock tree, scan and power
 ==========================
 
-The three tree roots sit together at the clock generator. The divided trees start behind
-the counter flop, so the core root gets a delay trim that the clock tree stage sizes from
-measured arrivals.
+The clk_core tree is built by the flow (``flow/clock_tree.tcl``) and not by the tree
+builder, which made nine buffer levels above each clock gate and two below it (runs/r10,
+runs/r15). The registers, the clock gates and the SRAM clock pins all sit one cell below the
+same trunk level:
+
+* Each clock gate is copied once per group of at most 24 registers within 36 um (width plus
+  height), and the ICGx4 copy drives its group directly.
+* Ungated registers are grouped the same way under a BUFx12f tap buffer.
+* Each SRAM clock pin has a tap buffer of its own.
+* The trunk groups the taps by location into groups of at most eight, with a BUFx16f at
+  each group's centroid, level by level up to one root buffer beside the core clock mux.
+  About 1,400 taps give four levels.
+
+A BUFx16f at the clk_core pin and one repeater per 65 um carry the port wire to the core mux
+at the root. The divided clocks pass the divider, its inverter and their mux (about 95 ps at
+SS) before their trees, so each divider bit sits where its tree comes out in time: the
+clk_qtr bit and mux at the pin, beside the notch and the export registers, and the clk_half
+bit and mux at the core root, nearer the feed registers. All cells on the clock path are
+SLVT. Trunk nets use a double-spacing rule on M5 and M6, and leaf nets the default rule.
+
+.. list-table:: clk_core insertion budget at SS
+   :header-rows: 1
+   :widths: 40 30 15
+
+   * - Stage
+     - Cells
+     - Budget
+   * - Port, entry buffer and port wire to the generator (about 190 um)
+     - BUFx16f, two repeaters
+     - 85 ps
+   * - Core clock mux
+     - AO22x2
+     - 20 ps
+   * - Root and three trunk levels, with their wires
+     - BUFx16f
+     - 140 ps
+   * - Clock gate copy or tap buffer, with the leaf wire
+     - ICGx4 or BUFx12f
+     - 55 ps
+   * - Total, latest register
+     -
+     - 300 ps
+
+The limit is 350 ps, so 50 ps are left for routing detours. Each SRAM's clock is planned
+25 ps ahead of the mean arrival of the core registers on its read and write paths (its read
+data leaves earlier, and the clock covers most of the 50 ps input hold), and a macro later
+than that by more than 12 ps has its tap buffer moved up one trunk level.
+
+The divided trees are built by the tree builder from their muxes. Their roots get trim
+buffers until the mean arrival of their registers matches that of the core registers they
+exchange data with, which puts their insertion near that of clk_core plus the divider
+(about 60 ps at SS).
 
 .. list-table:: Clock tree targets
    :header-rows: 1
@@ -1080,13 +1242,19 @@ measured arrivals.
      - 350 ps
    * - Insertion delay, clk_half and clk_qtr (from the clk_core port)
      - 420 ps
-   * - Skew within each domain
+   * - Skew within each domain, between the launch and capture registers of timed paths
      - 80 ps
    * - Skew between clk_core and each divided clock at crossing registers, both corners
      - 80 ps
 
-Clock nets route on M5 and M6 with double spacing. The SRAM clock pins join the register
-tree. Clock gates (ICGx1 behind ``merger_clock_gate``, SE on ``scan_en``) replace
+The two divider flops are part of the clock path, clocked from the pin ahead of the tree, so
+they are not counted as tree sinks in the insertion and skew figures. Their one timed input,
+the synchronous clear from ``core_rst_n``, is launched on the tree and captured about 250 ps
+earlier. A miss there would release the divider one edge after ``phase_q`` until the next
+reset, so its setup slack must be at least 50 ps at SS, besides the hold slack at both
+corners. The clock report gives both.
+
+Clock gates (ICGx1 behind ``merger_clock_gate``, SE on ``scan_en``) replace
 load-enable multiplexers, because ASAP7 has no enable flop. They sit on each bank's
 operation, decision, write-back and ring control registers and on each of its 32 slot tags,
 on each staging entry of the merge and on the two record registers: 8 x 36 in the banks, 4 x

@@ -43,6 +43,12 @@ export MAX_ROUTING_LAYER = M7
 
 # place
 export PLACE_DENSITY = 0.62
+# Global placement stops at 30% overflow and leaves the rest to detailed placement. On the
+# RTL of run r16 the placer diverged three times once overflow fell to about 25%, with and
+# without routability mode and at 6, 7 and 14 threads: overflow stayed there while the
+# wirelength grew tenfold.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.3
 # Timing-driven global placement aborts in OpenSTA (RequiredCmp::requiredsSave, assertion
 # in a worker thread) once the pins are fixed on the L, so timing is repaired after placement.
 export GPL_TIMING_DRIVEN = 0
@@ -55,9 +61,10 @@ export POST_DETAIL_PLACE_TCL = $(MERGER_ROOT)/flow/global_connect.tcl
 
 # cts
 export PRE_CTS_TCL = $(MERGER_ROOT)/flow/pre_cts.tcl
-# SLVT clock buffers: the core tree is deep (302 clock gates, 20,000 registers) and its
-# insertion delay is limited to 350 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL
+# The clk_core tree is built in PRE_CTS_TCL (flow/clock_tree.tcl), so the builder takes the
+# divided roots only. SLVT clock buffers.
+export CTS_ARGS = -clk_nets {clk_half_root clk_qtr_root} -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repair margins, also used after global routing. Every one of the 20,000 scan shift paths
 # is short, so each picosecond of hold margin costs buffers by the thousand: 20 ps gave

@@ -1,31 +1,7 @@
-# After the tree: clock generator, SRAM clocks, root trim, constraints with the tree, repair and the trunk rule
+# After the tree: clock generator, root trim, constraints with the tree, setup repair and the trunk rule
 
 set block [ord::get_db_block]
 set report_dir $::env(REPORTS_DIR)
-
-# Nets of a root's ungated tree, every level: nets reached from the root through clock
-# buffers only.
-proc tree_nets {root_net} {
-  set found {}
-  set front [list $root_net]
-  while {[llength $front]} {
-    set next {}
-    foreach net $front {
-      lappend found $net
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-          set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend next $output
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return $found
-}
 
 proc root_net {domain} {
   set inst [[ord::get_db_block] findInst u_clock_reset.u_${domain}_mux.u_cell]
@@ -33,39 +9,28 @@ proc root_net {domain} {
 }
 
 # clock generator
-# The builder puts a tree on the clk_core port net too, and balances the divider against
-# the core registers with a chain of two dozen buffers, which would make the divided
-# clocks start where the core tree ends. The divider and the core mux are joined to the
-# port again and that tree is removed, so all three roots start at the port.
+# Placement's repair leaves buffers on the long clk_core port net. They are removed and the
+# divider and the core mux joined to the port again, so that the wire below is planned here.
 set port_net [[$block findBTerm clk_core] getNet]
 set generator_pins {}
 foreach bit {0 1} {
   lappend generator_pins [[find_inst "u_clock_reset.count_q\[$bit\]\$_SDFF_PN0_"] findITerm CLK]
 }
 lappend generator_pins [[$block findInst u_clock_reset.u_core_mux.u_cell] findITerm A1]
-set port_tree {}
-set front {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-    lappend front [$iterm getInst]
-  }
-}
+set port_buffers {}
+set front [list $port_net]
 while {[llength $front]} {
-  set inst [lindex $front 0]
+  set net [lindex $front 0]
   set front [lrange $front 1 end]
-  lappend port_tree $inst
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend front [$iterm getInst]
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [$iterm getInst]
+      lappend front [[[$iterm getInst] findITerm Y] getNet]
     } elseif {$iterm ni $generator_pins} {
-      utl::error FLW 425 "port tree of clk_core reaches [[$iterm getInst] getName], not only the clock generator"
+      utl::error FLW 425 "clk_core pin reaches [[$iterm getInst] getName], not only the clock generator"
     }
   }
 }
@@ -73,32 +38,63 @@ foreach iterm $generator_pins {
   $iterm disconnect
   $iterm connect $port_net
 }
-foreach inst $port_tree {
+foreach inst $port_buffers {
   set net [[$inst findITerm Y] getNet]
   odb::dbInst_destroy $inst
-  if {$net ne "NULL" && ![llength [$net getITerms]]} {
+  if {![llength [$net getITerms]]} {
     odb::dbNet_destroy $net
   }
 }
-utl::info FLW 426 "[llength $port_tree] buffers of the clk_core port tree removed"
+utl::info FLW 426 "[llength $port_buffers] buffers removed from the clk_core port net"
 
-# The builder moves each mux to the middle of its registers, which puts the three roots
-# together near the centre of the die. The divider and its inverters join them there, and
-# a buffer at the pin drives the one wire from the port to this clock generator.
+# The core mux sits at the clk_core root (flow/clock_tree.tcl), with the core reset
+# synchronizer and the clk_half divider beside it. The clk_qtr divider sits at the pin
+# (flow/pre_cts.tcl).
 lassign [[find_inst u_clock_reset.u_core_mux.u_cell] getLocation] x y
-set generator {}
-foreach bit {0 1} {
-  lappend generator "u_clock_reset.count_q\[$bit\]\$_SDFF_PN0_" u_clock_reset.count_q_${bit}_phase_buffer
+set generator {u_clock_reset.u_core_mux.u_select_inv}
+foreach stage {0 1 2} {
+  lappend generator "u_clock_reset.u_core_sync.stage_q\[$stage\]\$_DFF_PN0_"
 }
-foreach domain {core half qtr} {
-  lappend generator u_clock_reset.u_${domain}_mux.u_cell u_clock_reset.u_${domain}_mux.u_select_inv
-}
-lappend generator u_clock_reset.u_half_mux.u_divider_inv u_clock_reset.u_qtr_mux.u_divider_inv
 foreach name $generator {
   set inst [find_inst $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# core reset into the divider
+# The core synchronizer's last stage, on the core tree, clears the divider, whose clock comes
+# about 250 ps earlier from the pin. A miss there would release the divider one edge after
+# the phase counter for good, and r15 met it by only 8.6 ps through the reset's buffer tree.
+# The divider's clear gates take the reset from the top of its buffer tree and sit beside
+# the divider.
+proc buffer_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set direct 0
+foreach bit {0 1} {
+  set clear_gate [[[[[find_inst "u_clock_reset.count_q\[$bit\]\$_SDFF_PN0_"] findITerm D] getNet] getFirstOutput] getInst]
+  foreach iterm [$clear_gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set root [buffer_root [$iterm getNet]]
+    if {$root eq [$iterm getNet]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $root
+    $clear_gate setLocation {*}[[find_inst "u_clock_reset.count_q\[$bit\]\$_SDFF_PN0_"] getLocation]
+    incr direct
+  }
+}
+utl::info FLW 435 "$direct divider clear inputs taken from the top of their buffer trees"
+
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {[$pin_box yMax] + [ord::microns_to_dbu 3.0]}]
@@ -114,67 +110,42 @@ foreach iterm $generator_pins {
 [$entry findITerm Y] connect $entry_net
 $entry setLocation $pin_x $pin_y
 $entry setPlacementStatus PLACED
-# A repeater halfway along the wire: unbroken, its 143 um left the divider flops' clock pins
-# at 76 to 132 ps of slew at SS and over signoff's 60 ps at TT (runs/r13). It goes in here,
-# through the database, since inserting it once timing is computed crashed OpenSTA
-# (Genclks::copyGenClkSrcPaths, runs/r14).
-set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] \
-  u_clock_reset.clk_core_repeater]
-set repeater_net [odb::dbNet_create $block u_clock_reset.clk_core_repeater_net]
-$repeater_net setSigType CLOCK
-foreach iterm $generator_pins {
+# Repeaters along the wire to the core mux, one every 65 um or less, first up from the pin and
+# then across: unbroken, 143 um gave 76 to 132 ps of clock slew at SS (runs/r13).
+# They go in here, through the database, since inserting them once timing is computed
+# crashed OpenSTA (Genclks::copyGenClkSrcPaths, runs/r14).
+set rise [expr {abs($y - $pin_y)}]
+set length [expr {$rise + abs($x - $pin_x)}]
+set repeaters [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 65.0]))) - 1)}]
+set driver_net $entry_net
+set root_pins [list [lindex $generator_pins 0] [lindex $generator_pins end]]
+foreach iterm $root_pins {
   $iterm disconnect
-  $iterm connect $repeater_net
 }
-[$repeater findITerm A] connect $entry_net
-[$repeater findITerm Y] connect $repeater_net
-$repeater setLocation [expr {($pin_x + $x) / 2}] [expr {($pin_y + $y) / 2}]
-$repeater setPlacementStatus PLACED
-detailed_placement
-utl::info FLW 427 [format "clock generator at (%.1f, %.1f) um, entry buffer at the clk_core pin" \
-  [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-
-# SRAM clocks
-# The macros should be clocked a little ahead of the registers that write them, so that
-# the clock meets most of their 50 ps input hold. Each macro gets a buffer of its own
-# beside its clock pin, fed from the nearest net that drives clock gates: those nets end
-# one gate and one gated tree (about 100 ps) before the registers, and the gates sit in
-# the middle of the bank logic. Hanging the macro straight on the nearest tree net put it
-# 90 ps early to 150 ps late, since the pins face channels without registers.
-set taps {}
-foreach net [lrange [tree_nets [root_net core]] 1 end] {
-  foreach other [$net getITerms] {
-    if {[$other isInputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
-      lappend taps [list $net {*}[lrange [$other getAvgXY] 1 2]]
-    }
+for {set index 0} {$index < $repeaters} {incr index} {
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] \
+    u_clock_reset.clk_core_repeater_$index]
+  set repeater_net [odb::dbNet_create $block u_clock_reset.clk_core_repeater_${index}_net]
+  $repeater_net setSigType CLOCK
+  [$repeater findITerm A] connect $driver_net
+  [$repeater findITerm Y] connect $repeater_net
+  set along [expr {($index + 1) * $length / ($repeaters + 1)}]
+  if {$along <= $rise} {
+    set location [list $pin_x [expr {$pin_y + ($y > $pin_y ? $along : -$along)}]]
+  } else {
+    set across [expr {$along - $rise}]
+    set location [list [expr {$pin_x + ($x > $pin_x ? $across : -$across)}] $y]
   }
+  $repeater setLocation {*}[lmap value $location {expr {int($value)}}]
+  $repeater setPlacementStatus PLACED
+  set driver_net $repeater_net
 }
-set index 0
-foreach name $::sram_clock_pins {
-  set iterm [[$block findInst $name] findITerm clk]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  foreach tap $taps {
-    lassign $tap net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $best 1]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 428 [format "%s clock from %s, %.1f um away" $name [[lindex $best 1] getName] \
-    [ord::dbu_to_microns [lindex $best 0]]]
-  incr index
+foreach iterm $root_pins {
+  $iterm connect $driver_net
 }
 detailed_placement
-utl::info FLW 421 "[llength $::sram_clock_pins] SRAM clock pins hung on the clk_core tree"
+utl::info FLW 427 [format "core mux and clk_half divider at (%.1f, %.1f) um behind %d repeaters" \
+  [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $repeaters]
 
 # Mean clock arrival (ps, late, slow corner) over the register clock pins given.
 proc mean_arrival {pins} {
@@ -254,13 +225,74 @@ proc report_arrivals {title arrivals} {
 # matched at SS left the divided clocks 80 ps late at FF).
 read_constraints
 
-set core_mean [mean_arrival [register_pins clk_core]]
-set late {}
-foreach name $::sram_clock_pins {
-  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  lappend late [format %.0f [expr {$arrival - $core_mean}]]
+# SRAM clocks
+# Each macro's clock should lead the registers that it reads into and is written from by
+# about 25 ps: its read data then starts early, and its inputs' 50 ps hold is mostly met by
+# the clock. A macro that comes later than that has its tap buffer moved up one trunk level,
+# which gains one buffer stage.
+set sram_lead 25.0
+proc sram_partner_pins {macro} {
+  set cells {}
+  foreach pin [get_fanout -from [get_pins -of_objects [get_cells $macro] -filter "direction == output"] \
+                 -endpoints_only -flat] {
+    lappend cells [get_cells -of_objects $pin]
+  }
+  set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+      lappend cells $cell
+    }
+  }
+  set pins {}
+  foreach cell [lsort -unique $cells] {
+    if {[dict exists $::core_registers [get_full_name $cell]]} {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return $pins
 }
-utl::info FLW 429 "SRAM clocks against the core registers' mean ($core_mean ps): $late ps"
+
+set ::core_registers {}
+foreach cell [all_registers -clock [get_clocks clk_core] -cells] {
+  if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+    dict set ::core_registers [get_full_name $cell] 1
+  }
+}
+
+proc sram_rehang {macro} {
+  set block [ord::get_db_block]
+  set tap_input [[[[[$block findInst $macro] findITerm clk] getNet] getFirstOutput] getInst]
+  set tap_input [$tap_input findITerm A]
+  set upper [[[[$tap_input getNet] getFirstOutput] getInst] findITerm A]
+  set net [$upper getNet]
+  if {$net eq "NULL" || [$net getName] eq [[root_net core] getName]} {
+    return 0
+  }
+  $tap_input disconnect
+  $tap_input connect $net
+  return 1
+}
+
+foreach name $::sram_clock_pins {
+  set partners [sram_partner_pins $name]
+  if {![llength $partners]} {
+    utl::error FLW 434 "SRAM $name has no register on its data paths"
+  }
+  set target [expr {[mean_arrival $partners] - $sram_lead}]
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set moves 0
+  while {$arrival > $target + 12.0 && $moves < 2 && [sram_rehang $name]} {
+    incr moves
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  }
+  utl::info FLW 429 [format "SRAM %s clock at %.1f ps against its registers' %.1f ps, %d levels up" \
+    $name $arrival [expr {$target + $sram_lead}] $moves]
+}
 
 set arrivals [domain_arrivals]
 file delete -force $report_dir/cts_root_trim.txt
@@ -347,7 +379,11 @@ report_tns
 report_wns
 report_worst_slack -min
 
-repair_timing_helper
+# Setup only: this session has both corners, and with both loaded the divided clocks' source
+# latency through the divider is the slow corner's at the fast corner too, which shows hold
+# misses that do not exist (64 ps on clk_qtr in runs/r15). Hold is repaired in a session of
+# the fast corner alone (flow/hold_repair.tcl).
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 
@@ -386,7 +422,8 @@ while {[llength $front]} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+      if {[$master isBlock] || ([regexp {^(SDF|DFF)} [$master getName]]
+                                && ![string match u_clock_reset.count_q* [[$iterm getInst] getName]])} {
         set leaf 1
         continue
       }

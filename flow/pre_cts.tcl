@@ -62,18 +62,43 @@ foreach {name cell} {count_q[0]$_SDFF_PN0_ DFFHQNx2_ASAP7_75t_SL count_q[1]$_SDF
   [find_inst u_clock_reset.$name] swapMaster [[ord::get_db] findMaster $cell]
 }
 
+# divider
+# The divided clocks pass the divider, its inverter and their mux (about 95 ps at SS) before
+# their trees start, so each divider half sits where its own tree comes out early enough.
+# With both at the core root, clk_qtr reached the export registers 80 ps after the core
+# registers that they exchange data with and the core root took 84 ps of trim; with both at
+# the clk_core pin, clk_half came 45 ps late at the feed registers (runs/r16). So the
+# clk_qtr bit and mux sit at the pin, beside the notch, and the clk_half bit and mux at the
+# core root, nearer the feeds (placed after the clk_core tree below).
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+  [expr {[$pin_box yMax] + [ord::microns_to_dbu 3.0]}]]
+set divider(qtr) {count_q[1]$_SDFF_PN0_ count_q_1_phase_buffer u_qtr_mux.u_cell u_qtr_mux.u_select_inv
+                  u_qtr_mux.u_divider_inv}
+set divider(half) {count_q[0]$_SDFF_PN0_ count_q_0_phase_buffer u_half_mux.u_cell u_half_mux.u_select_inv
+                   u_half_mux.u_divider_inv}
+foreach name $divider(qtr) {
+  set inst [find_inst u_clock_reset.$name]
+  $inst setLocation {*}$pin_location
+  $inst setPlacementStatus PLACED
+}
+
 # clock gate groups
 # Synthesis gives one clock gate to each enable, and some drive 256 to 531 registers, so the
 # builder put three or four buffer levels under each gate and delayed every other branch to
-# the same depth (runs/r07). Each gate's registers are split by location into groups of at
-# most 32, with a copy of the gate for each group; every copy has the gate's clock, enable
-# and test enable, so each register sees the same gated clock. On the r09 placement this
-# took the core registers' mean arrival at SS from 470 to 404 ps (runs/r10).
-set group_size 32
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+# the same depth (runs/r07). Each gate's registers are split by location into groups, with a
+# copy of the gate for each group; every copy has the gate's clock, enable and test enable,
+# so each register sees the same gated clock. Each copy drives its registers directly, with
+# no buffer under it (flow/clock_tree.tcl), so a group takes at most 24 registers within
+# 36 um of width plus height, which keeps their clock slew near 60 ps at SS.
+set group_size 24
+set group_span [ord::microns_to_dbu 36.0]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
-proc split_group {sinks size} {
-  if {[llength $sinks] <= $size} {
+# Groups of at most size sinks and, where span is given, at most span (dbu) wide plus high.
+proc split_group {sinks size {span 0}} {
+  set count [llength $sinks]
+  if {$count <= 1} {
     return [list $sinks]
   }
   set xs {}
@@ -85,12 +110,14 @@ proc split_group {sinks size} {
   }
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $size && ($span == 0 || $dx + $dy <= $span)} {
+    return [list $sinks]
+  }
   set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
-  set count [llength $sorted]
-  set parts [expr {int(ceil(double($count) / $size))}]
+  set parts [expr {max(2, int(ceil(double($count) / $size)))}]
   set half [expr {int(ceil($parts / 2.0)) * $count / $parts}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                 [split_group [lrange $sorted $half end] $size]]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [split_group [lrange $sorted $half end] $size $span]]
 }
 
 set gates {}
@@ -114,7 +141,7 @@ foreach gate $gates {
     }
   }
   set index 0
-  foreach group [split_group $sinks $group_size] {
+  foreach group [split_group $sinks $group_size $group_span] {
     if {$index > 0} {
       set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
       foreach pin {CLK ENA SE} {
@@ -168,19 +195,11 @@ foreach inst [$block getInsts] {
 detailed_placement
 utl::info FLW 404 "$moved clock gates moved to the middle of their registers"
 
-# SRAM clock pins
-# The tree builder would give the 21 macros a tree of their own, balanced against nothing,
-# so we take them off the root net now and hang them on the register tree afterwards.
-set ::sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set iterm [$inst findITerm clk]
-  if {[$iterm getNet] eq "NULL"} {
-    utl::error FLW 401 "SRAM [$inst getName] has no clock net"
-  }
-  lappend ::sram_clock_pins [$inst getName]
-  $iterm disconnect
+# clk_core tree
+source $::env(MERGER_ROOT)/flow/clock_tree.tcl
+foreach name $divider(half) {
+  set inst [find_inst u_clock_reset.$name]
+  $inst setLocation {*}[[find_inst u_clock_reset.u_core_mux.u_cell] getLocation]
+  $inst setPlacementStatus PLACED
 }
-utl::info FLW 402 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+detailed_placement

@@ -8,3 +8,11 @@
 # Set here, at global routing only, so that placement keeps the stricter figure.
 
 set_global_routing_layer_adjustment M6-M7 0.10
+
+# Setup only in the flow's repair after global routing. With both corners loaded, the divided
+# clocks get the slow corner's source latency at the fast corner as well, so their hold misses
+# there are not real; flow/hold_repair.tcl repairs hold afterwards with the fast corner alone.
+rename ::repair_timing_helper ::merger_repair_timing_both
+proc ::repair_timing_helper {args} {
+  ::merger_repair_timing_both -setup {*}$args
+}

@@ -94,6 +94,34 @@ proc worst_pair {from to} {
   return [list {*}$worst $pairs]
 }
 
+# clock generator
+# The divider flops are clocked from the clk_core pin, ahead of the tree, and drive only the
+# clock muxes and their own next state, so they are part of the clock path and not tree
+# sinks. Their one timed input, the core reset's synchronous clear, is judged by its slack,
+# with 50 ps of setup margin because a miss puts the divider a cycle behind the phase counter.
+set generator {}
+if {$mode eq "func"} {
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    if {[string match {u_clock_reset.count_q*} [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend generator $pin
+    }
+  }
+  if {[llength $generator] != 2} {
+    figure "clock generator flops" "" "" 2 "found [llength $generator] u_clock_reset.count_q flops"
+  }
+  foreach check {max min} {
+    set paths [find_timing_paths -from [get_cells u_clock_reset.u_core_sync.stage_q*] \
+                 -to [get_cells -of_objects $generator] -path_delay $check -group_path_count 10]
+    if {![llength $paths]} {
+      figure "clock generator $check slack" "" ps 0 "no timed path into the divider" 1
+      continue
+    }
+    set worst [lindex $paths 0]
+    figure "clock generator $check slack" [get_property $worst slack] ps [dict get {max 50 min 0} $check] \
+      "from [get_full_name [get_property $worst startpoint]]" 1
+  }
+}
+
 # insertion delay, tree and skew per domain
 # Latency counts from the clock port, so the divided clocks include the divider and mux.
 set domains [dict get {func {clk_core clk_half clk_qtr} shift {scan_clk}} $mode]
@@ -101,7 +129,12 @@ set insertion_limits {clk_core 350 clk_half 420 clk_qtr 420}
 foreach domain $domains {
   set master [expr {$domain eq "scan_clk" ? "scan_clk" : "clk_core"}]
   set port_arrival [get_property [sta::find_pin $master] arrival_max_rise]
-  set pins [all_registers -clock [get_clocks $domain] -clock_pins]
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $domain] -clock_pins] {
+    if {$pin ni $generator} {
+      lappend pins $pin
+    }
+  }
   if {![llength $pins]} {
     figure "$domain registers" 0 "" 1 "no register clock pins" 1
     continue
@@ -158,6 +191,10 @@ foreach domain $domains {
 foreach domain [lrange $domains 1 end] {
   lassign [worst_pair clk_core $domain] difference launch capture pairs
   lassign [worst_pair $domain clk_core] back_difference back_launch back_capture back_pairs
+  puts [format "%-6s %-3s %-34s %10.1f ps    %d pairs, %s to %s" $mode $corner "clk_core to $domain skew" \
+    $difference $pairs $launch $capture]
+  puts [format "%-6s %-3s %-34s %10.1f ps    %d pairs, %s to %s" $mode $corner "$domain to clk_core skew" \
+    $back_difference $back_pairs $back_launch $back_capture]
   if {$back_pairs && (!$pairs || $back_difference > $difference)} {
     lassign [list $back_difference $back_launch $back_capture] difference launch capture
   }
