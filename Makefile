@@ -49,10 +49,10 @@ SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.py flow/layout.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
   flow/fastroute.tcl flow/outline_frozen.json
 PLACE_INPUTS := flow/east_region.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flow/global_connect.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/hold_repair.tcl constraints/func.sdc
+CTS_INPUTS := flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/hold_repair.tcl constraints/func.sdc
 GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl flow/hold_repair.tcl
 ROUTE_INPUTS := flow/global_connect.tcl
-ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_edit.tcl flow/eco_route.tcl
+ECO_INPUTS := flow/eco.tcl flow/sram_clock.tcl flow/eco_apply.tcl flow/eco_edit.tcl flow/eco_route.tcl
 FINAL_INPUTS := flow/pre_final_report.tcl scripts/eco_held_check.py
 
 # The ECO and the final stage work in the flow variant 'eco', which starts from base's
@@ -131,20 +131,28 @@ check-flow:
 check-floorplan:
 	$(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.log
 
-# hand-off views from the final database: LEF, netlist, SPEF, and per corner the Liberty
-# model and the SDC of each mode, each corner in a session of its own
+# hand-off views from the final database: GDS, LEF, both netlists, SPEF and the pin table, per
+# mode and corner the standalone SDC, per corner the Liberty model of func, and the notes to
+# them. Each corner is an OpenROAD session of its own, and check-views reads every view back.
 VIEWS := $(FLOW_DIR)/views
-VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
-  VIEW_OUT=$(VIEWS)
+VIEW_THREADS ?= 4
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) PYTHON=$(PYTHON) VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
+  VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_GDS=$(ECO_RESULTS)/6_final.gds VIEW_OUT=$(VIEWS)
+VIEW_SESSION = openroad -exit -no_splash -threads $(VIEW_THREADS) scripts/handoff_views.tcl
 
-.PHONY: views
+.PHONY: views check-views
 views: final
 	mkdir -p $(VIEWS)
-	$(VIEW_ENV) VIEW_MODE=func VIEW_CORNER=ss VIEW_FIRST=1 openroad -exit -no_splash scripts/handoff_views.tcl
-	$(VIEW_ENV) VIEW_MODE=func VIEW_CORNER=ff openroad -exit -no_splash scripts/handoff_views.tcl
-	$(VIEW_ENV) VIEW_MODE=shift VIEW_CORNER=ss openroad -exit -no_splash scripts/handoff_views.tcl
-	$(VIEW_ENV) VIEW_MODE=shift VIEW_CORNER=ff openroad -exit -no_splash scripts/handoff_views.tcl
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.gds $(VIEWS)/
+	$(VIEW_ENV) VIEW_MODE=func VIEW_CORNER=ss VIEW_FIRST=1 $(VIEW_SESSION)
+	$(VIEW_ENV) VIEW_MODE=func VIEW_CORNER=tt $(VIEW_SESSION)
+	$(VIEW_ENV) VIEW_MODE=func VIEW_CORNER=ff $(VIEW_SESSION)
+	$(VIEW_ENV) VIEW_MODE=shift VIEW_CORNER=ss $(VIEW_SESSION)
+	$(VIEW_ENV) VIEW_MODE=shift VIEW_CORNER=ff $(VIEW_SESSION)
+	$(PYTHON) scripts/views_notes.py $(VIEWS)
+	$(PYTHON) scripts/check_views.py $(VIEWS)
+
+check-views:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_views.py $(VIEWS)
 
 # layout picture of the placed database
 .PHONY: picture

@@ -1195,8 +1195,10 @@ same trunk level:
 A BUFx16f at the clk_core pin and one repeater per 65 um carry the port wire to the core mux
 at the root. The divided clocks pass the divider, its inverter and their mux (about 95 ps at
 SS) before their trees, so each divider bit sits where its tree comes out in time: the
-clk_qtr bit and mux at the pin, beside the notch and the export registers, and the clk_half
-bit and mux at the core root, nearer the feed registers. All cells on the clock path are
+clk_qtr bit at the pin, beside the notch and the export registers, and the clk_half bit at
+the core root, nearer the feed registers. The tree builder puts each divided mux in the
+middle of its registers, and repeaters, again one per 65 um, carry the wire from the divider
+to it. All cells on the clock path are
 SLVT. Trunk nets use a double-spacing rule on M5 and M6, and leaf nets the default rule.
 
 .. list-table:: clk_core insertion budget at SS
@@ -1222,10 +1224,12 @@ SLVT. Trunk nets use a double-spacing rule on M5 and M6, and leaf nets the defau
      -
      - 300 ps
 
-The limit is 350 ps, so 50 ps are left for routing detours. Each SRAM's clock is planned
-25 ps ahead of the mean arrival of the core registers on its read and write paths (its read
-data leaves earlier, and the clock covers most of the 50 ps input hold), and a macro later
-than that by more than 12 ps has its tap buffer moved up one trunk level.
+The limit is 350 ps, so 50 ps are left for routing detours. Each SRAM's tap buffer sits at
+its clock pin, one cell below the same trunk level as the registers, so the macro is clocked
+close to the mean arrival of the core registers on its read and write paths. The tree stage
+and the ECO stage report that difference for every macro. A macro's tap is not moved up the
+trunk: in run r16 that hung long wires on trunk nets shared with about 2,000 registers each
+and made those branches 70 ps late at FF.
 
 The divided trees are built by the tree builder from their muxes. Their roots get trim
 buffers until the mean arrival of their registers matches that of the core registers they

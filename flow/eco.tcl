@@ -36,6 +36,35 @@ proc report_slack {label} {
 }
 report_slack "routed"
 
+# --- SRAM clocks against their plan
+# The tree hook planned each macro's clock 25 ps ahead of the mean arrival of the core
+# registers on its data paths (flow/post_cts.tcl). Here it is measured again on the routed
+# wires. Every cell on that clock path is SLVT already, so a threshold swap cannot move it:
+# a macro more than 20 ps off its plan is listed for an ECO that edits cells.
+source $::env(MERGER_ROOT)/flow/sram_clock.tcl
+set core_registers [core_register_names]
+set stream [open $::env(RESULTS_DIR)/5_4_eco_sram_clocks.txt w]
+puts $stream "# macro, clock arrival, registers' mean arrival, lead (ps, SS, extracted)"
+set off_plan 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set mean [mean_clock_arrival [sram_partner_pins $name $core_registers]]
+  if {$mean eq ""} {
+    utl::error FLW 453 "SRAM $name has no core register on its data paths"
+  }
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set lead [expr {$mean - $arrival}]
+  puts $stream [format "%s %.1f %.1f %.1f" [string map {\\ {}} $name] $arrival $mean $lead]
+  if {abs($lead - 25.0) > 20.0} {
+    incr off_plan
+  }
+}
+close $stream
+utl::info FLW 454 "ECO: $off_plan SRAM clocks more than 20 ps off their 25 ps lead (5_4_eco_sram_clocks.txt)"
+
 # Each instance's master before the swaps.
 set before [dict create]
 foreach inst [$block getInsts] {

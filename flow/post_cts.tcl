@@ -47,19 +47,14 @@ foreach inst $port_buffers {
 }
 utl::info FLW 426 "[llength $port_buffers] buffers removed from the clk_core port net"
 
-# The core mux sits at the clk_core root (flow/clock_tree.tcl), with the core reset
-# synchronizer and the clk_half divider beside it. The clk_qtr divider sits at the pin
-# (flow/pre_cts.tcl).
+# The core mux sits at the clk_core root (flow/clock_tree.tcl), with the clk_half divider
+# beside it. The clk_qtr divider sits at the pin (flow/pre_cts.tcl). The core reset
+# synchronizer stays beside its pin: the reset inputs have 470 ps from the pin, counted
+# from the mean clock arrival, and moved to the root it missed that by 37 ps (run r16).
 lassign [[find_inst u_clock_reset.u_core_mux.u_cell] getLocation] x y
-set generator {u_clock_reset.u_core_mux.u_select_inv}
-foreach stage {0 1 2} {
-  lappend generator "u_clock_reset.u_core_sync.stage_q\[$stage\]\$_DFF_PN0_"
-}
-foreach name $generator {
-  set inst [find_inst $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
+set select [find_inst u_clock_reset.u_core_mux.u_select_inv]
+$select setLocation $x $y
+$select setPlacementStatus PLACED
 
 # core reset into the divider
 # The core synchronizer's last stage, on the core tree, clears the divider, whose clock comes
@@ -110,38 +105,57 @@ foreach iterm $generator_pins {
 [$entry findITerm Y] connect $entry_net
 $entry setLocation $pin_x $pin_y
 $entry setPlacementStatus PLACED
-# Repeaters along the wire to the core mux, one every 65 um or less, first up from the pin and
-# then across: unbroken, 143 um gave 76 to 132 ps of clock slew at SS (runs/r13).
-# They go in here, through the database, since inserting them once timing is computed
-# crashed OpenSTA (Genclks::copyGenClkSrcPaths, runs/r14).
-set rise [expr {abs($y - $pin_y)}]
-set length [expr {$rise + abs($x - $pin_x)}]
-set repeaters [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 65.0]))) - 1)}]
-set driver_net $entry_net
-set root_pins [list [lindex $generator_pins 0] [lindex $generator_pins end]]
-foreach iterm $root_pins {
-  $iterm disconnect
-}
-for {set index 0} {$index < $repeaters} {incr index} {
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] \
-    u_clock_reset.clk_core_repeater_$index]
-  set repeater_net [odb::dbNet_create $block u_clock_reset.clk_core_repeater_${index}_net]
-  $repeater_net setSigType CLOCK
-  [$repeater findITerm A] connect $driver_net
-  [$repeater findITerm Y] connect $repeater_net
-  set along [expr {($index + 1) * $length / ($repeaters + 1)}]
-  if {$along <= $rise} {
-    set location [list $pin_x [expr {$pin_y + ($y > $pin_y ? $along : -$along)}]]
-  } else {
-    set across [expr {$along - $rise}]
-    set location [list [expr {$pin_x + ($x > $pin_x ? $across : -$across)}] $y]
+# Repeaters along a clock wire, one every 65 um or less, first vertical and then across:
+# unbroken, 143 um gave 76 to 132 ps of clock slew at SS (runs/r13). They go in here,
+# through the database, since inserting them once timing is computed crashed OpenSTA
+# (Genclks::copyGenClkSrcPaths, runs/r14). The sinks move from the driver's net to the last
+# repeater's; returns the number of repeaters.
+proc clock_repeaters {driver_net sinks from to name} {
+  set block [ord::get_db_block]
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set rise [expr {abs($to_y - $from_y)}]
+  set length [expr {$rise + abs($to_x - $from_x)}]
+  set count [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 65.0]))) - 1)}]
+  foreach iterm $sinks {
+    $iterm disconnect
   }
-  $repeater setLocation {*}[lmap value $location {expr {int($value)}}]
-  $repeater setPlacementStatus PLACED
-  set driver_net $repeater_net
+  for {set index 0} {$index < $count} {incr index} {
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_${index}_net]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $driver_net
+    [$repeater findITerm Y] connect $net
+    set along [expr {($index + 1) * $length / ($count + 1)}]
+    if {$along <= $rise} {
+      set location [list $from_x [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]]
+    } else {
+      set across [expr {$along - $rise}]
+      set location [list [expr {$from_x + ($to_x > $from_x ? $across : -$across)}] $to_y]
+    }
+    $repeater setLocation {*}[lmap value $location {expr {int($value)}}]
+    $repeater setPlacementStatus PLACED
+    set driver_net $net
+  }
+  foreach iterm $sinks {
+    $iterm connect $driver_net
+  }
+  return $count
 }
-foreach iterm $root_pins {
-  $iterm connect $driver_net
+
+set root_pins [list [lindex $generator_pins 0] [lindex $generator_pins end]]
+set repeaters [clock_repeaters $entry_net $root_pins [list $pin_x $pin_y] [list $x $y] \
+  u_clock_reset.clk_core_repeater]
+
+# The tree builder moves each divided mux to the middle of its registers, which left 154 um
+# of wire between the clk_qtr divider's inverter at the pin and its mux in the first run of
+# r16, and it does not buffer above its root.
+foreach domain {half qtr} {
+  set inverter [find_inst u_clock_reset.u_${domain}_mux.u_divider_inv]
+  set mux_pin [[find_inst u_clock_reset.u_${domain}_mux.u_cell] findITerm A1]
+  set divided_repeaters [clock_repeaters [[$inverter findITerm Y] getNet] [list $mux_pin] \
+    [$inverter getLocation] [lrange [$mux_pin getAvgXY] 1 2] u_clock_reset.${domain}_repeater]
+  utl::info FLW 436 "clk_$domain divider to mux: $divided_repeaters repeaters"
 }
 detailed_placement
 utl::info FLW 427 [format "core mux and clk_half divider at (%.1f, %.1f) um behind %d repeaters" \
@@ -226,72 +240,20 @@ proc report_arrivals {title arrivals} {
 read_constraints
 
 # SRAM clocks
-# Each macro's clock should lead the registers that it reads into and is written from by
-# about 25 ps: its read data then starts early, and its inputs' 50 ps hold is mostly met by
-# the clock. A macro that comes later than that has its tap buffer moved up one trunk level,
-# which gains one buffer stage.
-set sram_lead 25.0
-proc sram_partner_pins {macro} {
-  set cells {}
-  foreach pin [get_fanout -from [get_pins -of_objects [get_cells $macro] -filter "direction == output"] \
-                 -endpoints_only -flat] {
-    lappend cells [get_cells -of_objects $pin]
-  }
-  set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
-  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
-      lappend cells $cell
-    }
-  }
-  set pins {}
-  foreach cell [lsort -unique $cells] {
-    if {[dict exists $::core_registers [get_full_name $cell]]} {
-      foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} {
-          lappend pins $pin
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-set ::core_registers {}
-foreach cell [all_registers -clock [get_clocks clk_core] -cells] {
-  if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-    dict set ::core_registers [get_full_name $cell] 1
-  }
-}
-
-proc sram_rehang {macro} {
-  set block [ord::get_db_block]
-  set tap_input [[[[[$block findInst $macro] findITerm clk] getNet] getFirstOutput] getInst]
-  set tap_input [$tap_input findITerm A]
-  set upper [[[[$tap_input getNet] getFirstOutput] getInst] findITerm A]
-  set net [$upper getNet]
-  if {$net eq "NULL" || [$net getName] eq [[root_net core] getName]} {
-    return 0
-  }
-  $tap_input disconnect
-  $tap_input connect $net
-  return 1
-}
-
+# Each macro's tap buffer sits one cell below the same trunk level as the registers. Moving
+# a late macro's tap up to a higher trunk net, as the first run of r16 did, hung a long wire
+# on a net that also clocks about 2,000 registers and made that branch 70 ps late at FF,
+# which the hold repair then answered with thousands of buffers. So the macros are only
+# measured here, against the mean arrival of the core registers on their data paths.
+source $::env(MERGER_ROOT)/flow/sram_clock.tcl
+set core_registers [core_register_names]
 foreach name $::sram_clock_pins {
-  set partners [sram_partner_pins $name]
-  if {![llength $partners]} {
-    utl::error FLW 434 "SRAM $name has no register on its data paths"
+  set mean [mean_clock_arrival [sram_partner_pins $name $core_registers]]
+  if {$mean eq ""} {
+    utl::error FLW 434 "SRAM $name has no core register on its data paths"
   }
-  set target [expr {[mean_arrival $partners] - $sram_lead}]
   set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  set moves 0
-  while {$arrival > $target + 12.0 && $moves < 2 && [sram_rehang $name]} {
-    incr moves
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  }
-  utl::info FLW 429 [format "SRAM %s clock at %.1f ps against its registers' %.1f ps, %d levels up" \
-    $name $arrival [expr {$target + $sram_lead}] $moves]
+  utl::info FLW 429 [format "SRAM %s clock at %.1f ps, its registers' mean %.1f ps" $name $arrival $mean]
 }
 
 set arrivals [domain_arrivals]

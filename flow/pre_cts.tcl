@@ -68,8 +68,9 @@ foreach {name cell} {count_q[0]$_SDFF_PN0_ DFFHQNx2_ASAP7_75t_SL count_q[1]$_SDF
 # With both at the core root, clk_qtr reached the export registers 80 ps after the core
 # registers that they exchange data with and the core root took 84 ps of trim; with both at
 # the clk_core pin, clk_half came 45 ps late at the feed registers (runs/r16). So the
-# clk_qtr bit and mux sit at the pin, beside the notch, and the clk_half bit and mux at the
-# core root, nearer the feeds (placed after the clk_core tree below).
+# clk_qtr bit sits at the pin, beside the notch, and the clk_half bit at the core root,
+# nearer the feeds (placed after the clk_core tree below). The tree builder then moves each
+# divided mux to the middle of its registers, and flow/post_cts.tcl buffers the wire to it.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
   [expr {[$pin_box yMax] + [ord::microns_to_dbu 3.0]}]]
