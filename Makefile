@@ -149,7 +149,7 @@ views: final
 	$(VIEW_ENV) VIEW_MODE=shift VIEW_CORNER=ss $(VIEW_SESSION)
 	$(VIEW_ENV) VIEW_MODE=shift VIEW_CORNER=ff $(VIEW_SESSION)
 	$(PYTHON) scripts/views_notes.py $(VIEWS)
-	$(PYTHON) scripts/check_views.py $(VIEWS)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_views.py $(VIEWS)
 
 check-views:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_views.py $(VIEWS)
@@ -160,6 +160,14 @@ picture:
 	mkdir -p runs/img
 	DUMP_ODB=$(RESULTS)/3_place.odb DUMP_JSON=$(REPORTS)/place_layout.json openroad -exit -no_splash scripts/layout_dump.tcl
 	$(PYTHON) scripts/layout_image.py $(REPORTS)/place_layout.json runs/img/place.png
+
+# clock-tree picture of the final database
+.PHONY: clock-picture
+clock-picture:
+	mkdir -p runs/img
+	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_JSON=$(REPORTS)/clock_tree.json \
+	  openroad -exit -no_splash -threads 2 scripts/clock_tree_dump.tcl
+	$(PYTHON) scripts/clock_tree_image.py $(REPORTS)/clock_tree.json runs/img/clock_tree.png "$(notdir $(FLOW_DIR)) final"
 
 # models and testbench
 .PHONY: model
@@ -202,5 +210,5 @@ clean-flow:
 
 .PHONY: help
 help:
-	@echo "targets: synth floorplan place cts grt route eco final views flow ci-flow check-flow check-floorplan picture model test clean-flow"
+	@echo "targets: synth floorplan place cts grt route eco final views check-views flow ci-flow check-flow check-floorplan picture clock-picture model test clean-flow"
 	@echo "options: NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) ECO_EDIT=$(ECO_EDIT)"

@@ -1,49 +1,356 @@
-# Hand-off views, one mode and corner a session: the mode's SDC as read on the layout, for
-# func also the Liberty model of the corner, and with VIEW_FIRST the LEF and the netlist.
-# env: VIEW_ODB, VIEW_MODE (func or shift), VIEW_CORNER (ss or ff), VIEW_OUT, VIEW_SPEF
+# Hand-off views of the final database, one mode and corner a session: the standalone SDC of
+# the mode, for func the Liberty model, and with VIEW_FIRST the LEF, both netlists, the pin
+# table and copies of the GDS and SPEF.
+# env: VIEW_ODB, VIEW_SPEF, VIEW_GDS, VIEW_MODE (func or shift), VIEW_CORNER (ss, tt or ff),
+#      VIEW_OUT, VIEW_FIRST, PYTHON
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
 set platform $flow_home/platforms/asap7
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_OUT)
-file mkdir $out
+set work $out/work
+file mkdir $out $work
+
+# origin line of every header
+set database $::env(VIEW_ODB)
+set database_name [string map [list $root/ ""] [file join [pwd] $database]]
+set digest [string range [lindex [exec sha256sum $database] 0] 0 15]
+set origin "Written by scripts/handoff_views.tcl from $database_name (sha256 $digest...)"
+set sram_note "Timing through the SRAM macros rests on their typical-only models, so it is an estimate."
+
+proc write_with_header {source target prefix lines {suffix ""}} {
+  set input [open $source r]
+  set output [open $target w]
+  fconfigure $input -translation binary
+  fconfigure $output -translation binary
+  foreach line $lines {
+    puts $output "$prefix$line$suffix"
+  }
+  fcopy $input $output
+  close $input
+  close $output
+}
 
 # libraries of this corner only
 # With several corners loaded, the fast view took the slow clock-to-output, so each corner
 # is written in a session of its own.
 source $platform/liberty_suppressions.tcl
-set library_corner [dict get {ss SS ff FF} $corner]
+set library_corner [dict get {ss SS tt TT ff FF} $corner]
 foreach flavor {RVT LVT SLVT} {
   foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${library_corner}_nldm_$date
   }
 }
-# The SRAM macros have a typical view only, which serves both corners.
+# The SRAM macros have a typical view only, which serves every corner.
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $::env(VIEW_ODB)
+read_db $database
+set block [ord::get_db_block]
 
 # parasitics
 read_spef $::env(VIEW_SPEF)
 
 # constraints of the mode as sign-off reads them
-set mode $::env(VIEW_MODE)
 unset -nocomplain ::env(MERGER_SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc
-write_sdc -no_timestamp $out/merger_${mode}_$corner.sdc
 
+# port slacks as signed off, for the read-back of the standalone SDC
+set clock_ports [get_ports {clk_core scan_clk}]
+set data_ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {$port ni $clock_ports} {
+    lappend data_ports $port
+  }
+}
+set table [open $work/merger_${mode}_${corner}_ports.csv w]
+puts $table "port,slack_max_ps,slack_min_ps"
+foreach port $data_ports {
+  puts $table "[get_full_name $port],[get_property $port slack_max],[get_property $port slack_min]"
+}
+close $table
+
+# path slacks of a few ports, with the common-path pessimism removal that port slacks lack
+set table [open $work/merger_${mode}_${corner}_paths.csv w]
+puts $table "port,slack_max_ps,slack_min_ps"
+foreach name {feed_a_data[0] feed_b_valid feed_a_ready export_ready export_data[0] export_valid
+    half_phase scan_in[0] scan_out[0] rst_core_n} {
+  set slacks {}
+  foreach side {max min} {
+    set end [lindex [find_timing_paths -through [get_ports $name] -path_delay $side] 0]
+    lappend slacks [expr {$end eq "" ? "INF" : [get_property $end slack]}]
+  }
+  puts $table "$name,[join $slacks ,]"
+}
+close $table
+
+# figures at the clk_core pin
+source $root/scripts/clock_pin_figure.tcl
+
+if {$mode eq "func"} {
+  set interfaces {
+    feed_a input {feed_a_data[*] feed_a_valid feed_a_last}
+    feed_b input {feed_b_data[*] feed_b_valid feed_b_last}
+    feed_ready output {feed_a_ready feed_b_ready}
+    export_ready input {export_ready}
+    export_data output {export_data[*] export_valid}
+    phase output {half_phase qtr_phase}
+    scan_in input {scan_in[*]}
+    scan_out output {scan_out[*]}
+  }
+  set samples {
+    feed_a_data[0] feed_a_data[255] feed_b_valid feed_a_ready feed_b_ready export_ready
+    export_data[0] export_data[511] export_valid half_phase qtr_phase scan_in[0] scan_in[15]
+    scan_out[0] scan_out[15]
+  }
+  set table [open $work/merger_func_${corner}_clock_pin.csv w]
+  puts $table "interface,scope,port,clock,check,value_ps"
+  foreach {interface direction patterns} $interfaces {
+    set checks [expr {$direction eq "input" ? {setup max hold min} : {delay_max max delay_min min}}]
+    set ports [get_ports $patterns]
+    foreach {check side} $checks {
+      set figure [pin_figure $ports $direction $side]
+      if {[llength $figure]} {
+        lassign $figure port clock value
+        puts $table [format "%s,worst,%s,%s,%s,%.2f" $interface $port $clock $check $value]
+      } else {
+        puts $table "$interface,worst,,,$check,unconstrained"
+      }
+    }
+    foreach port $ports {
+      set name [get_full_name $port]
+      if {$name ni $samples} {
+        continue
+      }
+      foreach {check side} $checks {
+        set figure [pin_figure $port $direction $side]
+        if {[llength $figure]} {
+          puts $table [format "%s,sample,%s,%s,%s,%.2f" $interface $name [lindex $figure 1] $check [lindex $figure 2]]
+        } else {
+          puts $table "$interface,sample,$name,,$check,unconstrained"
+        }
+      }
+    }
+  }
+  close $table
+}
+
+# standalone SDC
+# write_sdc keeps the reference pins that at_mean_arrival gave the port delays, and reading
+# those needs the sign-off helper. Each such delay is written as a plain number instead,
+# counted from the ideal clock edge: the budget plus the clock arrival at the reference
+# register that sign-off used for that check, taken from a timed path of the port (for an
+# input the arrival at the port less the budget, for an output the capture clock delay).
+# OpenSTA gives such plain delays the same common-path pessimism removal as the reference
+# pins, so the port and path slacks come out as signed off.
+proc rise_arrival {pin_name side} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set values {}
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    lappend values [expr {[[$paths next] arrival] * 1e12}]
+  }
+  $paths finish
+  if {![llength $values]} {
+    error "no rising clock arrival at $pin_name"
+  }
+  return [tcl::mathfunc::$side {*}$values]
+}
+
+proc signed_off_arrival {command ports side budget} {
+  foreach port $ports {
+    if {$command eq "set_input_delay"} {
+      set end [lindex [find_timing_paths -from [get_ports $port] -path_delay $side] 0]
+      if {$end ne "" && ![$end is_unconstrained]} {
+        return [expr {[get_property [lindex [get_property $end points] 0] arrival] - $budget}]
+      }
+    } else {
+      set end [lindex [find_timing_paths -to [get_ports $port] -path_delay $side] 0]
+      if {$end ne "" && ![$end is_unconstrained] && ![$end is_path_delay]} {
+        return [expr {[$end target_clk_delay] * 1e12}]
+      }
+    }
+  }
+  return ""
+}
+
+write_sdc -no_timestamp $work/merger_${mode}_${corner}_tool.sdc
+set input [open $work/merger_${mode}_${corner}_tool.sdc r]
+set tool_lines [split [read $input] "\n"]
+close $input
+
+# delays by clock, reference register, command and side
+set delay_pattern {^(set_(?:input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)-reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{([^\}]*)\}\]$}
+set groups {}
+foreach line $tool_lines {
+  if {[regexp $delay_pattern $line -> command value clock options pin ports]} {
+    if {![regexp {(?:^| )-(min|max) } $options -> side]} {
+      error "delay without -min or -max: $line"
+    }
+    if {[string trim [regsub {(?:^| )-(min|max)(?= )} $options ""]] ne "-add_delay"} {
+      error "unexpected options of a delay: $line"
+    }
+    dict lappend groups [list $clock $pin $command $side $value] {*}$ports
+  }
+}
+
+# Where no path of the group is timed in this mode (a port under case analysis), the rule
+# sign-off follows stands in: the late arrival for input max and output min, the early one
+# for the others.
+set arrivals {}
+dict for {key ports} $groups {
+  lassign $key clock pin command side value
+  set arrival [signed_off_arrival $command $ports $side $value]
+  set source path
+  if {$arrival eq ""} {
+    set late [expr {($command eq "set_input_delay") == ($side eq "max")}]
+    set arrival [rise_arrival $pin [expr {$late ? "max" : "min"}]]
+    set source rule
+  }
+  dict set arrivals $key [list $arrival $source]
+}
+
+# The delays go where write_sdc put the first of them, one group under each comment.
+set body {}
+foreach line $tool_lines {
+  if {![regexp $delay_pattern $line]} {
+    lappend body $line
+    continue
+  }
+  if {[llength $groups] == 0} {
+    continue
+  }
+  dict for {key ports} $groups {
+    lassign $key clock pin command side value
+    lassign [dict get $arrivals $key] arrival source
+    set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+    lappend body [format "# %s %s on %s: %s %s %.1f ps, the %s arrival at %s (early %.1f, late %.1f)" \
+      $command $side $clock $value [expr {$sign > 0 ? "+" : "-"}] $arrival \
+      [expr {$source eq "path" ? "timed" : "rule's"}] $pin [rise_arrival $pin min] [rise_arrival $pin max]]
+    foreach port $ports {
+      lappend body [format "%s %.4f -clock \[get_clocks {%s}\] -%s -add_delay -source_latency_included -network_latency_included \[get_ports {%s}\]" \
+        $command [expr {$value + $sign * $arrival}] $clock $side $port]
+    }
+  }
+  set groups {}
+}
+if {[string first "reference_pin" [join $body "\n"]] >= 0} {
+  error "a reference pin is left in the $mode SDC"
+}
+
+set header [list \
+  "merger, mode $mode, corner [string toupper $corner]: constraints of the final layout" \
+  "$origin" \
+  "and constraints/$mode.sdc, through write_sdc. The file sources nothing." \
+  "Port delays are plain numbers that count from the ideal clock edge at the clock pin. Each" \
+  "is the budget of constraints/$mode.sdc plus the clock arrival at one of the block's port" \
+  "registers that sign-off used for that check (added for inputs, subtracted for outputs)," \
+  "as the comment above each group of delays states. Read with the netlist and SPEF in" \
+  "OpenSTA, they give the signed-off port slacks." \
+  "$sram_note"]
+set output [open $out/merger_${mode}_${corner}.sdc w]
+foreach line $header {
+  puts $output "# $line"
+}
+puts $output [join $body "\n"]
+close $output
+
+set table [open $work/merger_${mode}_${corner}_arrivals.csv w]
+puts $table "clock,register_pin,command,side,budget_ps,arrival_ps,taken_from"
+dict for {key arrival} $arrivals {
+  puts $table [format "%s,%.2f,%s" [join $key ,] [lindex $arrival 0] [lindex $arrival 1]]
+}
+close $table
+
+# Liberty model
 if {$mode eq "func"} {
   # The SDC's driving cells would be counted into every arc of the model (25 ps on the
   # clock port), which the integrating level then sees twice, so the model takes ideal
   # drivers.
   set_drive 0 [all_inputs]
-  write_timing_model -library_name merger_$corner $out/merger_$corner.lib
+  write_timing_model -library_name merger_$corner $work/merger_${corner}_tool.lib
+  write_with_header $work/merger_${corner}_tool.lib $out/merger_$corner.lib "" [list \
+    "/*" \
+    " * merger, func at [string toupper $corner]: timing model of the final layout" \
+    " * $origin" \
+    " * and constraints/func.sdc with SPEF, through write_timing_model." \
+    " * The feed and export ports are timed on clk_half and clk_qtr, which the block divides" \
+    " * from clk_core, and write_timing_model gives such ports no arcs. Their figures at the" \
+    " * clk_core pin are in merger_notes.rst." \
+    " * $sram_note" \
+    " */"]
 }
 
-if {[info exists ::env(VIEW_FIRST)] && $::env(VIEW_FIRST)} {
-  write_abstract_lef -bloat_occupied_layers $out/merger.lef
-  write_verilog $out/merger.v
+if {![info exists ::env(VIEW_FIRST)] || !$::env(VIEW_FIRST)} {
+  exit
 }
+
+# abstract
+# The tool covers the whole bounding box on every layer and gives the supply only its M9
+# shapes, so scripts/abstract_lef.py redraws the obstructions over the L and adds M8.
+write_abstract_lef -bloat_occupied_layers $work/merger_tool.lef
+set facts [open $work/merger_abstract.txt w]
+set points [[$block getDieAreaPolygon] getPoints]
+set outline {}
+for {set i 0} {$i < [$points size]} {incr i} {
+  lappend outline [[$points get $i] getX] [[$points get $i] getY]
+}
+puts $facts "dbu [$block getDbUnitsPerMicron]"
+puts $facts "outline $outline"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
+        puts $facts "supply [$net getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+}
+close $facts
+exec $python $root/scripts/abstract_lef.py --lef $work/merger_tool.lef --facts $work/merger_abstract.txt \
+  --origin $origin --out $out/merger.lef
+
+# netlists
+# Fill, tap and decap cells have supply pins only. They stay in the netlist with supply pins
+# and leave the other, like the flow's own netlist.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals 0
+    foreach terminal [$master getMTerms] {
+      if {[$terminal getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {!$signals} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $work/merger_tool.v
+write_with_header $work/merger_tool.v $out/merger.v "// " [list \
+  "merger: netlist of the final layout without supply pins or physical-only cells" "$origin"]
+write_verilog -include_pwr_gnd $work/merger_pg_tool.v
+write_with_header $work/merger_pg_tool.v $out/merger_pg.v "// " [list \
+  "merger: netlist of the final layout with supply pins and every cell" "$origin"]
+file delete $work/merger_tool.v $work/merger_pg_tool.v
+
+# pin table
+set ::env(PIN_CSV) $out/merger_pins.csv
+source $root/scripts/pin_table.tcl
+
+# layout and parasitics
+# ASAP7's extraction rules hold one process model (rcx_patterns.rules), so the flow's single
+# SPEF is the only corner there is.
+file copy -force $::env(VIEW_GDS) $out/merger.gds
+write_with_header $::env(VIEW_SPEF) $out/merger.spef "// " [list \
+  "merger: parasitics of the final layout, the one RC corner of the kit's extraction rules" \
+  "Copied by scripts/handoff_views.tcl from [string map [list $root/ ""] [file join [pwd] $::env(VIEW_SPEF)]]," \
+  "which the flow's final stage extracted from $database_name (sha256 $digest...)"]
