@@ -1,4 +1,4 @@
-# clk_core tree, built before the tree builder runs on the divided clocks
+# Clock trees, built before the tree builder runs
 
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
@@ -40,71 +40,81 @@ proc tree_buffer {name master items} {
   return [list [$buffer findITerm A] $x $y]
 }
 
-set root_net [[[$block findInst u_clock_reset.u_core_mux.u_cell] findITerm Y] getNet]
-
-# taps
+# One tree from a clock mux: taps, then the trunk, with the mux moved beside the root buffer.
 # Every clock gate copy drives its registers itself, so a gate is a tap. Ungated registers
 # go in groups of at most $leaf_size under a tap buffer, and each SRAM gets a tap buffer at
 # its clock pin, so the registers, the gated registers and the macros sit one cell below
-# the same trunk level.
-set gates {}
-set registers {}
-set ::sram_clock_pins {}
-set macros {}
-foreach iterm [$root_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [$inst getLocation] x y
-  }
-  if {[$master isBlock]} {
-    lappend macros [list $iterm $x $y]
-    lappend ::sram_clock_pins [$inst getName]
-  } elseif {[string match ICG* [$master getName]]} {
-    lappend gates [list $iterm $x $y]
-  } elseif {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
-    lappend registers [list $iterm $x $y]
-  } else {
-    utl::error FLW 430 "clk_core root drives [$inst getName] ([$master getName]), not a register, gate or macro"
-  }
-}
+# the same trunk level. Each trunk level groups the one below by location into groups of at
+# most $tree_fanout, with a buffer at each group's centroid, until one group is left, so
+# every tap is the same number of levels below the root.
+proc build_tree {domain prefix} {
+  global leaf_size leaf_span tree_fanout tap_master trunk_master
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clock_reset.u_${domain}_mux.u_cell]
+  set root_net [[$mux findITerm Y] getNet]
 
-set taps $gates
-set index 0
-foreach group [split_group $registers $leaf_size $leaf_span] {
-  lappend taps [tree_buffer clktree_tap_$index $tap_master $group]
-  incr index
-}
-foreach macro $macros {
-  lappend taps [tree_buffer clktree_tap_$index $tap_master [list $macro]]
-  incr index
-}
-utl::info FLW 431 "clk_core taps: [llength $gates] clock gates, $index tap buffers ([llength $macros] for SRAMs)"
+  set gates {}
+  set registers {}
+  set macros {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [$inst getLocation] x y
+    }
+    if {[$master isBlock]} {
+      lappend macros [list $iterm $x $y]
+      lappend ::sram_clock_pins [$inst getName]
+    } elseif {[string match ICG* [$master getName]]} {
+      lappend gates [list $iterm $x $y]
+    } elseif {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
+      lappend registers [list $iterm $x $y]
+    } else {
+      utl::error FLW 430 "clk_$domain root drives [$inst getName] ([$master getName]), not a register, gate or macro"
+    }
+  }
 
-# trunk
-# Each level groups the one below by location into groups of at most $tree_fanout, with a
-# buffer at each group's centroid, until one group is left. Every tap is then the same number
-# of levels below the root.
-set level 1
-set front $taps
-while {[llength $front] > $tree_fanout} {
-  set next {}
+  set taps $gates
   set index 0
-  foreach group [split_group $front $tree_fanout] {
-    lappend next [tree_buffer clktree_${level}_$index $trunk_master $group]
+  foreach group [split_group $registers $leaf_size $leaf_span] {
+    lappend taps [tree_buffer ${prefix}tap_$index $tap_master $group]
     incr index
   }
-  utl::info FLW 432 "clk_core trunk level $level: $index buffers"
-  set front $next
-  incr level
+  foreach macro $macros {
+    lappend taps [tree_buffer ${prefix}tap_$index $tap_master [list $macro]]
+    incr index
+  }
+  utl::info FLW 431 "clk_$domain taps: [llength $gates] clock gates, $index tap buffers ([llength $macros] for SRAMs)"
+
+  set level 1
+  set front $taps
+  while {[llength $front] > $tree_fanout} {
+    set next {}
+    set index 0
+    foreach group [split_group $front $tree_fanout] {
+      lappend next [tree_buffer ${prefix}${level}_$index $trunk_master $group]
+      incr index
+    }
+    utl::info FLW 432 "clk_$domain trunk level $level: $index buffers"
+    set front $next
+    incr level
+  }
+  set root [tree_buffer ${prefix}root $trunk_master $front]
+  [lindex $root 0] connect $root_net
+  $mux setLocation [lindex $root 1] [lindex $root 2]
+  $mux setPlacementStatus PLACED
+  utl::info FLW 433 [format "clk_%s root at (%.1f, %.1f) um, %d levels above the taps" $domain \
+    [ord::dbu_to_microns [lindex $root 1]] [ord::dbu_to_microns [lindex $root 2]] $level]
 }
-set root [tree_buffer clktree_root $trunk_master $front]
-[lindex $root 0] connect $root_net
-set mux [$block findInst u_clock_reset.u_core_mux.u_cell]
-$mux setLocation [lindex $root 1] [lindex $root 2]
-utl::info FLW 433 [format "clk_core root at (%.1f, %.1f) um, %d levels above the taps" \
-  [ord::dbu_to_microns [lindex $root 1]] [ord::dbu_to_microns [lindex $root 2]] $level]
+
+# The divided trees are built the same way: the tree builder made six levels for clk_half's
+# 523 registers, and its clk_half came 42 ps after the core registers at the crossings
+# (run r17), which the core root then had to match with trim.
+set ::sram_clock_pins {}
+build_tree core clktree_
+build_tree half clktree_half_
+build_tree qtr clktree_qtr_

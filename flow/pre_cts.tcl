@@ -69,15 +69,13 @@ foreach {name cell} {count_q[0]$_SDFF_PN0_ DFFHQNx2_ASAP7_75t_SL count_q[1]$_SDF
 # registers that they exchange data with and the core root took 84 ps of trim; with both at
 # the clk_core pin, clk_half came 45 ps late at the feed registers (runs/r16). So the
 # clk_qtr bit sits at the pin, beside the notch, and the clk_half bit at the core root,
-# nearer the feeds (placed after the clk_core tree below). The tree builder then moves each
-# divided mux to the middle of its registers, and flow/post_cts.tcl buffers the wire to it.
+# nearer the feeds (placed after the clk_core tree below). Each divided mux goes to the root
+# of its own tree (flow/clock_tree.tcl), and flow/post_cts.tcl buffers the wire to it.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
   [expr {[$pin_box yMax] + [ord::microns_to_dbu 3.0]}]]
-set divider(qtr) {count_q[1]$_SDFF_PN0_ count_q_1_phase_buffer u_qtr_mux.u_cell u_qtr_mux.u_select_inv
-                  u_qtr_mux.u_divider_inv}
-set divider(half) {count_q[0]$_SDFF_PN0_ count_q_0_phase_buffer u_half_mux.u_cell u_half_mux.u_select_inv
-                   u_half_mux.u_divider_inv}
+set divider(qtr) {count_q[1]$_SDFF_PN0_ count_q_1_phase_buffer u_qtr_mux.u_select_inv u_qtr_mux.u_divider_inv}
+set divider(half) {count_q[0]$_SDFF_PN0_ count_q_0_phase_buffer u_half_mux.u_select_inv u_half_mux.u_divider_inv}
 foreach name $divider(qtr) {
   set inst [find_inst u_clock_reset.$name]
   $inst setLocation {*}$pin_location
@@ -196,7 +194,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 utl::info FLW 404 "$moved clock gates moved to the middle of their registers"
 
-# clk_core tree
+# clock trees
 source $::env(MERGER_ROOT)/flow/clock_tree.tcl
 foreach name $divider(half) {
   set inst [find_inst u_clock_reset.$name]
