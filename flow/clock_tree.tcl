@@ -1,11 +1,12 @@
 # Clock trees, built before the tree builder runs
 
 set block [ord::get_db_block]
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set tree_fanout 8
-set leaf_size 24
-set leaf_span [ord::microns_to_dbu 36.0]
+# The flow sources this inside a procedure, so the settings are global by name.
+set ::trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set ::tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set ::tree_fanout 8
+set ::leaf_size 24
+set ::leaf_span [ord::microns_to_dbu 36.0]
 
 proc tree_centroid {items} {
   set sum_x 0
@@ -42,10 +43,10 @@ proc tree_buffer {name master items} {
 
 # One tree from a clock mux: taps, then the trunk, with the mux moved beside the root buffer.
 # Every clock gate copy drives its registers itself, so a gate is a tap. Ungated registers
-# go in groups of at most $leaf_size under a tap buffer, and each SRAM gets a tap buffer at
+# go in groups of at most 24 under a tap buffer, and each SRAM gets a tap buffer at
 # its clock pin, so the registers, the gated registers and the macros sit one cell below
 # the same trunk level. Each trunk level groups the one below by location into groups of at
-# most $tree_fanout, with a buffer at each group's centroid, until one group is left, so
+# most eight, with a buffer at each group's centroid, until one group is left, so
 # every tap is the same number of levels below the root.
 proc build_tree {domain prefix} {
   global leaf_size leaf_span tree_fanout tap_master trunk_master
