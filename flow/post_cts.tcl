@@ -105,7 +105,7 @@ foreach iterm $generator_pins {
 [$entry findITerm Y] connect $entry_net
 $entry setLocation $pin_x $pin_y
 $entry setPlacementStatus PLACED
-# Repeaters along a clock wire, one every 65 um or less, first vertical and then across:
+# Repeaters along a clock wire, so that no stretch exceeds 65 um, first vertical and then across:
 # unbroken, 143 um gave 76 to 132 ps of clock slew at SS (runs/r13). They go in here,
 # through the database, since inserting them once timing is computed crashed OpenSTA
 # (Genclks::copyGenClkSrcPaths, runs/r14). The sinks move from the driver's net to the last
@@ -116,7 +116,7 @@ proc clock_repeaters {driver_net sinks from to name} {
   lassign $to to_x to_y
   set rise [expr {abs($to_y - $from_y)}]
   set length [expr {$rise + abs($to_x - $from_x)}]
-  set count [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 65.0]))) - 1)}]
+  set count [expr {max(0, int(ceil($length / double([ord::microns_to_dbu 65.0]))) - 1)}]
   foreach iterm $sinks {
     $iterm disconnect
   }
