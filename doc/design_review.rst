@@ -234,13 +234,16 @@ was taken.
        not meet the budget with routing added, and a late divided tree would put trim on
        the core root.
      - fault
-     - None beyond the budget in the specification; run r16 measures it.
-     - clock report after routing (run r16), ``cts_root_trim.txt``
+     - The divider bits sit where their trees come out in time (clk_qtr at the pin,
+       clk_half at the core root), and the divided trees are built like the core tree,
+       so any trim goes on a divided root (runs r16 to r18).
+     - ``cts_root_trim.txt`` (runs r16 to r18), clock report after routing
    * - R3-6
      - The tree is level by construction but not balanced by measurement.
      - risk
-     - None taken.
-     - clock report skew at SS and FF (run r16)
+     - None taken for balance itself. The one imbalance r16 showed came from the SRAM
+       rule (R3-8) and is gone with it.
+     - hold repair counts per corner and stage (runs r16 to r18), clock report skew
    * - R3-7
      - The divided roots are trimmed at SS only.
      - risk
@@ -250,8 +253,10 @@ was taken.
      - The SRAM clock lead of 25 ps is not derived from each macro's read and write slack,
        and an early macro is left alone.
      - risk
-     - None taken.
-     - sign-off slack on the SRAM paths (run r16)
+     - Run r16 showed the rule's worse side: moving a tap up hung long wires on trunk nets
+       shared with about 2,000 registers. Taps stay one cell below the registers' trunk
+       level, and the tree and ECO stages only report each macro against its registers.
+     - FLW-0429 lines, ``5_4_eco_sram_clocks.txt``, sign-off slack on the SRAM paths
    * - R3-9
      - Legalization may move tree buffers away from their centroids unseen.
      - risk
@@ -266,7 +271,7 @@ was taken.
      - Hold at SS was no longer repaired in the flow.
      - risk
      - A slow-corner hold session runs before the fast one, at both stages.
-     - ``4_2_hold_slow`` and ``5_1_hold_slow`` logs (run r16)
+     - ``4_2_hold_slow`` and ``5_1_hold_slow`` logs (runs r16 to r18)
    * - R3-12
      - A fast-corner hold repair can cost setup at SS unseen.
      - fault

@@ -2,165 +2,658 @@
 Sequence-gap merger: integration notes
 ======================================
 
-The merger is a flat ASAP7 block, ``merger``, with an L-shaped outline. It takes the two
-redundant feeds from the MACs on its west edge and gives the host DMA controller one
-record stream on the inner edges of the notch, where that controller sits. Port meanings
-and handshakes are specified in ``doc/interface.rst``.
+The merger is one flat ASAP7 block, ``merger``. It takes two redundant 100GbE feeds from
+the MACs on its west edge and gives the host DMA controller one 512-bit record stream on
+the inner edges of a notch at its upper right, where that controller sits. Ports,
+handshakes and what is seen at each of them are specified in the interface document
+(Sequence-gap merger: interface), and the design behind them in the specification.
+
+The outline is an L. Its bounding box is 339.12 by 213.84 um, and the notch takes 135.648
+by 97.2 um (40% of the width, 45% of the height) out of the upper right corner. As a polygon
+in um, the outline is (0, 0), (0, 213.84), (203.472, 213.84), (203.472, 116.64), (339.12,
+116.64), (339.12, 0). It is frozen in ``flow/outline_frozen.json``. The block holds 21 SRAM
+macros and about 119,000 cells after the clock tree and repair (run r15).
+
+The design is not signed off. Every layout and timing figure below comes from run r15
+(RTL of commit c12ff30), the latest routed run with a full sign-off, unless another run is
+named. The RTL has changed since r15 (commits 5b780a9 and bace557), and the notes say
+where that matters.
 
 Clocks and phase outputs
 ========================
 
-The chip supplies ``clk_core`` at 1.0625 GHz (941.176 ps) and, for scan shift only,
-``scan_clk`` at 200 MHz. The block divides ``clk_core`` by 2 and by 4 internally. The feeds
-are timed on clk_half and the export on clk_qtr, so the MACs and the host DMA controller
-must run their own clk_half and clk_qtr edge-aligned with the block's, in the same phase.
+The chip supplies ``clk_core`` and, for scan shift, ``scan_clk``. The block divides
+``clk_core`` by 2 and by 4 itself, and every feed and export port is timed on a divided
+clock.
 
-The phase after a core reset depends on where the asynchronous release falls against
-``clk_core``, so it is given at the boundary. ``half_phase`` is high in exactly the clk_core
-cycles that end with a rising clk_half edge, and ``qtr_phase`` in those that end with a
-rising clk_qtr edge. The neighbors align their dividers to these outputs after every core
-reset. Both are clk_core outputs with 470 ps of output delay.
-
-.. list-table:: Block clock targets
+.. list-table::
    :header-rows: 1
-   :widths: 55 20
+   :widths: 14 30 16 40
 
-   * - Target
+   * - Clock
+     - Source
+     - Period
+     - Ports timed on it
+   * - clk_core
+     - port ``clk_core``, 1.0625 GHz
+     - 941.176 ps
+     - ``half_phase``, ``qtr_phase``, and in mode func ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+   * - clk_half
+     - divide by 2, rising at every second clk_core edge
+     - 1,882.353 ps
+     - feeds A and B
+   * - clk_qtr
+     - divide by 4, rising at every fourth clk_core edge
+     - 3,764.706 ps
+     - export
+   * - scan_clk
+     - port ``scan_clk``, 200 MHz
+     - 5,000 ps
+     - every data port in mode shift
+
+The divided clocks are edge-aligned with clk_core and never rise at the same clk_core edge.
+They are defined as generated clocks on the outputs of the clock muxes
+(``u_clock_reset.u_half_mux.u_cell/Y`` and ``u_clock_reset.u_qtr_mux.u_cell/Y``), which a
+chip-level SDC that times through the block must do the same way. Both stop while
+``rst_core_n`` holds the divider.
+
+Which clk_core edge is a divided edge depends on where the release of ``rst_core_n`` falls,
+so the block gives it at the boundary. ``half_phase`` is high in exactly the clk_core cycles
+that end with a rising clk_half edge, and ``qtr_phase`` in those that end with a rising
+clk_qtr edge. The MACs and the host DMA controller run their own clk_half and clk_qtr from
+the same clk_core and align them to these outputs. For example, the host samples
+``qtr_phase`` with a clk_core flop. A 1 sampled at edge E means that E was a rising clk_qtr
+edge, so the host loads its divide-by-4 counter to rise again at E + 4 and checks every
+later sample against it. ``half_phase`` works the same way with a period of two edges. The
+outputs are clk_core outputs with a 470 ps output delay budget.
+
+Numbered from the first clk_core edge after ``rst_core_n`` rises (with setup met at the
+synchronizer, otherwise every number moves by one), clk_half first rises at edge 4 and
+clk_qtr at edge 5. ``qtr_phase`` first announces edge 5 and ``half_phase`` edge 6, and the
+edge-4 rise of clk_half is not announced. The feeds become ready only after edge 262 (see
+Resets), so the neighbors have about 250 clk_core cycles to lock before the first transfer.
+The interface document (Clock phase at the ports) and the specification (Edges after the
+core reset) give the full sequence.
+
+Insertion delay
+---------------
+
+Port budgets count from the clock arrival at the block's port registers, so the chip sees
+the block's insertion delay on every feed and export path. The figures are from the clock
+report (``scripts/clock_report.tcl``) on r15's final database with its SPEF.
+
+.. list-table:: Insertion delay from the clk_core pin, r15 (ps)
+   :header-rows: 1
+   :widths: 20 15 15 15
+
+   * - Clock
+     - SS
+     - FF
      - Limit
-   * - Insertion delay from the clk_core port, clk_core
-     - 350 ps
-   * - Insertion delay from the clk_core port, clk_half and clk_qtr
-     - 420 ps
-   * - Skew within a domain, and clk_core to each divided clock at crossing registers
-     - 80 ps
+   * - clk_core
+     - 443.5
+     - 299.4
+     - 350
+   * - clk_half
+     - 458.9
+     - 310.9
+     - 420
+   * - clk_qtr
+     - 408.7
+     - 278.9
+     - 420
 
-Port budgets count from the mean clock arrival at the block's port registers, so the chip
-must add the block's insertion delay (reported at sign-off) when it times the feed and
-export paths against its own clock tree.
+The clock tree has been rebuilt since r15. In run r16 the clk_core tree is built by the
+flow, and the current flow builds the divided trees the same way. With the divider bits
+placed as now (the clk_half bit at the core root, the clk_qtr bit at the pin) and with
+placement parasitics at SS, r16's core registers at the two crossings had mean arrivals of
+330.8 and 327.6 ps, where r15's core registers had 414.9 ps. r16 stopped at global
+routing, so it gives no routed figures, and all port figures in these notes will move with
+the next routed run.
 
-Reset sequencing
-================
+Skew at the crossings
+---------------------
 
-All three reset ports are asynchronous, active low, with at most 940 ps from the port to
-their synchronizers inside the block.
+Both crossings are single-period paths timed at their synchronous relation
+(specification, Crossings). The table is r15's clock report, taken before the clock-tree
+change above, and it will be replaced by the clock report of the signed-off run. The r15
+report took the worst pair over both directions of a crossing and did not give each
+direction alone. The pair counts cover both directions, and the worst pair shows which
+direction it came from.
 
-1. Assert ``rst_core_n`` for at least 4 clk_core periods with ``clk_core`` running. The
-   feed and export resets may be asserted with it or left high.
-2. Release ``rst_core_n``. clk_half first rises at clk_core edge 4 after the release and
-   clk_qtr at edge 5. Realign the MAC and host dividers to ``half_phase`` and
-   ``qtr_phase``.
-3. The block clears its flow table for 256 cycles. ``feed_a_ready`` and ``feed_b_ready``
-   stay low until it has ended and rise right after clk_core edge 262, so the MACs may
-   start offering beats at once.
+.. list-table:: Skew at crossing registers, r15, mode func (limit 80 ps)
+   :header-rows: 1
+   :widths: 18 8 10 10 54
 
-``rst_half_n`` (at least 2 clk_half periods) resets the feed side alone, for example when a
-MAC restarts. It discards partial records and records not yet looked up, and keeps the flow
-table, the rings and the export. ``rst_qtr_n`` (at least 2 clk_qtr periods) resets the
-export handshake alone, for example when the host DMA controller restarts. A record that
-was offered and not taken is offered again afterwards, so none is lost or repeated.
+   * - Crossing
+     - Corner
+     - Skew (ps)
+     - Pairs
+     - Worst pair, launch to capture
+   * - clk_core, clk_half
+     - SS
+     - 58.7
+     - 3,154
+     - ``u_clock_reset.u_half_sync.stage_q[2]`` (clk_half) to ``u_config.event_q[32]``
+       (clk_core)
+   * - clk_core, clk_half
+     - FF
+     - 49.3
+     - 3,154
+     - ``u_clock_reset.u_half_sync.stage_q[2]`` (clk_half) to ``u_ingress_a.count_q[0]``
+       (clk_core)
+   * - clk_core, clk_qtr
+     - SS
+     - 32.0
+     - 523
+     - ``u_export.hold_q[205]`` (clk_core) to ``u_export.export_data[205]`` (clk_qtr)
+   * - clk_core, clk_qtr
+     - FF
+     - 25.4
+     - 523
+     - ``u_export.hold_q[205]`` (clk_core) to ``u_export.export_data[205]`` (clk_qtr)
+
+Resets
+======
+
+The three reset ports are asynchronous and active low. Each has a three-stage synchronizer
+in its own domain. The constraints give each reset port an input delay of 470 ps on clk_core
+and bound its path to the synchronizer at 940 ps, with no hold requirement (interface
+document, Ports). ``clk_core`` must run while ``rst_core_n`` is low, because the logic
+behind the synchronizers resets synchronously. The resets may be asserted and released in
+any order, alone or together. No port accepts or offers a transfer while the logic behind it
+is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - Reset
+     - Minimum low time
+     - At the ports
+     - After release
+   * - rst_core_n
+     - 4 clk_core periods (3.77 ns)
+     - ``feed_a_ready``, ``feed_b_ready`` and ``export_valid`` fall at once. ``half_phase``
+       and ``qtr_phase`` are low from the next clk_core edge, and the divided clocks stop.
+     - Registers and counters at their reset values and every flow entry empty. The feeds
+       become ready right after edge 262, once the initialization sweep has ended, and the
+       first beat can transfer at edge 264.
+   * - rst_half_n
+     - 2 clk_half periods (4 clk_core)
+     - Both ``feed_x_ready`` fall right after R, the third clk_half edge counted from the
+       first that samples the reset low. A beat that transfers at R is discarded, as are
+       partial records and records not yet granted a lookup.
+     - ``feed_x_ready`` rises right after the clk_half edge that follows L, the third that
+       samples the reset high, and the ingress expects beat 0. Flow state, rings, staged
+       records, export, registers and counters are kept.
+   * - rst_qtr_n
+     - 2 clk_qtr periods (8 clk_core)
+     - ``export_valid`` falls right after Q, the third clk_qtr edge counted from the first
+       that samples the reset low. A handshake at Q completes.
+     - The oldest record whose handshake had not completed is offered first. No record is
+       lost or repeated.
+
+A feed reset serves, for example, a MAC restart, and an export reset a restart of the host
+DMA controller. A record dropped by ``rst_half_n`` was never placed by a decision, so its
+copy on the other feed is handled normally. The specification (Resets, What each reset does
+alone, Minimum lengths) gives the reasons for each length and the cycle-level timing.
 
 Port timing
 ===========
 
+Every budget counts from the clock arrival at the block's port registers of the port's
+clock, and the minimum input and output delay is 0 ps everywhere.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 20 35
+   :widths: 30 14 26 30
 
-   * - Interface
+   * - Ports
      - Clock
-     - External delay
-     - Drive and load
-   * - Feeds A and B, in and out
+     - Input and output delay
+     - Driver and load
+   * - feeds A and B (data, valid, last in, ready out)
      - clk_half
      - 940 ps (50%)
      - BUFx4_ASAP7_75t_R, 10 fF
-   * - Export, in and out
+   * - ``export_data``, ``export_valid`` out, ``export_ready`` in
      - clk_qtr
      - 1,500 ps (40%)
      - BUFx4_ASAP7_75t_R, 5 fF
-   * - half_phase, qtr_phase
+   * - ``half_phase``, ``qtr_phase``
      - clk_core
      - 470 ps
      - 10 fF
-   * - test_mode, scan_en, scan_in, scan_out in shift
-     - scan_clk
-     - 1,500 ps
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - clk_core (func), scan_clk (shift)
+     - 470 ps (func), 1,500 ps (shift)
      - BUFx4_ASAP7_75t_R, 10 fF
+   * - ``rst_core_n``, ``rst_half_n``, ``rst_qtr_n``
+     - none
+     - 470 ps input delay, 940 ps bound to the synchronizer
+     - BUFx4_ASAP7_75t_R
 
-Feed and export data go straight into or out of a flop. ``feed_x_ready`` and
-``export_valid`` pass an AND gate with the reset state after their flops, and
-``export_ready`` drives the export register's load enable, with about 2,150 ps left inside
-the block. ``test_mode`` and ``scan_en`` are static at 0 in functional mode.
+Feed and export data go straight into or out of a flop. The only logic between a port and
+its flop is the reset gating on ``feed_x_ready`` and ``export_valid`` and the load enable
+that ``export_ready`` drives (interface document, Ports).
 
-Floorplan and pins
-==================
+Figures at the clk_core pin
+---------------------------
 
-The outline is an L, a bounding box with a notch of 40% of the width and 45% of the height
-at the upper right, which holds the host DMA controller. On the first synthesis (run r02)
-the box is 343.008 by 216.0 um and the notch 137.376 by 97.2 um. The core is inset by 1.08
-um from the die edge. The outline is fixed at RTL freeze from the synthesized, scan-swapped
-area, and the floorplan step writes it to ``build/flow/floorplan/outline.json``. The block
-routes signals on M2 to M7, and its supply pins are the M8 and M9 mesh.
+For chip timing we give each interface at the clk_core pin, so that the chip can time the
+MAC and host paths against its own clk_core without the block's divided clocks. Each figure
+counts from the clk_core edge at the pin that coincides with a rising edge of the port's
+clock (the edge that ``half_phase`` or ``qtr_phase`` marks), and it already contains the
+block's clock insertion. It is the worst port of each group, with the 5% derates and
+without the clock uncertainty. The figures are those of ``merger_notes.rst`` from the views
+of r15, and the phase outputs come from the same records
+(``work/merger_func_<corner>_clock_pin.csv``). A negative setup means the data may arrive
+after the edge.
+
+.. list-table:: Port figures at the clk_core pin, r15 (ps, estimates)
+   :header-rows: 1
+   :widths: 28 10 26 12 12 12
+
+   * - Ports
+     - Clock
+     - Figure
+     - SS
+     - TT
+     - FF
+   * - feed A inputs
+     - clk_half
+     - setup before the edge
+     - -60.8
+     - -48.1
+     - -44.7
+   * - feed A inputs
+     - clk_half
+     - hold after the edge
+     - 337.4
+     - 263.6
+     - 226.0
+   * - feed B inputs
+     - clk_half
+     - setup before the edge
+     - -163.3
+     - -140.6
+     - -120.8
+   * - feed B inputs
+     - clk_half
+     - hold after the edge
+     - 340.1
+     - 263.6
+     - 227.2
+   * - ``feed_a_ready``, ``feed_b_ready``
+     - clk_half
+     - clock to output, max
+     - 953.0
+     - 711.8
+     - 579.0
+   * - ``feed_a_ready``, ``feed_b_ready``
+     - clk_half
+     - clock to output, min
+     - 525.1
+     - 398.7
+     - 328.3
+   * - ``export_ready``
+     - clk_qtr
+     - setup before the edge
+     - 233.3
+     - 148.6
+     - 96.0
+   * - ``export_ready``
+     - clk_qtr
+     - hold after the edge
+     - 302.5
+     - 246.7
+     - 218.3
+   * - ``export_data``, ``export_valid``
+     - clk_qtr
+     - clock to output, max
+     - 653.1
+     - 488.6
+     - 397.9
+   * - ``export_data``, ``export_valid``
+     - clk_qtr
+     - clock to output, min
+     - 433.4
+     - 329.8
+     - 271.5
+   * - ``half_phase``, ``qtr_phase``
+     - clk_core
+     - clock to output, max
+     - 672.2
+     - 503.7
+     - 408.4
+   * - ``half_phase``, ``qtr_phase``
+     - clk_core
+     - clock to output, min
+     - 528.0
+     - 396.7
+     - 321.8
+
+As an example, at SS a feed A input must be stable from 60.8 ps to 337.4 ps after the
+clk_core edge at the pin that starts a clk_half cycle.
+
+The budgets of the port table were signed off against one port register per clock, and
+the standalone SDC writes each delay as the budget plus that register's clock arrival,
+counted from the ideal edge at the clock pin. These are the arrivals (``merger_notes.rst``,
+Constraints):
+
+.. list-table:: Clock arrival at the reference port register, r15 (ps)
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - Clock
+     - Corner
+     - Input min
+     - Input max
+     - Output min
+     - Output max
+   * - clk_half
+     - SS
+     - 347.3
+     - 399.9
+     - 370.6
+     - 376.5
+   * - clk_qtr
+     - SS
+     - 339.4
+     - 391.8
+     - 362.5
+     - 368.7
+   * - clk_core
+     - SS
+     - 348.1
+     - 401.1
+     - 348.1
+     - 401.1
+   * - clk_half
+     - TT
+     - 268.6
+     - 307.8
+     - 286.0
+     - 290.5
+   * - clk_qtr
+     - TT
+     - 266.7
+     - 306.8
+     - 283.9
+     - 289.5
+   * - clk_core
+     - TT
+     - 271.8
+     - 310.2
+     - 271.8
+     - 310.2
+   * - clk_half
+     - FF
+     - 225.7
+     - 257.8
+     - 239.9
+     - 243.5
+   * - clk_qtr
+     - FF
+     - 227.1
+     - 260.6
+     - 241.2
+     - 246.4
+   * - clk_core
+     - FF
+     - 229.5
+     - 261.4
+     - 229.5
+     - 261.4
+   * - scan_clk (shift)
+     - SS
+     - 364.8
+     - 416.7
+     - 364.8
+     - 416.7
+   * - scan_clk (shift)
+     - FF
+     - 226.0
+     - 257.8
+     - 226.0
+     - 257.8
+
+The reference registers are a feed input register (``u_ingress_a.beat_data_q`` or
+``u_ingress_b.beat_data_q``), an export register bit (``u_export.export_data``) and a core
+register, and each SDC names its own in a comment above the group of delays.
+
+The Liberty models carry arcs only for ports timed on clk_core: the phase outputs,
+``rst_core_n`` and the scan ports of the 14 clk_core chains. The feed and export ports have
+no arcs, and neither have ``scan_in[15:14]``, ``scan_out[15:14]``, ``rst_half_n`` and
+``rst_qtr_n``. ``test_mode`` and ``scan_en`` are held at 0 in func and have none either. The
+timing-model writer of OpenSTA (``write_timing_model``) cannot express a port whose clock is
+generated inside the block. This is a 'tool:' limitation and not one of the block, and the
+figures at the clk_core pin above stand in for the missing arcs. Note
+also that a Liberty arc holds one delay table, filled from the late analysis, so the model
+overstates the minimum clock-to-output of the clk_core outputs (by up to 76.9 ps at SS on
+the phase outputs). Hold at the chip on ``half_phase`` and ``qtr_phase`` must be taken from
+the table above or from the netlist, SPEF and SDC, not from the model.
+
+Pin map
+=======
+
+Every signal pin sits on the outline on its layer's tracks and is placed FIXED. The block
+has 1,073 signal pins. Order counts from the west end of a horizontal edge and from the
+south end of a vertical one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 62
+   :widths: 18 8 8 18 48
 
    * - Edge
      - Layer
      - Pins
-   * - West
+     - Span (um)
+     - Pins in order
+   * - west (x = 0)
      - M4
-     - feed A above feed B, ready, valid and last with the data bits
-   * - Notch, horizontal inner edge
+     - 518
+     - y 45.084 to 144.348
+     - ``feed_b_data[0]`` to ``[255]``, ``feed_b_last``, ``feed_b_valid``,
+       ``feed_b_ready``, then feed A in the same order above it
+   * - notch, horizontal inner edge (y = 116.64)
      - M5
-     - ``export_data[255:0]``
-   * - Notch, vertical inner edge
+     - 256
+     - x 206.508 to 328.908
+     - ``export_data[255]`` at the notch corner to ``export_data[0]``
+   * - notch, vertical inner edge (x = 203.472)
      - M4
-     - ``export_valid``, ``export_ready``, ``export_data[511:256]``
-   * - South, between the bank row and the ring macros
+     - 258
+     - y 119.676 to 206.028
+     - ``export_valid``, ``export_ready``, then ``export_data[511]`` to
+       ``export_data[256]``
+   * - south (y = 0)
      - M5
-     - ``clk_core``, ``scan_clk``, the three resets, ``test_mode``, ``scan_en``,
-       ``half_phase``, ``qtr_phase``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 41
+     - x 179.436 to 194.796
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``rst_core_n``, ``rst_half_n``, ``rst_qtr_n``,
+       ``clk_core``, ``scan_clk``, ``test_mode``, ``scan_en``, ``half_phase``,
+       ``qtr_phase``, ``scan_in[15:8]``, ``scan_out[15:8]``
 
-Pins are spread evenly over their stretch of edge on the layer's tracks. The pin order
-within each edge is listed by ``flow/pins.tcl``.
+The pitch is 0.192 um on the west edge, 0.48 um on the horizontal notch edge, 0.336 um on
+the vertical notch edge and 0.384 um on the south edge. The full table, with every pin's
+edge, order, layer and position, is ``merger_pins.csv``, which ``make views`` writes from
+the final database.
+
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide at a 21.6 um
+pitch per rail and running north to south. The LEF also gives the M8 straps of the mesh,
+which run east to west, as pin shapes. Signals route on M2 to M7 inside the block, and the
+LEF obstructs M1 to M7 over the whole L.
+
+The static IR drop of r15 is 1.76% on VDD (12.3 mV) and 1.72% on VSS against the
+specification's 3% per rail, with the supplies ideal at the M9 pins. The chip grid's drop up
+to those pins adds to it. The analysis takes the macro powers that the specification gives
+(2.0, 1.2 and 3.5 mW per 256x64, 256x32 and 256x128 macro). Power at TT on the full-rate
+workload is 140.5 mW, 3.2 mW of it leakage (r15).
+
+Test mode and scan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk_core, clk_half, clk_qtr
+   * - shift
+     - 1
+     - 1
+     - scan_clk on all three clock muxes, the divider bypassed
+
+``test_mode`` selects ``scan_clk`` at the three clock muxes, bypasses the reset
+synchronizers and holds the phase enables and the inputs of the ``half_phase`` and
+``qtr_phase`` flops at 0. ``clk_core`` still runs the divider in test mode, but its outputs
+are blocked at the muxes. Only the modes func and shift are constrained.
+
+``test_mode`` must change only while ``scan_clk`` is high. Leaving test mode is a core
+reset, because ``test_mode`` also clears the core reset synchronizer. The synchronizer
+releases three clk_core edges after ``test_mode`` falls, so ``clk_core`` must run then, and
+the block restarts as after a release of ``rst_core_n``. The neighbors then realign to the
+phase outputs. This rule came with commit bace557, after r15, so r15's netlist and views do
+not contain it.
+
+Full scan uses 16 chains, each inside one clock domain, so no lockup latch is needed.
+
+.. list-table:: Scan chains, r15
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Chains (scan_in, scan_out bit)
+     - Clock in func
+     - Flops per chain
+   * - 0 to 13
+     - clk_core
+     - 1,353
+   * - 14
+     - clk_half
+     - 520
+   * - 15
+     - clk_qtr
+     - 515
+
+That makes 19,977 scanned flops. Each ``scan_in`` pin drives a buffer beside it and then
+the chain. The flops are SDFH cells, which have only an inverted output, so every flop
+inverts the bit that it passes on, and patterns must allow for it. The
+scan shift simulation (``scripts/scan_shift/scan_shift.py``) passes through all 16 chains
+of r15's final netlist. In shift, every data port is timed on scan_clk with 1,500 ps each
+way.
 
 Hand-off views
 ==============
 
-``make final`` runs the flow from synthesis to GDS, each stage again only when its inputs
-have changed. The views are written to ``build/flow/results/asap7/merger/base/``.
+``make views`` writes the views from the final database of the flow into ``views/`` under
+the flow folder (``build/flow/views/`` by default), one OpenROAD session per mode and corner
+(``scripts/handoff_views.tcl``). It then writes ``merger_notes.rst``
+(``scripts/views_notes.py``) and reads every view back with a tool
+(``scripts/check_views.py``), and ``make check-views`` repeats that read-back alone. The
+target depends on ``make final``, so it runs any flow stage whose inputs have changed first.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 32 50
+   :widths: 28 38 34
 
-   * - View
-     - File
-     - Notes
-   * - GDS
-     - ``6_final.gds``
-     - final layout, SRAM macros as the kit's abstracts
-   * - Netlist
-     - ``6_final.v``
-     - final Verilog netlist with scan stitched
-   * - SPEF
-     - ``6_final.spef``
-     - extracted parasitics of the final layout
-   * - SDC
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - one file per mode, as signed off
-   * - LEF
-     - ``merger.lef``
-     - outline, pins and routing blockages, from the abstract step of the flow
-   * - Liberty
-     - ``merger_<corner>.lib``
-     - timing model of the block per sign-off corner, from the same step. Figures through
-       the SRAM macros rest on typical-only views and are estimates.
+   * - File
+     - Contents
+     - Read back by
+   * - ``merger.gds``
+     - layout, SRAM macros as the kit's abstracts, the L on the die area layer (235/0)
+     - KLayout: top cell, die area the L, notch empty
+   * - ``merger.lef``
+     - abstract: SIZE of the bounding box, pins, M1 to M7 obstructions over the L, VDD and
+       VSS on M8 and M9
+     - size against the frozen outline, pins, supply layers, obstructions
+   * - ``merger.v``, ``merger_pg.v``
+     - netlist without, and with, supply pins and physical-only cells
+     - Yosys, and OpenROAD for the supply connections
+   * - ``merger_ss.lib``, ``merger_tt.lib``, ``merger_ff.lib``
+     - timing model of mode func per corner
+     - Yosys and OpenSTA, and timed against the block at sample ports
+   * - ``merger_func_<corner>.sdc`` (SS, TT, FF), ``merger_shift_<corner>.sdc`` (SS, FF)
+     - standalone constraints per mode and corner, sourcing nothing
+     - OpenSTA with the netlist and SPEF, which must give the signed-off port slacks within
+       0.5 ps
+   * - ``merger.spef``
+     - parasitics, one RC corner
+     - OpenSTA, in the timing read-back
+   * - ``merger_pins.csv``
+     - every signal pin with edge, order, layer and position
+     - on the outline, in order along each edge, against the netlist's ports and the LEF
+   * - ``merger_notes.rst``
+     - port figures at the clk_core pin and the clock arrivals behind the SDC
+     - header check
 
-LEF and Liberty come from the abstract step of OpenROAD-flow-scripts on the final database,
-which the Makefile does not run yet. Both SDC files source the sign-off installation's
-helper for mean clock arrival, so the chip team needs that helper or a copy of the
-constraints with the delays written out. The pin order within each edge is the order in
-``flow/pins.tcl``.
+The current set was written from r15's final database by these scripts and passes the
+read-back, 15 views of 15. The read-back fails on a Liberty file cut short. The standalone
+SDC gives the signed-off port slacks in OpenSTA, which also removes the common-path
+pessimism on the port paths. A timer that does not will see those paths worse by that
+amount.
+
+Some limits of the views come from the kit or the tools:
+
+* The kit's extraction rules hold one process model, and OpenRCX skips extraction when
+  asked for a second corner (RCX-0222). There is one RC corner, so one SPEF serves every
+  timing corner.
+* The kit's technology LEF has no OVERLAP layer, so the LEF cannot carry the L as an
+  overlap shape. It gives the bounding box as SIZE and shows the L through its
+  obstructions, which leave the notch free on every layer. A tool that takes SIZE as the
+  footprint will see the notch as occupied, and the placement of the host DMA controller in
+  the notch must be checked against the obstructions or the GDS outline.
+* Every timing view (Liberty, SDC arrivals, port figures) rests on the typical-only SRAM
+  models and is an estimate.
+* The views describe r15, whose RTL is c12ff30. The current RTL (bace557) adds the phase
+  counter on the core tree and the core reset on leaving test mode, and the clock tree has
+  changed, so the views will be written again from the next routed run.
+
+Known limits
+============
+
+The full ``signoff run`` on r15 gives SIGNOFF OPEN: 25 checks pass, and rtl, slack, clocks
+and electrical are open. These items are open (``signoff/pending``):
+
+* Setup in func at SS misses by 60.7 ps on 16 endpoints (0.37 ns in all). The paths are
+  bank 7's state macro read data to its result registers, the merge's read pointer, and the
+  reset inputs' 940 ps bound (missed by 14.4 and 4.3 ps), which the chip sees at the reset
+  ports. Hold meets in every mode and corner (+2.6 ps worst).
+* Slew is over the Liberty limit of 320 ps at one pin (405.9 ps at SS), and one register
+  clock pin is over 60 ps at TT (95.2 ps, a leaf net in bank 2's slot logic).
+* Insertion delay at SS is 443.5 ps on clk_core against 350 and 458.9 ps on clk_half
+  against 420. The clk_core skew reads 329.4 ps, measured against the divider flops on the
+  port wire.
+* Signoff's rtl check fails on the RTL of c12ff30. It is a 'tool:' row, and
+  ``scripts/rtl_test_mode_equiv.sh`` stands in for it.
+* The block has 97,355 synthesized cells and 119,443 after the tree and repair, against
+  the specification's estimate of 50,000 and the limits file's 100,000.
+* The hand-off views are those of r15 (Hand-off views above), and their Liberty models
+  have arcs only for the ports timed on clk_core.
+* The crossing-skew table is from r15, before the clock-tree change, and will be replaced.
+
+Estimates
+=========
+
+The kit has only typical Liberty views for the SRAM macros, and the constraints give them a
+10% derate each way at every corner. These figures rest on those views and are estimates:
+
+* every timing figure through a macro, among them r15's setup miss of 60.7 ps,
+* every timing view (Liberty models, the arrivals in the standalone SDC, the port figures at
+  the clk_core pin),
+* the power of 140.5 mW at TT, as far as the macros contribute to it.
+
+The static IR drop takes the macro powers that the specification assumes (see Power), so it
+is an estimate as well. r16's clock arrivals come from placement parasitics and are not a
+routed result.
