@@ -16,3 +16,11 @@ rename ::repair_timing_helper ::merger_repair_timing_both
 proc ::repair_timing_helper {args} {
   ::merger_repair_timing_both -setup {*}$args
 }
+
+# Wires over 80 um get repeaters in the repair after global routing. After detailed routing
+# r15 read 405.9 ps of slew at SS (Liberty's limit is 320 ps) on an 86 um net from an OR4x1,
+# whose estimate had met the repair's 256 ps aim; r16 had 468 such nets over 60 um on x1
+# drivers, and about 1,570 nets over 80 um in all.
+proc ::repair_design_helper {} {
+  log_cmd repair_design -verbose -max_wire_length 80 -slew_margin $::env(SLEW_MARGIN)
+}
