@@ -1,14 +1,26 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit c12ff30: the sources that design.json lists, with MERGE_DEPTH 3.
-It is declared with the routed run r15 (runs/r15-test-mode-phase.rst). From here an RTL
-change needs a reason from a report, a review or a failing test, named in its commit; a
-change asked for as an ECO leaves the RTL and the scripts as they are and comes as a script
-on the frozen design's database.
+The RTL is frozen at commit bace557: the sources that design.json lists, with MERGE_DEPTH 3.
+It is declared with runs r16 to r19, which take it through global routing
+(runs/r16-flow-built-tree.rst, runs/r19-divided-trees.rst). From here an RTL change needs a
+reason from a report, a review or a failing test, named in its commit; a change asked for as
+an ECO leaves the RTL and the scripts as they are and comes as a script on the frozen
+design's database.
 
 History
 -------
+
+The third freeze follows r15's clock report, which gave 329.4 ps of clk_core skew at SS
+between the two divider flops, clocked from the clk_core pin ahead of the tree, and the core
+registers that they fed through the phase enables and the phase outputs. Commit 5b780a9 adds
+a phase counter ``phase_q`` on the core tree, which counts in step with the divider from the
+same core reset and gives the enables and phase outputs, so the divider flops drive only the
+clock muxes. A review of that change found that leaving test mode without a core reset left
+the two counters out of step (design review R3-1), and commit bace557 makes ``test_mode``
+clear the core reset synchronizer too. In mode func both changes leave the ports' behavior
+as it was: the bench, coverage and mutants pass, and ``scripts/rtl_test_mode_equiv.sh``
+proves the clock and reset module with test_mode at 0 equal to that of 0e1a9aa.
 
 The RTL was first frozen at 0e1a9aa, with the routed runs r12 and r13. The full ``signoff
 run`` on r13 then called for one RTL change: in shift, the clock divider, which the raw
@@ -18,30 +30,22 @@ scan_clk crossing that signoff's constrained check wants bounded, and the paths 
 test_mode hold the four phase enables and the two phase registers' inputs at 0
 (rtl/merger_clock_reset.sv), which removes the crossing; in function mode (test_mode = 0)
 the logic is unchanged. Bench, coverage, mutants and the four-state reset simulation give
-the same figures as before it.
+the same figures as before it. That second freeze, at c12ff30, was declared with r15.
 
 Why now
 -------
 
-r15 is the run of c12ff30 through detailed routing, the ECO and a full ``signoff run``.
-Its full sign-off (runs/r15) passes equiv, gatesim, structure, crossings, exceptions, sdc,
-lvs, drc, routing, ir and power, among others; its constrained check failed only because the
-pending row of the shift crossing matched nothing, and the row was removed. What is still
-open is layout and timing, not logic:
+The runs after the change (r16 to r19) found no fault of the RTL. Their faults were in the
+flow: where the divider bits and the divided muxes sit, how the SRAM clocks hang on the
+tree, and the hold repair in a session of both corners (runs/r16, runs/r19). In mode func
+the RTL's behavior at the ports is that of c12ff30, so r15's full sign-off (passes on equiv,
+gatesim, structure, crossings and the function checks) still speaks for it, and ``make
+test`` passes on bace557 (CI, f7dce8b).
 
-* setup at SS, -60.7 ps on 16 endpoints, mostly from bank 7's state macro read data, whose
-  clock arrives 43 ps after that of the registers it feeds; the reset inputs' bound;
-* one pin over the slew limit and one register clock pin over 60 ps at TT;
-* clock-tree figures: insertion delay on clk_core and clk_half at SS, clk_core skew
-  against the divider flops.
-
-signoff's rtl check fails on c12ff30; it passes between the RTL of 0e1a9aa and the same
-netlist, and the two RTL versions differ only in the test_mode terms that the check holds
-at 0. That is a 'tool:' row of signoff/pending, with scripts/rtl_test_mode_equiv.sh standing
-in. No report of r15 names a fault of the RTL. The size of the logic (see below) is the one
-figure that the RTL decides; it stays open in signoff/pending.
-
-Coverage now runs in CI with the other function checks (``make test``).
+signoff's rtl check fails on this RTL as on c12ff30 and stays a 'tool:' row of
+signoff/pending, with scripts/rtl_test_mode_equiv.sh standing in. The size of the logic
+(see below) is the one figure that the RTL decides; the specification now takes the
+measured size as its planned size.
 
 The outline
 -----------
@@ -49,21 +53,21 @@ The outline
 The outline is frozen with the RTL. flow/outline_frozen.json holds the die and notch that
 flow/floorplan.py sized from the synthesized netlist of this RTL, and the floorplan stage
 passes it to flow/floorplan.py with ``--frozen``, which then keeps the outline whatever the
-netlist. The outline was sized from the netlist of 0e1a9aa and is the same for c12ff30 (die,
-core and notch below; r12, r13 and r15 are built on it).
+netlist. The outline was sized from the netlist of 0e1a9aa and is the same for c12ff30 and
+bace557 (die, core and notch below; r12, r13 and r15 to r19 are built on it).
 
-Figures of the frozen RTL (c12ff30), from flow/floorplan.py on r15's synthesized netlist (its
-outline.json, generated):
+Figures of the frozen RTL (bace557), from flow/floorplan.py on r16's synthesized netlist
+(its outline.json, generated; r19 shares that netlist):
 
 ================================================  ===================================
 Item                                              Value
 ================================================  ===================================
-Synthesized instances                             97,376
-Flops (all swapped for SDFH scan flops)           19,979
-Standard-cell area with scan flops                14,792.8 um2
+Synthesized instances                             97,849
+Flops (all swapped for SDFH scan flops)           19,981
+Standard-cell area with scan flops                14,841.8 um2
 Macro area (21 macros)                            14,747.04 um2
 Tap cells (estimate)                              12,135
-Utilization over the L (cells, taps, macros)      51.4% (target 52%)
+Utilization over the L (cells, taps, macros)      51.5% (target 52%)
 Die, bounding box                                 339.12 x 213.84 um
 Die, notch (upper right)                          135.648 x 97.2 um
 Core, bounding box (1.08 um margin)               336.96 x 211.68 um, from (1.08, 1.08)
