@@ -32,6 +32,13 @@ r14   r13 routed                       ECO (cells)  +0.2 est.  0.00 est.   n/a  
 r15   RTL c12ff30, test_mode gate      tree         -39.1      -0.18       -28.3   n/a       n/a    116,850 cells
 r15   r15 tree                         global       -49.2      -0.45       -23.3   0         n/a    119,443 cells
 r15   r15 global route                 ECO (swaps)  -60.7      -0.37       +2.6    0         0      GDS; signoff: 3 fail
+r16   RTL bace557, flow-built tree     tree         -7.8       n/a         -96.3   n/a       n/a    7,359 hold buffers
+r16   r16 tree                         global (st)  -56.6      n/a         -98.0   0         n/a    stopped in FF hold
+r17   r16 placement, hook fixes        tree (st)    -1.5       n/a         -46.7   n/a       n/a    core root trim 42 ps
+r18   r16 placement, flow-built        tree (st)    n/a        n/a         n/a     n/a       n/a    core root trim 17 ps
+      divided trees
+r19   r16 placement, short wires       tree         -1.6       n/a         -42.2   n/a       n/a    3,508 hold buffers
+r19   r19 tree                         global       -10.3      -0.02       +4.0    0         n/a    122,527 cells
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -48,7 +55,10 @@ count. r14's WNS and TNS are the ECO session's own estimate after its repair (RC
 parasitics for kept nets, placement estimates for changed ones), and its DRC is the violations
 the detailed router left in the last round of the held-nets route; r14 has no routed database. r15's tree and global-route hold figures are
 the flow's two-corner session, which gives the divided clocks the slow corner's latency at
-the fast one (runs/r15); its last row is signoff's, like r13's.
+the fast one (runs/r15); its last row is signoff's, like r13's. From r16 on, WNS and hold
+come from OpenROAD sessions of one corner each, the slow one for setup and both for hold (the
+worst, before the hold repair at the tree stage and after it at global route); r16's hold
+figures are before repair.
 
 Records:
 
@@ -77,6 +87,14 @@ Records:
 * r15-test-mode-phase.rst: the RTL with test_mode on the phase enables, the flow's scan_in
   buffers, port-wire repeater and slew margin, from synthesis through the full sign-off; the
   rtl check's failure on the new RTL, and the RTL freeze at c12ff30
+* r16-flow-built-tree.rst: the phase counter, the clk_core tree built by the flow, hold
+  repaired per corner; where the divider bits must sit, and three faults of the tree hook
+* r19-divided-trees.rst: r17 to r19, the hook's faults fixed, the divided trees built like
+  the core tree, repeaters on long wires; r19 through global routing
+
+Pictures: img/r16_clock_tree_cts.png (r16 after the tree: the three clock trees by level,
+drawn by ``make clock-picture``'s scripts from 4_cts.odb; its long green lines to the die
+edges are the SRAM taps moved up the trunk, the fault that r17 removed).
 
 Pictures: img/r15_route.png (r15, routed; the flow's final picture, shrunk by
 scripts/png_shrink.py), img/r12_route.png (r12, routed; the flow's final picture, shrunk by

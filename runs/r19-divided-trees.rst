@@ -1,0 +1,117 @@
+r17 to r19: the tree hook's faults fixed, the divided trees built like the core tree
+====================================================================================
+
+Inputs: RTL bace557 and r16's placement (build/flow_r16, copied; the place stage's inputs did
+not change), with the tree and global-route stages of the flow of each commit below,
+``make grt FLOW_DIR=build/flow_r1N NUM_CORES=14``. r17 and r18 were stopped after their tree
+stage, once its report showed the next fault; r19 ran through global routing.
+
+=====  =======  ==========================================================================
+Run    Flow     Change against the run before
+=====  =======  ==========================================================================
+r17    3658157  repeaters from each divider bit to its mux; SRAM taps no longer moved up
+                the trunk; the core reset synchronizer left beside its pin
+r18    57d5d20  the divided trees built by the flow like the core tree (da1e616), each mux
+                at the root of its own tree; TritonCTS then finds nothing to build
+r19    1b0824f  no repeater on a clock wire shorter than 65 um (493aa6b); the repair after
+                global routing puts repeaters on wires over 80 um (1b0824f)
+=====  =======  ==========================================================================
+
+Root trim
+---------
+
+The tree hook trims whichever side is early until the crossing registers' mean arrivals
+agree. Mean arrivals at SS with placement parasitics, before trim (ps):
+
+=====  ========  =============  ========  ============  ===============================
+Run    clk_half  core at half   clk_qtr   core at qtr   Trim
+=====  ========  =============  ========  ============  ===============================
+r16    337.4     330.8          333.1     327.6         none (mux wires unbuffered)
+r17    358.5     316.1          324.1     313.4         core root 42.4 ps, clk_qtr 31.7
+r18    332.6     316.1          300.2     315.8         core root 16.5 ps, clk_qtr 32.1
+r19    311.8     316.1          300.2     315.8         clk_qtr 15.6 ps
+=====  ========  =============  ========  ============  ===============================
+
+In r17 the divided trees were still TritonCTS's (six levels for clk_half's 523 registers),
+and clk_half came 42 ps after its crossing registers, so every core register paid 42 ps of
+trim. Built by ``flow/clock_tree.tcl`` (r18), clk_half has 37 tap buffers under five trunk
+buffers and a root, and clk_qtr 27 under four. In r18 the repeater between the clk_half
+divider and its mux, 8 um apart, still cost 16.5 ps; r19 puts none on wires under 65 um.
+In r19 no trim lands on the core root.
+
+SRAM clocks
+-----------
+
+Without the moves up the trunk (r17 on), each macro's tap sits one cell below the same trunk
+level as the registers. At the tree stage of r19 (SS, placement parasitics) the bank macros
+are clocked 0 to 21 ps after the mean of their core registers and the five ring macros 18 to
+44 ps after it; the ring macros' clock pins face the die's south edge, away from the logic.
+
+Hold repair at the tree stage
+-----------------------------
+
+=====  ============  ============  ==============================================
+Run    SS buffers    FF buffers    Worst hold before repair (SS / FF)
+=====  ============  ============  ==============================================
+r15    8,524         n/a           two-corner session; -52.7 ps read at FF
+r16    953           6,406         -96.3 / -78.0 ps
+r17    383           3,170         -46.7 / -20.3 ps
+r19    384           3,124         -42.2 / -20.1 ps
+=====  ============  ============  ==============================================
+
+r19's tree stage took 6 minutes at 14 threads (r15's 15). Setup met after the two-corner
+setup repair with placement parasitics; the slow session read -1.6 ps.
+
+Global route (r19)
+------------------
+
+``make grt`` took 40 minutes, 29 of them in the repair that now puts repeaters on wires over
+80 um: it found 2,467 long wires and 310 slew violations and inserted 3,776 buffers in 2,483
+nets. OpenROAD warns that wires under 151 um between repeaters add delay (RSZ-0065).
+
+=============================================  ==========  ===========  ============
+Figure (global-route parasitics)               r19         r16          r15
+=============================================  ==========  ===========  ============
+overflow                                       0           0            0
+wire                                           1.48 m      1.51 m       1.60 m
+setup at SS after the two-corner repair        -2.3 ps     -56.6 ps     -49.2 ps
+setup at SS after the hold sessions            -10.3 ps,   n/a          n/a
+                                               6 ends,
+                                               -17.4 ps
+hold at SS / FF after the hold sessions        +16.0 /     stopped      -23.3 (two-corner
+                                               +4.0 ps                  session)
+hold buffers, tree and global route            4,991       over 16,000  9,786
+instances without taps and fill                122,527     n/a          119,443
+=============================================  ==========  ===========  ============
+
+The fast-corner hold session at global route found 1,620 endpoints (worst -38.4 ps) and
+added 1,479 buffers, which cost up to 8 ps of setup at SS: before it the worst was -2.3 ps,
+after it -10.3 ps, from bank 6's result_valid to the merge's order_now[7]. Nothing in the
+flow checks setup at SS after that session; the ECO after routing is where it is repaired.
+The other setup ends under 0 are the merge's read pointer to its beat count (-2.3 ps),
+bank 7's state macro to its result registers (-1.5 ps) and three more over -2 ps.
+
+Clock arrival (ps, registers and SRAM clock pins, without the divider flops):
+
+============  =======================================  ======================================
+Clock         SS mean / latest register / latest pin    FF mean / latest register / latest pin
+============  =======================================  ======================================
+clk_core      353.9 / 405.5 / 426.5 (ring SRAM)         251.3 / 301.9 / 319.7 (ring SRAM)
+clk_half      325.1 / 337.6                             218.5 / 229.6
+clk_qtr       321.4 / 332.5                             203.8 / 214.0
+============  =======================================  ======================================
+
+With global-route parasitics the core tree is 27 ps later on average than the tree stage's
+estimate with M5 clock wires (327.2 ps), and its latest register is 50 ps over the 350 ps
+limit; r15 had 443.5 ps after routing. The divided clocks reach their registers about 30 ps
+before the core mean at SS. The insertion budget of the specification (300 ps) is not met:
+the trunk's long wires cost more than budgeted, and the ring SRAMs, whose clock pins face
+the south edge, are the latest pins.
+
+Not done
+--------
+
+No detailed routing, ECO or sign-off ran on r17 to r19; detailed routing takes about three
+hours at 14 threads and comes first in the next session, from build/flow_r19. The clock
+report was not run on these databases; the arrivals above are from a session of each corner
+alone on the global-route database.

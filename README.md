@@ -18,72 +18,82 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The design is not signed off. The full `signoff run` on run r15 (build folder build/flow_r15,
-RTL and flow of commit c12ff30, ECO stage of cee3cd1) gave SIGNOFF FAIL with the pending list
-of commit 4102c76: 23 checks pass, slack, electrical and clocks are open (rows of
-`signoff/pending`), and three failed. Two of those were the records: constrained, because
-the row for the shift crossing that r15 removed had nothing left under it, and record,
-because runs/signoff.csv held r13's figures. Both are updated in commit 66abfdf. The third
-is signoff's rtl check, which fails on the RTL of c12ff30 and passes on the same netlist
-given the RTL of 0e1a9aa; it is a `tool:` row (below). With the pending list of 66abfdf,
-`signoff run --only rtl,constrained,record` on the same database (build/signoff/r15_pending)
-gives constrained and record PASS and rtl OPEN, and the full run repeated with that list on
-the same database (build/signoff/r15_full2) gives SIGNOFF OPEN: 25 pass, and rtl, slack,
-clocks and electrical are open.
-Function figures (bench, coverage, mutants) come from the same run and equal those of
-0e1a9aa. Layout figures name their run, and run records are in [runs/](runs/README.rst). The
-RTL is frozen at c12ff30, with the outline ([doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
-r13 (RTL 0e1a9aa, build/flow_r13) is the database of the previous figures; r14 (the ECO with
-new cells and the held-nets route, [runs/r14](runs/r14-held-nets-eco.rst)) never routed
-clean, and `make eco` runs it only with `ECO_EDIT=1`.
+The design is not signed off. Two databases matter now:
+
+* **r15** (build/flow_r15, RTL c12ff30, flow of c12ff30 with the ECO of cee3cd1) is the latest
+  routed run with a full `signoff run`: SIGNOFF OPEN with the pending list of commit
+  61a0127, 25 checks pass, and rtl, slack, clocks and electrical are open. Every layout,
+  timing and function figure below names r15 unless it says otherwise.
+* **r19** (build/flow_r19, RTL bace557, flow of 1b0824f) is the current RTL and flow through
+  global routing, not yet routed in detail. Since r15 the RTL has a phase counter on the core
+  tree, so the divider flops drive only the clock muxes, and test_mode clears the core reset
+  synchronizer ([doc/rtl_freeze.rst](doc/rtl_freeze.rst), freeze declared again at
+  bace557). The flow builds all three clock trees itself (`flow/clock_tree.tcl`), places the
+  divider bits by their trees, repairs hold in a session of each corner alone
+  (`flow/hold_repair.tcl`), and puts repeaters on wires over 80 um after global routing.
+  Runs r16 to r19 are recorded in [runs/](runs/README.rst).
+
+`make test` (CI) passed in a clean clone on commit f7dce8b in 18 minutes; the commits after it
+change the tree and global-route stages, the views and documents, none of which CI runs.
 
 Closed:
 
-* Specification, interface, review table (DR-01 to DR-13 and the second review's five cases),
-  protocol models (`make model`), reference model, RTL at full size and the testbench.
-* Function: bench, coverage and mutants pass in CI (`make test`) and in the full run on r15:
-  twelve bench runs, feed rate 1000 per mille, in-order latency 15 cycles, mutants 27 of 30
-  and 16 of 20 caught, coverage 100% of lines and 99.7% of branches; gatesim passes on the
-  synthesized and final netlists.
-* The four-state reset simulation (`tests/reset_sim/run.sh`) passes.
-* Layout (r15 in the full run): placement, macros, grid, routing (0 opens, 0 shorts, 0 rule
-  violations, 1.35 m of wire), lvs (the GDS traced to the database's pins; the kit has no
-  LVS deck), drc (0 violations, on 150 of 748 windows, and no class beyond a stock block's),
-  static IR drop 1.76% on VDD and 1.72% on VSS against 3% (supplies ideal at the M9 pins),
-  power 140.5 mW at TT on the workload.
-* Logic: size, structure, equiv and crossings pass.
-* Timing constraints: sdc, exceptions, corners and parasitics pass. The shift crossing from
-  the divider to the scan flops is gone: test_mode holds the phase enables at 0 (c12ff30),
-  and signoff found nothing under its pending row. Hold meets in both modes at every corner
-  (+2.6 ps worst), and setup in shift.
-* Scan: 16 chains (14 clk_core, one clk_half, one clk_qtr), 19,977 flops, a buffer at each
-  scan_in pin; the scan shift simulation passes through all 16 chains of r15's final netlist.
-* Clock tree after routing (r15, `scripts/clock_report.tcl`): skew within clk_half, clk_qtr
-  and scan_clk and at both crossings within 80 ps at SS and FF; clk_qtr insertion within
-  420 ps at SS; all three insertions within their limits at FF; SLVT share 14.2%.
+* Specification, interface, review table (DR-01 to DR-13, the second review's five cases, and
+  R3-1 to R3-17 from the review of the clock-structure change), protocol models
+  (`make model`), reference model, RTL at full size and the testbench.
+* Function: bench, coverage and mutants pass in CI and in r15's full run: feed rate 1000 per
+  mille, in-order latency 15 cycles, mutants 27 of 30 and 16 of 20 caught, coverage 100% of
+  lines and 99.7% of branches; gatesim passes on r15's synthesized and final netlists. The
+  bench, coverage and mutants also pass on bace557's RTL (CI on f7dce8b).
+* The four-state reset simulation passes on the RTL and on r16's synthesized netlist with the
+  kit's cell models: 41 releases of the core reset over a clk_qtr period and 56 test-mode
+  exits, with the phase enables and outputs checked against the divided clocks in every
+  cycle. The stand-in proof for the rtl check passes (k-induction, 20 properties).
+* Layout (r15): placement, macros, grid, routing (0 opens, shorts and rule violations, 1.35 m
+  of wire), lvs (the GDS traced to the database's pins; the kit has no LVS deck), drc,
+  static IR drop 1.76% on VDD and 1.72% on VSS against 3%, power 140.5 mW at TT.
+* Logic: size, structure, equiv and crossings pass (r15; size, structure and crossings also
+  on r16's placement in CI).
+* Timing constraints: sdc, exceptions, corners and parasitics pass (r15). Hold meets in both
+  modes at every corner (+2.6 ps worst, r15).
+* Scan: 16 chains, 19,977 flops, a buffer at each scan_in pin; the scan shift simulation
+  passes through all 16 chains of r15's final netlist.
+* Size: the specification takes the measured size as its planned size (97,849 synthesized
+  cells, with the count by unit from `scripts/size_by_unit.sh`), beside the requirements'
+  estimate of about 50,000; `placed_cells` has left `signoff/pending`.
+* Hand-off views: `make views` writes standalone SDC per mode and corner, Liberty at SS, TT
+  and FF, LEF, both netlists, SPEF, GDS and a pin table, and `make check-views` reads each
+  back. They were written from r15's final database (15 of 15 read back).
 
 Open (see `signoff/pending`):
 
-* Setup in func at SS misses by 60.7 ps on 16 endpoints (0.37 ns in all): bank 7's state
-  macro read data to its result registers, whose macro clock arrives 43 ps after theirs;
-  the merge's read pointer; and the reset inputs' 0.94 ns bound (14.4 and 4.3 ps). r13 had
-  -40.4 ps. Figures through the SRAMs are estimates. The ECO applied threshold swaps only.
-* Slew: one pin over 320 ps (405.9 ps at SS), and one register clock pin over 60 ps at TT
-  (95.2 ps, a leaf net in bank 2's slot logic, where r13's worst was too).
-* Insertion delay at SS on clk_core (443.5 ps against 350) and clk_half (458.9 against 420);
-  clk_core skew reads 329.4 ps, measured against the divider flops on the port wire.
-* signoff's rtl check (`tool:` row): given c12ff30 it finds 7,093 registers different from
-  the RTL and gives 119 no partner, on r15's netlist and on r13's alike, while the RTL of
-  0e1a9aa, which differs only in the test_mode terms that the check holds at 0, passes on
-  r15's. `scripts/rtl_test_mode_equiv.sh` stands in: it proves c12ff30's clock and reset
-  module with test_mode at 0 equal to that of 0e1a9aa, and runs in `make test` and
-  `make signoff`.
-* Size: 97,355 synthesized cells, 119,443 after the tree and repair, against the
-  specification's estimate of 50,000 and the limits file's 100,000 (signoff's size bar of
-  1.5 times is met).
-* The hand-off views (`make views`) were last written from r13, not from r15, and were not
-  compared with anything. Their Liberty models carry arcs only for ports timed against
-  clk_core. They rest on the typical-only SRAM models.
+* Setup in func at SS: -60.7 ps on 16 endpoints after r15's ECO (bank 7's state macro read
+  data, clocked 43 ps after its registers; the merge's read pointer; the reset inputs' 0.94 ns
+  bound). r19 reads -10.3 ps on six endpoints at global route, before detailed routing and the
+  ECO. Figures through the SRAMs are estimates.
+* Slew: one pin over 320 ps in r15 (405.9 ps at SS, an 86 um net from an OR4x1; the repair
+  after global routing now buffers wires over 80 um), and one register clock pin over 60 ps
+  at TT (95.2 ps).
+* Clock insertion at SS: r15 443.5 ps on clk_core and 458.9 on clk_half against 350 and 420.
+  r19 at global route: latest clk_core register 405.5 ps (ring SRAM clock pins 426.5),
+  clk_half 337.6, clk_qtr 332.5. The specification's tree budget (300 ps) is not met; the
+  trunk's long wires cost more than budgeted.
+* clk_core skew: the divider flops are now counted as part of the clock path; on r15's routed
+  database the clock report then gives 69.8 ps at SS, but the divider's clear input had
+  8.6 ps of setup slack against the 50 ps that the specification now asks. Since bace557 that
+  input comes from the top of the core reset's buffer tree; not yet measured on a routed run.
+* signoff's rtl check (`tool:` row): it fails on the current RTL as on c12ff30, also with
+  test_mode taken out of the inserted hold (r15: 7,083 registers differ), while the RTL of
+  0e1a9aa passes on r15's netlist. `scripts/rtl_test_mode_equiv.sh` stands in: SymbiYosys
+  proves the clock and reset module with test_mode at 0 equal to that of 0e1a9aa, and
+  phase_q equal to the divider whenever the core reset is released in func; it runs in
+  `make test` and `make signoff`.
+* Hand-off: the views are of r15, not of the current RTL. `write_timing_model` gives no arcs
+  for ports on the clocks generated inside the block (feeds, export), so their budgets at the
+  clk_core pin are in the integration notes; OpenRCX has one RC corner, so one SPEF serves
+  every corner. No release has been made.
+* The placed count (122,527 after r19's global route) is above the limits file's ceiling of
+  100,000 cells; signoff's size bar (1.5 times, on the 97,849 synthesized cells) is met.
 
 ## Targets against results
 
@@ -93,17 +103,19 @@ Open (see `signoff/pending`):
 | In-order latency | at most 20 clk_core cycles | 15 | bench `+test=latency`, r15 signoff |
 | RTL line / branch coverage | 90% / 90% | 100% / 99.7% | r15 signoff |
 | Mutants caught, all / control | 85% / 70% | 90% / 80% | r15 signoff |
-| Outline | L, 1.6:1 box, notch 40% x 45% | die 339.12 x 213.84 um, notch 135.648 x 97.2 um, frozen | flow/outline_frozen.json |
-| Utilization over the L, scan flops counted | 52% | 51.4% | floorplan of r15 |
-| Cells | estimate about 50,000 | 97,355 synthesized, 119,443 after the tree and repair | r15 |
+| Outline | L, 1.6:1 box, notch 40% x 45% | die 339.12 x 213.84 um (72,518 um2 box), notch 135.648 x 97.2 um, frozen | flow/outline_frozen.json |
+| Utilization over the L, scan flops counted | 52% | 51.5% | floorplan of r16 to r19 |
+| Cells: estimate / planned / measured | about 50,000 / 97,849 synthesized | 97,849 synthesized, 122,527 after global route | specification, r19 |
 | SLVT share | at most 28% | 14.2% | r15 |
 | Scan chains | 16, one clock domain each | 16, 19,977 flops, shift simulation passes | r15 |
 | Setup / hold, worst of modes and corners | 0 | -60.7 ps (func, SS) / +2.6 ps | r15, signoff (estimate through the SRAMs) |
-| Setup / hold, previous RTL | 0 | -40.4 ps / -7.6 ps | r13, signoff |
+| Setup / hold at global route (SS / SS, FF) | 0 | -10.3 ps / +16.0, +4.0 ps | r19, sessions of one corner |
 | Insertion delay clk_core / clk_half / clk_qtr, SS | 350 / 420 / 420 ps | 443.5 / 458.9 / 408.7 ps | r15 |
+| Insertion delay, same, SS, global route | 350 / 420 / 420 ps | 405.5 / 337.6 / 332.5 ps | r19 (not routed) |
 | Insertion delay clk_core / clk_half / clk_qtr, FF | 350 / 420 / 420 ps | 299.4 / 310.9 / 278.9 ps | r15 |
 | Skew within clk_half / clk_qtr / scan_clk, SS | 80 ps | 63.6 / 29.9 / 52.0 ps | r15 |
-| Skew within clk_core, SS | 80 ps | 329.4 ps, against the divider flops | r15 |
+| Skew within clk_core, SS, divider flops apart | 80 ps | 69.8 ps | r15, clock report of f7dce8b |
+| Divider clear input, setup slack at SS | at least 50 ps | 8.6 ps | r15, clock report of f7dce8b |
 | Crossing skew clk_half / clk_qtr, SS | 80 ps | 58.7 / 32.0 ps | r15 |
 | Register clock-pin slew, TT | 60 ps | 95.2 ps on 1 of 19,988 pins | r15, signoff |
 | Slew, Liberty limit | 320 ps | 1 pin over at SS (405.9 ps) | r15, signoff |
@@ -124,17 +136,18 @@ reset simulation (`tests/reset_sim/run.sh`), the proof that stands in for the rt
 placement, the flow's constraint gate (no unconstrained endpoint, no constraint that matches
 nothing, legal macros, every supply pin connected), the own floorplan and scan check,
 `signoff run --early` on the placed database, and `size`, `structure` and `crossings` on it.
-From an empty build it took 22 minutes at six threads (commit 66abfdf).
+From an empty build it took 18 minutes at six threads (commit f7dce8b).
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, into `build/flow/`; a stage is redone when the content of its inputs changes; `eco` and `final` work in the flow variant `eco`; `eco` applies threshold swaps, and with `ECO_EDIT=1` also adds cells and routes the changed nets with every other net held (not converged, runs/r14) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, into `build/flow/`; a stage is redone when the content of its inputs changes; `cts` and `grt` end with hold repair in a session of each corner alone; `eco` and `final` work in the flow variant `eco`; `eco` applies threshold swaps and lists each SRAM's clock against its registers, and with `ECO_EDIT=1` also adds cells and routes the changed nets with every other net held (not converged, runs/r14) |
 | `make flow` | the whole flow to GDS |
 | `make ci-flow` | placement and the gates above |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `make picture` | `runs/img/place.png` from the placed database |
 | `make signoff` | the full sign-off run and the project's own scripts |
-| `make views` | hand-off views from the final database: LEF, netlist, SPEF, GDS, and per mode and corner the SDC and (func) the Liberty model |
+| `make views` | hand-off views from the final database: LEF, both netlists, SPEF, GDS, pin table, per mode and corner the standalone SDC, per corner the Liberty model of func, and notes; then `make check-views` reads each back |
+| `make clock-picture` | `runs/img/clock_tree.png`, the three clock trees of the final database |
 
 `build/` may be a link to a cache folder; the Makefile creates it if missing.
 
