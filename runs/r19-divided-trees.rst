@@ -108,6 +108,33 @@ before the core mean at SS. The insertion budget of the specification (300 ps) i
 the trunk's long wires cost more than budgeted, and the ring SRAMs, whose clock pins face
 the south edge, are the latest pins.
 
+Where the core tree's time goes
+-------------------------------
+
+The latest clk_core register at global route is ``u_export.hold_q[107]`` at (249, 80) um,
+under the notch. Its clock (SS, global-route parasitics, arrival at each output):
+
+====================================  ==============  ==========  =====================
+Cell                                  Location (um)   Arrival     Input slew
+====================================  ==============  ==========  =====================
+clk_core pin and entry buffer         (187, 3)        27.7 ps
+two port repeaters                    (187, 62),      96.7 ps     42.0, 31.0 ps
+                                      (166, 99)
+core mux                              (108, 99)       142.4 ps    52.4 ps
+root                                  (108, 99)       170.1 ps
+trunk level 3                         (171, 89)       225.0 ps    70.9 ps
+trunk level 2                         (213, 63)       286.7 ps    89.8 ps
+trunk level 1                         (258, 51)       362.1 ps    120.1 ps
+tap buffer                            (249, 80)       402.5 ps    61.7 ps
+====================================  ==============  ==========  =====================
+
+The clock runs from the pin about 190 um west to the root at the centroid of all taps, and
+back east about 200 um to the export registers beside the pin. The port wire alone costs
+114 ps before the core mux. The trunk buffers each drive eight loads spread over their
+group, so the far load's wire is long (input slews of 90 to 120 ps). Two changes follow for
+the next tree run: the root at the pin, with the top trunk level's wires buffered from
+there, and groups bounded in span at every trunk level, as they are at the taps.
+
 Not done
 --------
 

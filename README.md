@@ -76,8 +76,9 @@ Open (see `signoff/pending`):
   at TT (95.2 ps).
 * Clock insertion at SS: r15 443.5 ps on clk_core and 458.9 on clk_half against 350 and 420.
   r19 at global route: latest clk_core register 405.5 ps (ring SRAM clock pins 426.5),
-  clk_half 337.6, clk_qtr 332.5. The specification's tree budget (300 ps) is not met; the
-  trunk's long wires cost more than budgeted.
+  clk_half 337.6, clk_qtr 332.5. The specification's tree budget (300 ps) is not met: the
+  port wire runs 190 um from the pin to the root at the taps' centroid (114 ps), and the
+  trunk runs back to the export registers beside the pin (runs/r19).
 * clk_core skew: the divider flops are now counted as part of the clock path; on r15's routed
   database the clock report then gives 69.8 ps at SS, but the divider's clear input had
   8.6 ps of setup slack against the 50 ps that the specification now asks. Since bace557 that
