@@ -1179,7 +1179,7 @@ reason.
 Clock tree, scan and power
 ==========================
 
-The clk_core tree is built by the flow (``flow/clock_tree.tcl``) and not by the tree
+The clock trees are built by the flow (``flow/clock_tree.tcl``) and not by the tree
 builder, which made nine buffer levels above each clock gate and two below it (runs/r10,
 runs/r15). The registers, the clock gates and the SRAM clock pins all sit one cell below the
 same trunk level:
@@ -1190,15 +1190,15 @@ same trunk level:
 * Each SRAM clock pin has a tap buffer of its own.
 * The trunk groups the taps by location into groups of at most eight, with a BUFx16f at
   each group's centroid, level by level up to one root buffer beside the core clock mux.
-  About 1,400 taps give four levels.
+  About 1,300 taps give four levels.
 
 A BUFx16f at the clk_core pin and one repeater per 65 um carry the port wire to the core mux
 at the root. The divided clocks pass the divider, its inverter and their mux (about 95 ps at
 SS) before their trees, so each divider bit sits where its tree comes out in time: the
 clk_qtr bit at the pin, beside the notch and the export registers, and the clk_half bit at
-the core root, nearer the feed registers. The tree builder puts each divided mux in the
-middle of its registers, and repeaters, again one per 65 um, carry the wire from the divider
-to it. All cells on the clock path are
+the core root, nearer the feed registers. Each divided tree is built the same way as the
+core tree, with its mux beside its root, and repeaters, again one per 65 um, carry the wire
+from the divider to it. All cells on the clock path are
 SLVT. Trunk nets use a double-spacing rule on M5 and M6, and leaf nets the default rule.
 
 .. list-table:: clk_core insertion budget at SS
@@ -1231,10 +1231,10 @@ and the ECO stage report that difference for every macro. A macro's tap is not m
 trunk: in run r16 that hung long wires on trunk nets shared with about 2,000 registers each
 and made those branches 70 ps late at FF.
 
-The divided trees are built by the tree builder from their muxes. Their roots get trim
-buffers until the mean arrival of their registers matches that of the core registers they
-exchange data with, which puts their insertion near that of clk_core plus the divider
-(about 60 ps at SS).
+The divided trees have two trunk levels each (about 37 and 27 taps). Whichever root is
+early gets trim buffers until the mean arrival of the divided registers matches that of the
+core registers they exchange data with, so the trim lands on a divided root and the core
+tree keeps its own insertion.
 
 .. list-table:: Clock tree targets
    :header-rows: 1
