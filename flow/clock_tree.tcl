@@ -48,7 +48,7 @@ proc tree_buffer {name master items} {
 # the same trunk level. Each trunk level groups the one below by location into groups of at
 # most eight, with a buffer at each group's centroid, until one group is left, so
 # every tap is the same number of levels below the root.
-proc build_tree {domain prefix} {
+proc build_tree {domain prefix {root_location {}}} {
   global leaf_size leaf_span tree_fanout tap_master trunk_master
   set block [ord::get_db_block]
   set mux [$block findInst u_clock_reset.u_${domain}_mux.u_cell]
@@ -105,6 +105,10 @@ proc build_tree {domain prefix} {
     incr level
   }
   set root [tree_buffer ${prefix}root $trunk_master $front]
+  if {[llength $root_location]} {
+    [[lindex $root 0] getInst] setLocation {*}$root_location
+    set root [list [lindex $root 0] {*}$root_location]
+  }
   [lindex $root 0] connect $root_net
   $mux setLocation [lindex $root 1] [lindex $root 2]
   $mux setPlacementStatus PLACED
@@ -115,7 +119,14 @@ proc build_tree {domain prefix} {
 # The divided trees are built the same way: the tree builder made six levels for clk_half's
 # 523 registers, and its clk_half came 42 ps after the core registers at the crossings
 # (run r17), which the core root then had to match with trim.
+# The core root sits at the clk_core pin rather than at the taps' centroid: from the centroid,
+# the clock reached the export registers beside the pin only after 190 um of port wire to
+# the centre and the trunk back (r19: 114 ps before the core mux, 405.5 ps at the latest
+# register). flow/post_cts.tcl buffers the wires from the root to the top trunk level.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set core_root [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+  [expr {[$pin_box yMax] + [ord::microns_to_dbu 5.0]}]]
 set ::sram_clock_pins {}
-build_tree core clktree_
+build_tree core clktree_ $core_root
 build_tree half clktree_half_
 build_tree qtr clktree_qtr_

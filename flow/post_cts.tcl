@@ -47,8 +47,8 @@ foreach inst $port_buffers {
 }
 utl::info FLW 426 "[llength $port_buffers] buffers removed from the clk_core port net"
 
-# The core mux sits at the clk_core root (flow/clock_tree.tcl), with the clk_half divider
-# beside it. The clk_qtr divider sits at the pin (flow/pre_cts.tcl). The core reset
+# The core mux sits at the clk_core root beside the pin (flow/clock_tree.tcl), with the
+# clk_qtr divider; the clk_half divider sits beside its own mux (flow/pre_cts.tcl). The core reset
 # synchronizer stays beside its pin: the reset inputs have 470 ps from the pin, counted
 # from the mean clock arrival, and moved to the root it missed that by 37 ps (run r16).
 lassign [[find_inst u_clock_reset.u_core_mux.u_cell] getLocation] x y
@@ -110,13 +110,15 @@ $entry setPlacementStatus PLACED
 # through the database, since inserting them once timing is computed crashed OpenSTA
 # (Genclks::copyGenClkSrcPaths, runs/r14). The sinks move from the driver's net to the last
 # repeater's; returns the number of repeaters.
-proc clock_repeaters {driver_net sinks from to name} {
+proc clock_repeaters {driver_net sinks from to name {count -1}} {
   set block [ord::get_db_block]
   lassign $from from_x from_y
   lassign $to to_x to_y
   set rise [expr {abs($to_y - $from_y)}]
   set length [expr {$rise + abs($to_x - $from_x)}]
-  set count [expr {max(0, int(ceil($length / double([ord::microns_to_dbu 65.0]))) - 1)}]
+  if {$count < 0} {
+    set count [expr {max(0, int(ceil($length / double([ord::microns_to_dbu 65.0]))) - 1)}]
+  }
   foreach iterm $sinks {
     $iterm disconnect
   }
@@ -143,9 +145,33 @@ proc clock_repeaters {driver_net sinks from to name} {
   return $count
 }
 
-set root_pins [list [lindex $generator_pins 0] [lindex $generator_pins end]]
-set repeaters [clock_repeaters $entry_net $root_pins [list $pin_x $pin_y] [list $x $y] \
-  u_clock_reset.clk_core_repeater]
+set half_divider [lindex $generator_pins 0]
+set repeaters [clock_repeaters $entry_net [list $half_divider] [list $pin_x $pin_y] \
+  [lrange [$half_divider getAvgXY] 1 2] u_clock_reset.clk_core_repeater]
+
+# The core root sits at the pin, so its wires to the top trunk level are long. Each gets the
+# same number of repeaters, the most that any of them needs, so that every branch has as
+# many stages.
+set root_buffer [find_inst clktree_root]
+set root_net [[$root_buffer findITerm Y] getNet]
+set branches {}
+set stages 0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend branches $iterm
+    lassign [$iterm getAvgXY] found branch_x branch_y
+    lassign [$root_buffer getLocation] root_x root_y
+    set length [expr {abs($branch_x - $root_x) + abs($branch_y - $root_y)}]
+    set stages [expr {max($stages, int(ceil($length / double([ord::microns_to_dbu 65.0]))) - 1)}]
+  }
+}
+set index 0
+foreach iterm $branches {
+  clock_repeaters $root_net [list $iterm] [$root_buffer getLocation] [lrange [$iterm getAvgXY] 1 2] \
+    clktree_branch_$index $stages
+  incr index
+}
+utl::info FLW 437 "clk_core root at the pin: [llength $branches] branches of $stages repeaters each"
 
 # The tree builder moves each divided mux to the middle of its registers, which left 154 um
 # of wire between the clk_qtr divider's inverter at the pin and its mux in the first run of
@@ -158,7 +184,7 @@ foreach domain {half qtr} {
   utl::info FLW 436 "clk_$domain divider to mux: $divided_repeaters repeaters"
 }
 detailed_placement
-utl::info FLW 427 [format "core mux and clk_half divider at (%.1f, %.1f) um behind %d repeaters" \
+utl::info FLW 427 [format "core mux at (%.1f, %.1f) um, clk_half divider behind %d repeaters" \
   [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $repeaters]
 
 # Mean clock arrival (ps, late, slow corner) over the register clock pins given.

@@ -68,8 +68,8 @@ foreach {name cell} {count_q[0]$_SDFF_PN0_ DFFHQNx2_ASAP7_75t_SL count_q[1]$_SDF
 # With both at the core root, clk_qtr reached the export registers 80 ps after the core
 # registers that they exchange data with and the core root took 84 ps of trim; with both at
 # the clk_core pin, clk_half came 45 ps late at the feed registers (runs/r16). So the
-# clk_qtr bit sits at the pin, beside the notch, and the clk_half bit at the core root,
-# nearer the feeds (placed after the clk_core tree below). Each divided mux goes to the root
+# clk_qtr bit sits at the pin, beside the notch, and the clk_half bit beside its own mux,
+# nearer the feeds (placed after the trees below). Each divided mux goes to the root
 # of its own tree (flow/clock_tree.tcl), and flow/post_cts.tcl buffers the wire to it.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
@@ -198,7 +198,7 @@ utl::info FLW 404 "$moved clock gates moved to the middle of their registers"
 source $::env(MERGER_ROOT)/flow/clock_tree.tcl
 foreach name $divider(half) {
   set inst [find_inst u_clock_reset.$name]
-  $inst setLocation {*}[[find_inst u_clock_reset.u_core_mux.u_cell] getLocation]
+  $inst setLocation {*}[[find_inst u_clock_reset.u_half_mux.u_cell] getLocation]
   $inst setPlacementStatus PLACED
 }
 detailed_placement
