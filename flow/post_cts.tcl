@@ -260,9 +260,11 @@ proc report_arrivals {title arrivals} {
 # The divided trees start behind the counter and are far smaller than the core tree, so
 # their registers and the core registers they meet are clocked at different times. Each
 # root gets buffers between its mux and its tree until the crossing registers' mean
-# arrivals agree; the core root is trimmed only if it is the early one. The trim takes the
-# tree's own buffer, so that it tracks the core tree at the fast corner too (an LVT trim
-# matched at SS left the divided clocks 80 ps late at FF).
+# arrivals agree. The core root is trimmed only if a divided clock comes more than 40 ps
+# late, half the crossing skew limit, since every core register pays for that trim (17 ps
+# for 10 ps of lateness in the first start of r20); below that the skew is left at the
+# crossing. The trim takes the tree's own buffer, so that it tracks the core tree at the
+# fast corner too (an LVT trim matched at SS left the divided clocks 80 ps late at FF).
 read_constraints
 
 # SRAM clocks
@@ -289,6 +291,9 @@ report_arrivals "before trim" $arrivals
 set skew_half [expr {[dict get $arrivals core_clk_half] - [dict get $arrivals clk_half]}]
 set skew_qtr [expr {[dict get $arrivals core_clk_qtr] - [dict get $arrivals clk_qtr]}]
 set trim(core) [expr {max(0.0, -$skew_half, -$skew_qtr)}]
+if {$trim(core) <= 40.0} {
+  set trim(core) 0.0
+}
 set trim(half) [expr {$skew_half + $trim(core)}]
 set trim(qtr) [expr {$skew_qtr + $trim(core)}]
 set ::trim_buffers 0
