@@ -39,6 +39,8 @@ r18   r16 placement, flow-built        tree (st)    n/a        n/a         n/a  
       divided trees
 r19   r16 placement, short wires       tree         -1.6       n/a         -42.2   n/a       n/a    3,508 hold buffers
 r19   r19 tree                         global       -10.3      -0.02       +4.0    0         n/a    122,527 cells
+r20   r19 placement, root at the pin   tree         -1.4       n/a         -38.2   n/a       n/a    4,351 hold buffers
+r20   r20 tree                         global       -21.0      -0.08       +4.3    0         n/a    123,104 cells
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -89,8 +91,9 @@ Records:
   rtl check's failure on the new RTL, and the RTL freeze at c12ff30
 * r16-flow-built-tree.rst: the phase counter, the clk_core tree built by the flow, hold
   repaired per corner; where the divider bits must sit, and three faults of the tree hook
-* r19-divided-trees.rst: r17 to r19, the hook's faults fixed, the divided trees built like
-  the core tree, repeaters on long wires; r19 through global routing
+* r19-divided-trees.rst: r17 to r20, the hook's faults fixed, the divided trees built like
+  the core tree, repeaters on long wires, the core root at the pin; r19 and r20 through
+  global routing
 
 Pictures: img/r16_clock_tree_cts.png (r16 after the tree: the three clock trees by level,
 drawn by ``make clock-picture``'s scripts from 4_cts.odb; its long green lines to the die

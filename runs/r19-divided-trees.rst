@@ -1,10 +1,10 @@
-r17 to r19: the tree hook's faults fixed, the divided trees built like the core tree
-====================================================================================
+r17 to r20: the tree hook's faults fixed, the divided trees built like the core tree, the root at the pin
+=========================================================================================================
 
 Inputs: RTL bace557 and r16's placement (build/flow_r16, copied; the place stage's inputs did
 not change), with the tree and global-route stages of the flow of each commit below,
 ``make grt FLOW_DIR=build/flow_r1N NUM_CORES=14``. r17 and r18 were stopped after their tree
-stage, once its report showed the next fault; r19 ran through global routing.
+stage, once its report showed the next fault; r19 and r20 ran through global routing.
 
 =====  =======  ==========================================================================
 Run    Flow     Change against the run before
@@ -15,6 +15,8 @@ r18    57d5d20  the divided trees built by the flow like the core tree (da1e616)
                 at the root of its own tree; TritonCTS then finds nothing to build
 r19    1b0824f  no repeater on a clock wire shorter than 65 um (493aa6b); the repair after
                 global routing puts repeaters on wires over 80 um (1b0824f)
+r20    366faf0  the core root at the pin with equal repeater chains to the top trunk level
+                (04b256d); the core root trimmed only beyond 40 ps (366faf0)
 =====  =======  ==========================================================================
 
 Root trim
@@ -135,10 +137,46 @@ group, so the far load's wire is long (input slews of 90 to 120 ps). Two changes
 the next tree run: the root at the pin, with the top trunk level's wires buffered from
 there, and groups bounded in span at every trunk level, as they are at the taps.
 
+r20: the core root at the pin
+-----------------------------
+
+Flow 366faf0 (r19's placement again): the core root and mux sit at the clk_core pin, each of
+the three wires from the root to the top trunk level gets three repeaters (the most any of
+them needs, so every branch has as many stages), the clk_half divider sits beside its own
+mux, and the core root takes trim only when a divided clock is more than 40 ps late (in a
+first start, 10.3 ps of clk_qtr lateness had put 17.3 ps of trim on every core register).
+No root took trim: clk_half 307.8 against 310.8 ps at its crossing registers, clk_qtr 300.4
+against 292.7 ps (SS, placement parasitics).
+
+=============================================  ===================  ===================
+Figure (global-route parasitics)               r20                  r19
+=============================================  ===================  ===================
+setup at SS after the hold sessions            -21.0 ps, -82 ps     -10.3 ps, -17 ps
+                                               total                total
+hold at SS / FF after the hold sessions        +14.3 / +4.3 ps      +16.0 / +4.0 ps
+hold buffers, tree and global route            5,524                4,991
+instances without taps and fill                123,104              122,527
+clk_core mean / latest register / latest pin   338.3 / 402.8 /      353.9 / 405.5 /
+at SS                                          402.8 ps             426.5 ps
+clk_core latest register at FF                 289.2 ps             301.9 ps
+clk_half / clk_qtr latest at SS                344.7 / 314.3 ps     337.6 / 332.5 ps
+=============================================  ===================  ===================
+
+The mean came down by 15 ps and the SRAMs are no longer the latest pins, but the latest
+register moved west and stayed near 400 ps: ``g_bank[5].u_bank.wb_expected_q[1]`` at
+(58, 41) um takes 189 ps to reach its top trunk buffer through the three repeaters of its
+branch (180 um), and that buffer's wire to the next level shows 142 ps of input slew.
+Setup got worse, mostly at the clock-gate enables of the merge's staging entries from bank
+6's result_valid (-21.0 ps). This is the third attempt at the insertion delay (after
+r15's builder tree and r16 to r19's tree with its root at the centroid); none meets 350 ps
+at global route. The next fix is the span of the trunk groups, which this tree leaves
+unbounded above the taps.
+
 Not done
 --------
 
-No detailed routing, ECO or sign-off ran on r17 to r19; detailed routing takes about three
-hours at 14 threads and comes first in the next session, from build/flow_r19. The clock
+No detailed routing, ECO or sign-off ran on r17 to r20; detailed routing takes about three
+hours at 14 threads. The committed flow is r20's, so ``make route FLOW_DIR=build/flow_r20``
+continues from r20's global routing; r19's database would be rebuilt by the tree stage. The clock
 report was not run on these databases; the arrivals above are from a session of each corner
 alone on the global-route database.

@@ -24,14 +24,17 @@ The design is not signed off. Two databases matter now:
   routed run with a full `signoff run`: SIGNOFF OPEN with the pending list of commit
   61a0127, 25 checks pass, and rtl, slack, clocks and electrical are open. Every layout,
   timing and function figure below names r15 unless it says otherwise.
-* **r19** (build/flow_r19, RTL bace557, flow of 1b0824f) is the current RTL and flow through
-  global routing, not yet routed in detail. Since r15 the RTL has a phase counter on the core
+* **r19** (build/flow_r19, RTL bace557, flow of 1b0824f) and **r20** (build/flow_r20, flow of
+  366faf0, the committed flow: the core root at the clk_core pin) take the current RTL
+  through global routing, not yet routed in detail. Since r15 the RTL has a phase counter on the core
   tree, so the divider flops drive only the clock muxes, and test_mode clears the core reset
   synchronizer ([doc/rtl_freeze.rst](doc/rtl_freeze.rst), freeze declared again at
   bace557). The flow builds all three clock trees itself (`flow/clock_tree.tcl`), places the
   divider bits by their trees, repairs hold in a session of each corner alone
   (`flow/hold_repair.tcl`), and puts repeaters on wires over 80 um after global routing.
-  Runs r16 to r19 are recorded in [runs/](runs/README.rst).
+  Runs r16 to r20 are recorded in [runs/](runs/README.rst). The next step is detailed routing
+  of r20 (`make route FLOW_DIR=build/flow_r20`, about three hours), the ECO and a full
+  sign-off.
 
 `make test` (CI) passed in a clean clone on commit f7dce8b in 18 minutes; the commits after it
 change the tree and global-route stages, the views and documents, none of which CI runs.
@@ -69,16 +72,19 @@ Open (see `signoff/pending`):
 
 * Setup in func at SS: -60.7 ps on 16 endpoints after r15's ECO (bank 7's state macro read
   data, clocked 43 ps after its registers; the merge's read pointer; the reset inputs' 0.94 ns
-  bound). r19 reads -10.3 ps on six endpoints at global route, before detailed routing and the
-  ECO. Figures through the SRAMs are estimates.
+  bound). At global route, before detailed routing and the ECO, r19 reads -10.3 ps on six
+  endpoints and r20 -21.0 ps (clock-gate enables of the merge's staging entries). Figures
+  through the SRAMs are estimates.
 * Slew: one pin over 320 ps in r15 (405.9 ps at SS, an 86 um net from an OR4x1; the repair
   after global routing now buffers wires over 80 um), and one register clock pin over 60 ps
   at TT (95.2 ps).
 * Clock insertion at SS: r15 443.5 ps on clk_core and 458.9 on clk_half against 350 and 420.
-  r19 at global route: latest clk_core register 405.5 ps (ring SRAM clock pins 426.5),
-  clk_half 337.6, clk_qtr 332.5. The specification's tree budget (300 ps) is not met: the
-  port wire runs 190 um from the pin to the root at the taps' centroid (114 ps), and the
-  trunk runs back to the export registers beside the pin (runs/r19).
+  At global route: r19 (root at the taps' centroid) 405.5 ps at the latest clk_core register
+  and 426.5 at a ring SRAM; r20 (root at the pin) 402.8 ps, mean 338.3 (r19: 353.9);
+  clk_half and clk_qtr within 345 ps. Three attempts (r15's builder tree, r16 to r19, r20)
+  leave clk_core near 400 ps against 350, and the specification's 300 ps budget is not met:
+  in r20 the farthest branch takes 189 ps to its top trunk buffer and the trunk groups are
+  not bounded in span (runs/r19).
 * clk_core skew: the divider flops are now counted as part of the clock path; on r15's routed
   database the clock report then gives 69.8 ps at SS, but the divider's clear input had
   8.6 ps of setup slack against the 50 ps that the specification now asks. Since bace557 that
@@ -93,7 +99,7 @@ Open (see `signoff/pending`):
   for ports on the clocks generated inside the block (feeds, export), so their budgets at the
   clk_core pin are in the integration notes; OpenRCX has one RC corner, so one SPEF serves
   every corner. No release has been made.
-* The placed count (122,527 after r19's global route) is above the limits file's ceiling of
+* The placed count (123,104 after r20's global route) is above the limits file's ceiling of
   100,000 cells; signoff's size bar (1.5 times, on the 97,849 synthesized cells) is met.
 
 ## Targets against results
@@ -106,13 +112,13 @@ Open (see `signoff/pending`):
 | Mutants caught, all / control | 85% / 70% | 90% / 80% | r15 signoff |
 | Outline | L, 1.6:1 box, notch 40% x 45% | die 339.12 x 213.84 um (72,518 um2 box), notch 135.648 x 97.2 um, frozen | flow/outline_frozen.json |
 | Utilization over the L, scan flops counted | 52% | 51.5% | floorplan of r16 to r19 |
-| Cells: estimate / planned / measured | about 50,000 / 97,849 synthesized | 97,849 synthesized, 122,527 after global route | specification, r19 |
+| Cells: estimate / planned / measured | about 50,000 / 97,849 synthesized | 97,849 synthesized, 123,104 after global route | specification, r20 |
 | SLVT share | at most 28% | 14.2% | r15 |
 | Scan chains | 16, one clock domain each | 16, 19,977 flops, shift simulation passes | r15 |
 | Setup / hold, worst of modes and corners | 0 | -60.7 ps (func, SS) / +2.6 ps | r15, signoff (estimate through the SRAMs) |
-| Setup / hold at global route (SS / SS, FF) | 0 | -10.3 ps / +16.0, +4.0 ps | r19, sessions of one corner |
+| Setup / hold at global route (SS / SS, FF) | 0 | -10.3 ps / +16.0, +4.0 ps; r20: -21.0 ps / +14.3, +4.3 ps | r19, r20, sessions of one corner |
 | Insertion delay clk_core / clk_half / clk_qtr, SS | 350 / 420 / 420 ps | 443.5 / 458.9 / 408.7 ps | r15 |
-| Insertion delay, same, SS, global route | 350 / 420 / 420 ps | 405.5 / 337.6 / 332.5 ps | r19 (not routed) |
+| Insertion delay, same, SS, global route | 350 / 420 / 420 ps | 405.5 / 337.6 / 332.5 ps; r20: 402.8 / 344.7 / 314.3 ps | r19, r20 (not routed) |
 | Insertion delay clk_core / clk_half / clk_qtr, FF | 350 / 420 / 420 ps | 299.4 / 310.9 / 278.9 ps | r15 |
 | Skew within clk_half / clk_qtr / scan_clk, SS | 80 ps | 63.6 / 29.9 / 52.0 ps | r15 |
 | Skew within clk_core, SS, divider flops apart | 80 ps | 69.8 ps | r15, clock report of f7dce8b |
