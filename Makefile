@@ -52,7 +52,8 @@ PLACE_INPUTS := flow/east_region.tcl flow/scan_stitch.tcl flow/pre_detail_place.
 CTS_INPUTS := flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/hold_repair.tcl constraints/func.sdc
 GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl flow/hold_repair.tcl
 ROUTE_INPUTS := flow/global_connect.tcl
-ECO_INPUTS := flow/eco.tcl flow/sram_clock.tcl flow/eco_apply.tcl flow/eco_edit.tcl flow/eco_route.tcl
+ECO_INPUTS := flow/eco.tcl flow/sram_clock.tcl flow/eco_apply.tcl flow/eco_edit.tcl flow/eco_route.tcl \
+  flow/eco_reroute.tcl
 FINAL_INPUTS := flow/pre_final_report.tcl scripts/eco_held_check.py
 
 # The ECO and the final stage work in the flow variant 'eco', which starts from base's
@@ -62,7 +63,9 @@ FINAL_INPUTS := flow/pre_final_report.tcl scripts/eco_held_check.py
 # nets with every other net held (flow/eco_route.tcl), which stops when the router leaves a
 # violation against a held wire, after listing that net in 5_7_eco_release.txt; each
 # further round routes the listed nets too. No round of that route has ended clean yet
-# (runs/r14), and the flow now makes the edits before routing, so it is off by default.
+# (runs/r14). With ECO_EDIT=2 the same edits are routed as OpenROAD's own flow routes an
+# ECO (flow/eco_reroute.tcl): a global route of every net, then the detailed router from
+# the wires that are there. Both are off by default.
 ECO_EDIT ?= 0
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/merger/eco
 ifeq ($(ECO_EDIT),1)
@@ -73,6 +76,10 @@ ECO_CELLS = $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_edit.tcl R
   done && test -f $(ECO_RESULTS)/6_1_fill.odb
 ECO_CHECK = && $(PYTHON) scripts/eco_held_check.py $(ECO_RESULTS)/5_6_eco_edit.def $(ECO_RESULTS)/6_final.def \
     $(ECO_RESULTS)/5_7_eco_routed.txt $(FLOW_DIR)/logs/asap7/merger/eco/5_7_eco_route.log
+else ifeq ($(ECO_EDIT),2)
+ECO_CELLS = $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=5_6_eco_edit && \
+  $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_7_eco_reroute
+ECO_CHECK =
 else
 ECO_CELLS = cp $(ECO_RESULTS)/5_5_eco_swapped.odb $(ECO_RESULTS)/6_1_fill.odb && \
   cp $(ECO_RESULTS)/5_5_eco_swapped.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -185,23 +192,47 @@ test-function:
 	signoff run signoff/merger.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 	bash tests/reset_sim/run.sh
 	sh scripts/rtl_test_mode_equiv.sh
+	$(PYTHON) scripts/crossing_table.py --run cases tests/cases/crossing_table/func_ss.txt \
+	  tests/cases/crossing_table/func_ff.txt > /dev/null
+	cd tests/cases/crossing_table && for bad in "func_ss.txt bad_missing_ff.txt" "bad_unread_ss.txt func_ff.txt"; do \
+	  if $(PYTHON) $(ROOT)/scripts/crossing_table.py --run cases $$bad > /dev/null 2>&1; then \
+	    echo "crossing_table.py passed the bad case $$bad"; exit 1; fi; done
 
 # Sign-off from a clean checkout: the flow to GDS, the signoff command, then the project's
-# own scripts (scan shift, reset simulation, clock report per mode and corner). Every part
-# runs; the target fails if any of them does.
+# own scripts (make acceptance). Every part runs; the target fails if any of them does.
 .PHONY: signoff
 signoff: final
 	status=0; \
 	signoff run signoff/merger.toml -D flow=$(FLOW_DIR) || status=1; \
-	$(PYTHON) scripts/scan_shift/scan_shift.py --odb $(ECO_RESULTS)/6_final.odb --work build/scan_shift || status=1; \
-	bash tests/reset_sim/run.sh || status=1; \
-	NETLIST=$(RESULTS)/1_2_yosys.v BUILD_DIR=build/reset_sim_synth bash tests/reset_sim/run.sh || status=1; \
-	NETLIST=$(ECO_RESULTS)/6_final.v BUILD_DIR=build/reset_sim_final bash tests/reset_sim/run.sh || status=1; \
-	sh scripts/rtl_test_mode_equiv.sh || status=1; \
+	$(MAKE) --no-print-directory acceptance FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) || status=1; \
+	exit $$status
+
+# The project's own scripts on the final database, each output kept under $(ACCEPT): scan
+# shift through every chain, the four-state reset simulation on the RTL, the synthesized and
+# the final netlist, the stand-in proof for the rtl check, the clock report per mode and
+# corner with the final SPEF, and from the clock reports the crossing-skew table.
+ACCEPT := $(FLOW_DIR)/acceptance
+RUN_NAME ?= $(notdir $(FLOW_DIR))
+.PHONY: acceptance
+acceptance: final
+	rm -rf $(ACCEPT); mkdir -p $(ACCEPT); status=0; \
+	$(PYTHON) scripts/scan_shift/scan_shift.py --odb $(ECO_RESULTS)/6_final.odb --work $(ACCEPT)/scan_shift \
+	  2>&1 | tee $(ACCEPT)/scan_shift.txt || status=1; \
+	bash tests/reset_sim/run.sh 2>&1 | tee $(ACCEPT)/reset_sim_rtl.txt || status=1; \
+	NETLIST=$(RESULTS)/1_2_yosys.v BUILD_DIR=$(ACCEPT)/reset_sim_synth bash tests/reset_sim/run.sh \
+	  2>&1 | tee $(ACCEPT)/reset_sim_synth.txt || status=1; \
+	NETLIST=$(ECO_RESULTS)/6_final.v BUILD_DIR=$(ACCEPT)/reset_sim_final bash tests/reset_sim/run.sh \
+	  2>&1 | tee $(ACCEPT)/reset_sim_final.txt || status=1; \
+	sh scripts/rtl_test_mode_equiv.sh 2>&1 | tee $(ACCEPT)/rtl_test_mode_equiv.txt || status=1; \
 	for mode in func shift; do for corner in ss ff; do \
 	  CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_MODE=$$mode \
-	  CLOCK_CORNER=$$corner openroad -exit -no_splash -threads 4 scripts/clock_report.tcl || status=1; \
+	  CLOCK_CORNER=$$corner openroad -exit -no_splash -threads 4 scripts/clock_report.tcl \
+	    2>&1 | tee $(ACCEPT)/clock_$${mode}_$${corner}.txt || status=1; \
 	done; done; \
+	$(PYTHON) scripts/crossing_table.py --run $(RUN_NAME) $(ACCEPT)/clock_func_ss.txt $(ACCEPT)/clock_func_ff.txt \
+	  > $(ACCEPT)/crossing_skew.rst || status=1; \
+	cat $(ACCEPT)/crossing_skew.rst; \
+	grep -h "^PASS\|^FAIL\|^clock_report" $(ACCEPT)/*.txt; \
 	exit $$status
 
 .PHONY: clean-flow
@@ -210,5 +241,5 @@ clean-flow:
 
 .PHONY: help
 help:
-	@echo "targets: synth floorplan place cts grt route eco final views check-views flow ci-flow check-flow check-floorplan picture clock-picture model test clean-flow"
+	@echo "targets: synth floorplan place cts grt route eco final views check-views acceptance signoff flow ci-flow check-flow check-floorplan picture clock-picture model test clean-flow"
 	@echo "options: NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) ECO_EDIT=$(ECO_EDIT)"

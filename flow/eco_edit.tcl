@@ -3,8 +3,9 @@
 # flow/eco_apply.tcl) and the parasitics that flow/eco.tcl extracted from the same wires
 # (5_4_eco.spef; a swap changes no wire). Writes the edited design as DEF with the wires of
 # every changed net removed (5_6_eco_edit.def), the list of those nets
-# (5_6_eco_reroute.txt) and the constraints (5_6_eco_edit.sdc). flow/eco_route.tcl routes
-# the listed nets with every other wire held as it is.
+# (5_6_eco_reroute.txt), the constraints (5_6_eco_edit.sdc) and the database
+# (5_6_eco_edit.odb). flow/eco_route.tcl (ECO_EDIT=1) routes the listed nets with every other
+# wire held as it is; flow/eco_reroute.tcl (ECO_EDIT=2) routes them in OpenROAD's ECO form.
 #
 # The edits:
 #   a buffer on each input port that reaches logic without one (scan_in[0] went straight to
@@ -284,3 +285,5 @@ foreach name [lsort [dict keys $reroute]] {
 close $file
 write_def $::env(RESULTS_DIR)/5_6_eco_edit.def
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_6_eco_edit.sdc
+# flow/eco_reroute.tcl (ECO_EDIT=2) reads the database; flow/eco_route.tcl the DEF
+write_db $::env(RESULTS_DIR)/5_6_eco_edit.odb
