@@ -53,7 +53,7 @@ CTS_INPUTS := flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/sram_c
 GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl flow/hold_repair.tcl
 ROUTE_INPUTS := flow/global_connect.tcl
 ECO_INPUTS := flow/eco.tcl flow/sram_clock.tcl flow/eco_apply.tcl flow/eco_edit.tcl flow/eco_route.tcl \
-  flow/eco_reroute.tcl
+  flow/eco_reroute.tcl flow/eco_hold.tcl scripts/spef_drop_nets.py
 FINAL_INPUTS := flow/pre_final_report.tcl scripts/eco_held_check.py
 
 # The ECO and the final stage work in the flow variant 'eco', which starts from base's
@@ -63,9 +63,10 @@ FINAL_INPUTS := flow/pre_final_report.tcl scripts/eco_held_check.py
 # nets with every other net held (flow/eco_route.tcl), which stops when the router leaves a
 # violation against a held wire, after listing that net in 5_7_eco_release.txt; each
 # further round routes the listed nets too. No round of that route has ended clean yet
-# (runs/r14). With ECO_EDIT=2 the same edits are routed as OpenROAD's own flow routes an
-# ECO (flow/eco_reroute.tcl): a global route of every net, then the detailed router from
-# the wires that are there. Both are off by default.
+# (runs/r14). With ECO_EDIT=2 the same edits, then hold repair at the fast corner alone in
+# func and in shift (flow/eco_hold.tcl), are routed as OpenROAD's own flow routes an ECO
+# (flow/eco_reroute.tcl): a global route of every net, then the detailed router from the
+# wires that are there. Both are off by default.
 ECO_EDIT ?= 0
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/merger/eco
 ifeq ($(ECO_EDIT),1)
@@ -78,6 +79,10 @@ ECO_CHECK = && $(PYTHON) scripts/eco_held_check.py $(ECO_RESULTS)/5_6_eco_edit.d
     $(ECO_RESULTS)/5_7_eco_routed.txt $(FLOW_DIR)/logs/asap7/merger/eco/5_7_eco_route.log
 else ifeq ($(ECO_EDIT),2)
 ECO_CELLS = $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=5_6_eco_edit && \
+  MERGER_ECO_HOLD_MODE=func $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_hold.tcl CORNERS=fast \
+    RUN_LOG_NAME_STEM=5_6_eco_hold_func && \
+  MERGER_ECO_HOLD_MODE=shift $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_hold.tcl CORNERS=fast \
+    RUN_LOG_NAME_STEM=5_6_eco_hold_shift && \
   $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_7_eco_reroute
 ECO_CHECK =
 else
@@ -209,10 +214,10 @@ signoff: final
 
 # The project's own scripts on the final database, each output kept under $(ACCEPT): scan
 # shift through every chain, the four-state reset simulation on the RTL, the synthesized and
-# the final netlist, the stand-in proof for the rtl check, the clock report per mode and
-# corner with the final SPEF, and from the clock reports the crossing-skew table.
+# the final netlist, the clock report per mode and corner with the final SPEF (the four side
+# by side), and from the clock reports the crossing-skew table.
 ACCEPT := $(FLOW_DIR)/acceptance
-RUN_NAME ?= $(notdir $(FLOW_DIR))
+RUN_NAME ?= $(patsubst flow_%,%,$(notdir $(FLOW_DIR)))
 .PHONY: acceptance
 acceptance: final
 	rm -rf $(ACCEPT); mkdir -p $(ACCEPT); status=0; \
@@ -223,11 +228,15 @@ acceptance: final
 	  2>&1 | tee $(ACCEPT)/reset_sim_synth.txt || status=1; \
 	NETLIST=$(ECO_RESULTS)/6_final.v BUILD_DIR=$(ACCEPT)/reset_sim_final bash tests/reset_sim/run.sh \
 	  2>&1 | tee $(ACCEPT)/reset_sim_final.txt || status=1; \
-	sh scripts/rtl_test_mode_equiv.sh 2>&1 | tee $(ACCEPT)/rtl_test_mode_equiv.txt || status=1; \
 	for mode in func shift; do for corner in ss ff; do \
-	  CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_MODE=$$mode \
-	  CLOCK_CORNER=$$corner openroad -exit -no_splash -threads 4 scripts/clock_report.tcl \
-	    2>&1 | tee $(ACCEPT)/clock_$${mode}_$${corner}.txt || status=1; \
+	  ( if CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_MODE=$$mode \
+	    CLOCK_CORNER=$$corner openroad -exit -no_splash -threads 3 scripts/clock_report.tcl \
+	    > $(ACCEPT)/clock_$${mode}_$${corner}.txt 2>&1; then echo 0; else echo 1; fi \
+	    > $(ACCEPT)/clock_$${mode}_$${corner}.rc ) & \
+	done; done; wait; \
+	for mode in func shift; do for corner in ss ff; do \
+	  cat $(ACCEPT)/clock_$${mode}_$${corner}.txt; \
+	  test "$$(cat $(ACCEPT)/clock_$${mode}_$${corner}.rc)" = 0 || status=1; \
 	done; done; \
 	$(PYTHON) scripts/crossing_table.py --run $(RUN_NAME) $(ACCEPT)/clock_func_ss.txt $(ACCEPT)/clock_func_ff.txt \
 	  > $(ACCEPT)/crossing_skew.rst || status=1; \

@@ -1,6 +1,6 @@
-# ECO on the routed database, fourth session with ECO_EDIT=2: routes the design that
-# flow/eco_edit.tcl edited (5_6_eco_edit.odb, in which every changed net has lost its
-# wires) and writes 6_1_fill.odb and .sdc of the variant 'eco'.
+# ECO on the routed database, last session with ECO_EDIT=2: routes the design that
+# flow/eco_edit.tcl and flow/eco_hold.tcl edited (5_6_eco_hold.odb, in which every changed
+# net has lost its wires) and writes 6_1_fill.odb and .sdc of the variant 'eco'.
 #
 # This is the ECO route of OpenROAD's own flow, not the held-nets route of ECO_EDIT=1
 # (flow/eco_route.tcl, which ended no round clean on r14): a global route of the whole
@@ -17,7 +17,7 @@
 # violation, so the final stage's checks and sign-off judge the result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_6_eco_edit.odb 5_6_eco_edit.sdc
+load_design 5_6_eco_hold.odb 5_6_eco_hold.sdc
 set block [ord::get_db_block]
 
 # Nets without wires: the changed ones, and nothing else
@@ -34,10 +34,30 @@ foreach net [$block getNets] {
   }
 }
 set listed [llength [split [string trim [read [open $::env(RESULTS_DIR)/5_6_eco_reroute.txt]]] "\n"]]
-utl::info FLW 481 "ECO: $unrouted nets without wires, $listed listed by the edit session"
+utl::info FLW 481 "ECO: $unrouted nets without wires, $listed listed by the edit and hold sessions"
 if {$unrouted == 0} {
   utl::error FLW 482 "ECO: no net lacks its wires; the edit session changed nothing to route"
 }
+
+# The nets of the scan flops' SE pins lose their wires before the route. In r22 the router
+# stopped twice in its first pass (DRT-1231, a pin without an access point), both times on
+# an SE pin of a net that no edit had touched and with no new or moved cell within 3 um:
+# u_ingress_a.count_q[1] and g_bank[3].u_bank.g_slot[31].index_q[3]. The scan enable
+# reaches 21,015 such pins over 470 nets; routed afresh, they take access points of the
+# router's own choice.
+set se_nets 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr se_nets
+  }
+}
+utl::info FLW 497 "ECO: $se_nets nets of SE pins lose their wires"
 
 # The flow's layers and capacities (flow/fastroute.tcl; its notch obstructions are in the
 # database already).
@@ -53,10 +73,60 @@ foreach {var flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin
     lappend drt_args $flag $::env($var)
   }
 }
-file delete -force $report
+# The router can stop in its first pass on a pin that it finds without an access point
+# (DRT-1231), on a net that no edit touched (r21, r22; see above). Such a net loses its
+# wires too, and the route starts again in this session; the database holds nothing of a
+# route that stopped. After ECO_ROUTE_ATTEMPTS such stops, every signal wire is removed
+# and the design is routed whole from the global route's guides, as the route stage does.
+proc route_once {} {
+  global drt_args
+  detailed_route {*}$drt_args
+}
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
+set released {}
+set whole 0
 set start [clock seconds]
-detailed_route {*}$drt_args
-utl::info FLW 483 "ECO: detailed route took [expr {([clock seconds] - $start) / 60}] min"
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $report
+  set output ""
+  if {![catch {tee -variable output route_once} message]} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+    utl::error FLW 492 "ECO: the detailed route stopped: $message"
+  }
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 493 "ECO: DRT-1231 names $pin_name, which is not a connected pin of the design"
+  }
+  if {$whole} {
+    utl::error FLW 494 "ECO: the whole route stopped on $pin_name too (DRT-1231)"
+  }
+  set net [$iterm getNet]
+  lappend released "$pin_name [$net getName]"
+  if {$attempt < $attempts} {
+    utl::warn FLW 495 "ECO: route attempt $attempt stopped on $pin_name without an access point; net [$net getName] loses its wires"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  } else {
+    utl::warn FLW 496 "ECO: route attempt $attempt stopped on $pin_name; every signal wire is removed for a whole route"
+    foreach each [$block getNets] {
+      if {![$each isSpecial] && [$each getSigType] ni {POWER GROUND} && [$each getWire] ne "NULL"} {
+        odb::dbWire_destroy [$each getWire]
+      }
+    }
+    set whole 1
+  }
+}
+utl::info FLW 483 "ECO: detailed route took [expr {([clock seconds] - $start) / 60}] min in $attempt attempts[expr {$whole ? ", the last a whole route" : ""}]"
+set file [open $::env(RESULTS_DIR)/5_7_eco_released.txt w]
+foreach line $released {
+  puts $file $line
+}
+close $file
 
 # The router's report must exist and hold no marker.
 if {![file exists $report]} {
