@@ -64,9 +64,10 @@ FINAL_INPUTS := flow/pre_final_report.tcl scripts/eco_held_check.py
 # violation against a held wire, after listing that net in 5_7_eco_release.txt; each
 # further round routes the listed nets too. No round of that route has ended clean yet
 # (runs/r14). With ECO_EDIT=2 the same edits, then hold repair at the fast corner alone in
-# func and in shift (flow/eco_hold.tcl), are routed as OpenROAD's own flow routes an ECO
-# (flow/eco_reroute.tcl): a global route of every net, then the detailed router from the
-# wires that are there. Both are off by default.
+# func and in shift (flow/eco_hold.tcl), are routed whole again from a new global route
+# (flow/eco_reroute.tcl; OpenROAD's incremental ECO route with ECO_ROUTE_ATTEMPTS=N, which
+# stopped on this design, runs/r20-routed-eco.rst), and a last round of threshold swaps
+# follows on the new wires. Both are off by default.
 ECO_EDIT ?= 0
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/merger/eco
 ifeq ($(ECO_EDIT),1)
@@ -83,7 +84,11 @@ ECO_CELLS = $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_edit.tcl R
     RUN_LOG_NAME_STEM=5_6_eco_hold_func && \
   MERGER_ECO_HOLD_MODE=shift $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_hold.tcl CORNERS=fast \
     RUN_LOG_NAME_STEM=5_6_eco_hold_shift && \
-  $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_7_eco_reroute
+  $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_7_eco_reroute && \
+  MERGER_ECO_PASS=post $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_8_eco && \
+  MERGER_ECO_PASS=post $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_9_eco_apply && \
+  cp $(ECO_RESULTS)/5_9_eco_swapped.odb $(ECO_RESULTS)/6_1_fill.odb && \
+  cp $(ECO_RESULTS)/5_9_eco_swapped.sdc $(ECO_RESULTS)/6_1_fill.sdc
 ECO_CHECK =
 else
 ECO_CELLS = cp $(ECO_RESULTS)/5_5_eco_swapped.odb $(ECO_RESULTS)/6_1_fill.odb && \
@@ -199,6 +204,9 @@ test-function:
 	sh scripts/rtl_test_mode_equiv.sh
 	$(PYTHON) scripts/crossing_table.py --run cases tests/cases/crossing_table/func_ss.txt \
 	  tests/cases/crossing_table/func_ff.txt > /dev/null
+	mkdir -p $(ROOT)/build && cd tests/cases/spef_drop && $(PYTHON) $(ROOT)/scripts/spef_drop_nets.py small.spef drop.txt $(ROOT)/build/spef_drop.spef && \
+	  if $(PYTHON) $(ROOT)/scripts/spef_drop_nets.py bad_id.spef drop.txt $(ROOT)/build/spef_drop.spef 2>/dev/null; then \
+	    echo "spef_drop_nets.py passed the bad case bad_id.spef"; exit 1; fi
 	cd tests/cases/crossing_table && for bad in "func_ss.txt bad_missing_ff.txt" "bad_unread_ss.txt func_ff.txt"; do \
 	  if $(PYTHON) $(ROOT)/scripts/crossing_table.py --run cases $$bad > /dev/null 2>&1; then \
 	    echo "crossing_table.py passed the bad case $$bad"; exit 1; fi; done

@@ -13,8 +13,16 @@
 #   parasitics from the flow's RCX rules at both corners; setup repair by threshold swaps
 #   alone; then every driver of a pin over the Liberty slew limit swapped to SLVT.
 
+# With MERGER_ECO_PASS=post (ECO_EDIT=2) the same round runs once more on the design that
+# flow/eco_reroute.tcl routed again (5_7_eco_routed.odb), and its files are named 5_8_eco*.
+set pass [expr {[info exists ::env(MERGER_ECO_PASS)] ? $::env(MERGER_ECO_PASS) : ""}]
+if {$pass ni {"" post}} {
+  utl::error FLW 476 "ECO: MERGER_ECO_PASS must be empty or post, not $pass"
+}
+set input [expr {$pass eq "post" ? "5_7_eco_routed" : "5_route"}]
+set stem [expr {$pass eq "post" ? "5_8_eco" : "5_4_eco"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $input.odb $input.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -22,7 +30,7 @@ set block [ord::get_db_block]
 # --- parasitics: the flow's RCX rules, read for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set spef $::env(RESULTS_DIR)/$stem.spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -43,7 +51,7 @@ report_slack "routed"
 # a macro more than 20 ps off its plan is listed for an ECO that edits cells.
 source $::env(MERGER_ROOT)/flow/sram_clock.tcl
 set core_registers [core_register_names]
-set stream [open $::env(RESULTS_DIR)/5_4_eco_sram_clocks.txt w]
+set stream [open $::env(RESULTS_DIR)/${stem}_sram_clocks.txt w]
 puts $stream "# macro, clock arrival, registers' mean arrival, lead (ps, SS, extracted)"
 set off_plan 0
 foreach inst [$block getInsts] {
@@ -63,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 close $stream
-utl::info FLW 454 "ECO: $off_plan SRAM clocks more than 20 ps off their 25 ps lead (5_4_eco_sram_clocks.txt)"
+utl::info FLW 454 "ECO: $off_plan SRAM clocks more than 20 ps off their 25 ps lead (${stem}_sram_clocks.txt)"
 
 # Each instance's master before the swaps.
 set before [dict create]
@@ -147,7 +155,7 @@ report_slack "after the threshold swaps for slew"
 # Extraction rewrites the wires in the database it reads (their encoding, not their shapes),
 # and a GDS streamed from such a database lost 15 M2 shapes (runs/r13). So this session
 # writes only the list of swaps, and a fresh session applies it to the routed database.
-set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+set swaps [open $::env(RESULTS_DIR)/${stem}_swaps.txt w]
 set count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -158,4 +166,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $swaps
-utl::info FLW 452 "ECO: $count threshold swaps written to 5_4_eco_swaps.txt"
+utl::info FLW 452 "ECO: $count threshold swaps written to ${stem}_swaps.txt"

@@ -3,8 +3,17 @@
 # proves that no instance moved, appeared, disappeared or changed its outline or pins, and
 # writes 5_5_eco_swapped.odb and .sdc of the variant 'eco', which flow/eco_edit.tcl edits.
 
+# With MERGER_ECO_PASS=post (ECO_EDIT=2) it applies 5_8_eco_swaps.txt to the design that
+# flow/eco_reroute.tcl routed again and writes 5_9_eco_swapped.odb and .sdc.
+set pass [expr {[info exists ::env(MERGER_ECO_PASS)] ? $::env(MERGER_ECO_PASS) : ""}]
+if {$pass ni {"" post}} {
+  utl::error FLW 474 "ECO: MERGER_ECO_PASS must be empty or post, not $pass"
+}
+set input [expr {$pass eq "post" ? "5_7_eco_routed" : "5_route"}]
+set swap_file [expr {$pass eq "post" ? "5_8_eco_swaps.txt" : "5_4_eco_swaps.txt"}]
+set output [expr {$pass eq "post" ? "5_9_eco_swapped" : "5_5_eco_swapped"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $input.odb $input.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -20,11 +29,11 @@ foreach inst [$block getInsts] {
 }
 
 set flavors [dict create]
-set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt]
+set file [open $::env(RESULTS_DIR)/$swap_file]
 set count 0
 while {[gets $file line] >= 0} {
   if {[llength $line] != 2} {
-    utl::error FLW 453 "ECO: unreadable line in 5_4_eco_swaps.txt: $line"
+    utl::error FLW 453 "ECO: unreadable line in $swap_file: $line"
   }
   lassign $line name master_name
   set inst [$block findInst $name]
@@ -53,5 +62,5 @@ if {[dict size $before] != [llength [$block getInsts]]} {
 }
 utl::info FLW 458 "ECO: $count threshold swaps applied: [expr {$count ? $flavors : "none"}]"
 
-write_db $::env(RESULTS_DIR)/5_5_eco_swapped.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco_swapped.sdc
+write_db $::env(RESULTS_DIR)/$output.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc

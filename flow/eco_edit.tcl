@@ -199,6 +199,57 @@ foreach entry $clock_slews {
   utl::info FLW 444 [format "ECO: clock pin %s at %.1f ps, net %s routed again" $name $slew [$net getName]]
 }
 
+# The driver of a net with a register clock pin over ECO_CLOCK_UPSIZE_PS at this corner
+# goes one size up, if it is a clock gate or a buffer. In r20 the five pins over signoff's
+# 60 ps at TT (60.95 ps worst) were on two leaf nets of the merge's staging entries, each
+# driven by an ICGx4 copy with 11 to 23 registers, and read 75 to 77 ps here; the routes
+# were not detours, so routing them again (r22) cannot mend them.
+set upsize_limit [expr {[info exists ::env(ECO_CLOCK_UPSIZE_PS)] ? $::env(ECO_CLOCK_UPSIZE_PS) : 70}]
+set upsize_order {
+  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+}
+set upsized [dict create]
+foreach entry $clock_slews {
+  lassign $entry slew name
+  if {$slew <= $upsize_limit} {
+    break
+  }
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [dict exists $upsized [$driver getName]]} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![regexp {^((ICG|BUF)x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> size family flavor]} {
+    utl::warn FLW 498 "ECO: clock pin $name at [format %.1f $slew] ps, driver $master is no clock gate or buffer"
+    continue
+  }
+  set sizes [dict get $upsize_order $family]
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    utl::warn FLW 499 "ECO: clock pin $name at [format %.1f $slew] ps, no larger size than $master"
+    continue
+  }
+  set bigger [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavor]
+  if {$bigger eq "NULL"} {
+    utl::warn FLW 499 "ECO: clock pin $name at [format %.1f $slew] ps, no larger size than $master"
+    continue
+  }
+  $driver swapMaster $bigger
+  dict set upsized [$driver getName] 1
+  utl::info FLW 445 [format "ECO: clock pin %s at %.1f ps, driver %s from %s to %s" $name $slew \
+    [$driver getName] $master [$bigger getName]]
+}
+
 # --- slew, capacitance and setup
 repair_design -verbose
 report_slack "after slew repair"

@@ -1,20 +1,22 @@
-# ECO on the routed database, last session with ECO_EDIT=2: routes the design that
+# ECO on the routed database, route session of ECO_EDIT=2: routes the design that
 # flow/eco_edit.tcl and flow/eco_hold.tcl edited (5_6_eco_hold.odb, in which every changed
-# net has lost its wires) and writes 6_1_fill.odb and .sdc of the variant 'eco'.
+# net has lost its wires) and writes 5_7_eco_routed.odb and .sdc of the variant 'eco', on
+# which flow/eco.tcl and flow/eco_apply.tcl then run a last round of threshold swaps.
 #
-# This is the ECO route of OpenROAD's own flow, not the held-nets route of ECO_EDIT=1
-# (flow/eco_route.tcl, which ended no round clean on r14): a global route of the whole
-# design gives every net its guides, and the detailed router starts from the wires that the
-# database holds, routes the nets without wires and mends what it finds around them. On
-# the flow's small example design (gcd, ASAP7) three buffers on the largest nets, with 28
-# nets stripped of their wires, routed clean in three passes of 32 s, and each of the 416
-# nets outside that set came back with its DEF entry unchanged, word for word, in a session
-# that read the edited database from disk, as this one does.
+# By default this is a whole route: every signal wire is removed, a global route gives
+# every net its guides, and the detailed router routes the design as the route stage does
+# (r20's route stage: 32 minutes and 23 GB at 14 threads, clean after eight passes). With
+# ECO_ROUTE_ATTEMPTS=N it first tries OpenROAD's incremental ECO route, up to N times: the
+# detailed router starts from the wires that the database holds, routes the nets without
+# wires and mends what it finds around them. On the flow's small example design (gcd, ASAP7)
+# that routed three buffers' 28 nets clean in three passes of 32 s, with each of the 416
+# other nets unchanged word for word in the DEF. On this design it did not finish: r21 and
+# r22 stopped three times on a pin without an access point (DRT-1231), each on a scan
+# flop's SE or SI pin of a net that no edit had touched, the third in the router's second
+# pass after 40 minutes; see runs/r20-routed-eco.rst.
 #
-# The stage then fills the rows again and joins the supplies; flow/pre_final_report.tcl
-# and the final stage follow as for the other ECO forms. scripts/eco_held_check.py is not
-# run here: the router may move a wire that it was not asked to route, to mend a
-# violation, so the final stage's checks and sign-off judge the result.
+# The stage then fills the rows again and joins the supplies. scripts/eco_held_check.py is
+# not run here; the final stage's checks and sign-off judge the result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_6_eco_hold.odb 5_6_eco_hold.sdc
@@ -39,25 +41,29 @@ if {$unrouted == 0} {
   utl::error FLW 482 "ECO: no net lacks its wires; the edit session changed nothing to route"
 }
 
-# The nets of the scan flops' SE pins lose their wires before the route. In r22 the router
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 0}]
+
+# For the incremental route, the nets of the scan flops' SE pins lose their wires first. In r22 the router
 # stopped twice in its first pass (DRT-1231, a pin without an access point), both times on
 # an SE pin of a net that no edit had touched and with no new or moved cell within 3 um:
 # u_ingress_a.count_q[1] and g_bank[3].u_bank.g_slot[31].index_q[3]. The scan enable
 # reaches 21,015 such pins over 470 nets; routed afresh, they take access points of the
 # router's own choice.
-set se_nets 0
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
+if {$attempts > 0} {
+  set se_nets 0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr se_nets
+    }
   }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr se_nets
-  }
+  utl::info FLW 497 "ECO: $se_nets nets of SE pins lose their wires"
 }
-utl::info FLW 497 "ECO: $se_nets nets of SE pins lose their wires"
 
 # The flow's layers and capacities (flow/fastroute.tcl; its notch obstructions are in the
 # database already).
@@ -82,9 +88,17 @@ proc route_once {} {
   global drt_args
   detailed_route {*}$drt_args
 }
-set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
 set released {}
 set whole 0
+if {$attempts == 0} {
+  foreach each [$block getNets] {
+    if {![$each isSpecial] && [$each getSigType] ni {POWER GROUND} && [$each getWire] ne "NULL"} {
+      odb::dbWire_destroy [$each getWire]
+    }
+  }
+  set whole 1
+  utl::info FLW 500 "ECO: every signal wire removed for a whole route"
+}
 set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   file delete -force $report
@@ -149,5 +163,5 @@ if {![design_is_routed]} {
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/5_7_eco_routed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_7_eco_routed.sdc
