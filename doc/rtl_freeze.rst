@@ -42,10 +42,12 @@ the RTL's behavior at the ports is that of c12ff30, so r15's full sign-off (pass
 gatesim, structure, crossings and the function checks) still speaks for it, and ``make
 test`` passes on bace557 (CI, f7dce8b).
 
-signoff's rtl check fails on this RTL as on c12ff30 and stays a 'tool:' row of
-signoff/pending, with scripts/rtl_test_mode_equiv.sh standing in. The size of the logic
-(see below) is the one figure that the RTL decides; the specification now takes the
-measured size as its planned size.
+signoff's rtl check failed on c12ff30's RTL and was a 'tool:' row of signoff/pending, with
+scripts/rtl_test_mode_equiv.sh standing in. On this RTL it passes, on r20's final netlist
+(full sign-off of r20, runs/r20-routed-eco.rst), and the row is gone; the script stays in
+``make test`` as a proof of the clock and reset module. The size of the logic (see below) is
+the one figure that the RTL decides; the specification now takes the measured size as its
+planned size.
 
 The outline
 -----------

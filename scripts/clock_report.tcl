@@ -1,4 +1,5 @@
 # Clock tree figures of one mode and corner against the specification's limits
+fconfigure stdout -buffering line
 
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
