@@ -110,9 +110,19 @@ if {$mode eq "func"} {
   if {[llength $generator] != 2} {
     figure "clock generator flops" "" "" 2 "found [llength $generator] u_clock_reset.count_q flops"
   }
+  # Paths are found from the divider's data pins back, and those from the synchronizer kept:
+  # a search from the synchronizer (-from) did not end within 25 minutes on r20's routed
+  # database, where this one takes seconds.
+  set divider_inputs [get_pins -of_objects [get_cells -of_objects $generator] -filter "direction == input"]
   foreach check {max min} {
-    set paths [find_timing_paths -from [get_cells u_clock_reset.u_core_sync.stage_q*] \
-                 -to [get_cells -of_objects $generator] -path_delay $check -group_path_count 10]
+    set paths {}
+    foreach path [find_timing_paths -to $divider_inputs -path_delay $check -group_path_count 1000 \
+                    -endpoint_path_count 100 -unique_paths_to_endpoint] {
+      if {[string match {u_clock_reset.u_core_sync.stage_q*} [get_full_name [get_property $path startpoint]]]} {
+        lappend paths $path
+      }
+    }
+    set paths [lsort -real -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths]
     if {![llength $paths]} {
       figure "clock generator $check slack" "" ps 0 "no timed path into the divider" 1
       continue
