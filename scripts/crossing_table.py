@@ -50,7 +50,8 @@ def read_report(path, corner):
 
 
 def short(pin):
-    return pin.replace("$_DFF_P_", "").replace("$_DFFE_PP_", "").removesuffix("/CLK")
+    """The register's name, without the clock pin and Yosys's cell-type suffix."""
+    return re.sub(r"\$_\w*$", "", pin.removesuffix("/CLK"))
 
 
 def main():
