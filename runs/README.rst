@@ -41,6 +41,8 @@ r19   r16 placement, short wires       tree         -1.6       n/a         -42.2
 r19   r19 tree                         global       -10.3      -0.02       +4.0    0         n/a    122,527 cells
 r20   r19 placement, root at the pin   tree         -1.4       n/a         -38.2   n/a       n/a    4,351 hold buffers
 r20   r20 tree                         global       -21.0      -0.08       +4.3    0         n/a    123,104 cells
+r20   r20 global route                 ECO (swaps)  -1.9       -0.00       -4.9    0         0      GDS; signoff: 3 open
+r23   r20 routed                       ECO (cells)  -1.4       -0.00       -4.6    0         0      whole reroute; 3 open
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -60,7 +62,9 @@ the flow's two-corner session, which gives the divided clocks the slow corner's 
 the fast one (runs/r15); its last row is signoff's, like r13's. From r16 on, WNS and hold
 come from OpenROAD sessions of one corner each, the slow one for setup and both for hold (the
 worst, before the hold repair at the tree stage and after it at global route); r16's hold
-figures are before repair.
+figures are before repair. The routed rows of r20 and r23 are signoff's own timing, worst of
+modes and corners (TNS shown as -0.00 for a single endpoint of 1 to 2 ps), and their DRC is
+signoff's routing and deck count.
 
 Records:
 
@@ -94,6 +98,23 @@ Records:
 * r19-divided-trees.rst: r17 to r20, the hook's faults fixed, the divided trees built like
   the core tree, repeaters on long wires, the core root at the pin; r19 and r20 through
   global routing
+* r20-routed-eco.rst: r20 routed (32 minutes), its threshold-swap ECO and full sign-off, the
+  clock report on the routed tree; the ECO with new cells in r21 to r23: the incremental
+  route's stops on pins without access points, and the whole reroute, which routed clean but
+  moved the parasitics under its repairs
+
+Report excerpts of r20 (excerpts/r20/), each cut from the output of a command on
+build/flow_r20 and committed unchanged apart from a header line: clock_report.txt (the
+figure lines of scripts/clock_report.tcl per mode and corner, ``make acceptance``),
+crossing_skew.rst (written by scripts/crossing_table.py from those reports),
+reset_sim_final.txt (the whole output of tests/reset_sim/run.sh on r20's final netlist;
+the RTL and the synthesized netlist gave the same table), own_scripts.txt (the last lines of
+the scan shift and reset simulations), worst_paths.txt (the worst violating path of each
+open timing item from signoff's reports).
+
+Pictures: img/r20_route.png (r20, routed; the flow's final picture, shrunk by
+scripts/png_shrink.py), img/clock_tree.png (r20's final database: the three clock trees by
+level, drawn by ``make clock-picture``).
 
 Pictures: img/r16_clock_tree_cts.png (r16 after the tree: the three clock trees by level,
 drawn by ``make clock-picture``'s scripts from 4_cts.odb; its long green lines to the die

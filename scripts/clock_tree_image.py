@@ -148,7 +148,7 @@ class Canvas:
 
 
 def ramp(level, top):
-    position = (level - 1) / max(top - 1, 1) * (len(CORE_RAMP) - 1)
+    position = min(max((level - 1) / max(top - 1, 1), 0.0), 1.0) * (len(CORE_RAMP) - 1)
     low = min(int(position), len(CORE_RAMP) - 2)
     part = position - low
     return tuple(int(a + (b - a) * part) for a, b in zip(CORE_RAMP[low], CORE_RAMP[low + 1]))
@@ -224,7 +224,9 @@ def main():
                     canvas.blend(px, py, color, amount)
 
     # nets
-    core_levels = trees["clk_core"]["levels"]
+    # Driver levels count from 0 at the root, so a tree whose deepest nets sit at level N has
+    # N + 1 levels of nets (r20's dump gives levels = 10 with nets at level 10).
+    core_levels = max([trees["clk_core"]["levels"]] + [net["level"] + 1 for net in trees["clk_core"]["nets"]])
     for net in sorted(trees["clk_core"]["nets"], key=lambda n: -n["level"]):
         color = ramp(net["level"] + 1, core_levels)
         driver = to_pixel(net["driver"])
