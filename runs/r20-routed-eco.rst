@@ -1,5 +1,5 @@
-r20 to r23: the clock-structure change routed, signed off, and the ECO with new cells
-=====================================================================================
+r20 to r23: the clock-structure change routed with a full sign-off run, and the ECO with new cells
+==================================================================================================
 
 Inputs: RTL bace557, r20's database through global routing (build/flow_r20; runs/r19 has
 its tree and global route), and the flow of the commits named below. r21, r22 and r23 are
@@ -20,7 +20,7 @@ r22    6c15654  as r21, with hold repaired in shift too; stopped three times on 
                 (its first two tries ran before the SE nets' release of 6c15654 was
                 added)
 r23    5506c6f  as r22, with the changed design routed whole and a last round of
-                threshold swaps, and the two slow clock-gate copies one size up
+                threshold swaps, and six slow clock-gate copies one size up
 =====  =======  ========================================================================
 
 (a) r21 ran the ECO scripts between b8f97e0 and 6c15654 in a form that was not committed:
