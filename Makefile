@@ -211,13 +211,16 @@ test-function:
 	  if $(PYTHON) $(ROOT)/scripts/crossing_table.py --run cases $$bad > /dev/null 2>&1; then \
 	    echo "crossing_table.py passed the bad case $$bad"; exit 1; fi; done
 
-# Sign-off from a clean checkout: the flow to GDS, the signoff command, then the project's
-# own scripts (make acceptance). Every part runs; the target fails if any of them does.
+# Sign-off from a clean checkout: the flow to GDS, the signoff command (its figures written
+# to runs/signoff.csv), the project's own scripts (make acceptance) and the hand-off views
+# (make views). Every part runs; the target fails if any of them does.
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run signoff/merger.toml -D flow=$(FLOW_DIR) || status=1; \
+	signoff run signoff/merger.toml -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory acceptance FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory views FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status
 
 # The project's own scripts on the final database, each output kept under $(ACCEPT): scan
