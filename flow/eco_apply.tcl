@@ -5,13 +5,15 @@
 
 # With MERGER_ECO_PASS=post (ECO_EDIT=2) it applies 5_8_eco_swaps.txt to the design that
 # flow/eco_reroute.tcl routed again and writes 5_9_eco_swapped.odb and .sdc.
+# With MERGER_ECO_PASS=timing (the default ECO) it applies 5_6_eco_timing_swaps.txt, the swaps
+# of flow/eco_timing.tcl's sessions, to 5_5_eco_swapped.odb and writes 5_7_eco_swapped.odb.
 set pass [expr {[info exists ::env(MERGER_ECO_PASS)] ? $::env(MERGER_ECO_PASS) : ""}]
-if {$pass ni {"" post}} {
-  utl::error FLW 474 "ECO: MERGER_ECO_PASS must be empty or post, not $pass"
+if {$pass ni {"" post timing}} {
+  utl::error FLW 474 "ECO: MERGER_ECO_PASS must be empty, post or timing, not $pass"
 }
-set input [expr {$pass eq "post" ? "5_7_eco_routed" : "5_route"}]
-set swap_file [expr {$pass eq "post" ? "5_8_eco_swaps.txt" : "5_4_eco_swaps.txt"}]
-set output [expr {$pass eq "post" ? "5_9_eco_swapped" : "5_5_eco_swapped"}]
+set input [dict get {"" 5_route post 5_7_eco_routed timing 5_5_eco_swapped} $pass]
+set swap_file [dict get {"" 5_4_eco_swaps.txt post 5_8_eco_swaps.txt timing 5_6_eco_timing_swaps.txt} $pass]
+set output [dict get {"" 5_5_eco_swapped post 5_9_eco_swapped timing 5_7_eco_swapped} $pass]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $input.odb $input.sdc
 set block [ord::get_db_block]
