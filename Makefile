@@ -53,7 +53,7 @@ CTS_INPUTS := flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/sram_c
 GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl flow/hold_repair.tcl
 ROUTE_INPUTS := flow/global_connect.tcl
 ECO_INPUTS := flow/eco.tcl flow/sram_clock.tcl flow/eco_apply.tcl flow/eco_edit.tcl flow/eco_route.tcl \
-  flow/eco_reroute.tcl flow/eco_hold.tcl flow/eco_timing.tcl scripts/spef_drop_nets.py
+  flow/eco_reroute.tcl flow/eco_hold.tcl flow/eco_timing.tcl flow/eco_cells.tcl scripts/spef_drop_nets.py
 FINAL_INPUTS := flow/pre_final_report.tcl scripts/eco_held_check.py
 
 # The ECO and the final stage work in the flow variant 'eco', which starts from base's
@@ -72,6 +72,8 @@ FINAL_INPUTS := flow/pre_final_report.tcl scripts/eco_held_check.py
 # sessions, each of one mode and one corner read as sign-off reads them: faster thresholds
 # for the last setup misses (func, SS), slower ones for hold (func and shift, FF) where
 # setup has room, and a setup check; flow/eco_apply.tcl applies them (5_7_eco_swapped).
+# ECO_EDIT=3 runs flow/eco_cells.tcl before those sessions: a buffer on test_mode and larger
+# clock gates for slow register clock pins, routed incrementally with every other wire kept.
 ECO_EDIT ?= 0
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/merger/eco
 ifeq ($(ECO_EDIT),1)
@@ -95,12 +97,20 @@ ECO_CELLS = $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_edit.tcl R
   cp $(ECO_RESULTS)/5_9_eco_swapped.sdc $(ECO_RESULTS)/6_1_fill.sdc
 ECO_CHECK =
 else
-# threshold swaps for the last setup and hold misses, one mode and corner a session
+# threshold swaps for the last setup and hold misses, one mode and corner a session; with
+# ECO_EDIT=3 after flow/eco_cells.tcl's few new or larger cells and incremental route
 ECO_THREADS ?= 4
 ECO_LOGS := $(FLOW_DIR)/logs/asap7/merger/eco
-ECO_TIMING = FLOW_HOME=$(FLOW_HOME) MERGER_ECO_DIR=$(ROOT)/$(ECO_RESULTS) \
+ifeq ($(ECO_EDIT),3)
+ECO_BASE := 5_6_eco_cells
+ECO_FIRST = $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_cells.tcl RUN_LOG_NAME_STEM=5_6_eco_cells &&
+else
+ECO_BASE := 5_5_eco_swapped
+ECO_FIRST =
+endif
+ECO_TIMING = FLOW_HOME=$(FLOW_HOME) MERGER_ECO_DIR=$(ROOT)/$(ECO_RESULTS) MERGER_ECO_BASE=$(ECO_BASE) \
   openroad -exit -no_splash -threads $(ECO_THREADS) $(ROOT)/flow/eco_timing.tcl
-ECO_CELLS = rm -f $(ECO_RESULTS)/5_6_eco_*.txt && mkdir -p $(ECO_LOGS) && \
+ECO_CELLS = $(ECO_FIRST) rm -f $(ECO_RESULTS)/5_6_eco_*.txt && mkdir -p $(ECO_LOGS) && \
   MERGER_ECO_STEP=setup MERGER_ECO_MODE=func MERGER_ECO_CORNER=SS $(ECO_TIMING) > $(ECO_LOGS)/5_6_eco_setup_func.log 2>&1 && \
   MERGER_ECO_STEP=hold MERGER_ECO_MODE=func MERGER_ECO_CORNER=FF $(ECO_TIMING) > $(ECO_LOGS)/5_6_eco_hold_func.log 2>&1 && \
   MERGER_ECO_STEP=hold MERGER_ECO_MODE=shift MERGER_ECO_CORNER=FF $(ECO_TIMING) > $(ECO_LOGS)/5_6_eco_hold_shift.log 2>&1 && \
@@ -108,7 +118,8 @@ ECO_CELLS = rm -f $(ECO_RESULTS)/5_6_eco_*.txt && mkdir -p $(ECO_LOGS) && \
   grep -h "^==\|FLW-05" $(ECO_LOGS)/5_6_eco_*_*.log && \
   cat $(ECO_RESULTS)/5_6_eco_setup_func.txt $(ECO_RESULTS)/5_6_eco_hold_func.txt \
     $(ECO_RESULTS)/5_6_eco_hold_shift.txt > $(ECO_RESULTS)/5_6_eco_timing_swaps.txt && \
-  MERGER_ECO_PASS=timing $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_apply && \
+  MERGER_ECO_PASS=timing MERGER_ECO_BASE=$(ECO_BASE) $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl \
+    RUN_LOG_NAME_STEM=5_7_eco_apply && \
   cp $(ECO_RESULTS)/5_7_eco_swapped.odb $(ECO_RESULTS)/6_1_fill.odb && \
   cp $(ECO_RESULTS)/5_7_eco_swapped.sdc $(ECO_RESULTS)/6_1_fill.sdc
 ECO_CHECK =

@@ -6,12 +6,17 @@
 # With MERGER_ECO_PASS=post (ECO_EDIT=2) it applies 5_8_eco_swaps.txt to the design that
 # flow/eco_reroute.tcl routed again and writes 5_9_eco_swapped.odb and .sdc.
 # With MERGER_ECO_PASS=timing (the default ECO) it applies 5_6_eco_timing_swaps.txt, the swaps
-# of flow/eco_timing.tcl's sessions, to 5_5_eco_swapped.odb and writes 5_7_eco_swapped.odb.
+# of flow/eco_timing.tcl's sessions, to 5_5_eco_swapped.odb (with ECO_EDIT=3 and
+# MERGER_ECO_BASE=5_6_eco_cells, to flow/eco_cells.tcl's result) and writes 5_7_eco_swapped.odb.
 set pass [expr {[info exists ::env(MERGER_ECO_PASS)] ? $::env(MERGER_ECO_PASS) : ""}]
 if {$pass ni {"" post timing}} {
   utl::error FLW 474 "ECO: MERGER_ECO_PASS must be empty, post or timing, not $pass"
 }
 set input [dict get {"" 5_route post 5_7_eco_routed timing 5_5_eco_swapped} $pass]
+if {$pass eq "timing" && [info exists ::env(MERGER_ECO_BASE)]} {
+  # ECO_EDIT=3: the design that flow/eco_cells.tcl edited and routed
+  set input $::env(MERGER_ECO_BASE)
+}
 set swap_file [dict get {"" 5_4_eco_swaps.txt post 5_8_eco_swaps.txt timing 5_6_eco_timing_swaps.txt} $pass]
 set output [dict get {"" 5_5_eco_swapped post 5_9_eco_swapped timing 5_7_eco_swapped} $pass]
 source $::env(SCRIPTS_DIR)/load.tcl

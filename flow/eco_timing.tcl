@@ -12,7 +12,7 @@
 #   MERGER_ECO_STEP=check  func at SS:  setup after every swap, for the log
 #
 # Each session applies the swaps of the sessions before it (5_6_eco_<step>_<mode>.txt) to
-# 5_5_eco_swapped.odb in memory and writes its own; flow/eco_apply.tcl (MERGER_ECO_PASS=
+# 5_5_eco_swapped.odb (or 5_6_eco_cells.odb, below) in memory and writes its own; flow/eco_apply.tcl (MERGER_ECO_PASS=
 # timing) then applies them all to the database on disk.
 #
 # Why sessions of their own: flow/eco.tcl loads both corners at once and reads the SDC that
@@ -75,7 +75,11 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
   read_liberty $platform/$macro.lib
 }
 
-read_db $dir/5_5_eco_swapped.odb
+# The database and its parasitics: 5_5_eco_swapped with 5_4_eco.spef, or with ECO_EDIT=3
+# flow/eco_cells.tcl's 5_6_eco_cells with its own extraction.
+set base [expr {[info exists ::env(MERGER_ECO_BASE)] ? $::env(MERGER_ECO_BASE) : "5_5_eco_swapped"}]
+set base_spef [dict get {5_5_eco_swapped 5_4_eco.spef 5_6_eco_cells 5_6_eco_cells.spef} $base]
+read_db $dir/$base.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -109,7 +113,7 @@ foreach name $earlier {
 utl::info FLW 507 "ECO timing, $this at $corner: [dict size $frozen] swaps of [llength $earlier] earlier sessions applied"
 
 # --- parasitics, then the constraints as sign-off reads them
-read_spef $dir/5_4_eco.spef
+read_spef $dir/$base_spef
 set ::clock_tree_built 1
 unset -nocomplain ::env(MERGER_SCAN_EN_FREE)
 read_sdc $root/constraints/$mode.sdc

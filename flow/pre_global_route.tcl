@@ -24,3 +24,61 @@ proc ::repair_timing_helper {args} {
 proc ::repair_design_helper {} {
   log_cmd repair_design -verbose -max_wire_length 80 -slew_margin $::env(SLEW_MARGIN)
 }
+
+# test_mode: a buffer beside its far pins
+# The port on the south edge drives nine pins: the core clock mux by the port, and 93 um
+# north a cluster, the clk_half mux 86 um west of it and the clk_qtr mux 30 um east. Over
+# that wire the mux select pins read 368 ps of slew at SS after routing (r20), against
+# Liberty's 320. The repair leaves the net alone, since case analysis holds test_mode in
+# both modes (buffer_ports skips such inputs too), and a weak buffer at the port made it
+# worse (r23). So one BUFx6f goes at the middle of the pins more than 40 um from the port
+# and drives them; the port keeps the near ones. Only the new cell is legalized.
+set block [ord::get_db_block]
+set port [$block findBTerm test_mode]
+set box [[lindex [$port getBPins] 0] getBBox]
+set px [expr {([$box xMin] + [$box xMax]) / 2}]
+set py [expr {([$box yMin] + [$box yMax]) / 2}]
+set far {}
+set xs {}
+set ys {}
+foreach iterm [[$port getNet] getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  if {[ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]] > 40} {
+    lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend xs $x
+    lappend ys $y
+  }
+}
+if {[llength $far] >= 2} {
+  set cx [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+  set cy [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set old_insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] 1
+  }
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [get_nets test_mode] -load_pins $far \
+    -location [list $cx $cy] -buffer_name test_mode_buffer -net_name test_mode_far
+  set new_insts {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $old_insts [$inst getName]]} {
+      lappend new_insts $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength $new_insts] != 1} {
+    utl::error FLW 534 "test_mode: insert_buffer added [llength $new_insts] cells, not one"
+  }
+  set buffer [lindex $new_insts 0]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  lassign [$buffer getLocation] bx by
+  utl::info FLW 532 [format "test_mode: %s (%s) at (%.1f, %.1f) um drives %d of its pins" [$buffer getName] \
+    [[$buffer getMaster] getName] [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] [llength $far]]
+} else {
+  utl::warn FLW 533 "test_mode: [llength $far] pins more than 40 um from the port; no buffer"
+}
