@@ -85,10 +85,10 @@ foreach pin [all_registers -clock_pins] {
 # still brings it 10 ps inside the goal; its hold paths then have the later sessions'
 # threshold swaps. The arrivals here are the late ones at SS; sign-off's are the middle of
 # early and late, which differ from these by a near constant, so only differences count.
-set core_ports {}
-foreach port [concat [get_ports {scan_in[*] scan_out[*] half_phase qtr_phase test_mode scan_en}]] {
-  lappend core_ports $port
-}
+# test_mode and scan_en are left out: test_mode selects the clocks ahead of the port
+# delays' reference pins, and a search from such an input does not end ('signoff help
+# closing'); scan_en is held by case analysis in func.
+set core_ports [get_ports {scan_in[*] scan_out[*] half_phase qtr_phase}]
 set port_registers [dict create]
 foreach port $core_ports {
   set direction [get_property $port direction]
