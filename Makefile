@@ -240,16 +240,25 @@ test-function:
 	  if $(PYTHON) $(ROOT)/scripts/crossing_table.py --run cases $$bad > /dev/null 2>&1; then \
 	    echo "crossing_table.py passed the bad case $$bad"; exit 1; fi; done
 
-# Sign-off from a clean checkout: the flow to GDS, the signoff command (its figures written
-# to runs/signoff.csv), the project's own scripts (make acceptance) and the hand-off views
-# (make views). Every part runs; the target fails if any of them does.
+# Sign-off from a clean checkout: the flow to GDS, then side by side the signoff command (its
+# figures written to runs/signoff.csv), the project's own scripts (make acceptance) and the
+# hand-off views (make views), each with its log in $(FLOW_DIR). Every part runs; the target
+# fails if any of them does.
 SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff: final
-	status=0; \
-	signoff run signoff/merger.toml -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory acceptance FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory views FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) || status=1; \
+	rm -f $(FLOW_DIR)/signoff.rc $(FLOW_DIR)/acceptance.rc $(FLOW_DIR)/views.rc; \
+	( signoff run signoff/merger.toml -D flow=$(FLOW_DIR) $(SIGNOFF_FLAGS) > $(FLOW_DIR)/signoff.log 2>&1 \
+	  && echo 0 > $(FLOW_DIR)/signoff.rc || echo 1 > $(FLOW_DIR)/signoff.rc ) & \
+	( $(MAKE) --no-print-directory acceptance FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) > $(FLOW_DIR)/acceptance.log 2>&1 \
+	  && echo 0 > $(FLOW_DIR)/acceptance.rc || echo 1 > $(FLOW_DIR)/acceptance.rc ) & \
+	( $(MAKE) --no-print-directory views FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) > $(FLOW_DIR)/views.log 2>&1 \
+	  && echo 0 > $(FLOW_DIR)/views.rc || echo 1 > $(FLOW_DIR)/views.rc ) & \
+	wait; status=0; \
+	for part in signoff acceptance views; do \
+	  tail -n 25 $(FLOW_DIR)/$$part.log || true; rc=$$(cat $(FLOW_DIR)/$$part.rc 2>/dev/null || echo none); \
+	  echo "make signoff: $$part exit $$rc"; test "$$rc" = 0 || status=1; \
+	done; \
 	exit $$status
 
 # The project's own scripts on the final database, each output kept under $(ACCEPT): scan

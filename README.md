@@ -136,7 +136,7 @@ HOME, `.ci/run` took 21 minutes at six threads (commit 0fbf892).
 | `make ci-flow` | placement and the gates above |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `make picture` | `runs/img/place.png` from the placed database |
-| `make signoff` | the flow to GDS, the full sign-off run (`--record`), then `make acceptance` and `make views` |
+| `make signoff` | the flow to GDS, then side by side the full sign-off run (`--record`), `make acceptance` and `make views`, each logged in the flow folder |
 | `make acceptance` | the project's own scripts on the final database, outputs kept in `build/flow/acceptance/`: scan shift through every chain, the reset simulation on the RTL and on the synthesized and final netlists, the clock report per mode and corner, and the crossing-skew table |
 | `make views` | hand-off views from the final database: LEF, both netlists, SPEF, GDS, pin table, per mode and corner the standalone SDC, per corner the Liberty model of func, and notes; then `make check-views` reads each back |
 | `make clock-picture` | `runs/img/clock_tree.png`, the three clock trees of the final database |
