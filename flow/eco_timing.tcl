@@ -296,7 +296,8 @@ if {$step eq "hold"} {
       if {$end_name in $stuck} {
         continue
       }
-      set end_name [lindex $end_name 0]
+      set entry $end_name
+      set end_name [lindex $entry 0]
       set slack [endpoint_slack $end min]
       if {$slack >= $margin} {
         continue
@@ -333,7 +334,7 @@ if {$step eq "hold"} {
         }
       }
       if {$best eq ""} {
-        lappend stuck [list $end_name [get_property $end is_port]]
+        lappend stuck $entry
         puts [format "  hold %s: %.2f ps, no swap left within the setup guard" $end_name $slack]
         continue
       }
