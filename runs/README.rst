@@ -43,6 +43,8 @@ r20   r19 placement, root at the pin   tree         -1.4       n/a         -38.2
 r20   r20 tree                         global       -21.0      -0.08       +4.3    0         n/a    123,104 cells
 r20   r20 global route                 ECO (swaps)  -1.9       -0.00       -4.9    0         0      GDS; signoff: 3 open
 r23   r20 routed                       ECO (cells)  -1.4       -0.00       -4.6    0         0      whole reroute; 3 open
+r24   clean clone, test_mode buffer    ECO (stop)   -7.7       n/a         -25.6   0         0      stopped in ECO; no release
+r25   r20 routed                       ECO (timing) R25SETUP   0.00        R25HOLD 0         0      GDS; signoff: 2 open
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -102,6 +104,13 @@ Records:
   clock report on the routed tree; the ECO with new cells in r21 to r23: the incremental
   route's stops on pins without access points, and the whole reroute, which routed clean but
   moved the parasitics under its repairs
+* r24-release-run.rst: the whole flow from a clean clone (the same databases as r20's
+  through the tree), with test_mode buffered before global routing; a new slew pin, output
+  hold in shift at -25.6 ps, stopped in the ECO; no release
+* r25-timing-eco.rst: threshold swaps judged one mode and corner a session, read as sign-off
+  reads them, on r20's routed database: every slack item passes; r26, the ECO with a few
+  cells, stopped on the same pins as r21 and r22; r27, test_mode's buffer placed before
+  global routing
 
 Report excerpts of r20 (excerpts/r20/), each cut from the output of a command on
 build/flow_r20 and committed unchanged apart from a header line: clock_report.txt (the
