@@ -44,7 +44,7 @@ r20   r20 tree                         global       -21.0      -0.08       +4.3 
 r20   r20 global route                 ECO (swaps)  -1.9       -0.00       -4.9    0         0      GDS; signoff: 3 open
 r23   r20 routed                       ECO (cells)  -1.4       -0.00       -4.6    0         0      whole reroute; 3 open
 r24   clean clone, test_mode buffer    ECO (stop)   -7.7       n/a         -25.6   0         0      stopped in ECO; no release
-r25   r20 routed                       ECO (timing) R25SETUP   0.00        R25HOLD 0         0      GDS; signoff: 2 open
+r25   r20 routed                       ECO timing   +0.65      0.00        +0.47   0         0      GDS; signoff: 2 open
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -64,9 +64,11 @@ the flow's two-corner session, which gives the divided clocks the slow corner's 
 the fast one (runs/r15); its last row is signoff's, like r13's. From r16 on, WNS and hold
 come from OpenROAD sessions of one corner each, the slow one for setup and both for hold (the
 worst, before the hold repair at the tree stage and after it at global route); r16's hold
-figures are before repair. The routed rows of r20 and r23 are signoff's own timing, worst of
+figures are before repair. The routed rows of r20, r23 and r25 are signoff's own timing, worst of
 modes and corners (TNS shown as -0.00 for a single endpoint of 1 to 2 ps), and their DRC is
-signoff's routing and deck count.
+signoff's routing and deck count. r24's row is its ECO sessions' own timing (one mode and
+corner a session, read as sign-off reads them): setup after its setup session, hold (shift,
+FF) before the hold session in which it stopped; its DRC is the router's.
 
 Records:
 
@@ -120,6 +122,12 @@ reset_sim_final.txt (the whole output of tests/reset_sim/run.sh on r20's final n
 the RTL and the synthesized netlist gave the same table), own_scripts.txt (the last lines of
 the scan shift and reset simulations), worst_paths.txt (the worst violating path of each
 open timing item from signoff's reports).
+
+Report excerpts of r25 (excerpts/r25/), cut the same way from ``make signoff
+FLOW_DIR=build/flow_r25``: clock_report.txt, crossing_skew.rst, reset_sim_final.txt,
+own_scripts.txt, and worst_paths.txt (the worst setup and hold paths of all modes and
+corners, both met, and the pins over the slew limit, from signoff's reports). r25 keeps
+r20's wires and clock tree, so r20's pictures show it.
 
 Pictures: img/r20_route.png (r20, routed; the flow's final picture, shrunk by
 scripts/png_shrink.py), img/clock_tree.png (r20's final database: the three clock trees by

@@ -92,6 +92,32 @@ register clock-pin slew, TT            60.95 ps, 5 pins         60.95 ps, 5 pins
 port skew, SS                          48.9 ps                  48.9 ps
 =====================================  =======================  =========================
 
+r25 again: ``make signoff`` at 62b08eb
+--------------------------------------
+
+After the fixes of 4c4ce89 (the hold session's stop on an output port, found in r24) and the
+pending list of 62b08eb, ``make signoff FLOW_DIR=build/flow_r25 NUM_CORES=8`` redid the ECO
+and final stages (their inputs had changed), then ran the sign-off with ``--record``, ``make
+acceptance`` and ``make views`` side by side:
+
+* The ECO gave the same swap lists and a final database with the same SHA-1 as the first
+  r25 run.
+* ``signoff run``: SIGNOFF OPEN, 26 checks pass; clocks and electrical are open, with the
+  figures of r20 (below); runs/signoff.csv now holds r25's figures. Worst setup +0.65 ps
+  (func, SS, ``u_merge.read_q[5]`` to ``u_merge.head_ok_q[1]``), worst hold +0.47 ps
+  (shift, FF, ``scan_in[7]`` to a scan flop's SI), output hold in shift at FF +0.57 ps; IR
+  drop 1.74%, power 136.7 mW at TT, routing clean.
+* ``make acceptance``: scan shift passes through 16 chains (19,979 flops); the reset
+  simulation passes on the RTL and on the synthesized and final netlists; the clock report
+  fails on clk_core insertion at SS (373.6 ps) and clk_core skew (94.4 ps at SS, 83.0 at FF),
+  as on r20; every other figure passes, the crossings at 47.1 and 51.9 ps (SS) and 42.4 and
+  62.5 ps (FF). Its exit status, and so that of ``make signoff``, is 1 for those figures.
+* ``make views``: 15 of 15 views read back. Against r20's views, only the export outputs'
+  minimum clock-to-output moved (346.7 to 352.9 ps at SS), since their registers are RVT now,
+  and the clk_qtr reference register of the TT constraints became ``u_export.offered_q``.
+
+Report excerpts: runs/excerpts/r25/.
+
 r26: a few cells, routed incrementally
 --------------------------------------
 
