@@ -18,8 +18,9 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 **No release has been made, and the design is not signed off.** The figures below come from
 run **r25** (build/flow_r25, recorded in [runs/r25-timing-eco.rst](runs/r25-timing-eco.rst)),
-unless a row names another run: r20's databases through detailed routing (RTL bace557; the
-flow through routing is the committed one, and a clean clone of it rebuilt r20's synthesis,
+unless a row names another run: r20's databases through detailed routing (RTL bace557;
+built stage by stage by earlier commits whose stage inputs have the same content as this
+commit's, by the flow's content stamps, and a clean clone rebuilt r20's synthesis,
 floorplan, placement and tree bit for bit in r24), then `make signoff FLOW_DIR=build/flow_r25`
 at commit 62b08eb, which redid the ECO and final stages and ran the sign-off (`--record`),
 `make acceptance` and `make views` side by side. Its sign-off gives SIGNOFF OPEN: slack now
