@@ -136,6 +136,13 @@ router's ECO mode, not from the edits; r22's third try, with all 470 scan-enable
 released, had stopped later on an SI pin. The router also laid track assignment over all
 1.34 million guides, and peaked at 24.1 GB. r26 was stopped during its second try.
 
+A probe after r26 settled the question: the same recipe with no edit at all (r20's routed
+database after the threshold swaps; fillers out, ``global_route -start_incremental`` and
+``-end_incremental``, then ``detailed_route`` at 8 threads, from a script outside the
+repository) stopped on the same pin, ``u_ingress_a.count_q[1]/SE``, 550 s in. The stop comes
+from running OpenROAD's detailed router on this routed database at all, not from any edit;
+the original route, which found an access point for that pin, ran on the unrouted design.
+
 r27: test_mode buffered before global routing
 ---------------------------------------------
 
