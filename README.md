@@ -135,7 +135,7 @@ the flow through placement, the flow's constraint gate (no unconstrained endpoin
 constraint that matches nothing, legal macros, every supply pin connected), the own
 floorplan and scan check, `signoff run --early` on the placed database, and `size`,
 `structure` and `crossings` on it. From an empty build, in a clean clone with an empty
-HOME, `.ci/run` took 21 minutes at six threads (commit 0fbf892).
+HOME, `.ci/run` took 20 minutes at six threads (commit ff2acd6).
 
 | Target | Does |
 |---|---|
