@@ -45,6 +45,10 @@ r20   r20 global route                 ECO (swaps)  -1.9       -0.00       -4.9 
 r23   r20 routed                       ECO (cells)  -1.4       -0.00       -4.6    0         0      whole reroute; 3 open
 r24   clean clone, test_mode buffer    ECO (stop)   -7.7       n/a         -25.6   0         0      stopped in ECO; no release
 r25   r20 routed                       ECO timing   +0.65      0.00        +0.47   0         0      GDS; signoff: 2 open
+r28   clean clone of 952ad2a           ECO timing   +0.57      0.00        +0.52   0         0      release 1.0; 2 open
+r29   r20 placement, span-bounded      tree         -0.6       n/a         -42.1   n/a       n/a    4,392 hold buffers
+      trunk, gate groups of 18
+r29   r29 tree                         global (st)  -114.0     n/a         -173.4  0         n/a    stopped in FF hold
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -64,7 +68,7 @@ the flow's two-corner session, which gives the divided clocks the slow corner's 
 the fast one (runs/r15); its last row is signoff's, like r13's. From r16 on, WNS and hold
 come from OpenROAD sessions of one corner each, the slow one for setup and both for hold (the
 worst, before the hold repair at the tree stage and after it at global route); r16's hold
-figures are before repair. The routed rows of r20, r23 and r25 are signoff's own timing, worst of
+figures are before repair. The routed rows of r20, r23, r25 and r28 are signoff's own timing, worst of
 modes and corners (TNS shown as -0.00 for a single endpoint of 1 to 2 ps), and their DRC is
 signoff's routing and deck count. r24's row is its ECO sessions' own timing (one mode and
 corner a session, read as sign-off reads them): setup after its setup session, hold (shift,
@@ -113,6 +117,13 @@ Records:
   reads them, on r20's routed database: every slack item passes; r26, the ECO with a few
   cells, stopped on the same pins as r21 and r22; r27, test_mode's buffer placed before
   global routing
+* r28-release.rst: release 1.0, ``make signoff`` from a clean clone with an empty HOME in
+  2 h 39 min; SIGNOFF OPEN with clocks and electrical, as r25; the databases match r20's
+  through the tree, and the global-route database differs in bytes though its log does not
+* r29-tree-span.rst: clock-gate groups of 18 and trunk groups bounded in span (the change
+  in r29-tree-span.patch, not adopted); leaf slew met at the tree stage, but the regrouping
+  split neighbouring merge registers over root branches 100 ps apart, and setup read -114 ps
+  at global routing, where it was stopped
 
 Report excerpts of r20 (excerpts/r20/), each cut from the output of a command on
 build/flow_r20 and committed unchanged apart from a header line: clock_report.txt (the
@@ -129,9 +140,16 @@ own_scripts.txt, and worst_paths.txt (the worst setup and hold paths of all mode
 corners, both met, and the pins over the slew limit, from signoff's reports). r25 keeps
 r20's wires and clock tree, so r20's pictures show it.
 
-Pictures: img/r20_route.png (r20, routed; the flow's final picture, shrunk by
-scripts/png_shrink.py), img/clock_tree.png (r20's final database: the three clock trees by
+Report excerpts of r28 (excerpts/r28/), cut the same way from ``make signoff
+FLOW_DIR=build/flow_r28`` in the clean clone: clock_report.txt, crossing_skew.rst,
+reset_sim_final.txt, own_scripts.txt and worst_paths.txt.
+
+Pictures: img/r28_route.png (r28, routed; the flow's final picture, shrunk by
+scripts/png_shrink.py), img/clock_tree.png (r28's final database: the three clock trees by
 level, drawn by ``make clock-picture``).
+
+Pictures: img/r20_route.png (r20, routed; the flow's final picture, shrunk by
+scripts/png_shrink.py).
 
 Pictures: img/r16_clock_tree_cts.png (r16 after the tree: the three clock trees by level,
 drawn by ``make clock-picture``'s scripts from 4_cts.odb; its long green lines to the die

@@ -8,11 +8,11 @@ merger,core_area_um2,71327.7
 merger,die_area_um2,72517.4
 merger,excepted_endpoints,19990
 merger,exceptions,8
-merger,hold_slack_ns,0.000469
+merger,hold_slack_ns,0.000524
 merger,max_delays_ns,0.94
 merger,period_ns,0.941176
 merger,power_mw,136.709
-merger,setup_slack_ns,0.000652
+merger,setup_slack_ns,0.000572
 merger,synth_cells,97828
 merger,timed_endpoints,66203
-merger,wire_length_um,1.25534e+06
+merger,wire_length_um,1.25542e+06
