@@ -49,6 +49,9 @@ r28   clean clone of 952ad2a           ECO timing   +0.57      0.00        +0.52
 r29   r20 placement, span-bounded      tree         -0.6       n/a         -42.1   n/a       n/a    4,392 hold buffers
       trunk, gate groups of 18
 r29   r29 tree                         global (st)  -114.0     n/a         -173.4  0         n/a    stopped in FF hold
+r30   r20 placement, level-2 trim      tree         -2.9       n/a         -33.0   n/a       n/a    4,945 hold buffers
+r30   r30 tree                         global       -1.9       n/a         -8.2    0         n/a    7,008 hold buffers
+r30   r30 global route                 ECO timing   -3.27      -0.01       +1.2    0         n/a    skew meets; 3 setup misses
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -124,6 +127,10 @@ Records:
   in r29-tree-span.patch, not adopted); leaf slew met at the tree stage, but the regrouping
   split neighbouring merge registers over root branches 100 ps apart, and setup read -114 ps
   at global routing, where it was stopped
+* r30-level2-trim.rst: every level-2 buffer of the core tree trimmed to the latest (the
+  change in r30-level2-trim.patch, not adopted); routed, clk_core skew met 80 ps (62.0 ps at
+  SS, 52.4 at FF), insertion grew to 394.1 ps, and three SRAM read paths missed setup by
+  3.27 ps
 
 Report excerpts of r20 (excerpts/r20/), each cut from the output of a command on
 build/flow_r20 and committed unchanged apart from a header line: clock_report.txt (the

@@ -16,15 +16,16 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-**This commit is release 1.0. The design is not signed off:** sign-off gives SIGNOFF OPEN,
-25 checks pass and the clocks and electrical checks are open, and the clock report misses clk_core insertion
-and skew (see Open below). Every figure here comes from run **r28**
+**Release 1.0 is commit b9ea081.** The commits after it add only run r30's record and the
+lines about it here and in the pending list. **The design is not signed off:** sign-off
+gives SIGNOFF OPEN, 25 checks pass and the clocks and electrical checks are open, and the
+clock report misses clk_core insertion and skew (see Open below). Every figure here comes from run **r28**
 ([runs/r28-release.rst](runs/r28-release.rst)) unless a row names another run:
 `make signoff FLOW_DIR=build/flow_r28 NUM_CORES=14` in a clean clone of commit 952ad2a with
 an empty HOME, which built the design from synthesis to the final database in 2 h 39 min and
 then ran the sign-off (`--record`, so runs/signoff.csv holds its figures), `make acceptance`
 and `make views` side by side. The commits after 952ad2a change only documents, run records
-and the pending list's wording, so this commit builds the same design. The final database
+and the pending list's wording, so release 1.0 builds the same design. The final database
 is build/flow_r28/results/asap7/merger/eco/6_final.odb of that run (not committed).
 
 ## Targets against results
@@ -118,8 +119,13 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   of the tree, about 300 um from the clk_core pin window. Three tree structures were routed
   or taken to global routing (r15, r19, r20), and a fourth, with trunk groups bounded in
   span (r29), was stopped at global routing, where it split neighbouring merge registers
-  over root branches of unequal delay. What is left needs a floorplan change (the pin
-  window or the macro rows nearer the west banks) or a faster trunk layer.
+  over root branches of unequal delay. What is left of the insertion needs a floorplan
+  change (the pin window or the macro rows nearer the west banks) or a faster trunk layer.
+  r30, after the release, trimmed every level-2 buffer of the tree to the latest: routed,
+  the skew met 80 ps (62.0 ps at SS, 52.4 at FF) and both crossings improved, but insertion
+  grew to 394.1 ps and three SRAM read paths missed setup by 3.27 ps, so it is not in the
+  release ([runs/r30-level2-trim.rst](runs/r30-level2-trim.rst)). Its next form must keep
+  the macros' early clocks.
 
 ## Building and testing
 
