@@ -129,8 +129,8 @@ Records:
   at global routing, where it was stopped
 * r30-level2-trim.rst: every level-2 buffer of the core tree trimmed to the latest (the
   change in r30-level2-trim.patch, not adopted); routed, clk_core skew met 80 ps (62.0 ps at
-  SS, 52.4 at FF), insertion grew to 394.1 ps, and three SRAM read paths missed setup by
-  3.27 ps
+  SS, 52.4 at FF) and sign-off's clocks check passed, insertion grew to 394.1 ps, and three
+  SRAM read paths missed setup by 3.27 ps
 
 Report excerpts of r20 (excerpts/r20/), each cut from the output of a command on
 build/flow_r20 and committed unchanged apart from a header line: clock_report.txt (the

@@ -98,12 +98,37 @@ trimmed with the registers beside them.
 
 ::
 
+  FAIL  clocks       16 of 17 items passed, 1230 s
+        fail pending/*: nothing fails under the pending row merger:clocks: remove the row
   FAIL  slack        41 of 42 items passed, 464 s
         fail setup/func/SS: -0.003274 ns (at least 0), g_bank[7].u_bank.u_state_ram.u_macro/rd_out[0]
         to g_bank[7].u_bank.res_flag_q$_DFF_P_/D; 3 of 42556 endpoints miss, by 0.007426 ns in all
   OPEN  electrical   11 of 13 items passed, 463 s
         fail slew/func/SS: 2 pins over; worst u_clock_reset.u_half_mux.u_select_inv/A 0.3354 ns
 
+The clocks check passes on r30, every item of it (``FAIL  clocks`` above only because the
+pending row merger:clocks then has nothing under it):
+
+::
+
+  port_skew/func/SS/clk_core pass 0.034448 ns (at most 0.047059), u_clock_reset.qtr_phase$_SDFF_PN0_/CLK
+  at 0.2948, mean 0.3293; 0 of 29 port registers over
+  slew/func/TT pass 57.098 ps (at most 60), u_merge.g_path[2].g_entry[0].data_q[205]$_DFF_P_/CLK;
+  0 of 19990 pins over
+
+The port registers' mean clock moved from 292.9 to 329.3 ps at SS, next to the west banks'
+registers. The register clock-pin slew at TT fell from 61.5 to 57.1 ps; the gate copies are
+the same as r28's, so this comes from the new wires, which were not examined further.
+
 Hold passes at every corner (worst +1.2 ps, shift and func at FF). The test_mode slew is
 down to two pins at SS (335.4 ps) and none at TT. Nothing in the change aims at that net,
 and why its slew fell on the new wires was not examined.
+
+Decided
+-------
+
+* Not adopted for release 1.0, which was built before it: r30 misses setup by 3.27 ps and
+  raises insertion by 21 ps.
+* r30 is the first routed database on which sign-off's clocks check and the clock report's
+  skew pass. The trim's next form must leave each SRAM tap its early clock (trim a macro's
+  tap by its read paths, not with the registers beside it), and then go through a full run.

@@ -113,7 +113,8 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   (r21, r22, r26: the router stops on pins without access points, DRT-1231, on the same pins
   whatever the edits). Clock-gate groups of 18 registers met the leaf slew at the tree stage
   in r29, but that run's trunk change failed at global routing
-  ([runs/r29-tree-span.rst](runs/r29-tree-span.rst)).
+  ([runs/r29-tree-span.rst](runs/r29-tree-span.rst)). r30 (below) passes this whole check
+  when routed (port skew 34.4 ps, clock-pin slew 57.1 ps at TT), but not slack.
 * clk_core insertion at SS (373.3 ps against 350) and clk_core skew (93.2 ps at SS, 81.9 at
   FF, against 80), from the project's clock report: the west banks hang on the latest branch
   of the tree, about 300 um from the clk_core pin window. Three tree structures were routed
@@ -124,7 +125,7 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   r30, after the release, trimmed every level-2 buffer of the tree to the latest: routed,
   the skew met 80 ps (62.0 ps at SS, 52.4 at FF) and both crossings improved, but insertion
   grew to 394.1 ps and three SRAM read paths missed setup by 3.27 ps, so it is not in the
-  release ([runs/r30-level2-trim.rst](runs/r30-level2-trim.rst)). Its next form must keep
+  release, although sign-off's clocks check passes on it ([runs/r30-level2-trim.rst](runs/r30-level2-trim.rst)). Its next form must keep
   the macros' early clocks.
 
 ## Building and testing
