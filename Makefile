@@ -136,14 +136,27 @@ $(eval $(call stage,place,$(PLACE_INPUTS),floorplan,$(RESULTS)/3_place.odb,\
 # Hold is repaired in a session of each corner alone (flow/hold_repair.tcl).
 HOLD_REPAIR = $$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_repair.tcl
 
+# Settings of the tree and global-route stages, kept in their stamps:
+# TRUNK_WIDTH  width of the tree's trunk nets on M5 and M6, in the layer's widths (flow/post_cts.tcl)
+# GATE_CELL    master of every clock-gate copy (flow/pre_cts.tcl)
+# TEST_MODE_BUFFER=1  select inverters by their muxes and a buffer by test_mode's far pins
+#              before global routing (flow/pre_global_route.tcl)
+TRUNK_WIDTH ?= 1
+GATE_CELL ?= ICGx4_ASAP7_75t_SL
+TEST_MODE_BUFFER ?= 0
+export MERGER_TRUNK_WIDTH := $(TRUNK_WIDTH)
+export MERGER_GATE_CELL := $(GATE_CELL)
+export MERGER_TEST_MODE_BUFFER := $(TEST_MODE_BUFFER)
 $(eval $(call stage,cts,$(CTS_INPUTS),place,$(RESULTS)/4_cts.odb,\
   $$(ORFS) do-cts && \
   MERGER_HOLD_STAGE=cts $(HOLD_REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=4_2_hold_slow && \
-  MERGER_HOLD_STAGE=cts $(HOLD_REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=4_3_hold_fast))
+  MERGER_HOLD_STAGE=cts $(HOLD_REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=4_3_hold_fast,\
+  --setting 'TRUNK_WIDTH=$(TRUNK_WIDTH)' --setting 'GATE_CELL=$(GATE_CELL)'))
 $(eval $(call stage,grt,$(GRT_INPUTS),cts,$(RESULTS)/5_1_grt.odb,\
   $$(ORFS) do-5_1_grt && \
   MERGER_HOLD_STAGE=grt $(HOLD_REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=5_1_hold_slow && \
-  MERGER_HOLD_STAGE=grt $(HOLD_REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=5_1_hold_fast))
+  MERGER_HOLD_STAGE=grt $(HOLD_REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=5_1_hold_fast,\
+  --setting 'TEST_MODE_BUFFER=$(TEST_MODE_BUFFER)'))
 $(eval $(call stage,route,$(ROUTE_INPUTS),grt,$(RESULTS)/5_route.odb,\
   $$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,eco,$(ECO_INPUTS),route,$(ECO_RESULTS)/6_1_fill.odb,\

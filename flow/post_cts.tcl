@@ -382,7 +382,16 @@ check_placement -verbose
 
 # trunk rule
 # Nets of the tree above its leaves go on M5 and M6 (set for the router) at double
-# spacing, which keeps their coupling low; leaf nets take the default rule.
+# spacing, which keeps their coupling low; leaf nets take the default rule. With
+# TRUNK_WIDTH=2 (MERGER_TRUNK_WIDTH) they are also twice the layer's width there. r28's
+# latest register, in a west bank, was reached over about 330 um of trunk on M5 and M6 at
+# 19 and 12 ohm/um, and its wires took 95 of its 373 ps at SS; on r20's global-route
+# database the double width moved the latest clk_core register from 402.8 to 361.1 ps and
+# the mean from 338.3 to 316.4 ps (global-route parasitics, which read the rule's width).
+set trunk_width [expr {[info exists ::env(MERGER_TRUNK_WIDTH)] ? $::env(MERGER_TRUNK_WIDTH) : 1}]
+if {$trunk_width ni {1 2}} {
+  utl::error FLW 537 "TRUNK_WIDTH is $trunk_width, not 1 or 2"
+}
 set rule [$block findNonDefaultRule clock_trunk]
 if {$rule eq "NULL"} {
   set rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
@@ -391,8 +400,9 @@ if {$rule eq "NULL"} {
       continue
     }
     set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-    $layer_rule setWidth [$layer getWidth]
     set factor [expr {[$layer getName] in {M5 M6} ? 2 : 1}]
+    set width [expr {[$layer getName] in {M5 M6} ? $trunk_width : 1}]
+    $layer_rule setWidth [expr {$width * [$layer getWidth]}]
     $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
   }
 }
@@ -436,7 +446,7 @@ while {[llength $front]} {
   }
   set front $next
 }
-utl::info FLW 424 "$trunks clock trunk nets on the double-spacing rule"
+utl::info FLW 424 "$trunks clock trunk nets on the double-spacing rule, $trunk_width times the width on M5 and M6"
 
 global_connect
 

@@ -92,7 +92,12 @@ foreach name $divider(qtr) {
 # 36 um of width plus height, which keeps their clock slew near 60 ps at SS.
 set group_size 24
 set group_span [ord::microns_to_dbu 36.0]
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+# GATE_CELL (MERGER_GATE_CELL) names the copies' master, ICGx4_ASAP7_75t_SL unless set.
+set gate_cell [expr {[info exists ::env(MERGER_GATE_CELL)] ? $::env(MERGER_GATE_CELL) : "ICGx4_ASAP7_75t_SL"}]
+set gate_master [[ord::get_db] findMaster $gate_cell]
+if {$gate_master eq "NULL" || ![string match ICG* $gate_cell]} {
+  utl::error FLW 538 "GATE_CELL $gate_cell is not a clock gate of the libraries"
+}
 
 # Groups of at most size sinks and, where span is given, at most span (dbu) wide plus high.
 proc split_group {sinks size {span 0}} {
