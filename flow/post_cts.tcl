@@ -383,14 +383,16 @@ check_placement -verbose
 # trunk rule
 # Nets of the tree above its leaves go on M5 and M6 (set for the router) at double
 # spacing, which keeps their coupling low; leaf nets take the default rule. With
-# TRUNK_WIDTH=2 (MERGER_TRUNK_WIDTH) they are also twice the layer's width there. r28's
-# latest register, in a west bank, was reached over about 330 um of trunk on M5 and M6 at
-# 19 and 12 ohm/um, and its wires took 95 of its 373 ps at SS; on r20's global-route
-# database the double width moved the latest clk_core register from 402.8 to 361.1 ps and
-# the mean from 338.3 to 316.4 ps (global-route parasitics, which read the rule's width).
+# TRUNK_WIDTH=5 (MERGER_TRUNK_WIDTH) they are also five times the layer's width there,
+# 0.12 um on M5 and 0.16 um on M6, the next widths that the layers' width tables allow.
+# r28's latest register, in a west bank, was reached over about 330 um of trunk on M5 and
+# M6 at 19.3 and 11.9 ohm/um, whose wires took 95 of its 373 ps at SS. Twice the width
+# (r33) cut the latest register by 39 ps at global routing, but the detailed router could
+# not clear the M5 shapes that it left outside the layers' rectangle-only rule (2,379
+# still after six passes), and 0.048 um is not in M5's width table.
 set trunk_width [expr {[info exists ::env(MERGER_TRUNK_WIDTH)] ? $::env(MERGER_TRUNK_WIDTH) : 1}]
-if {$trunk_width ni {1 2}} {
-  utl::error FLW 537 "TRUNK_WIDTH is $trunk_width, not 1 or 2"
+if {$trunk_width ni {1 5}} {
+  utl::error FLW 537 "TRUNK_WIDTH is $trunk_width, not 1 or 5 (the widths that M5's and M6's width tables allow)"
 }
 set rule [$block findNonDefaultRule clock_trunk]
 if {$rule eq "NULL"} {
