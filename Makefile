@@ -141,12 +141,15 @@ HOLD_REPAIR = $$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_repair.tcl
 # GATE_CELL    master of every clock-gate copy (flow/pre_cts.tcl)
 # TEST_MODE_BUFFER=1  select inverters by their muxes and a buffer by test_mode's far pins
 #              before global routing (flow/pre_global_route.tcl)
-# TRUNK_WIDTH is 1 or 5, since M5's and M6's width tables allow no width between (r33 tried
-# 2: runs/r31-trunk-width.rst). r34 set all three; TRUNK_WIDTH=1,
-# GATE_CELL=ICGx4_ASAP7_75t_SL and TEST_MODE_BUFFER=0 give r20's flow.
-TRUNK_WIDTH ?= 5
-GATE_CELL ?= ICGx5_ASAP7_75t_SL
-TEST_MODE_BUFFER ?= 1
+# The defaults give r20's flow, that of release 1.0 (r28). TRUNK_WIDTH is 1 or 5, since M5's
+# and M6's width tables allow no width between (r33 tried 2). r34 set all three and was
+# routed: the extraction rules give a wide wire the layer's resistance per um, so its clock
+# came out as r20's, and global routing's estimate, which does scale with the width, had
+# led its hold repair astray (runs/r31-trunk-width.rst). r35 sets GATE_CELL and
+# TEST_MODE_BUFFER alone.
+TRUNK_WIDTH ?= 1
+GATE_CELL ?= ICGx4_ASAP7_75t_SL
+TEST_MODE_BUFFER ?= 0
 export MERGER_TRUNK_WIDTH := $(TRUNK_WIDTH)
 export MERGER_GATE_CELL := $(GATE_CELL)
 export MERGER_TEST_MODE_BUFFER := $(TEST_MODE_BUFFER)

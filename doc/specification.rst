@@ -1185,7 +1185,7 @@ runs/r15). The registers, the clock gates and the SRAM clock pins all sit one ce
 same trunk level:
 
 * Each clock gate is copied once per group of at most 24 registers within 36 um (width plus
-  height), and the ICGx5 copy drives its group directly.
+  height), and the ICGx4 copy drives its group directly.
 * Ungated registers are grouped the same way under a BUFx12f tap buffer.
 * Each SRAM clock pin has a tap buffer of its own.
 * The trunk groups the taps by location into groups of at most eight, with a BUFx16f at
@@ -1199,14 +1199,9 @@ clk_qtr bit at the pin, beside the notch and the export registers, and the clk_h
 the core root, nearer the feed registers. Each divided tree is built the same way as the
 core tree, with its mux beside its root, and repeaters, again one per 65 um, carry the wire
 from the divider to it. All cells on the clock path are
-SLVT. Trunk nets use a rule of twice the layer's width and spacing on M5 and M6, and leaf
-nets the default rule. The width halves the trunk's resistance: the long trunk wires to the
-west banks took 95 ps of the latest register's 373 ps at the layer's width (runs/r28), and
-the double width took 29 ps off the latest register at global routing
-(runs/r31-trunk-width.rst). ``test_mode`` selects at all three muxes, and case analysis
-holds it in both modes, so the flow's repair does not buffer it: each divided mux's select
-inverter sits beside its mux cell, and a BUFx6f by the pins more than 40 um from the port
-drives them (``flow/pre_global_route.tcl``).
+SLVT. Trunk nets use a double-spacing rule on M5 and M6, and leaf nets the default rule.
+Wider trunk wires do not count: the kit's extraction rules give each layer one width, so a
+wire five times as wide extracts with the same resistance per um (runs/r31-trunk-width.rst).
 
 .. list-table:: clk_core insertion budget at SS
    :header-rows: 1
@@ -1225,7 +1220,7 @@ drives them (``flow/pre_global_route.tcl``).
      - BUFx16f
      - 140 ps
    * - Clock gate copy or tap buffer, with the leaf wire
-     - ICGx5 or BUFx12f
+     - ICGx4 or BUFx12f
      - 55 ps
    * - Total, latest register
      -

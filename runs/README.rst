@@ -52,6 +52,14 @@ r29   r29 tree                         global (st)  -114.0     n/a         -173.
 r30   r20 placement, level-2 trim      tree         -2.9       n/a         -33.0   n/a       n/a    4,945 hold buffers
 r30   r30 tree                         global       -1.9       n/a         -8.2    0         n/a    7,008 hold buffers
 r30   r30 global route                 ECO timing   -3.27      -0.01       +1.2    0         n/a    skew meets; 3 setup misses
+r31   r20 placement, 2x wide trunk     global       -5.85      n/a         -2.24   0         n/a    5,377 hold buffers
+r32   r31 tree, test_mode buffered     global       -16.02     n/a         -7.32   0         n/a    5,566 hold buffers
+r33   r20 placement, 2x wide trunk,    global       -4.28      n/a         +5.00   0         n/a    4,588 hold buffers
+      ICGx5, test_mode buffer
+r33   r33 global route                 detail (st)  n/a        n/a         n/a     0         2,438  stopped, rectangle-only
+r34   r20 placement, 5x wide trunk,    global       -3.33      n/a         +2.06   0         n/a    4,561 hold buffers
+      ICGx5, test_mode buffer
+r34   r34 global route                 ECO timing   -23.4      -0.19       -19.3   0         3      signoff: slack fails
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -71,7 +79,7 @@ the flow's two-corner session, which gives the divided clocks the slow corner's 
 the fast one (runs/r15); its last row is signoff's, like r13's. From r16 on, WNS and hold
 come from OpenROAD sessions of one corner each, the slow one for setup and both for hold (the
 worst, before the hold repair at the tree stage and after it at global route); r16's hold
-figures are before repair. The routed rows of r20, r23, r25 and r28 are signoff's own timing, worst of
+figures are before repair. The routed rows of r20, r23, r25, r28 and r34 are signoff's own timing, worst of
 modes and corners (TNS shown as -0.00 for a single endpoint of 1 to 2 ps), and their DRC is
 signoff's routing and deck count. r24's row is its ECO sessions' own timing (one mode and
 corner a session, read as sign-off reads them): setup after its setup session, hold (shift,
@@ -127,6 +135,13 @@ Records:
   in r29-tree-span.patch, not adopted); leaf slew met at the tree stage, but the regrouping
   split neighbouring merge registers over root branches 100 ps apart, and setup read -114 ps
   at global routing, where it was stopped
+* r31-trunk-width.rst: r31 to r35; the tree's trunk nets at twice and five times the
+  layer's width, ICGx5 gate copies, and test_mode buffered with the select inverters by
+  their muxes; twice the width breaks M5's rectangle-only rule in detailed routing (r33,
+  stopped); five times routes, but the kit's extraction gives a wide wire the layer's
+  resistance per um, so r34's clock came out as r28's, while global routing's estimate,
+  which scales with the width, had misled the repairs (hold -19.3 ps, setup -23.4 ps); the
+  test_mode fix met the slew limit on its net when routed
 * r30-level2-trim.rst: every level-2 buffer of the core tree trimmed to the latest (the
   change in r30-level2-trim.patch, not adopted); routed, clk_core skew met 80 ps (62.0 ps at
   SS, 52.4 at FF) and sign-off's clocks check passed, insertion grew to 394.1 ps, and three

@@ -176,3 +176,64 @@ pins over Liberty's slew limit, SS            0          0
 overflow                                      0          0
 wire length (m)                               1.482      1.490
 ============================================  =========  =========
+
+r34 routed
+----------
+
+Detailed routing took 43 minutes at 14 threads (23.6 GB at its peak) and ended with three
+violations, all of M5's rectangle-only rule on the net ``clk_core`` at the clk_core pin
+(around (186.72, 0.08) um): the port's own net is a trunk net of the rule, and its 0.12 um
+wire meets the pin's 0.024 um shape. The passes fell from 65,879 violations to 4 in pass 9 and to 3
+by the end; the rectangle-only ones on M5 went 757, 294, 220, 9, 3 in passes 0 to 4.
+
+The routed clock is r28's, not the estimate's. The latest clk_core register on r34's final
+database with its SPEF (SS, func) is ``g_bank[5].u_bank.result_window[20]`` at 374.4 ps
+(r28: 373.3), the spread 106.1 ps (r28: 106.0), and stage by stage the path of the table
+above differs from r28's by under 2 ps: the level-3 wire to ``clktree_2_0`` takes 39.3 ps
+(r28: 38.9). The reason is in the extraction rules (rcx_patterns.rules of the platform),
+which both the flow's final report and sign-off's parasitics check read: each layer has one
+width, 0.024 um on M5 and 0.032 um on M6, with its resistance per um for that width, so a
+wire five times as wide extracts with the same resistance per um. The SPEF of
+``clktree_3_0_net`` gives 4,744 ohm and 31.2 fF in r34 against 4,432 ohm and 30.0 fF in
+r28. Global routing's estimate, on the other hand, scales the resistance with the rule's
+width, which is where most of the 66 ps between r20's and r34's latest register at global
+routing came from.
+
+That difference also undid the timing. The repairs of the global-route stage worked on
+clocks up to 40 ps earlier than the extraction gives, and after the ECO's threshold swaps
+sign-off read (``make signoff FLOW_DIR=build/flow_r34``, build/flow_r34/signoff.log):
+
+* slack: hold at FF -19.3 ps in func (60 endpoints) and in shift (55), mostly scan-in pins
+  of neighbouring flops on different branches of the tree, worst
+  ``g_bank[5].u_bank.wb_upper_q[9]`` to ``g_bank[5].u_bank.result_window[25]/SI``; setup at SS
+  -23.4 ps on 22 endpoints, at clock-gate enables (worst ``u_hash.u_gate_b.u_cell_copy37/ENA``
+  from ``g_bank[6].u_bank.result_valid``).
+* electrical: no pin of test_mode's net is over 320 ps any more, which is the test_mode fix
+  working when routed. Twenty other pins are over at SS: the eight sinks of one SDFHx1's
+  net in bank 5 (``g_bank[5].u_bank.wb_loss_q[12]``, 377.3 ps at ``_097001_/B2``), and the
+  SE pins of bank 6's slot-tag gate copies, now ICGx5 (up to 336.1 ps at SS and 351.3 ps
+  at FF); neither was examined further.
+
+``make acceptance`` on r34 (build/flow_r34/acceptance/): scripts/clock_report.tcl gives
+clk_core insertion 374.4 ps at SS and 269.6 at FF, clk_core skew 94.5 and 84.9 ps (r28:
+373.3, 267.4, 93.2, 81.9), crossing skew clk_half / clk_qtr 52.0 / 24.2 ps at SS and 40.0 /
+41.0 ps at FF; the scan shift passes through all 16 chains and the reset simulation passes
+on the RTL and both netlists.
+
+Decided
+-------
+
+* The trunk width is not adopted: the kit's extraction, and with it sign-off, does not see
+  it, so it buys no insertion, and global routing's estimate, which does, misleads the
+  repairs. ``TRUNK_WIDTH`` stays in the flow at 1, with 5 kept as the next legal width; the
+  port's own net would need to stay on the default rule at that width (the three
+  rectangle-only violations above). Nothing here shows that a wider wire is faster on
+  silicon either.
+* The Makefile's defaults are r20's flow again. The test_mode fix (``TEST_MODE_BUFFER=1``)
+  met the limit on test_mode's net when routed, and the ICGx5 copies' effect on the
+  register clock pins could not be judged apart from the width. r35 (r20's placement,
+  ``GATE_CELL=ICGx5_ASAP7_75t_SL TEST_MODE_BUFFER=1``, the layer's width) was started
+  through global routing to try the two without the width.
+* clk_core insertion and skew stay where r28 left them. What is left is the distance from
+  the pin window and the stage count, not the wire's resistance that the width would have
+  changed.

@@ -16,8 +16,11 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-**Release 1.0 is commit b9ea081.** The commits after it add only run r30's record and the
-lines about it here and in the pending list. **The design is not signed off:** sign-off
+**Release 1.0 is commit b9ea081.** The commits after it add the records of runs r30 to r35,
+three settings of the tree and global-route stages (`TRUNK_WIDTH`, `GATE_CELL`,
+`TEST_MODE_BUFFER`), and the lines about them here and in the pending list. At their
+defaults the hooks do what they did for release 1.0; since the hooks' files changed, `make`
+would redo the tree stage onwards, which has not been run at the defaults since. **The design is not signed off:** sign-off
 gives SIGNOFF OPEN, 25 checks pass and the clocks and electrical checks are open, and the
 clock report misses clk_core insertion and skew (see Open below). Every figure here comes from run **r28**
 ([runs/r28-release.rst](runs/r28-release.rst)) unless a row names another run:
@@ -106,7 +109,11 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   `test_mode`'s net to the clock muxes, which the flow's repair skips because case analysis
   holds `test_mode` in both modes. A buffer at the port (r23), a buffer by the far pins
   before global routing (r24) and the same buffer in an ECO with incremental route (r26) did
-  not close it. The next fix must also place the muxes' select inverters by their mux cells.
+  not close it. The fourth, in r34, also moved the muxes' select inverters to their mux
+  cells (`TEST_MODE_BUFFER=1`): routed, no pin of test_mode's net was over the limit, but
+  r34 failed for its trunk width and is not adopted, so the setting is off by default until
+  a run without the width (r35, started through global routing) is routed and signed off
+  ([runs/r31-trunk-width.rst](runs/r31-trunk-width.rst)).
 * Clock-pin slew at TT, 61.5 ps on six pins of two clock-gate copies in the merge, and port
   skew at SS, 48.4 ps against 47.1 at a scan chain's last flop (sign-off's clocks check).
   Both need cell edits with new wires, and no ECO route on the routed database has finished
@@ -120,8 +127,13 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   of the tree, about 300 um from the clk_core pin window. Three tree structures were routed
   or taken to global routing (r15, r19, r20), and a fourth, with trunk groups bounded in
   span (r29), was stopped at global routing, where it split neighbouring merge registers
-  over root branches of unequal delay. What is left of the insertion needs a floorplan
-  change (the pin window or the macro rows nearer the west banks) or a faster trunk layer.
+  over root branches of unequal delay. In r33 and r34 the trunk nets were made wider on M5
+  and M6: at global routing the latest register came 66 ps earlier, but the kit's
+  extraction rules, which sign-off reads too, give each layer one width and its resistance
+  per um, so r34's routed clock was r28's (374.4 ps) and the repairs, made on the
+  estimate, left hold at -19.3 ps ([runs/r31-trunk-width.rst](runs/r31-trunk-width.rst)).
+  What is left of the insertion needs a floorplan change (the pin window or the macro rows
+  nearer the west banks) or fewer stages.
   r30, after the release, trimmed every level-2 buffer of the tree to the latest: routed,
   the skew met 80 ps (62.0 ps at SS, 52.4 at FF) and both crossings improved, but insertion
   grew to 394.1 ps and three SRAM read paths missed setup by 3.27 ps, so it is not in the
@@ -147,7 +159,7 @@ HOME, `.ci/run` took 20 minutes at six threads (commit ff2acd6).
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, into `build/flow/`; a stage is redone when the content of its inputs changes; `cts` and `grt` end with hold repair in a session of each corner alone; `eco` and `final` work in the flow variant `eco`; `eco` applies threshold swaps, lists each SRAM's clock against its registers, then swaps thresholds for the last setup and hold misses in sessions of one mode and corner each (flow/eco_timing.tcl); with `ECO_EDIT=2` it also adds cells, repairs hold at the fast corner in func and shift, routes the design whole again and swaps thresholds once more (routes clean, closed nothing yet: runs/r20-routed-eco.rst); `ECO_EDIT=1` is the held-nets route of runs/r14 (not converged); `ECO_EDIT=3` adds a few cells (flow/eco_cells.tcl) and routes incrementally (stopped on DRT-1231, runs/r25-timing-eco.rst) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, into `build/flow/`; a stage is redone when the content of its inputs or its settings change; `cts` and `grt` end with hold repair in a session of each corner alone; `TRUNK_WIDTH=5` (trunk nets five times the layer's width), `GATE_CELL=` (the clock-gate copies' cell) and `TEST_MODE_BUFFER=1` (test_mode buffered) change the tree and global-route stages, and are off by default (runs/r31-trunk-width.rst); `eco` and `final` work in the flow variant `eco`; `eco` applies threshold swaps, lists each SRAM's clock against its registers, then swaps thresholds for the last setup and hold misses in sessions of one mode and corner each (flow/eco_timing.tcl); with `ECO_EDIT=2` it also adds cells, repairs hold at the fast corner in func and shift, routes the design whole again and swaps thresholds once more (routes clean, closed nothing yet: runs/r20-routed-eco.rst); `ECO_EDIT=1` is the held-nets route of runs/r14 (not converged); `ECO_EDIT=3` adds a few cells (flow/eco_cells.tcl) and routes incrementally (stopped on DRT-1231, runs/r25-timing-eco.rst) |
 | `make flow` | the whole flow to GDS |
 | `make ci-flow` | placement and the gates above |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
