@@ -145,8 +145,8 @@ HOLD_REPAIR = $$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_repair.tcl
 # and M6's width tables allow no width between (r33 tried 2). r34 set all three and was
 # routed: the extraction rules give a wide wire the layer's resistance per um, so its clock
 # came out as r20's, and global routing's estimate, which does scale with the width, had
-# led its hold repair astray (runs/r31-trunk-width.rst). r35 sets GATE_CELL and
-# TEST_MODE_BUFFER alone.
+# led its hold repair astray, and its ICGx5 copies did not meet the clock-pin slew
+# (runs/r31-trunk-width.rst). r36 sets TEST_MODE_BUFFER alone.
 TRUNK_WIDTH ?= 1
 GATE_CELL ?= ICGx4_ASAP7_75t_SL
 TEST_MODE_BUFFER ?= 0

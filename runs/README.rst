@@ -59,7 +59,7 @@ r33   r20 placement, 2x wide trunk,    global       -4.28      n/a         +5.00
 r33   r33 global route                 detail (st)  n/a        n/a         n/a     0         2,438  stopped, rectangle-only
 r34   r20 placement, 5x wide trunk,    global       -3.33      n/a         +2.06   0         n/a    4,561 hold buffers
       ICGx5, test_mode buffer
-r34   r34 global route                 ECO timing   -23.4      -0.19       -19.3   0         3      signoff: slack fails
+r34   r34 global route                 ECO timing   -23.4      -0.19       -19.3   0         3      signoff FAIL: routing, slack
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -135,7 +135,7 @@ Records:
   in r29-tree-span.patch, not adopted); leaf slew met at the tree stage, but the regrouping
   split neighbouring merge registers over root branches 100 ps apart, and setup read -114 ps
   at global routing, where it was stopped
-* r31-trunk-width.rst: r31 to r35; the tree's trunk nets at twice and five times the
+* r31-trunk-width.rst: r31 to r36; the tree's trunk nets at twice and five times the
   layer's width, ICGx5 gate copies, and test_mode buffered with the select inverters by
   their muxes; twice the width breaks M5's rectangle-only rule in detailed routing (r33,
   stopped); five times routes, but the kit's extraction gives a wide wire the layer's

@@ -214,6 +214,17 @@ sign-off read (``make signoff FLOW_DIR=build/flow_r34``, build/flow_r34/signoff.
   SE pins of bank 6's slot-tag gate copies, now ICGx5 (up to 336.1 ps at SS and 351.3 ps
   at FF); neither was examined further.
 
+* clocks: register clock-pin slew at TT 67.5 ps on 13 pins against 60 (worst
+  ``u_merge.g_path[1].g_entry[1].data_q[193]``; r28 with ICGx4 copies: 61.5 ps on six), and
+  port skew 52.6 ps at SS against 47.1 at ``g_bank[5].u_bank.result_window[19]`` (r28:
+  48.4). The ICGx5 copies did not bring the clock-pin slew down on routed wires.
+* routing: the three rectangle-only violations at the clk_core pin fail sign-off's routing
+  check (``rules/Rect_Only/M5``). drc passed.
+
+The verdict: SIGNOFF FAIL, 24 passed; failed routing and slack, open clocks and electrical.
+The run's ``--record`` had rewritten runs/signoff.csv; that change was not kept, so the file
+still holds r28's figures.
+
 ``make acceptance`` on r34 (build/flow_r34/acceptance/): scripts/clock_report.tcl gives
 clk_core insertion 374.4 ps at SS and 269.6 at FF, clk_core skew 94.5 and 84.9 ps (r28:
 373.3, 267.4, 93.2, 81.9), crossing skew clk_half / clk_qtr 52.0 / 24.2 ps at SS and 40.0 /
@@ -230,10 +241,13 @@ Decided
   rectangle-only violations above). Nothing here shows that a wider wire is faster on
   silicon either.
 * The Makefile's defaults are r20's flow again. The test_mode fix (``TEST_MODE_BUFFER=1``)
-  met the limit on test_mode's net when routed, and the ICGx5 copies' effect on the
-  register clock pins could not be judged apart from the width. r35 (r20's placement,
-  ``GATE_CELL=ICGx5_ASAP7_75t_SL TEST_MODE_BUFFER=1``, the layer's width) was started
-  through global routing to try the two without the width.
+  met the limit on test_mode's net when routed. The ICGx5 copies did not meet the
+  clock-pin slew, and their SE pins in bank 6 went over 320 ps, so ``GATE_CELL`` stays at
+  ICGx4; whether the gate or the new wires made the slew worse was not examined.
+* r35 (r20's placement, ``GATE_CELL=ICGx5_ASAP7_75t_SL TEST_MODE_BUFFER=1``, the layer's
+  width) was started at 17:04 and stopped in its global-route repair once r34's clocks
+  check had read the ICGx5 copies. r36 (r20's placement, ``TEST_MODE_BUFFER=1`` alone) was
+  started at 17:30 in its place, to be routed next.
 * clk_core insertion and skew stay where r28 left them. What is left is the distance from
   the pin window and the stage count, not the wire's resistance that the width would have
   changed.

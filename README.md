@@ -16,7 +16,7 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-**Release 1.0 is commit b9ea081.** The commits after it add the records of runs r30 to r35,
+**Release 1.0 is commit b9ea081.** The commits after it add the records of runs r30 to r36,
 three settings of the tree and global-route stages (`TRUNK_WIDTH`, `GATE_CELL`,
 `TEST_MODE_BUFFER`), and the lines about them here and in the pending list. At their
 defaults the hooks do what they did for release 1.0; since the hooks' files changed, `make`
@@ -112,7 +112,7 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   not close it. The fourth, in r34, also moved the muxes' select inverters to their mux
   cells (`TEST_MODE_BUFFER=1`): routed, no pin of test_mode's net was over the limit, but
   r34 failed for its trunk width and is not adopted, so the setting is off by default until
-  a run without the width (r35, started through global routing) is routed and signed off
+  a run without the width (r36, started through global routing) is routed and signed off
   ([runs/r31-trunk-width.rst](runs/r31-trunk-width.rst)).
 * Clock-pin slew at TT, 61.5 ps on six pins of two clock-gate copies in the merge, and port
   skew at SS, 48.4 ps against 47.1 at a scan chain's last flop (sign-off's clocks check).
@@ -121,7 +121,8 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   whatever the edits). Clock-gate groups of 18 registers met the leaf slew at the tree stage
   in r29, but that run's trunk change failed at global routing
   ([runs/r29-tree-span.rst](runs/r29-tree-span.rst)). r30 (below) passes this whole check
-  when routed (port skew 34.4 ps, clock-pin slew 57.1 ps at TT), but not slack.
+  when routed (port skew 34.4 ps, clock-pin slew 57.1 ps at TT), but not slack. r34's ICGx5
+  gate copies read 67.5 ps at TT on 13 pins when routed.
 * clk_core insertion at SS (373.3 ps against 350) and clk_core skew (93.2 ps at SS, 81.9 at
   FF, against 80), from the project's clock report: the west banks hang on the latest branch
   of the tree, about 300 um from the clk_core pin window. Three tree structures were routed
