@@ -247,7 +247,9 @@ Decided
 * r35 (r20's placement, ``GATE_CELL=ICGx5_ASAP7_75t_SL TEST_MODE_BUFFER=1``, the layer's
   width) was started at 17:04 and stopped in its global-route repair once r34's clocks
   check had read the ICGx5 copies. r36 (r20's placement, ``TEST_MODE_BUFFER=1`` alone) was
-  started at 17:30 in its place, to be routed next.
+  started at 17:30 in its place, to be routed next. Its tree-stage database is
+  byte-identical to r20's (``cmp``), so the hooks as changed here build r20's tree at the
+  defaults.
 * clk_core insertion and skew stay where r28 left them. What is left is the distance from
   the pin window and the stage count, not the wire's resistance that the width would have
   changed.

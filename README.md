@@ -19,8 +19,10 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 **Release 1.0 is commit b9ea081.** The commits after it add the records of runs r30 to r36,
 three settings of the tree and global-route stages (`TRUNK_WIDTH`, `GATE_CELL`,
 `TEST_MODE_BUFFER`), and the lines about them here and in the pending list. At their
-defaults the hooks do what they did for release 1.0; since the hooks' files changed, `make`
-would redo the tree stage onwards, which has not been run at the defaults since. **The design is not signed off:** sign-off
+defaults the hooks do what they did for release 1.0: r36's tree-stage database, built by
+the changed hooks from r20's placement with `TRUNK_WIDTH` and `GATE_CELL` at their defaults,
+is byte-identical to r20's. `make` would redo the tree stage onwards, since the hooks'
+files changed. **The design is not signed off:** sign-off
 gives SIGNOFF OPEN, 25 checks pass and the clocks and electrical checks are open, and the
 clock report misses clk_core insertion and skew (see Open below). Every figure here comes from run **r28**
 ([runs/r28-release.rst](runs/r28-release.rst)) unless a row names another run:
@@ -156,7 +158,7 @@ the flow through placement, the flow's constraint gate (no unconstrained endpoin
 constraint that matches nothing, legal macros, every supply pin connected), the own
 floorplan and scan check, `signoff run --early` on the placed database, and `size`,
 `structure` and `crossings` on it. From an empty build, in a clean clone with an empty
-HOME, `.ci/run` took 20 minutes at six threads (commit ff2acd6).
+HOME, `.ci/run` took 22 minutes at six threads (commit 8d4f1dd).
 
 | Target | Does |
 |---|---|
