@@ -60,6 +60,7 @@ r33   r33 global route                 detail (st)  n/a        n/a         n/a  
 r34   r20 placement, 5x wide trunk,    global       -3.33      n/a         +2.06   0         n/a    4,561 hold buffers
       ICGx5, test_mode buffer
 r34   r34 global route                 ECO timing   -23.4      -0.19       -19.3   0         3      signoff FAIL: routing, slack
+r36   r20 placement, test_mode buffer  global       -0.58      n/a         +0.82   0         n/a    9,682 hold buffers
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable

@@ -253,3 +253,14 @@ Decided
 * clk_core insertion and skew stay where r28 left them. What is left is the distance from
   the pin window and the stage count, not the wire's resistance that the width would have
   changed.
+
+r36 at global route
+-------------------
+
+``make grt FLOW_DIR=build/flow_r36 NUM_CORES=14 TEST_MODE_BUFFER=1``, 17:30 to 18:34: no
+overflow, 1.486 m of wire; the select inverters moved (clk_qtr's by 142.3 um) and the
+BUFx6f drives seven pins, as in r32. Setup at SS -0.58 ps after the stage. Hold at FF read
+-86.7 ps before the fast-corner session (r20: -27.9, at ``u_export.keep_q[21]/SI`` among
+others), and that session added 5,077 hold buffers (r20: 1,169), 9,682 in all, for +0.82 ps.
+Why test_mode's buffer should move hold at FF that much was not examined; it must be
+understood before r36 is routed. The database stays in build/flow_r36.
