@@ -141,6 +141,9 @@ HOLD_REPAIR = $$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_repair.tcl
 # GATE_CELL    master of every clock-gate copy (flow/pre_cts.tcl)
 # TEST_MODE_BUFFER=1  select inverters by their muxes and a buffer by test_mode's far pins
 #              before global routing (flow/pre_global_route.tcl)
+# TREE_TRIM=1  level-2 buffers of the core tree trimmed to the latest, each SRAM macro by its
+#              own paths (flow/post_cts.tcl)
+# GRT_SETUP_MARGIN  setup margin in ps of the repair after global routing (flow/config.mk)
 # The defaults give r20's flow, that of release 1.0 (r28). TRUNK_WIDTH is 1 or 5, since M5's
 # and M6's width tables allow no width between (r33 tried 2). r34 set all three and was
 # routed: the extraction rules give a wide wire the layer's resistance per um, so its clock
@@ -150,19 +153,23 @@ HOLD_REPAIR = $$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_repair.tcl
 TRUNK_WIDTH ?= 1
 GATE_CELL ?= ICGx4_ASAP7_75t_SL
 TEST_MODE_BUFFER ?= 0
+TREE_TRIM ?= 0
+GRT_SETUP_MARGIN ?= 0
 export MERGER_TRUNK_WIDTH := $(TRUNK_WIDTH)
 export MERGER_GATE_CELL := $(GATE_CELL)
 export MERGER_TEST_MODE_BUFFER := $(TEST_MODE_BUFFER)
+export MERGER_TREE_TRIM := $(TREE_TRIM)
 $(eval $(call stage,cts,$(CTS_INPUTS),place,$(RESULTS)/4_cts.odb,\
   $$(ORFS) do-cts && \
   MERGER_HOLD_STAGE=cts $(HOLD_REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=4_2_hold_slow && \
   MERGER_HOLD_STAGE=cts $(HOLD_REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=4_3_hold_fast,\
-  --setting 'TRUNK_WIDTH=$(TRUNK_WIDTH)' --setting 'GATE_CELL=$(GATE_CELL)'))
+  --setting 'TRUNK_WIDTH=$(TRUNK_WIDTH)' --setting 'GATE_CELL=$(GATE_CELL)' \
+  --setting 'TREE_TRIM=$(TREE_TRIM)'))
 $(eval $(call stage,grt,$(GRT_INPUTS),cts,$(RESULTS)/5_1_grt.odb,\
-  $$(ORFS) do-5_1_grt && \
+  MERGER_SETUP_MARGIN=$(GRT_SETUP_MARGIN) $$(ORFS) do-5_1_grt && \
   MERGER_HOLD_STAGE=grt $(HOLD_REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=5_1_hold_slow && \
   MERGER_HOLD_STAGE=grt $(HOLD_REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=5_1_hold_fast,\
-  --setting 'TEST_MODE_BUFFER=$(TEST_MODE_BUFFER)'))
+  --setting 'TEST_MODE_BUFFER=$(TEST_MODE_BUFFER)' --setting 'GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN)'))
 $(eval $(call stage,route,$(ROUTE_INPUTS),grt,$(RESULTS)/5_route.odb,\
   $$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,eco,$(ECO_INPUTS),route,$(ECO_RESULTS)/6_1_fill.odb,\

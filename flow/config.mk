@@ -73,7 +73,10 @@ export HOLD_SLACK_MARGIN = 5
 # Slew repair aims 20% under Liberty's limit: after detailed routing, 365 pins of r12 read
 # up to 412 ps at SS against the 320 ps that repair had met with estimated wires (runs/r13).
 export SLEW_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# Setup margin of the repairs, 0 unless the global-route stage is given one (GRT_SETUP_MARGIN
+# in the Makefile, as MERGER_SETUP_MARGIN): routed extraction read the worst paths 10 to
+# 13 ps below global routing's estimate in r28 and r30 (runs/r30-level2-trim.rst).
+export SETUP_SLACK_MARGIN = $(or $(MERGER_SETUP_MARGIN),0)
 export POST_CTS_TCL = $(MERGER_ROOT)/flow/post_cts.tcl
 export MERGER_SDC = $(SDC_FILE)
 

@@ -267,6 +267,335 @@ proc report_arrivals {title arrivals} {
 # fast corner too (an LVT trim matched at SS left the divided clocks 80 ps late at FF).
 read_constraints
 
+# level-2 trim
+# With TREE_TRIM=1 (MERGER_TREE_TRIM) every level-2 buffer of the core tree gets buffers in
+# front of it until its latest register comes within half a buffer of the latest in the
+# tree. The root branches have as many repeaters as the longest needs but not its delay, and
+# the level-3 wires to the west banks are the longest, so r28's routed tree clocked the west
+# banks about 90 ps after the merge, which is its skew. r30 trimmed so (runs/r30-level2-trim.rst)
+# and met the skew, but bank 7's state macro hangs under a level-2 buffer of the merge that
+# took three buffers while the registers that capture its read data took one, and three of
+# its read paths missed setup by 3.27 ps. So each SRAM macro gets its own count, from none
+# to its level-2 buffer's: midway between the smallest count above the registers that
+# capture its read data and the largest above those that launch into its inputs (rounded
+# down, for the read paths, which missed in r30), so that no
+# path through the macro moves by more than half that difference against r20's tree. A read
+# path loses a buffer's delay for each count that its capture register has fewer than the
+# macro, a write path for each that its launch register has more. Two first forms ran the
+# cts stage only: counts chosen by endpoint slacks at this stage, before any setup repair,
+# read -200 to -400 ps on every bank's macro, set by the unrepaired logic and not by the
+# clock; and the read registers' mean count gave bank 7's state macro r30's count again,
+# since most of its 116 read registers sit under level-2 buffers of three while the result
+# registers that missed in r30 sit under buffers of one. The other cells under the macro's
+# level-2 buffer keep the full count through shared chains beside the macro's path.
+proc tree_output {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+proc tree_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return [$inst findITerm clk]
+  }
+  return [$inst findITerm A]
+}
+
+proc tree_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# The level-2 buffer above a clock pin (odb iterm), or "" if there is none.
+proc level2_above {iterm} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set inst [tree_driver $iterm]
+    if {$inst eq ""} {
+      return ""
+    }
+    if {[regexp {^clktree_2_[0-9]+$} [$inst getName]]} {
+      return [$inst getName]
+    }
+    set iterm [tree_input $inst]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc level2_latest {buffer arrivals} {
+  set latest 0.0
+  set front [list [[tree_output $buffer] getNet]]
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set name [string map {\\ ""} [$inst getName]]
+        if {[dict exists $arrivals $name]} {
+          set latest [expr {max($latest, [dict get $arrivals $name])}]
+          continue
+        }
+        set output [tree_output $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $latest
+}
+
+proc core_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [register_pins clk_core] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      dict set arrivals [get_full_name [get_cells -of_objects $pin]] $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc sta_pin {iterm} {
+  set pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[llength $pins] != 1} {
+    utl::error FLW 544 "no single timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pins
+}
+
+# count buffers in a chain that drives the given odb iterms, placed at the given cell
+proc trim_chain {iterms count at} {
+  if {$count <= 0 || ![llength $iterms]} {
+    return
+  }
+  lassign [$at getLocation] x y
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [sta_pin $iterm]
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clktree_trim_$::level2_trims
+    incr ::level2_trims
+  }
+}
+
+# Below a net whose loads already have `have` trim buffers above them: loads with no SRAM
+# macro under them share a chain up to the level-2 buffer's count; a load with macros under
+# it gets as many as its earliest macro wants and is followed down.
+proc trim_below {net have full wants at} {
+  set plain {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $wants $name]} {
+      # the macro itself
+      trim_chain [list $iterm] [expr {[dict get $wants $name] - $have}] $at
+      continue
+    }
+    set under {}
+    dict for {macro want} $wants {
+      if {[dict exists $::macro_path $macro] && $name in [dict get $::macro_path $macro]} {
+        lappend under $want
+      }
+    }
+    if {![llength $under]} {
+      lappend plain $iterm
+      continue
+    }
+    set own [expr {[tcl::mathfunc::min {*}$under] - $have}]
+    trim_chain [list $iterm] $own $at
+    trim_below [[tree_output $inst] getNet] [expr {$have + $own}] $full $wants $inst
+  }
+  trim_chain $plain [expr {$full - $have}] $at
+}
+
+# The level-2 buffers above the registers that capture the macro's read data, and above
+# those that launch into its inputs, one per register.
+proc register_level2 {pin} {
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+    return ""
+  }
+  foreach clock [get_pins -of_objects $cell] {
+    if {[get_property $clock lib_pin_name] eq "CLK"} {
+      return [level2_above [sta::sta_to_db_pin $clock]]
+    }
+  }
+  return ""
+}
+
+proc macro_paths {macro} {
+  set cell [get_cells $macro]
+  set read {}
+  foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] \
+                 -endpoints_only -flat] {
+    set above [register_level2 $pin]
+    if {$above ne ""} {
+      dict set read [get_full_name [get_cells -of_objects $pin]] $above
+    }
+  }
+  set write {}
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    set above [register_level2 $pin]
+    if {$above ne ""} {
+      dict set write [get_full_name [get_cells -of_objects $pin]] $above
+    }
+  }
+  return [list [dict values $read] [dict values $write]]
+}
+
+if {[info exists ::env(MERGER_TREE_TRIM)] && $::env(MERGER_TREE_TRIM)} {
+  set ::level2_trims 0
+  set level2 {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clktree_2_[0-9]+$} [$inst getName]]} {
+      lappend level2 $inst
+    }
+  }
+  if {![llength $level2]} {
+    utl::error FLW 545 "level-2 trim: the core tree has no level-2 buffer"
+  }
+
+  # each macro's path from its level-2 buffer, and its read and write paths, before the trim
+  set ::macro_path [dict create]
+  set macro_level2 [dict create]
+  set macro_timing [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set path {}
+    set iterm [$inst findITerm clk]
+    set top ""
+    for {set depth 0} {$depth < 12} {incr depth} {
+      set driver [tree_driver $iterm]
+      if {$driver eq ""} {
+        break
+      }
+      if {[regexp {^clktree_2_[0-9]+$} [$driver getName]]} {
+        set top [$driver getName]
+        break
+      }
+      lappend path [$driver getName]
+      set iterm [tree_input $driver]
+    }
+    if {$top eq ""} {
+      utl::error FLW 545 "level-2 trim: SRAM $name has no level-2 buffer above its clock"
+    }
+    dict set ::macro_path $name $path
+    dict set macro_level2 $name $top
+    dict set macro_timing $name [macro_paths $name]
+  }
+
+  set arrivals [core_arrivals]
+  set latest [dict create]
+  foreach buffer $level2 {
+    dict set latest [$buffer getName] [level2_latest $buffer $arrivals]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  set spread [expr {$target - [tcl::mathfunc::min {*}[dict values $latest]]}]
+
+  # One buffer on the earliest level-2 buffer without a macro measures the step.
+  set plain [dict create]
+  dict for {name value} $latest {
+    if {$name ni [dict values $macro_level2]} {
+      dict set plain $name $value
+    }
+  }
+  set earliest [lindex [lsort -real -stride 2 -index 1 $plain] 0]
+  set buffer [$block findInst $earliest]
+  trim_chain [list [tree_input $buffer]] 1 $buffer
+  estimate_parasitics -placement
+  set step [expr {max(10.0, [level2_latest $buffer [core_arrivals]] - [dict get $latest $earliest])}]
+  set count [dict create]
+  foreach buffer $level2 {
+    set name [$buffer getName]
+    dict set count $name [expr {max(0, min(8, int(round(($target - [dict get $latest $name]) / $step))))}]
+  }
+  dict set count $earliest [expr {max(1, [dict get $count $earliest])}]
+
+  # each macro's count
+  proc mean_count {count names} {
+    if {![llength $names]} {
+      return 0.0
+    }
+    set sum 0.0
+    foreach name $names {
+      set sum [expr {$sum + [dict get $count $name]}]
+    }
+    return [expr {$sum / [llength $names]}]
+  }
+  set wants [dict create]
+  dict for {macro top} $macro_level2 {
+    lassign [dict get $macro_timing $macro] read write
+    if {![llength $read]} {
+      utl::error FLW 545 "level-2 trim: SRAM $macro has no core register on its read paths"
+    }
+    set full [dict get $count $top]
+    set read_min [tcl::mathfunc::min {*}[lmap name $read {dict get $count $name}]]
+    set write_max [expr {[llength $write] ? [tcl::mathfunc::max {*}[lmap name $write {dict get $count $name}]] : $read_min}]
+    set want [expr {max(0, min($full, int(floor(($read_min + $write_max) / 2.0))))}]
+    dict set wants $macro $want
+    utl::info FLW 546 [format "level-2 trim: SRAM %s under %s takes %d of its %d buffers (%d read registers, counts %d to %d, mean %.2f; %d write registers, counts %d to %d, mean %.2f)" \
+      $macro $top $want $full [llength $read] $read_min \
+      [tcl::mathfunc::max {*}[lmap name $read {dict get $count $name}]] [mean_count $count $read] \
+      [llength $write] [expr {[llength $write] ? [tcl::mathfunc::min {*}[lmap name $write {dict get $count $name}]] : 0}] \
+      $write_max [mean_count $count $write]]
+  }
+
+  # the chains
+  foreach buffer $level2 {
+    set name [$buffer getName]
+    set full [dict get $count $name]
+    set have [expr {$name eq $earliest}]
+    set mine [dict filter $wants script {macro want} {expr {[dict get $macro_level2 $macro] eq $name}}]
+    if {![dict size $mine]} {
+      trim_chain [list [tree_input $buffer]] [expr {$full - $have}] $buffer
+      continue
+    }
+    set first [tcl::mathfunc::min {*}[dict values $mine]]
+    trim_chain [list [tree_input $buffer]] [expr {$first - $have}] $buffer
+    trim_below [[tree_output $buffer] getNet] $first $full $mine $buffer
+  }
+  estimate_parasitics -placement
+  set arrivals [core_arrivals]
+  set after {}
+  foreach buffer $level2 {
+    lappend after [level2_latest $buffer $arrivals]
+  }
+  utl::info FLW 536 [format "level-2 trim: %d buffers of %.1f ps; latest registers of %d level-2 buffers spread %.1f ps before, %.1f ps after" \
+    $::level2_trims $step [llength $level2] $spread \
+    [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # SRAM clocks
 # Each macro's tap buffer sits one cell below the same trunk level as the registers. Moving
 # a late macro's tap up to a higher trunk net, as the first run of r16 did, hung a long wire

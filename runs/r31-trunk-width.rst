@@ -264,3 +264,19 @@ BUFx6f drives seven pins, as in r32. Setup at SS -0.58 ps after the stage. Hold 
 others), and that session added 5,077 hold buffers (r20: 1,169), 9,682 in all, for +0.82 ps.
 Why test_mode's buffer should move hold at FF that much was not examined; it must be
 understood before r36 is routed. The database stays in build/flow_r36.
+
+The cause, read afterwards from the route guides of r20's and r36's global-route databases
+(every net driven by a tree cell, guide boxes summed as width plus height): the tree is the
+same cell for cell, but the global router laid two trunk nets of the merge's root branch
+longer in r36, ``clktree_3_2`` 413.8 um against 330.0 and ``clktree_2_18`` 371.6 against
+311.2, and the clk_core repeater at the pin 83.2 against 123.1; all other tree nets are
+within 20 um but for ``clktree_1_82`` (+55.3) and ``clktree_1_153`` (+21.1). The worst hold
+endpoints of the two sessions are export registers' scan inputs (``u_export.keep_q[102]/SI``
+at SS) and the ring macros' ``wd_in`` pins (at FF); the ring macros hang under
+``clktree_2_18``, and so does ``u_export.hold_q[130]``, whose hold path was read: its clock
+runs through ``clktree_3_2`` and ``clktree_2_18``, the two longer nets, so the capture
+clock of these paths came later. With placement parasitics the clock paths of
+``u_export.hold_q[130]`` in the two databases agree to 0.1 ps. So the hold
+buffers answer a detour of the global router on two clock nets, which the added buffer and
+the moved inverter set off, not the test_mode net itself; nothing in the flow routes the
+clock nets first or holds their routes. r36 is not routed.
