@@ -50,7 +50,7 @@ FLOORPLAN_INPUTS := flow/floorplan.py flow/layout.tcl flow/pins.tcl flow/scan_sw
   flow/fastroute.tcl flow/outline_frozen.json
 PLACE_INPUTS := flow/east_region.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flow/global_connect.tcl
 CTS_INPUTS := flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/hold_repair.tcl constraints/func.sdc
-GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl flow/hold_repair.tcl
+GRT_INPUTS := flow/pre_global_route.tcl flow/global_connect.tcl flow/hold_repair.tcl flow/test_mode_fix.tcl
 ROUTE_INPUTS := flow/global_connect.tcl
 ECO_INPUTS := flow/eco.tcl flow/sram_clock.tcl flow/eco_apply.tcl flow/eco_edit.tcl flow/eco_route.tcl \
   flow/eco_reroute.tcl flow/eco_hold.tcl flow/eco_timing.tcl flow/eco_cells.tcl scripts/spef_drop_nets.py
@@ -139,8 +139,9 @@ HOLD_REPAIR = $$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_repair.tcl
 # Settings of the tree and global-route stages, kept in their stamps:
 # TRUNK_WIDTH  width of the tree's trunk nets on M5 and M6, in the layer's widths (flow/post_cts.tcl)
 # GATE_CELL    master of every clock-gate copy (flow/pre_cts.tcl)
-# TEST_MODE_BUFFER=1  select inverters by their muxes and a buffer by test_mode's far pins
-#              before global routing (flow/pre_global_route.tcl)
+# TEST_MODE_BUFFER=1  select inverters by their muxes and a buffer by test_mode's far pins,
+#              after global routing (flow/test_mode_fix.tcl; before global routing in r34,
+#              r36 and r37, flow/pre_global_route.tcl up to commit 1b0b1a0)
 # TREE_TRIM=1  level-2 buffers of the core tree trimmed to the latest, each SRAM macro by its
 #              own paths (flow/post_cts.tcl)
 # GRT_SETUP_MARGIN  setup margin in ps of the repair after global routing (flow/config.mk)
@@ -167,6 +168,7 @@ $(eval $(call stage,cts,$(CTS_INPUTS),place,$(RESULTS)/4_cts.odb,\
   --setting 'TREE_TRIM=$(TREE_TRIM)'))
 $(eval $(call stage,grt,$(GRT_INPUTS),cts,$(RESULTS)/5_1_grt.odb,\
   MERGER_SETUP_MARGIN=$(GRT_SETUP_MARGIN) $$(ORFS) do-5_1_grt && \
+  $(if $(filter-out 0,$(TEST_MODE_BUFFER)),$$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/test_mode_fix.tcl RUN_LOG_NAME_STEM=5_1_test_mode &&) \
   MERGER_HOLD_STAGE=grt $(HOLD_REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=5_1_hold_slow && \
   MERGER_HOLD_STAGE=grt $(HOLD_REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=5_1_hold_fast,\
   --setting 'TEST_MODE_BUFFER=$(TEST_MODE_BUFFER)' --setting 'GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN)'))
