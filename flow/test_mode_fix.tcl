@@ -96,8 +96,9 @@ proc test_mode_fix {} {
   lassign [$buffer getLocation] bx by
   utl::info FLW 543 [format "test_mode: %s (%s) at (%.1f, %.1f) um drives %d of its pins" [$buffer getName] \
     [[$buffer getMaster] getName] [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] [llength $far]]
+  return [[[$buffer findITerm Y] getNet] getName]
 }
-test_mode_fix
+set far_net [test_mode_fix]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_test_mode.rpt
 estimate_parasitics -global_routing
 
@@ -116,11 +117,11 @@ if {$unguided} {
 }
 check_placement -verbose
 global_connect
-foreach net {test_mode test_mode_far} {
+# Slew on test_mode's pins with the global routes. This session holds both corners, so the
+# figure is the larger of the two; sign-off's electrical check is the judge.
+foreach net [list test_mode $far_net] {
   foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
     utl::info FLW 549 [format "test_mode: %s slew %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
   }
 }
-report_worst_slack -max
-report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
