@@ -61,6 +61,12 @@ r34   r20 placement, 5x wide trunk,    global       -3.33      n/a         +2.06
       ICGx5, test_mode buffer
 r34   r34 global route                 ECO timing   -23.4      -0.19       -19.3   0         3      signoff FAIL: routing, slack
 r36   r20 placement, test_mode buffer  global       -0.58      n/a         +0.82   0         n/a    9,682 hold buffers
+r37   r20 placement, level-2 trim,     tree         -2.9       n/a         -33.0   n/a       n/a    4,919 hold buffers
+      each SRAM's own count
+r37   r37 tree, test_mode buffer       global       -12.76     n/a         +4.7    0         n/a    6,922 hold buffers
+      before global route, margin 10
+r37   r37 global route                 ECO timing   +0.63      0.00        +0.72   0         0      signoff FAIL: clock slew
+r38   r37 tree, margin 10              global       -3.33      n/a         -17.9   0         n/a    6,380 hold buffers
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -80,7 +86,7 @@ the flow's two-corner session, which gives the divided clocks the slow corner's 
 the fast one (runs/r15); its last row is signoff's, like r13's. From r16 on, WNS and hold
 come from OpenROAD sessions of one corner each, the slow one for setup and both for hold (the
 worst, before the hold repair at the tree stage and after it at global route); r16's hold
-figures are before repair. The routed rows of r20, r23, r25, r28 and r34 are signoff's own timing, worst of
+figures are before repair. The routed rows of r20, r23, r25, r28, r34 and r37 are signoff's own timing, worst of
 modes and corners (TNS shown as -0.00 for a single endpoint of 1 to 2 ps), and their DRC is
 signoff's routing and deck count. r24's row is its ECO sessions' own timing (one mode and
 corner a session, read as sign-off reads them): setup after its setup session, hold (shift,
@@ -143,6 +149,12 @@ Records:
   resistance per um, so r34's clock came out as r28's, while global routing's estimate,
   which scales with the width, had misled the repairs (hold -19.3 ps, setup -23.4 ps); the
   test_mode fix met the slew limit on its net when routed
+* r37-sram-trim.rst: r37 and r38; the level-2 trim as a setting (``TREE_TRIM=1``) with
+  each SRAM macro's own count, and 10 ps of setup margin at global route
+  (``GRT_SETUP_MARGIN=10``); r37, with test_mode's buffer before global routing, passed
+  slack and electrical when routed and missed the clock-pin slew at TT (71.4 ps on 15
+  pins); the test_mode edit before global routing grew a trunk net's global route, so it
+  moved after global routing (flow/test_mode_fix.tcl)
 * r30-level2-trim.rst: every level-2 buffer of the core tree trimmed to the latest (the
   change in r30-level2-trim.patch, not adopted); routed, clk_core skew met 80 ps (62.0 ps at
   SS, 52.4 at FF) and sign-off's clocks check passed, insertion grew to 394.1 ps, and three

@@ -16,12 +16,14 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-**Release 1.0 is commit b9ea081.** The commits after it add the records of runs r30 to r36,
-three settings of the tree and global-route stages (`TRUNK_WIDTH`, `GATE_CELL`,
-`TEST_MODE_BUFFER`), and the lines about them here and in the pending list. At their
-defaults the hooks do what they did for release 1.0: r36's tree-stage database, built by
-the changed hooks from r20's placement with `TRUNK_WIDTH` and `GATE_CELL` at their defaults,
-is byte-identical to r20's. `make` would redo the tree stage onwards, since the hooks'
+**Release 1.0 is commit b9ea081.** The commits after it add the records of runs r30 to r39,
+five settings of the tree and global-route stages (`TRUNK_WIDTH`, `GATE_CELL`,
+`TEST_MODE_BUFFER`, `TREE_TRIM`, `GRT_SETUP_MARGIN`), the session that puts test_mode's
+buffer in after global routing (flow/test_mode_fix.tcl), and the lines about them here and
+in the pending list. At their defaults the hooks do what they did for release 1.0: r36's
+tree-stage database, built by the changed hooks from r20's placement with `TRUNK_WIDTH` and
+`GATE_CELL` at their defaults, is byte-identical to r20's; the later settings add code that
+runs only when they are set. `make` would redo the tree stage onwards, since the hooks'
 files changed. **The design is not signed off:** sign-off
 gives SIGNOFF OPEN, 25 checks pass and the clocks and electrical checks are open, and the
 clock report misses clk_core insertion and skew (see Open below). Every figure here comes from run **r28**
@@ -111,11 +113,12 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   `test_mode`'s net to the clock muxes, which the flow's repair skips because case analysis
   holds `test_mode` in both modes. A buffer at the port (r23), a buffer by the far pins
   before global routing (r24) and the same buffer in an ECO with incremental route (r26) did
-  not close it. The fourth, in r34, also moved the muxes' select inverters to their mux
-  cells (`TEST_MODE_BUFFER=1`): routed, no pin of test_mode's net was over the limit, but
-  r34 failed for its trunk width and is not adopted, so the setting is off by default until
-  a run without the width (r36, started through global routing) is routed and signed off
-  ([runs/r31-trunk-width.rst](runs/r31-trunk-width.rst)).
+  not close it. The fourth, in r34 and again in r37, also moves the muxes' select inverters
+  to their mux cells (`TEST_MODE_BUFFER=1`): routed, no pin of the design is over the limit
+  (r37: worst 319.7 ps at SS, on another net). Before global routing the edit grew the global
+  route of the clock trunk net `clktree_3_2` (r36, r37), so it now runs after global
+  routing (flow/test_mode_fix.tcl, r39). It is off by default until a run with it is signed
+  off ([runs/r37-sram-trim.rst](runs/r37-sram-trim.rst)).
 * Clock-pin slew at TT, 61.5 ps on six pins of two clock-gate copies in the merge, and port
   skew at SS, 48.4 ps against 47.1 at a scan chain's last flop (sign-off's clocks check).
   Both need cell edits with new wires, and no ECO route on the routed database has finished
@@ -124,7 +127,8 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   in r29, but that run's trunk change failed at global routing
   ([runs/r29-tree-span.rst](runs/r29-tree-span.rst)). r30 (below) passes this whole check
   when routed (port skew 34.4 ps, clock-pin slew 57.1 ps at TT), but not slack. r34's ICGx5
-  gate copies read 67.5 ps at TT on 13 pins when routed.
+  gate copies read 67.5 ps at TT on 13 pins when routed. r37 met the port skew (36.9 ps) and
+  read 71.4 ps at TT on 15 pins, on a merge leaf that r30 had at 57.1 ps.
 * clk_core insertion at SS (373.3 ps against 350) and clk_core skew (93.2 ps at SS, 81.9 at
   FF, against 80), from the project's clock report: the west banks hang on the latest branch
   of the tree, about 300 um from the clk_core pin window. Three tree structures were routed
@@ -140,8 +144,13 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   r30, after the release, trimmed every level-2 buffer of the tree to the latest: routed,
   the skew met 80 ps (62.0 ps at SS, 52.4 at FF) and both crossings improved, but insertion
   grew to 394.1 ps and three SRAM read paths missed setup by 3.27 ps, so it is not in the
-  release, although sign-off's clocks check passes on it ([runs/r30-level2-trim.rst](runs/r30-level2-trim.rst)). Its next form must keep
-  the macros' early clocks.
+  release, although sign-off's clocks check passes on it ([runs/r30-level2-trim.rst](runs/r30-level2-trim.rst)).
+  `TREE_TRIM=1` is that trim with each SRAM macro's own count (midway between its read and
+  its write registers' counts), and `GRT_SETUP_MARGIN=10` gives the repair after global
+  routing 10 ps of setup margin. With both and test_mode's buffer, r37 passed slack at every
+  mode and corner when routed (setup +0.63 ps at SS), with clk_core insertion 394.6 ps and
+  skew 89.6 ps at SS (68.3 at FF), the skew pair being a register and bank 7's state macro,
+  which the trim clocks early on purpose ([runs/r37-sram-trim.rst](runs/r37-sram-trim.rst)).
 
 ## Building and testing
 
