@@ -179,6 +179,12 @@ Report excerpts of r28 (excerpts/r28/), cut the same way from ``make signoff
 FLOW_DIR=build/flow_r28`` in the clean clone: clock_report.txt, crossing_skew.rst,
 reset_sim_final.txt, own_scripts.txt and worst_paths.txt.
 
+Report excerpts of r37 (excerpts/r37/), from ``make signoff FLOW_DIR=build/flow_r37
+NUM_CORES=14 TREE_TRIM=1 TEST_MODE_BUFFER=1 GRT_SETUP_MARGIN=10`` at commit 1b0b1a0:
+clock_report.txt, own_scripts.txt and signoff_clocks_electrical.txt (every item of
+sign-off's clocks and electrical checks). Picture: img/r37_route.png (r37, routed; the
+flow's final picture, shrunk by scripts/png_shrink.py).
+
 Pictures: img/r28_route.png (r28, routed; the flow's final picture, shrunk by
 scripts/png_shrink.py), img/clock_tree.png (r28's final database: the three clock trees by
 level, drawn by ``make clock-picture``).
