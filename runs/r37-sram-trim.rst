@@ -151,8 +151,15 @@ paths of bank 7's state macro that missed in r30; their own slack was not read. 
 check is open on the register clock-pin slew at TT: 71.4 ps on 15 pins, the worst on
 ``u_merge.g_path[0].g_entry[2].gclk_copy19``, an ICGx4 copy at (171.7, 85.0) um with 23
 registers in an 11 by 15 um box, the same leaf net as in r20 and r30 (r30 routed: 57.1 ps).
-That copy sits beside ``clktree_3_2`` (171.2, 88.8), the net whose global route grew;
-whether its input slew is what changed was not read.
+Read afterwards at SS on the final databases with their SPEF (an own session, not
+committed): the gate copy's input slew is the same in r30 and r37 (25.5 and 25.8 ps), and so
+is its output slew at the pin (62.9 and 65.9 ps), but at ``data_q[205]/CLK`` r37 reads 84.8 ps
+against r30's 64.0: the routed wire of that one 23-register leaf net lost about 19 ps of slew
+in r37 and 1 ps in r30. So the miss is the detailed route of one leaf net on a leaf that had
+no margin to lose: the six pins over in r28 (61.5 ps) and r30's 57.1 ps are on leaves of the
+same size. The fix at the cause is smaller leaves, gate groups of at most 18 registers as in
+r29 (every leaf under 60 ps at SS at the tree stage there), taken without r29's trunk
+regrouping, which is what failed there; not tried yet.
 
 The project's clock report with the final SPEF (``make acceptance``):
 

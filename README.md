@@ -128,7 +128,10 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   ([runs/r29-tree-span.rst](runs/r29-tree-span.rst)). r30 (below) passes this whole check
   when routed (port skew 34.4 ps, clock-pin slew 57.1 ps at TT), but not slack. r34's ICGx5
   gate copies read 67.5 ps at TT on 13 pins when routed. r37 met the port skew (36.9 ps) and
-  read 71.4 ps at TT on 15 pins, on a merge leaf that r30 had at 57.1 ps.
+  read 71.4 ps at TT on 15 pins, on a 23-register merge leaf that r30 had at 57.1 ps: the
+  gate copy's slews were r30's, and the leaf's routed wire lost 19 ps more. Smaller leaves
+  (gate groups of at most 18 registers, without r29's trunk regrouping) are the fix at the
+  cause and are not tried yet.
 * clk_core insertion at SS (373.3 ps against 350) and clk_core skew (93.2 ps at SS, 81.9 at
   FF, against 80), from the project's clock report: the west banks hang on the latest branch
   of the tree, about 300 um from the clk_core pin window. Three tree structures were routed
