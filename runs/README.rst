@@ -67,6 +67,9 @@ r37   r37 tree, test_mode buffer       global       -12.76     n/a         +4.7 
       before global route, margin 10
 r37   r37 global route                 ECO timing   +0.63      0.00        +0.72   0         0      signoff FAIL: clock slew
 r38   r37 tree, margin 10              global       -3.33      n/a         -17.9   0         n/a    6,380 hold buffers
+r39   r38 tree, test_mode buffer       global       -2.45      n/a         -17.9   0         n/a    6,374 hold buffers
+      after global route, margin 10
+r39   r39 global route                 ECO timing   +0.54      0.00        -0.02   0         0      signoff FAIL: 1 output hold
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -86,7 +89,7 @@ the flow's two-corner session, which gives the divided clocks the slow corner's 
 the fast one (runs/r15); its last row is signoff's, like r13's. From r16 on, WNS and hold
 come from OpenROAD sessions of one corner each, the slow one for setup and both for hold (the
 worst, before the hold repair at the tree stage and after it at global route); r16's hold
-figures are before repair. The routed rows of r20, r23, r25, r28, r34 and r37 are signoff's own timing, worst of
+figures are before repair. The routed rows of r20, r23, r25, r28, r34, r37 and r39 are signoff's own timing, worst of
 modes and corners (TNS shown as -0.00 for a single endpoint of 1 to 2 ps), and their DRC is
 signoff's routing and deck count. r24's row is its ECO sessions' own timing (one mode and
 corner a session, read as sign-off reads them): setup after its setup session, hold (shift,
@@ -154,7 +157,9 @@ Records:
   (``GRT_SETUP_MARGIN=10``); r37, with test_mode's buffer before global routing, passed
   slack and electrical when routed and missed the clock-pin slew at TT (71.4 ps on 15
   pins); the test_mode edit before global routing grew a trunk net's global route, so it
-  moved after global routing (flow/test_mode_fix.tcl)
+  moved after global routing (flow/test_mode_fix.tcl); r39, with it there, met the clk_core
+  skew (67.4 ps at SS, 53.6 at FF), the electrical and the clocks check (58.7 ps at TT), and
+  missed slack by 0.024 ps on one output-hold path in shift at FF
 * r30-level2-trim.rst: every level-2 buffer of the core tree trimmed to the latest (the
   change in r30-level2-trim.patch, not adopted); routed, clk_core skew met 80 ps (62.0 ps at
   SS, 52.4 at FF) and sign-off's clocks check passed, insertion grew to 394.1 ps, and three
@@ -184,6 +189,12 @@ NUM_CORES=14 TREE_TRIM=1 TEST_MODE_BUFFER=1 GRT_SETUP_MARGIN=10`` at commit 1b0b
 clock_report.txt, own_scripts.txt and signoff_clocks_electrical.txt (every item of
 sign-off's clocks and electrical checks). Picture: img/r37_route.png (r37, routed; the
 flow's final picture, shrunk by scripts/png_shrink.py).
+
+Report excerpts of r39 (excerpts/r39/), from ``make signoff FLOW_DIR=build/flow_r39
+NUM_CORES=10 TREE_TRIM=1 TEST_MODE_BUFFER=1 GRT_SETUP_MARGIN=10`` at commit 46d00d6 (main's
+3456bef): clock_report.txt and signoff_clocks_electrical_slack.txt (every item of those three
+checks, run with the pending rows of electrical and clocks taken out). Picture:
+img/r39_route.png (r39, routed; the flow's final picture, shrunk by scripts/png_shrink.py).
 
 Pictures: img/r28_route.png (r28, routed; the flow's final picture, shrunk by
 scripts/png_shrink.py), img/clock_tree.png (r28's final database: the three clock trees by

@@ -182,3 +182,76 @@ takes one trim buffer fewer than its level-2 buffer's registers by design. The r
 among themselves were not reported apart. Scan shift passes through all 16 chains, and the
 reset simulation passes on the RTL, the synthesized and the final netlist. ``make views``
 passed.
+
+r39: the test_mode edit after global routing
+--------------------------------------------
+
+Inputs: r38's tree-stage database (the same as r37's), the flow of commit 3cb8804 with
+46d00d6 (flow/test_mode_fix.tcl; main carries them as 4acd3c5 and 3456bef), in a separate
+worktree, ``make grt FLOW_DIR=build/flow_r39 NUM_CORES=7 TREE_TRIM=1 TEST_MODE_BUFFER=1
+GRT_SETUP_MARGIN=10`` and then ``make signoff`` with the same settings and ``NUM_CORES=10``.
+For this run only, the worktree's signoff/pending had the rows merger:electrical and
+merger:clocks taken out, so that sign-off judges those two checks plainly.
+
+Its global-route stage before the test_mode session is r38's: the same repair log to the
+last line (setup -3.33 ps at ``u_clock_reset.u_half_sync.stage_q[0]/D``). The session then
+moved the two select inverters (clk_qtr's by 141.8 um) and put the BUFx6f at (159.1, 101.5)
+um on seven pins, with test_mode's pins at 91 to 113 ps of slew on global-route parasitics.
+The hold sessions: 5 buffers at SS and 1,450 at FF (6,374 in all), and -17.9 ps at FF after
+the legalization and incremental route that follow the fast session, as in r38.
+
+Detailed routing ended clean in 68.7 minutes at 10 threads (23.3 GB at its peak; r37's
+sign-off ran beside it for the first half). The ECO's threshold swaps took setup at SS from
+-46.1 to -3.2 ps, and its timing sessions ended with setup +0.54 ps at SS, hold +0.89 ps in
+func and +0.50 ps in shift at FF (from -10.0 and -5.7 ps).
+
+The project's clock report with the final SPEF:
+
+===============================================  ===================  ===================  ===================
+Figure                                           r28                  r37                  r39
+===============================================  ===================  ===================  ===================
+clk_core insertion, SS / FF                      373.3 / 267.4 ps     394.6 / 275.7 ps     387.8 / 280.4 ps
+clk_core skew, SS / FF                           93.2 / 81.9 ps       89.6 / 68.3 ps       67.4 / 53.6 ps
+clk_half / clk_qtr insertion, SS                 332.8 / 295.2 ps     351.7 / 357.1 ps     359.8 / 358.2 ps
+crossing skew clk_half / clk_qtr, SS             49.3 / 51.4 ps       40.0 / 29.3 ps       29.1 / 30.7 ps
+crossing skew clk_half / clk_qtr, FF             38.2 / 61.8 ps       44.6 / 27.1 ps       34.3 / 51.5 ps
+SLVT share                                       11.7%                11.7%                11.6%
+===============================================  ===================  ===================  ===================
+
+So clk_core skew meets 80 ps at both corners in r39 (its pair at SS is ``u_hash.index_a[0]``
+to bank 3's state macro, at FF the ring macro ``g_ring_data[3]`` to a merge register), and
+insertion is the one figure of the report that misses (387.8 ps at SS, at the ring macro
+``g_ring_data[3]``). Scan shift passes through all 16 chains, and the reset simulation on the
+RTL, the synthesized and the final netlist.
+
+Sign-off:
+
+::
+
+  PASS  electrical   13 of 13 items passed, 624 s
+  FAIL  slack        41 of 42 items passed, 642 s
+        fail output_hold/shift/FF: -2.4e-05 ns (at least 0), u_export.export_data[242]$_DFFE_PP_/QN
+        to export_data[242]; 1 of 533 endpoints miss, by 2.4e-05 ns in all
+  PASS  clocks       16 of 16 items passed, 1638 s
+  SIGNOFF FAIL merger (not signed off): 26 passed; failed: slack; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults, record
+
+(lock is not applicable here because the worktree sits where the lock's folder is not
+found; in the main checkout it passes.) The clocks check passes every item: register
+clock-pin slew 58.7 ps at TT (``u_merge.g_path[2].g_entry[1].data_q[377]``, 0 of 19,990 pins
+over), port skew 31.1 ps at SS against 47.1. The electrical check passes with no pending row.
+Setup is +0.54 ps at SS and hold +0.89 ps in func at FF. Slack misses by 0.024 ps on one
+output-hold path in shift at FF, ``export_data[242]``, which the ECO's own shift session had
+read at +0.50 ps or better; where the two readings part was not examined.
+
+Decided
+-------
+
+* r39 is one item short of SIGNOFF PASS: 0.024 ps of output hold at one port in shift at FF.
+  Its settings do not become the defaults yet, and the pending rows still describe release
+  1.0's flow. Next: an output-hold margin for the ECO's shift session (or the swap it would
+  make on that path), run as the ECO stage on r39's routed database, then sign-off with the
+  electrical and clocks rows taken out; then the same from a clean clone with the settings as
+  defaults.
+* clk_core insertion stays open: the trim can only delay the early branches, so the latest
+  register, and with it the insertion, does not come earlier (387.8 ps at SS).

@@ -117,8 +117,9 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   to their mux cells (`TEST_MODE_BUFFER=1`): routed, no pin of the design is over the limit
   (r37: worst 319.7 ps at SS, on another net). Before global routing the edit grew the global
   route of the clock trunk net `clktree_3_2` (r36, r37), so it now runs after global
-  routing (flow/test_mode_fix.tcl, r39). It is off by default until a run with it is signed
-  off ([runs/r37-sram-trim.rst](runs/r37-sram-trim.rst)).
+  routing (flow/test_mode_fix.tcl). r39 ran it there and passed the electrical check with
+  no pending row. It is off by default until a run with it is signed off
+  ([runs/r37-sram-trim.rst](runs/r37-sram-trim.rst)).
 * Clock-pin slew at TT, 61.5 ps on six pins of two clock-gate copies in the merge, and port
   skew at SS, 48.4 ps against 47.1 at a scan chain's last flop (sign-off's clocks check).
   Both need cell edits with new wires, and no ECO route on the routed database has finished
@@ -154,6 +155,13 @@ Open (see `signoff/pending`, each row with its figure, cause and the fixes tried
   mode and corner when routed (setup +0.63 ps at SS), with clk_core insertion 394.6 ps and
   skew 89.6 ps at SS (68.3 at FF), the skew pair being a register and bank 7's state macro,
   which the trim clocks early on purpose ([runs/r37-sram-trim.rst](runs/r37-sram-trim.rst)).
+  r39 is r37 with test_mode's buffer put in after global routing: routed, clk_core skew
+  meets 80 ps (67.4 ps at SS, 53.6 at FF) and insertion is 387.8 ps at SS, so its clock
+  report misses insertion alone; sign-off passes electrical and clocks (clock-pin slew
+  58.7 ps at TT, port skew 31.1 ps) with their pending rows taken out, and gives SIGNOFF FAIL
+  on slack alone: 0.024 ps on one output-hold path in shift at FF (`export_data[242]`),
+  which the ECO's own session read at +0.50 ps or better. r39 was built from r20's placement with the settings on the
+  command line, not from a clean clone, and the Makefile's defaults stay release 1.0's.
 
 ## Building and testing
 
