@@ -178,7 +178,7 @@ the flow through placement, the flow's constraint gate (no unconstrained endpoin
 constraint that matches nothing, legal macros, every supply pin connected), the own
 floorplan and scan check, `signoff run --early` on the placed database, and `size`,
 `structure` and `crossings` on it. From an empty build, in a clean clone with an empty
-HOME, `.ci/run` took 22 minutes at six threads (commit 8d4f1dd).
+HOME, `.ci/run` took 24 minutes at six threads (commit 74700f5, beside a routing run).
 
 | Target | Does |
 |---|---|
