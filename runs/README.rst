@@ -191,8 +191,8 @@ sign-off's clocks and electrical checks). Picture: img/r37_route.png (r37, route
 flow's final picture, shrunk by scripts/png_shrink.py).
 
 Report excerpts of r39 (excerpts/r39/), from ``make signoff FLOW_DIR=build/flow_r39
-NUM_CORES=10 TREE_TRIM=1 TEST_MODE_BUFFER=1 GRT_SETUP_MARGIN=10`` at commit 46d00d6 (main's
-3456bef): clock_report.txt and signoff_clocks_electrical_slack.txt (every item of those three
+NUM_CORES=10 TREE_TRIM=1 TEST_MODE_BUFFER=1 GRT_SETUP_MARGIN=10`` at commit 3456bef (its flow files
+run from a separate worktree): clock_report.txt and signoff_clocks_electrical_slack.txt (every item of those three
 checks, run with the pending rows of electrical and clocks taken out). Picture:
 img/r39_route.png (r39, routed; the flow's final picture, shrunk by scripts/png_shrink.py).
 

@@ -114,7 +114,7 @@ was also r28's worst setup path (+0.57 ps).
 Decided: r37 is routed (``make signoff FLOW_DIR=build/flow_r37 NUM_CORES=14 TREE_TRIM=1
 TEST_MODE_BUFFER=1 GRT_SETUP_MARGIN=10`` from 21:21), since it alone carries the test_mode
 fix that sign-off's electrical check needs. The edit moves to a session after global
-routing (flow/test_mode_fix.tcl, commit 3cb8804), which routes only the changed nets
+routing (flow/test_mode_fix.tcl, commit 4acd3c5), which routes only the changed nets
 incrementally; run on a copy of r38's global-route database it left every tree net's guides
 as they were and read the test_mode pins at 91 to 113 ps (the buffer's input 175 ps).
 r39 is r38's tree stage with that session (below).
@@ -186,9 +186,9 @@ passed.
 r39: the test_mode edit after global routing
 --------------------------------------------
 
-Inputs: r38's tree-stage database (the same as r37's), the flow of commit 3cb8804 with
-46d00d6 (flow/test_mode_fix.tcl; main carries them as 4acd3c5 and 3456bef), in a separate
-worktree, ``make grt FLOW_DIR=build/flow_r39 NUM_CORES=7 TREE_TRIM=1 TEST_MODE_BUFFER=1
+Inputs: r38's tree-stage database (the same as r37's), the flow of commit 3456bef
+(flow/test_mode_fix.tcl; its files were run from a separate worktree of the same content,
+while r37 was still using the main checkout), ``make grt FLOW_DIR=build/flow_r39 NUM_CORES=7 TREE_TRIM=1 TEST_MODE_BUFFER=1
 GRT_SETUP_MARGIN=10`` and then ``make signoff`` with the same settings and ``NUM_CORES=10``.
 For this run only, the worktree's signoff/pending had the rows merger:electrical and
 merger:clocks taken out, so that sign-off judges those two checks plainly.
