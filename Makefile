@@ -108,16 +108,27 @@ else
 ECO_BASE := 5_5_eco_swapped
 ECO_FIRST =
 endif
+# ECO_HOLD_ROUNDS: rounds of the two hold sessions; each later round reads the SDC again on
+# the design with every earlier swap, since the output ports' reference register can change
+# with the swaps (flow/eco_timing.tcl; r39 missed output hold by 0.024 ps with one round)
+ECO_HOLD_ROUNDS ?= 3
 ECO_TIMING = FLOW_HOME=$(FLOW_HOME) MERGER_ECO_DIR=$(ROOT)/$(ECO_RESULTS) MERGER_ECO_BASE=$(ECO_BASE) \
-  openroad -exit -no_splash -threads $(ECO_THREADS) $(ROOT)/flow/eco_timing.tcl
-ECO_CELLS = $(ECO_FIRST) rm -f $(ECO_RESULTS)/5_6_eco_*.txt && mkdir -p $(ECO_LOGS) && \
+  MERGER_ECO_ROUNDS=$(ECO_HOLD_ROUNDS) openroad -exit -no_splash -threads $(ECO_THREADS) $(ROOT)/flow/eco_timing.tcl
+ECO_LATER_ROUNDS := $(if $(filter-out 1,$(ECO_HOLD_ROUNDS)),$(shell seq 2 $(ECO_HOLD_ROUNDS)))
+ECO_CELLS = $(ECO_FIRST) rm -f $(ECO_RESULTS)/5_6_eco_*.txt $(ECO_LOGS)/5_6_eco_*.log && mkdir -p $(ECO_LOGS) && \
   MERGER_ECO_STEP=setup MERGER_ECO_MODE=func MERGER_ECO_CORNER=SS $(ECO_TIMING) > $(ECO_LOGS)/5_6_eco_setup_func.log 2>&1 && \
   MERGER_ECO_STEP=hold MERGER_ECO_MODE=func MERGER_ECO_CORNER=FF $(ECO_TIMING) > $(ECO_LOGS)/5_6_eco_hold_func.log 2>&1 && \
   MERGER_ECO_STEP=hold MERGER_ECO_MODE=shift MERGER_ECO_CORNER=FF $(ECO_TIMING) > $(ECO_LOGS)/5_6_eco_hold_shift.log 2>&1 && \
+  $(foreach r,$(ECO_LATER_ROUNDS),$(foreach m,func shift,MERGER_ECO_STEP=hold MERGER_ECO_ROUND=$(r) MERGER_ECO_MODE=$(m) \
+    MERGER_ECO_CORNER=FF $(ECO_TIMING) > $(ECO_LOGS)/5_6_eco_hold_$(m)_$(r).log 2>&1 && )) \
   MERGER_ECO_STEP=check MERGER_ECO_MODE=func MERGER_ECO_CORNER=SS $(ECO_TIMING) > $(ECO_LOGS)/5_6_eco_check_func.log 2>&1 && \
+  MERGER_ECO_STEP=check MERGER_ECO_MODE=func MERGER_ECO_CORNER=FF $(ECO_TIMING) > $(ECO_LOGS)/5_6_eco_check_func_ff.log 2>&1 && \
+  MERGER_ECO_STEP=check MERGER_ECO_MODE=shift MERGER_ECO_CORNER=FF $(ECO_TIMING) > $(ECO_LOGS)/5_6_eco_check_shift_ff.log 2>&1 && \
   grep -h "^==\|FLW-05" $(ECO_LOGS)/5_6_eco_*_*.log && \
   cat $(ECO_RESULTS)/5_6_eco_setup_func.txt $(ECO_RESULTS)/5_6_eco_hold_func.txt \
-    $(ECO_RESULTS)/5_6_eco_hold_shift.txt > $(ECO_RESULTS)/5_6_eco_timing_swaps.txt && \
+    $(ECO_RESULTS)/5_6_eco_hold_shift.txt \
+    $(foreach r,$(ECO_LATER_ROUNDS),$(ECO_RESULTS)/5_6_eco_hold_func_$(r).txt $(ECO_RESULTS)/5_6_eco_hold_shift_$(r).txt) \
+    > $(ECO_RESULTS)/5_6_eco_timing_swaps.txt && \
   MERGER_ECO_PASS=timing MERGER_ECO_BASE=$(ECO_BASE) $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl \
     RUN_LOG_NAME_STEM=5_7_eco_apply && \
   cp $(ECO_RESULTS)/5_7_eco_swapped.odb $(ECO_RESULTS)/6_1_fill.odb && \
@@ -145,7 +156,9 @@ HOLD_REPAIR = $$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_repair.tcl
 # TREE_TRIM=1  level-2 buffers of the core tree trimmed to the latest, each SRAM macro by its
 #              own paths (flow/post_cts.tcl)
 # GRT_SETUP_MARGIN  setup margin in ps of the repair after global routing (flow/config.mk)
-# The defaults give r20's flow, that of release 1.0 (r28). TRUNK_WIDTH is 1 or 5, since M5's
+# The defaults are r39's flow (runs/r37-sram-trim.rst): TREE_TRIM=1, TEST_MODE_BUFFER=1 and
+# GRT_SETUP_MARGIN=10. TREE_TRIM=0 TEST_MODE_BUFFER=0 GRT_SETUP_MARGIN=0 give r20's flow, that
+# of release 1.0 (r28). TRUNK_WIDTH is 1 or 5, since M5's
 # and M6's width tables allow no width between (r33 tried 2). r34 set all three and was
 # routed: the extraction rules give a wide wire the layer's resistance per um, so its clock
 # came out as r20's, and global routing's estimate, which does scale with the width, had
@@ -153,9 +166,9 @@ HOLD_REPAIR = $$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_repair.tcl
 # (runs/r31-trunk-width.rst). r36 sets TEST_MODE_BUFFER alone.
 TRUNK_WIDTH ?= 1
 GATE_CELL ?= ICGx4_ASAP7_75t_SL
-TEST_MODE_BUFFER ?= 0
-TREE_TRIM ?= 0
-GRT_SETUP_MARGIN ?= 0
+TEST_MODE_BUFFER ?= 1
+TREE_TRIM ?= 1
+GRT_SETUP_MARGIN ?= 10
 export MERGER_TRUNK_WIDTH := $(TRUNK_WIDTH)
 export MERGER_GATE_CELL := $(GATE_CELL)
 export MERGER_TEST_MODE_BUFFER := $(TEST_MODE_BUFFER)
@@ -178,7 +191,7 @@ $(eval $(call stage,eco,$(ECO_INPUTS),route,$(ECO_RESULTS)/6_1_fill.odb,\
   mkdir -p $(ECO_RESULTS) && cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ && \
   $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
   $$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply && \
-  $(ECO_CELLS),--setting ECO_EDIT=$(ECO_EDIT)))
+  $(ECO_CELLS),--setting ECO_EDIT=$(ECO_EDIT) --setting ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS)))
 $(eval $(call stage,final,$(FINAL_INPUTS),eco,$(ECO_RESULTS)/6_final.gds,\
   $$(ORFS) FLOW_VARIANT=eco do-6_report do-gds $(ECO_CHECK)))
 

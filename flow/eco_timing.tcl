@@ -9,9 +9,20 @@
 #   MERGER_ECO_STEP=hold   func at FF, then shift at FF: slower thresholds on the cells of each
 #                                       path short of hold, its registers included, only where
 #                                       5_6_eco_slack.txt leaves setup to spare
-#   MERGER_ECO_STEP=check  func at SS:  setup after every swap, for the log
+#   MERGER_ECO_STEP=hold   MERGER_ECO_ROUND=2 and on (up to MERGER_ECO_ROUNDS): func at FF, then
+#                                       shift at FF again, with the swaps of every round before
+#   MERGER_ECO_STEP=check  func at SS:  setup after every swap, for the log; at FF, hold
 #
-# Each session applies the swaps of the sessions before it (5_6_eco_<step>_<mode>.txt) to
+# Why hold takes rounds: the output ports' delays are taken from the register nearest the mean
+# clock arrival of their clock when the SDC is read (at_mean_arrival). A hold swap of a register
+# changes its clock pin's load, the arrivals on its leaf net and so that mean, and sign-off, which
+# reads the SDC on the swapped design, can pick another reference register. In r39 the shift
+# session's 90 swaps left export_data[242] at +0.50 ps against the reference that it had read,
+# and sign-off read -0.024 ps against the one that it then picked (runs/r37-sram-trim.rst). Each
+# later round reads the SDC on the design with every earlier swap, as sign-off does; a round that
+# finds no endpoint short of the margin swaps nothing, and sign-off then reads what it read.
+#
+# Each session applies the swaps of the sessions before it (5_6_eco_<step>_<mode>[_<round>].txt) to
 # 5_5_eco_swapped.odb (or 5_6_eco_cells.odb, below) in memory and writes its own; flow/eco_apply.tcl (MERGER_ECO_PASS=
 # timing) then applies them all to the database on disk.
 #
@@ -39,6 +50,12 @@ foreach name {MERGER_ECO_STEP MERGER_ECO_MODE MERGER_ECO_CORNER MERGER_ECO_DIR M
   }
 }
 set step $::env(MERGER_ECO_STEP)
+set round [expr {[info exists ::env(MERGER_ECO_ROUND)] ? $::env(MERGER_ECO_ROUND) : 1}]
+set rounds [expr {[info exists ::env(MERGER_ECO_ROUNDS)] ? $::env(MERGER_ECO_ROUNDS) : 1}]
+if {![string is integer -strict $round] || ![string is integer -strict $rounds] || $round < 1 \
+      || $round > $rounds || ($round > 1 && $step ne "hold")} {
+  utl::error FLW 550 "ECO timing: round $round of $rounds does not fit step $step"
+}
 set mode $::env(MERGER_ECO_MODE)
 set corner $::env(MERGER_ECO_CORNER)
 set dir $::env(MERGER_ECO_DIR)
@@ -85,7 +102,10 @@ set db [ord::get_db]
 
 # --- swaps of the sessions before this one
 set order {setup_func hold_func hold_shift}
-set this ${step}_$mode
+for {set later 2} {$later <= $rounds} {incr later} {
+  lappend order hold_func_$later hold_shift_$later
+}
+set this ${step}_$mode[expr {$round > 1 ? "_$round" : ""}]
 set earlier [expr {$step eq "check" ? $order : [lrange $order 0 [expr {[lsearch $order $this] - 1}]]}]
 set frozen [dict create]
 foreach name $earlier {
@@ -368,8 +388,12 @@ if {$step eq "hold"} {
 
 if {$step eq "check"} {
   report_state "after every timing swap"
-  report_tns -digits 1
-  report_checks -path_delay max -format full_clock_expanded -digits 1
+  if {$corner eq "SS"} {
+    report_tns -digits 1
+    report_checks -path_delay max -format full_clock_expanded -digits 1
+  } else {
+    report_checks -path_delay min -format full_clock_expanded -digits 1
+  }
 }
 
 if {$step ne "check"} {
