@@ -70,6 +70,7 @@ r38   r37 tree, margin 10              global       -3.33      n/a         -17.9
 r39   r38 tree, test_mode buffer       global       -2.45      n/a         -17.9   0         n/a    6,374 hold buffers
       after global route, margin 10
 r39   r39 global route                 ECO timing   +0.54      0.00        -0.02   0         0      signoff FAIL: 1 output hold
+r40   r39 routed, hold in rounds       ECO timing   +0.54      0.00        +0.50   0         0      SIGNOFF PASS; insertion open
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -89,7 +90,7 @@ the flow's two-corner session, which gives the divided clocks the slow corner's 
 the fast one (runs/r15); its last row is signoff's, like r13's. From r16 on, WNS and hold
 come from OpenROAD sessions of one corner each, the slow one for setup and both for hold (the
 worst, before the hold repair at the tree stage and after it at global route); r16's hold
-figures are before repair. The routed rows of r20, r23, r25, r28, r34, r37 and r39 are signoff's own timing, worst of
+figures are before repair. The routed rows of r20, r23, r25, r28, r34, r37, r39 and r40 are signoff's own timing, worst of
 modes and corners (TNS shown as -0.00 for a single endpoint of 1 to 2 ps), and their DRC is
 signoff's routing and deck count. r24's row is its ECO sessions' own timing (one mode and
 corner a session, read as sign-off reads them): setup after its setup session, hold (shift,
@@ -160,6 +161,10 @@ Records:
   moved after global routing (flow/test_mode_fix.tcl); r39, with it there, met the clk_core
   skew (67.4 ps at SS, 53.6 at FF), the electrical and the clocks check (58.7 ps at TT), and
   missed slack by 0.024 ps on one output-hold path in shift at FF
+* r40-eco-rounds.rst: the ECO's hold sessions in rounds, each reading the SDC again on the
+  swapped design, since the output ports' reference register moves with the swaps; on r39's
+  routed database, SIGNOFF PASS; the project's clock report misses clk_core insertion alone
+  (387.8 ps at SS)
 * r30-level2-trim.rst: every level-2 buffer of the core tree trimmed to the latest (the
   change in r30-level2-trim.patch, not adopted); routed, clk_core skew met 80 ps (62.0 ps at
   SS, 52.4 at FF) and sign-off's clocks check passed, insertion grew to 394.1 ps, and three
@@ -195,6 +200,11 @@ NUM_CORES=10 TREE_TRIM=1 TEST_MODE_BUFFER=1 GRT_SETUP_MARGIN=10`` at commit 3456
 run from a separate worktree): clock_report.txt and signoff_clocks_electrical_slack.txt (every item of those three
 checks, run with the pending rows of electrical and clocks taken out). Picture:
 img/r39_route.png (r39, routed; the flow's final picture, shrunk by scripts/png_shrink.py).
+
+Report excerpts of r40 (excerpts/r40/), from ``make signoff FLOW_DIR=build/flow_r40
+SIGNOFF_FLAGS= NUM_CORES=6`` at commit 20d87e4 on r39's routed database, after the ECO of
+commit 4101bf0: signoff.txt (sign-off's whole output) and clock_report.txt. Its wires are
+r39's, so img/r39_route.png shows it.
 
 Pictures: img/r28_route.png (r28, routed; the flow's final picture, shrunk by
 scripts/png_shrink.py), img/clock_tree.png (r28's final database: the three clock trees by
