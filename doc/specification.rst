@@ -1337,14 +1337,20 @@ the records sent, exported and lost. Each run is selected by a plusarg and ends 
        (limit 20).
    * - ``+test=cases +cases=tests/cases/window.hex``
      - window rules, ring, duplicates, both examples above, review case R2-1, DR-12, d = 32,
-       sequence wrap and the 2^31 boundary, two new flows of one bank in one cycle, and both
-       feeds waiting under rule 7 for one flow (either decision order accepted)
+       sequence wrap and the 2^31 boundary, two new flows of one bank in one cycle, both
+       feeds waiting under rule 7 for one flow (either decision order accepted), records
+       parked and duplicated in the next block of 32 above E, and, with the ring full, a
+       waiting record below every parked one that must jump on its retry, each in all eight
+       banks
    * - ``+test=cases +cases=tests/cases/timeout.hex``
      - timeouts, DR-03, review cases R2-4 and R2-5, TIMEOUT lowered below slot ages, flow
-       reads that must not refresh seen
+       reads that must not refresh seen, and in every bank a record parked just before a
+       tick forced by a TICK_CYCLES write below the running count, after which TIMEOUT = 1
+       must close its gap at once
    * - ``+test=cases +cases=tests/cases/config.hex``
-     - register map, clamps, error replies, counter clear, flow reads, configuration on
-       feed B, DR-09, framing errors
+     - register map, clamps, error replies, counter clear (each counter read twice, then
+       cleared by its own write), flow reads, configuration on feed B, DR-09, framing
+       errors
    * - ``+test=cases +cases=tests/cases/export.hex``
      - export back-pressure, DR-06, review cases R2-2 and R2-3
    * - ``+test=random +seed=1``
@@ -1355,12 +1361,16 @@ the records sent, exported and lost. Each run is selected by a plusarg and ends 
      - 20 ``rst_half_n`` pulses in traffic, 16 at the minimum length at 8 positions in the
        clk_qtr period, and 8 pulses that cut a record after beat 0
    * - ``+test=reset_qtr +seed=1``
-     - 24 ``rst_qtr_n`` pulses, 16 at the minimum length at 8 positions, with the export
-       ready at random or always
+     - first, in test mode with no clock running, ``rst_qtr_n`` and ``rst_half_n`` low
+       must drop ``export_valid`` and both feed readies at once, and test mode is left
+       under ``rst_core_n``; then 24 ``rst_qtr_n`` pulses, 16 at the minimum length at 8
+       positions, with the export ready at random or always
    * - ``+test=reset_core +seed=1``
-     - power-up with every register at all ones (DR-01), then 16 ``rst_core_n`` pulses at
-       the minimum length at 8 positions in traffic, each followed by checks of the ready
-       time, the first record and the register values
+     - power-up with every register at all ones (DR-01); 16 ``rst_core_n`` pulses amid
+       duplicates of a flow with a parked record, two in each bank, each followed by a flow
+       read that must show the entry empty; then 16 ``rst_core_n`` pulses at the minimum
+       length at 8 positions in traffic, each followed by checks of the ready time, the
+       first record and the register values
    * - ``+test=reset_all +seed=2``
      - random start state, all three resets together at their minimum lengths, 16 times at
        8 positions
@@ -1369,6 +1379,26 @@ the records sent, exported and lost. Each run is selected by a plusarg and ends 
 
 The directed cases are generated with their expected export streams, counters and flow
 entries by ``model/make_cases.py`` from the reference model.
+
+The bench has 12 runs, signoff's limit, so new checks go into existing runs. Of the
+mutants in signoff's draw (that of r40, drawn again with the checks above), one survives: in bank 0, the timeout sweep's
+scan pointer held at bit 2 (``scan_q[2]`` stuck at 0 in ``slot_ready_q[scan_q]``). It only
+moves where the sweep stops while another slot of the bank is ready, which delays a
+timeout closure by up to about 32 cycles or swaps two closures. This specification gives
+the timeout to within a tick and leaves the order between flows free, so no port check
+separates it; a bound on the time from a slot reaching age T to its closure would. Other
+known limits of the bench:
+
+* The bench cannot toggle ``scan_clk``, so the test-mode step in ``reset_qtr`` changes
+  ``test_mode`` with ``scan_clk`` and ``clk_core`` both low, not with ``scan_clk`` high as
+  the clocking section above asks. No clock root sees an edge in that order.
+* The check in ``reset_core`` that a core reset empties the flow entries needs the bank's
+  last operation before the reset to be on the test flow. A sweep visit can come last, so
+  each bank is tried twice.
+* The reference model has no rule for a TICK_CYCLES write below the running count, which
+  ticks at once. ``model/make_cases.py`` adds that tick by hand (``tick_at_once``).
+* Counters are read once in most cases, so a counter that a read clears would be seen only
+  in the double reads of ``config.hex``.
 
 A transaction-level reference model (``model/merger_model.py``) applies the window rules,
 the rings, the tick, the counters and the registers to records in the order of their

@@ -24,6 +24,7 @@ OP_RESET = 0x0B
 OP_RATE = 0x0C
 OP_OUTCOME = 0x0D
 OP_OUTCOMES_END = 0x0E
+OP_ALIGN = 0x10
 OP_END = 0xFF
 
 FEED_A = 0
@@ -148,6 +149,10 @@ class CaseFile:
         self.emit(command(OP_DRAIN, a=quiet))
         self.in_flight = (set(), set())
 
+    def align(self, period, phase):
+        """Wait for a core cycle at the given phase of a period counted from the core reset."""
+        self.emit(command(OP_ALIGN, a=period, b=phase))
+
     def ready(self, mode, permille=1000):
         self.emit(command(OP_READY, mode, a=permille))
         self.model.set_export_ready(mode != 0)
@@ -169,6 +174,12 @@ class CaseFile:
 
     def read_flow(self, flow):
         self.config(OP_FLOW_READ, flow, check_flow=True)
+
+    def tick_at_once(self):
+        """TICK_CYCLES written to 1024 while the tick count has passed it, which ticks in the
+        next cycle. The caller has kept TICK_CYCLES at 0xFFFF for more than 1024 cycles."""
+        self.config(OP_WRITE, REG_TICK_CYCLES, 1024, wait=False)
+        self.model.tick()
 
     def reset_qtr(self, offset_ps, length, condition=0):
         self.emit(command(OP_RESET, 4, a=offset_ps, b=length, body=condition))
@@ -478,6 +489,50 @@ def window_cases():
         c.send_together([waiting_b])
         c.outcomes([[waiting_b, waiting_a], [waiting_a, waiting_b]], [f, h])
 
+    # E = 61 has low bits 29, so 64 to 72 lie in the window but in the next block of 32.
+    c.begin("every bank: parks and duplicates in the next block of 32 above E")
+    flows = [c.flow(bank=bank) for bank in range(8)]
+    for n, x in enumerate(flows):
+        c.send(n % 2, x, 60)
+        for seq in (64, 66, 72, 63):
+            c.send(n % 2, x, seq)
+    c.drain()
+    # Each fill that starts a run is drained, so that no later record parks behind the run.
+    for fills in ((64, 72, 61, 62), (65,), (67, 68, 69, 70, 71)):
+        for n, x in enumerate(flows):
+            for seq in fills:
+                c.send(1 - n % 2, x, seq)
+        c.drain()
+    c.check()
+    for x in flows:
+        c.read_flow(x)
+
+    c.begin("every bank: with the ring full, a waiting record below every parked record jumps")
+    per_bank = []
+    for bank in range(8):
+        free = sum(slot is None for slot in c.model.rings[bank])
+        assert free >= 2
+        per_bank.append((bank, c.flow(bank=bank), c.flow(bank=bank), free - 1))
+    for bank, y, z, count in per_bank:
+        c.send(FEED_A, y, 10)
+        c.send(FEED_A, y, 14)
+        c.send(FEED_B, z, 0)
+        for seq in range(2, 2 + count):
+            c.send(FEED_B, z, seq)
+    c.drain()
+    for bank, y, z, count in per_bank:
+        assert c.model.ring_full(bank)
+        c.send(FEED_A, y, 12)
+    c.drain()
+    for bank, y, z, count in per_bank:
+        c.read_flow(y)
+        c.send(FEED_B, z, 1)
+        c.send(FEED_A, y, 13)
+    c.check()
+    for bank, y, z, count in per_bank:
+        c.read_flow(y)
+        c.read_flow(z)
+
     return c
 
 
@@ -641,6 +696,29 @@ def timeout_cases():
     for bank in range(8):
         c.read_flow(flows[32 * bank + 31])
 
+    # Each record parks a few cycles before a tick that a TICK_CYCLES write forces, and a
+    # TIMEOUT of 1 must then close its gap at once. The two banks of a round share the tick.
+    # Every bank is tried at two phases of the 16-cycle sweep window, so that a sweep visit
+    # between the park and the tick can spoil at most one of them.
+    c.begin("every bank: a record parked just before a tick is one tick old after it")
+    c.config(OP_WRITE, REG_TIMEOUT, 4)
+    for first, phase in [(first, phase) for first in range(4) for phase in (0, 8)]:
+        x = c.flow(bank=first)
+        y = c.flow(bank=first + 4)
+        c.config(OP_WRITE, REG_TICK_CYCLES, 0xFFFF)
+        c.send(FEED_A, x, 0)
+        c.send(FEED_B, y, 0)
+        c.wait(1100)
+        c.align(16, phase)
+        c.send(FEED_A, x, 2)
+        c.send(FEED_B, y, 2)
+        c.tick_at_once()
+        c.config(OP_WRITE, REG_TIMEOUT, 1, wait=False)
+        c.check()
+        c.read_flow(x)
+        c.read_flow(y)
+        c.config(OP_WRITE, REG_TIMEOUT, 4)
+
     c.begin("tick and timeout back to their reset values")
     c.config(OP_WRITE, REG_TICK_CYCLES, 4096)
     c.config(OP_WRITE, REG_TIMEOUT, 4)
@@ -698,10 +776,12 @@ def config_cases():
     c.send(FEED_B, x, 7)
     c.send(FEED_B, x, 4)
     c.drain()
-    c.config(OP_READ, COUNTER_ADDRESS["DUPLICATES"])
-    c.config(OP_READ, COUNTER_ADDRESS["PARKED"])
+    for _ in range(2):
+        c.config(OP_READ, COUNTER_ADDRESS["DUPLICATES"])
+        c.config(OP_READ, COUNTER_ADDRESS["PARKED"])
     c.config(OP_WRITE, COUNTER_ADDRESS["DUPLICATES"], 0x1234)
     c.config(OP_READ, COUNTER_ADDRESS["DUPLICATES"])
+    c.config(OP_READ, COUNTER_ADDRESS["PARKED"])
     c.send(FEED_B, x, 6)
     c.check()
 
@@ -762,6 +842,34 @@ def config_cases():
     c.beat(FEED_B, x, 72, 1, True, t)
     c.check()
     c.read_flow(x)
+
+    c.begin("every counter holds its value over reads and clears on its own write")
+    c.config(OP_WRITE, REG_TICK_CYCLES, 1024)
+    c.config(OP_WRITE, REG_TIMEOUT, 1)
+    x = c.flow()
+    c.send(FEED_A, x, 5)
+    c.send(FEED_A, x, 7)
+    c.drain()
+    c.send(FEED_B, x, 5)
+    c.send(FEED_B, x, 7)
+    c.send(FEED_A, c.partner(x, (flow_entry(x)[2] + 3) % 32), 1)
+    c.send_config_on_b(OP_READ, REG_ID)
+    for feed in (FEED_A, FEED_B):
+        t = c.next_timestamp()
+        c.beat(feed, x, 9, 1, True, t)
+        c.beat(feed, x, 9, 0, False, t)
+        c.beat(feed, x, 9, 0, False, t)
+        c.beat(feed, x, 9, 1, True, t)
+    c.drain()
+    c.wait_ticks(3)
+    c.check()
+    for name in COUNTERS.values():
+        c.config(OP_READ, COUNTER_ADDRESS[name])
+    for name in COUNTERS.values():
+        c.config(OP_WRITE, COUNTER_ADDRESS[name], 0xFFFFFFFF)
+        c.config(OP_READ, COUNTER_ADDRESS[name])
+    c.config(OP_WRITE, REG_TICK_CYCLES, 4096)
+    c.config(OP_WRITE, REG_TIMEOUT, 4)
 
     c.begin("requests between records of one flow")
     x = c.flow()

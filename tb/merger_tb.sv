@@ -176,6 +176,8 @@ module merger_tb;
   int     forget_served = 0;
   int     reset_window_requests = 0;
   int     reset_window_served = 0;
+  int     drop_requests = 0;
+  int     drop_served = 0;
   int     traffic_requests = 0;
   int     traffic_served = 0;
   int     traffic_request_records = 0;
@@ -356,6 +358,15 @@ module merger_tb;
       open_reset_window();
       reset_window_served = reset_window_requests;
     end
+    if (drop_served != drop_requests) begin
+      for (int f = 0; f < 2; f++) begin
+        feed_queue[f].delete();
+        offering[f] = 1'b0;
+        beat0_taken[f] = 1'b0;
+        drive_valid[f] = 1'b0;
+      end
+      drop_served = drop_requests;
+    end
     if (rate_check_active && !rate_check_running) begin
       rate_check_edges = 0;
       rate_check_misses = 0;
@@ -370,6 +381,9 @@ module merger_tb;
       fail($sformatf("watchdog: test %s exceeded %0d cycles", test_name, cycle_limit));
       finish_run();
     end
+
+    // The block's clocks stop in test mode while scan_clk is held, so nothing is judged here.
+    if (test_mode) return;
 
     check_phases();
     half_edge = s_half_phase;
@@ -793,6 +807,12 @@ module merger_tb;
     uncertain_records = 0;
     intruders_accepted = 0;
     retired_missing = 0;
+  endtask
+
+  // Records still queued at a core reset are given up by the source.
+  task automatic drop_feed_queues();
+    drop_requests++;
+    @(edge_event);
   endtask
 
   task automatic mark_requests_droppable();

@@ -264,9 +264,63 @@
     if (value != 0) fail($sformatf("FRAMING_A %0d: a minimum half reset left beat 0 held", value));
   endtask
 
+  // In test mode the synchronizers are bypassed, so with scan_clk held a low rst_qtr_n or
+  // rst_half_n must gate export_valid or feed ready at once. Leaving test mode under
+  // rst_core_n is an ordinary core reset. No run toggles scan_clk, so it stays low, and
+  // test_mode changes while clk_core is low (and the divider is at 0 on the way out), which
+  // gives no clock root an edge.
+  task automatic check_test_mode_resets();
+    logic [511:0] record;
+    longint start;
+    ready_mode = 0;
+    record = new_record(fresh_flow(), next_random());
+    push_record(0, record);
+    start = cycle;
+    while (!(s_export_valid && s_export_data === record)) begin
+      @(edge_event);
+      if (cycle - start > 400) begin
+        fail("test mode case: record not offered on the export");
+        finish_run();
+      end
+    end
+    wait_cycles(8);
+    #(high_time);
+    test_mode = 1'b1;
+    #(0.05);
+    if (export_valid !== 1'b1 || feed_a_ready !== 1'b1 || feed_b_ready !== 1'b1)
+      fail("test mode case: no record offered or a feed not ready on entry");
+    rst_qtr_n = 1'b0;
+    #(0.05);
+    if (export_valid !== 1'b0) fail("export_valid high in test mode while rst_qtr_n is low");
+    rst_qtr_n = 1'b1;
+    #(0.05);
+    if (export_valid !== 1'b1) fail("export_valid low in test mode after rst_qtr_n rose, with no clock");
+    rst_half_n = 1'b0;
+    #(0.05);
+    if (feed_a_ready !== 1'b0 || feed_b_ready !== 1'b0) fail("feed ready high in test mode while rst_half_n is low");
+    rst_half_n = 1'b1;
+    #(0.05);
+    if (feed_a_ready !== 1'b1 || feed_b_ready !== 1'b1) fail("feed ready low in test mode after rst_half_n rose, with no clock");
+
+    mark_requests_droppable();
+    rst_core_n = 1'b0;
+    wait_cycles(2);
+    #(high_time);
+    test_mode = 1'b0;
+    wait_cycles(6);
+    #(0.3);
+    rst_core_n = 1'b1;
+    forget_flows();
+    wait_feeds_ready(2000);
+    if (cycle - core_release_cycle < 258)
+      fail($sformatf("feeds ready %0d cycles after leaving test mode", cycle - core_release_cycle));
+    ready_mode = 1;
+  endtask
+
   task automatic test_reset_qtr();
     cycle_limit = 300000;
     power_up(6);
+    check_test_mode_resets();
     set_time_base(1024, 2);
     traffic_setup(40, 1'b1);
     traffic_profile(80, 2, 50, 650);
@@ -342,8 +396,51 @@
       fail($sformatf("framing errors %0d/%0d after resets that cleared partial records", framing_a, framing_b));
   endtask
 
+  function automatic logic [15:0] flow_in_bank(input int bank);
+    logic [15:0] flow;
+    do flow = 16'(next_random());
+    while (flow == CONFIG_FLOW || int'(entry_of(flow) >> 8) != bank);
+    return flow;
+  endfunction
+
+  // Duplicates of a flow with a parked record keep its bank busy with that entry, so a core
+  // reset in their midst most likely leaves the bank's last operation on it (a sweep visit
+  // can come last, hence two tries per bank). After the reset the flow read must show the
+  // entry empty, as the initialization sweep wrote it.
+  task automatic check_entries_cleared();
+    logic [15:0] flow;
+    logic [31:0] first;
+    logic [63:0] state;
+    logic [31:0] window;
+    abandon_on_reset = 1'b1;
+    for (int step = 0; step < 16; step++) begin
+      int bank;
+      bank = step % 8;
+      flow = flow_in_bank(bank);
+      first = next_random();
+      push_record(0, new_record(flow, first));
+      push_record(0, new_record(flow, first + 2));
+      wait_feeds_idle(1000);
+      wait_cycles(40);
+      read_flow(flow, state, window);
+      if (window != 32'd2) fail($sformatf("flow %h: window %h with one record parked", flow, window));
+      for (int i = 0; i < 16; i++) begin
+        push_record(0, new_record(flow, first + 2));
+        push_record(1, new_record(flow, first));
+      end
+      wait_cycles(24 + random_below(16));
+      pulse_resets(1, reset_offset(step), 4, 4, 8);
+      drop_feed_queues();
+      wait_feeds_ready(3000);
+      read_flow(flow, state, window);
+      if (state != 64'd0 || window != 32'd0)
+        fail($sformatf("flow %h: state %h window %h after a core reset", flow, state, window));
+    end
+  endtask
+
   task automatic test_reset_core();
     power_up(0);
+    check_entries_cleared();
     core_reset_run(1, 16);
   endtask
 
@@ -659,6 +756,10 @@
           end
         end
         8'h0D: case_outcomes(pc, number);
+        8'h10: begin
+          @(edge_event);
+          while ((cycle - core_release_cycle) % longint'(word[239:208]) != longint'(word[207:192])) @(edge_event);
+        end
         8'hFF: break;
         default: begin
           fail($sformatf("case file word %0d has unknown operation %h", pc, op));
