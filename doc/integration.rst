@@ -12,15 +12,21 @@ The outline is an L. Its bounding box is 339.12 by 213.84 um, and the notch take
 by 97.2 um (40% of the width, 45% of the height) out of the upper right corner. As a polygon
 in um, the outline is (0, 0), (0, 213.84), (203.472, 213.84), (203.472, 116.64), (339.12,
 116.64), (339.12, 0). It is frozen in ``flow/outline_frozen.json``. The block holds 21 SRAM
-macros and 113,625 placed cells after the clock tree, repair and ECO (run r28).
+macros and 114,512 placed cells after the clock tree, repair and ECO (run r41).
 
-The design is not signed off. Every layout and timing figure below comes from run r28 (RTL
-of commit bace557, the frozen RTL), unless another run is named. r28 is ``make signoff`` in
-a clean clone of commit 952ad2a (runs/r28-release.rst). It ran the flow from synthesis to
-the final database, and then the full sign-off run, ``make acceptance`` and ``make views``
-side by side. Its synthesis, floorplan, placement and clock tree databases are the same as
-r20's, but its wires differ slightly, so its figures differ a little from those of the
-earlier runs. The ECO at the end of the flow changes only threshold flavors.
+Sign-off passes on run r41 (RTL of commit bace557, the frozen RTL), and every layout and
+timing figure below comes from r41 unless another run is named. One target of the
+specification, the clk_core insertion delay at SS, is still missed (Known limits), so the
+design is not signed off. r41 is
+``make signoff FLOW_DIR=build/flow_r41 NUM_CORES=14`` in a clean clone of commit 20d87e4
+(runs/r41-release.rst). It ran the flow from synthesis to the final database, and then the
+full sign-off run, ``make acceptance`` and ``make views`` side by side. Since release 1.0
+(r28), the flow delays the early level-2 branches of the core tree to the latest one with
+trim buffers (``TREE_TRIM``), buffers ``test_mode`` after global routing, gives the repair after global routing 10 ps of
+setup margin, and repairs hold in the ECO in rounds (runs/r37-sram-trim.rst,
+runs/r40-eco-rounds.rst). r41's routed database is byte for byte that of r39, and its ECO
+makes the same swaps as r40's, so its final database is that of r40. The ECO at the end of
+the flow changes only threshold flavors.
 
 Clocks and phase outputs
 ========================
@@ -83,21 +89,21 @@ The four-state reset simulation (``tests/reset_sim/run.sh``, run by ``make accep
 shows this for 41 positions of the ``rst_core_n`` release over a clk_qtr period and for 56
 exits from test mode: the levels of clk_half and clk_qtr after clk_core edges 1 to 8 and the
 phase outputs in the cycles ending at them, with every position giving the sequence above.
-It ran on the RTL and, with the kit's cell models in Icarus, on r28's synthesized and final
+It ran on the RTL and, with the kit's cell models in Icarus, on r41's synthesized and final
 netlists. The release table is the same in all three. In the synthesized netlist the 16
 test-mode exits outside the rule release at clk_core edge 3 rather than edge 2, and every
-exit still passes. ``runs/excerpts/r28/reset_sim_final.txt`` is the final netlist's output.
+exit still passes. ``runs/excerpts/r41/reset_sim_final.txt`` is the final netlist's output.
 
 Insertion delay
 ---------------
 
 Port budgets count from the clock arrival at the block's port registers, so the chip sees
 the block's insertion delay on every feed and export path. The figures are from the clock
-report (``scripts/clock_report.tcl``, run by ``make acceptance``) on r28's final database
-with its SPEF; insertion is the latest register clock pin of each clock, counted from the
-clk_core pin.
+report (``scripts/clock_report.tcl``, run by ``make acceptance``) on r41's final database
+with its SPEF. Insertion is the latest clock pin of each clock, of a register or of an SRAM
+macro, counted from the clk_core pin.
 
-.. list-table:: Insertion delay from the clk_core pin, r28 (ps)
+.. list-table:: Insertion delay from the clk_core pin, r41 (ps)
    :header-rows: 1
    :widths: 20 15 15 15
 
@@ -106,34 +112,40 @@ clk_core pin.
      - FF
      - Limit
    * - clk_core
-     - 373.3
-     - 267.4
+     - 387.8
+     - 280.4
      - 350
    * - clk_half
-     - 332.8
-     - 227.7
+     - 359.8
+     - 245.3
      - 420
    * - clk_qtr
-     - 295.2
-     - 190.2
+     - 358.2
+     - 232.7
      - 420
 
-clk_core misses its 350 ps at SS at the west banks, which hang on the tree's latest branch
-(signoff/pending, clock_insertion). signoff's mean clock arrivals at the registers, from
-which every port budget counts, are 292.9, 296.6 and 264.8 ps at SS and 202.7, 201.8 and
-168.9 ps at FF for clk_core, clk_half and clk_qtr.
+clk_core misses its 350 ps at SS (signoff/pending, clock_insertion). The latest clock pin
+is that of the ring data macro ``u_release.g_ring_data[3]``, and the latest register,
+``g_bank[5].u_bank.res_distance_q[29]``, is at 384.3 ps, so the miss does not come from the
+macros alone. The trim buffers delay the early level-2 branches of the core tree to the
+latest one. That brings the clk_core skew within 80 ps (67.4 ps at SS and 53.6 ps at FF),
+but it cannot make the latest branch earlier.
+Sign-off's mean clock arrivals at the registers, from which every port budget counts, are
+330.3, 323.8 and 323.8 ps at SS and 228.7, 218.9 and 208.0 ps at FF for clk_core, clk_half
+and clk_qtr.
 
 Skew at the crossings
 ---------------------
 
 Both crossings are single-period paths timed at their synchronous relation
 (specification, Crossings). The table below was generated by ``scripts/crossing_table.py``
-from r28's clock reports (``make acceptance``), and gives both directions of each
+from r41's clock reports (``make acceptance``), and gives both directions of each
 crossing, the number of register pairs with a timed path, and the worst pair. All eight
-figures meet the 80 ps limit. The clk_core to clk_half pairs are the five paths from the
-core reset synchronizer to the clk_half one.
+figures meet the 80 ps limit. The clk_core to clk_half pairs are the three paths from the
+core reset synchronizer to the clk_half one and the path from ``grant_q`` to ``ready_q``
+in each ingress.
 
-.. list-table:: Skew at crossing registers, r28, mode func (limit 80 ps)
+.. list-table:: Skew at crossing registers, r41, mode func (limit 80 ps)
    :header-rows: 1
    :widths: 22 8 10 10 50
 
@@ -144,44 +156,49 @@ core reset synchronizer to the clk_half one.
      - Worst pair
    * - clk_core to clk_half
      - SS
-     - 44.8
+     - 19.3
      - 5
-     - ``u_clock_reset.u_core_sync.stage_q[2]`` to ``u_clock_reset.u_half_sync.stage_q[2]``
+     - ``u_ingress_a.grant_q`` to ``u_ingress_a.ready_q``
    * - clk_core to clk_half
      - FF
-     - 34.1
+     - 26.4
      - 5
-     - ``u_clock_reset.u_core_sync.stage_q[2]`` to ``u_clock_reset.u_half_sync.stage_q[2]``
+     - ``u_ingress_a.grant_q`` to ``u_ingress_a.ready_q``
    * - clk_half to clk_core
      - SS
-     - 49.3
+     - 29.1
      - 3,149
-     - ``u_ingress_a.beat_data_q[111]`` to ``u_ingress_a.entry_q[0][111]``
+     - ``u_ingress_b.beat_data_q[32]`` to ``u_ingress_b.entry_q[0][288]``
    * - clk_half to clk_core
      - FF
-     - 38.2
+     - 34.3
      - 3,149
      - ``u_ingress_b.beat_data_q[16]`` to ``u_ingress_b.entry_q[1][272]``
    * - clk_core to clk_qtr
      - SS
-     - 51.4
+     - 30.7
      - 516
-     - ``u_export.hold_q[202]`` to ``u_export.export_data[202]``
+     - ``u_export.hold_q[68]`` to ``u_export.export_data[68]``
    * - clk_core to clk_qtr
      - FF
-     - 61.8
+     - 51.5
      - 516
-     - ``u_export.hold_q[209]`` to ``u_export.export_data[209]``
+     - ``u_export.hold_q[68]`` to ``u_export.export_data[68]``
    * - clk_qtr to clk_core
      - SS
-     - 14.3
+     - 6.4
      - 7
      - ``u_clock_reset.u_qtr_sync.stage_q[2]`` to ``u_export.qtr_on_q``
    * - clk_qtr to clk_core
      - FF
-     - 17.0
+     - 20.6
      - 7
-     - ``u_export.export_data[320]`` to ``g_bank[3].u_bank.g_slot[11].index_q[0]``
+     - ``u_export.export_data[320]`` to ``u_hash.index_a[2]``
+
+At FF the clk_qtr to clk_core figure is not a register pair. It is the path from
+``u_export.export_data[320]``, the last flop of chain 15, to ``scan_out[15]``, whose output
+delay func gives on clk_core, and the report names the clk_core register from whose clock
+arrival that delay counts.
 
 Resets
 ======
@@ -277,11 +294,11 @@ counts from the clk_core edge at the pin that coincides with a rising edge of th
 clock (the edge that ``half_phase`` or ``qtr_phase`` marks), and it already contains the
 block's clock insertion. It is the worst port of each group, with the 5% derates and
 without the clock uncertainty. The figures are those of ``merger_notes.rst`` from the views
-of r28, and the phase outputs come from the same records
+of r41, and the phase outputs come from the same records
 (``work/merger_func_<corner>_clock_pin.csv``). A negative setup means the data may arrive
 after the edge.
 
-.. list-table:: Port figures at the clk_core pin, r28 (ps, estimates)
+.. list-table:: Port figures at the clk_core pin, r41 (ps, estimates)
    :header-rows: 1
    :widths: 28 10 26 12 12 12
 
@@ -294,77 +311,77 @@ after the edge.
    * - feed A inputs
      - clk_half
      - setup before the edge
-     - -90.8
-     - -84.6
-     - -80.5
+     - -118.8
+     - -101.8
+     - -95.2
    * - feed A inputs
      - clk_half
      - hold after the edge
-     - 270.3
-     - 219.6
-     - 194.2
+     - 295.7
+     - 237.2
+     - 210.2
    * - feed B inputs
      - clk_half
      - setup before the edge
-     - -103.5
-     - -98.3
-     - -92.4
+     - -126.9
+     - -119.2
+     - -110.7
    * - feed B inputs
      - clk_half
      - hold after the edge
-     - 267.4
-     - 215.3
-     - 191.1
+     - 290.3
+     - 235.3
+     - 208.1
    * - ``feed_a_ready``, ``feed_b_ready``
      - clk_half
      - clock to output, max
-     - 755.6
-     - 560.5
-     - 452.6
+     - 783.2
+     - 582.4
+     - 470.9
    * - ``feed_a_ready``, ``feed_b_ready``
      - clk_half
      - clock to output, min
-     - 428.6
-     - 326.7
-     - 270.6
+     - 455.5
+     - 347.4
+     - 287.5
    * - ``export_ready``
      - clk_qtr
      - setup before the edge
-     - 227.0
-     - 150.8
-     - 102.8
+     - 180.5
+     - 106.1
+     - 63.8
    * - ``export_ready``
      - clk_qtr
      - hold after the edge
-     - 212.6
-     - 170.1
-     - 151.0
+     - 272.2
+     - 216.9
+     - 190.3
    * - ``export_data``, ``export_valid``
      - clk_qtr
      - clock to output, max
-     - 557.7
-     - 404.0
-     - 318.6
+     - 608.0
+     - 443.6
+     - 352.7
    * - ``export_data``, ``export_valid``
      - clk_qtr
      - clock to output, min
-     - 353.2
-     - 263.3
-     - 213.3
+     - 412.1
+     - 309.1
+     - 252.1
    * - ``half_phase``, ``qtr_phase``
      - clk_core
      - clock to output, max
-     - 600.4
-     - 450.6
-     - 368.7
+     - 633.6
+     - 478.7
+     - 394.1
    * - ``half_phase``, ``qtr_phase``
      - clk_core
      - clock to output, min
-     - 374.3
-     - 285.1
-     - 237.4
+     - 402.6
+     - 307.6
+     - 256.9
 
-As an example, at SS a feed A input must be stable from 90.8 ps to 270.3 ps after the
+As an example, at SS a feed A input must be stable from 118.8 ps to 295.7 ps after the
 clk_core edge at the pin that starts a clk_half cycle.
 
 The budgets of the port table were signed off against one port register per clock, and
@@ -372,7 +389,7 @@ the standalone SDC writes each delay as the budget plus that register's clock ar
 counted from the ideal edge at the clock pin. These are the arrivals (``merger_notes.rst``,
 Constraints):
 
-.. list-table:: Clock arrival at the reference port register, r28 (ps)
+.. list-table:: Clock arrival at the reference port register, r41 (ps)
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -384,58 +401,58 @@ Constraints):
      - Output max
    * - clk_half
      - SS
-     - 272.7
-     - 320.5
-     - 302.9
-     - 290.2
+     - 299.5
+     - 348.0
+     - 327.8
+     - 319.7
    * - clk_qtr
      - SS
-     - 242.8
-     - 286.8
-     - 270.8
-     - 258.8
+     - 299.7
+     - 347.9
+     - 327.1
+     - 320.6
    * - clk_core
      - SS
-     - 268.3
-     - 317.5
-     - 268.3
-     - 317.5
+     - 303.9
+     - 356.8
+     - 303.9
+     - 356.8
    * - clk_half
      - TT
+     - 236.6
+     - 273.5
+     - 258.4
+     - 251.6
+   * - clk_qtr
+     - TT
+     - 230.0
+     - 265.6
+     - 250.2
+     - 245.5
+   * - clk_core
+     - TT
+     - 241.9
+     - 283.4
+     - 241.9
+     - 283.4
+   * - clk_half
+     - FF
+     - 203.3
+     - 234.5
+     - 221.9
      - 216.0
-     - 252.3
-     - 239.3
-     - 229.0
    * - clk_qtr
-     - TT
-     - 185.3
-     - 217.6
-     - 205.9
-     - 197.0
-   * - clk_core
-     - TT
-     - 213.9
-     - 251.8
-     - 213.9
-     - 251.8
-   * - clk_half
      - FF
-     - 186.3
-     - 217.2
+     - 193.2
+     - 222.6
+     - 209.7
      - 206.1
-     - 197.4
-   * - clk_qtr
-     - FF
-     - 155.8
-     - 182.3
-     - 172.5
-     - 165.6
    * - clk_core
      - FF
-     - 186.3
-     - 219.1
-     - 186.3
-     - 219.1
+     - 211.1
+     - 246.3
+     - 211.1
+     - 246.3
 
 The reference registers are a feed input register (``u_ingress_a.beat_data_q`` or
 ``u_ingress_b.beat_data_q``), an export register (a bit of ``u_export.export_data``) and a
@@ -451,10 +468,10 @@ figures at the clk_core pin above stand in for the missing arcs. Note
 also that a Liberty arc holds one delay table, filled from the late analysis, so the model
 overstates the minimum clock-to-output of the clk_core outputs. ``make views`` times the
 model against the block at sample ports (``work/check/check_liberty_<corner>_figures.txt``).
-At SS, on r28's views, the model's clock-to-output of ``half_phase`` and ``qtr_phase`` is
-3.5 and 11.5 ps above the block's for the late edge and 80.1 and 70.0 ps above it for the
-early one; at the scan ports it differs by -30.2 ps (``scan_in[0]`` setup), -22.0 ps
-(``scan_in[0]`` hold), -25.0 ps (``scan_out[0]``, late) and +78.4 ps (``scan_out[0]``,
+At SS, on r41's views, the model's clock-to-output of ``half_phase`` and ``qtr_phase`` is
+1.8 and 9.9 ps above the block's for the late edge and 81.2 and 71.0 ps above it for the
+early one. At the scan ports it differs by -28.4 ps (``scan_in[0]`` setup), -21.4 ps
+(``scan_in[0]`` hold), -26.4 ps (``scan_out[0]``, late) and +79.7 ps (``scan_out[0]``,
 early). Hold at the chip on ``half_phase`` and ``qtr_phase`` must be taken from the table
 above or from the netlist, SPEF and SDC, not from the model.
 
@@ -512,12 +529,12 @@ pitch per rail and running north to south. The LEF also gives the M8 straps of t
 which run east to west, as pin shapes. Signals route on M2 to M7 inside the block, and the
 LEF obstructs M1 to M7 over the whole L.
 
-The static IR drop of r28 is 1.74% on VDD (12.2 mV) and 1.73% on VSS (12.1 mV) against the
+The static IR drop of r41 is 1.74% on VDD (12.2 mV) and 1.73% on VSS (12.1 mV) against the
 specification's 3% per rail, with the supplies ideal at the M9 pins. The chip grid's drop up
 to those pins adds to it. The analysis takes the macro powers that the specification gives
 (2.0, 1.2 and 3.5 mW per 256x64, 256x32 and 256x128 macro). Power at TT on the full-rate
-workload is 136.7 mW, 3.0 mW of it leakage and 104.5 mW in the SRAM macros, an estimate
-(r28).
+workload is 137.3 mW, 3.0 mW of it leakage and 104.5 mW in the SRAM macros, an estimate
+(r41).
 
 Test mode and scan
 ==================
@@ -544,16 +561,21 @@ synchronizers and holds the phase enables and the inputs of the ``half_phase`` a
 ``qtr_phase`` flops at 0. ``clk_core`` still runs the divider in test mode, but its outputs
 are blocked at the muxes. Only the modes func and shift are constrained.
 
+After global routing, the flow moves the select inverters of ``test_mode`` next to their
+clock muxes and adds a buffer that drives the net's far pins. With the BUFx4 driver that
+the constraints assume at the port, every pin of the net meets the 320 ps slew limit at
+every corner (r41).
+
 ``test_mode`` must change only while ``scan_clk`` is high. Leaving test mode is a core
 reset, because ``test_mode`` also clears the core reset synchronizer. The synchronizer
 releases three clk_core edges after ``test_mode`` falls, so ``clk_core`` must run then, and
 the block restarts as after a release of ``rst_core_n``. The neighbors then realign to the
-phase outputs. This rule came with commit bace557; r20 is the first routed run with it, and
-the four-state reset simulation checks it on r28's final netlist (56 test-mode exits).
+phase outputs. This rule came with commit bace557, and r20 is the first routed run with it.
+The four-state reset simulation checks it on r41's final netlist (56 test-mode exits).
 
 Full scan uses 16 chains, each inside one clock domain, so no lockup latch is needed.
 
-.. list-table:: Scan chains, r28
+.. list-table:: Scan chains, r41
    :header-rows: 1
    :widths: 30 20 20
 
@@ -574,11 +596,15 @@ That makes 19,979 scanned flops. Each ``scan_in`` pin drives a buffer beside it 
 the chain. The flops are SDFH cells, which have only an inverted output, so every flop
 inverts the bit that it passes on, and patterns must allow for it. The
 scan shift simulation (``scripts/scan_shift/scan_shift.py``) passes through all 16 chains
-of r28's final netlist. In shift, every data port is timed on scan_clk with 1,500 ps each
-way, counted from the mean scan_clk arrival of all registers. The export registers, on the
-clk_qtr tree, are clocked earlier than that mean. Before r28's ECO, 48 of the 533 outputs
-missed their 0 ps hold in shift at FF by up to 5.2 ps, and the ECO swapped 66 export
-registers and one scan-input repeater to RVT, after which every output meets it.
+of r41's final netlist. In shift, every data port is timed on scan_clk with 1,500 ps each
+way, counted from the clock arrival at the register nearest the mean scan_clk arrival of
+all registers. The export registers, on the clk_qtr tree, are clocked earlier than that
+mean. Before r41's ECO, 70 of the 533 outputs missed their 0 ps hold in shift at FF, by up
+to 5.7 ps. A threshold swap changes a register's clock-pin load, so it moves the mean and
+can change the reference register. The ECO therefore repairs hold in rounds and reads the
+SDC again before each round. In r41 it swapped 90 export registers to RVT in the first
+round and 34 in the second, and the third found nothing to repair. Every output then meets
+its hold, the closest being ``export_data[193]`` at +0.50 ps.
 
 Hand-off views
 ==============
@@ -624,12 +650,12 @@ target depends on ``make final``, so it runs any flow stage whose inputs have ch
      - port figures at the clk_core pin and the clock arrivals behind the SDC
      - header check
 
-The current set was written from r28's final database by these scripts (``make views
-FLOW_DIR=build/flow_r28``, run by ``make signoff``) and passes the read-back, 15 views of 15.
-The standalone SDC gives every port slack as signed off within 0.0 ps in each mode and
-corner. The read-back fails on a Liberty file cut short. The standalone SDC gives the
-signed-off port slacks in OpenSTA, which also removes the common-path pessimism on the port
-paths. A timer that does not will see those paths worse by that amount.
+The current set was written from r41's final database by these scripts (``make views
+FLOW_DIR=build/flow_r41``, run by ``make signoff``) and passes the read-back, 15 views of 15.
+With the netlist and SPEF, the standalone SDC gives every port slack as signed off within
+0.0 ps in each mode and corner. It does so in OpenSTA, which also removes the common-path
+pessimism on the port paths, and a timer that does not will see those paths worse by that
+amount. The read-back fails on a Liberty file cut short.
 
 Some limits of the views come from the kit or the tools:
 
@@ -643,34 +669,30 @@ Some limits of the views come from the kit or the tools:
   the notch must be checked against the obstructions or the GDS outline.
 * Every timing view (Liberty, SDC arrivals, port figures) rests on the typical-only SRAM
   models and is an estimate.
-* The views describe r28, which is not signed off: the open items below hold for them.
+* The views describe r41. The one open item below, the clk_core insertion, holds for them.
 
 Known limits
 ============
 
-The full ``signoff run`` on r28 gives SIGNOFF OPEN, with 25 checks passing. Lock does not
-apply, because the clean clone holds no lock, and clocks and electrical are open
-(``signoff/pending``):
+The full ``signoff run`` on r41 gives SIGNOFF PASS, with 27 checks passing. Frozen,
+antenna, rebuilt, levels and faults do not apply. Neither do lock, because the clean clone
+holds no lock, and record, because the run wrote its figures with ``--record`` instead of
+comparing them. The project's own clock report finds one miss, which stays listed in
+``signoff/pending`` (clock_insertion):
 
-* Slew is over the Liberty limit of 320 ps at six pins at SS and two at TT, all on
-  ``test_mode``'s net (377.7 ps at SS and 332.7 ps at TT, at the clk_half mux's select
-  inverter), which the chip drives; a driver stronger than the BUFx4 that the constraints
-  assume shortens that edge.
-* Six register clock pins are over 60 ps at TT (61.5 ps), and the port skew at SS is
-  48.4 ps against 47.1 at the last flop of one scan chain.
-
-The project's own clock report finds two more (``signoff/pending``):
-
-* clk_core insertion at SS is 373.3 ps against 350, and the clk_core skew 93.2 ps at SS and
-  81.9 ps at FF against 80 (Insertion delay above).
+* clk_core insertion at SS is 387.8 ps against 350, at the ring data macro
+  ``u_release.g_ring_data[3]``, and 384.3 ps at the latest register,
+  ``g_bank[5].u_bank.res_distance_q[29]`` (Insertion delay above). At FF, and for the
+  divided clocks at both corners, insertion meets its limit.
 
 And:
 
-* Setup and hold meet in every mode and corner with little to spare: +0.57 ps of setup at
-  SS in func and +0.52 ps of hold at FF in shift (r28). Flat timing at the chip, with its
-  own parasitics around the block, can take more than that.
-* The block has 97,828 synthesized cells and 113,625 placed cells after routing and ECO,
-  against the requirements' estimate of about 50,000 and the limits file's 100,000; the
+* Setup and hold meet in every mode and corner, but with little to spare. The worst setup
+  slack is +0.54 ps at SS in func, and the worst hold slack +0.50 ps at FF in shift (output
+  hold at ``export_data[193]``) and +0.89 ps at FF in func (r41). Flat timing at the chip,
+  with its own parasitics around the block, can take more than that.
+* The block has 97,828 synthesized cells and 114,512 placed cells after routing and ECO,
+  against the requirements' estimate of about 50,000 and the limits file's 100,000. The
   specification takes the measured size as its planned size.
 * The Liberty models have arcs only for the ports timed on clk_core (Port timing).
 
@@ -680,11 +702,12 @@ Estimates
 The kit has only typical Liberty views for the SRAM macros, and the constraints give them a
 10% derate each way at every corner. These figures rest on those views and are estimates:
 
-* every timing figure through a macro (r28's worst setup path, +0.57 ps in the merge, does
-  not pass through one; r20's setup miss of 1.9 ps did),
+* every timing figure through a macro (r41's worst setup path, +0.54 ps from
+  ``g_bank[0].u_bank.scan_q[0]`` to ``g_bank[0].u_bank.pick_index_q[4]``, does not pass
+  through one, but r20's setup miss of 1.9 ps did),
 * every timing view (Liberty models, the arrivals in the standalone SDC, the port figures at
   the clk_core pin),
-* the power of 136.7 mW at TT, as far as the macros contribute to it (104.5 mW).
+* the power of 137.3 mW at TT, as far as the macros contribute to it (104.5 mW).
 
 The static IR drop takes the macro powers that the specification assumes (see Power), so it
 is an estimate as well.
