@@ -71,6 +71,8 @@ r39   r38 tree, test_mode buffer       global       -2.45      n/a         -17.9
       after global route, margin 10
 r39   r39 global route                 ECO timing   +0.54      0.00        -0.02   0         0      signoff FAIL: 1 output hold
 r40   r39 routed, hold in rounds       ECO timing   +0.54      0.00        +0.50   0         0      SIGNOFF PASS; insertion open
+r41   clean clone of 20d87e4           ECO timing   +0.54      0.00        +0.50   0         0      release 1.1; SIGNOFF PASS
+r42   r41, testbench of bb27e42        sign-off     +0.54      0.00        +0.50   0         0      SIGNOFF PASS; csv figures
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -90,7 +92,7 @@ the flow's two-corner session, which gives the divided clocks the slow corner's 
 the fast one (runs/r15); its last row is signoff's, like r13's. From r16 on, WNS and hold
 come from OpenROAD sessions of one corner each, the slow one for setup and both for hold (the
 worst, before the hold repair at the tree stage and after it at global route); r16's hold
-figures are before repair. The routed rows of r20, r23, r25, r28, r34, r37, r39 and r40 are signoff's own timing, worst of
+figures are before repair. The routed rows of r20, r23, r25, r28, r34, r37, r39, r40, r41 and r42 are signoff's own timing, worst of
 modes and corners (TNS shown as -0.00 for a single endpoint of 1 to 2 ps), and their DRC is
 signoff's routing and deck count. r24's row is its ECO sessions' own timing (one mode and
 corner a session, read as sign-off reads them): setup after its setup session, hold (shift,
@@ -165,6 +167,9 @@ Records:
   swapped design, since the output ports' reference register moves with the swaps; on r39's
   routed database, SIGNOFF PASS; the project's clock report misses clk_core insertion alone
   (387.8 ps at SS)
+* r41-release.rst: release 1.1, ``make signoff`` from a clean clone: SIGNOFF PASS, every
+  database through the routed one equal to r20's or r39's, and the final database equal to
+  r40's; r42, sign-off of its databases with the testbench of commit bb27e42
 * r30-level2-trim.rst: every level-2 buffer of the core tree trimmed to the latest (the
   change in r30-level2-trim.patch, not adopted); routed, clk_core skew met 80 ps (62.0 ps at
   SS, 52.4 at FF) and sign-off's clocks check passed, insertion grew to 394.1 ps, and three
@@ -206,9 +211,17 @@ SIGNOFF_FLAGS= NUM_CORES=6`` at commit 20d87e4 on r39's routed database, after t
 commit 4101bf0: signoff.txt (sign-off's whole output) and clock_report.txt. Its wires are
 r39's, so img/r39_route.png shows it.
 
+Report excerpts of r41 (excerpts/r41/), from ``make signoff FLOW_DIR=build/flow_r41
+NUM_CORES=14`` in a clean clone of commit 20d87e4: signoff.txt (sign-off's whole output),
+clock_report.txt, crossing_skew.rst, own_scripts.txt, reset_sim_final.txt and
+worst_paths.txt (the worst setup path, the worst output-hold path and the worst hold path
+between registers, from signoff's reports). Report excerpt of r42 (excerpts/r42/signoff.txt):
+sign-off's whole output at commit bb27e42 on r41's databases. Pictures: img/clock_tree.png (r41's final
+database: the three clock trees by level, drawn by ``make clock-picture``); r41's layout is
+r39's, so img/r39_route.png shows it.
+
 Pictures: img/r28_route.png (r28, routed; the flow's final picture, shrunk by
-scripts/png_shrink.py), img/clock_tree.png (r28's final database: the three clock trees by
-level, drawn by ``make clock-picture``).
+scripts/png_shrink.py). img/clock_tree.png showed r28's clock trees up to commit bb27e42.
 
 Pictures: img/r20_route.png (r20, routed; the flow's final picture, shrunk by
 scripts/png_shrink.py).
