@@ -16,7 +16,7 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-**Release 1.1 is the commit that adds runs/r41-release.rst. `signoff run` gives SIGNOFF PASS on it, but the design is
+**Release 1.1 is commit 8dfcac7. `signoff run` gives SIGNOFF PASS on it, but the design is
 not signed off,** because the project's clock report still misses one target of the
 specification: clk_core insertion at SS, 387.8 ps against 350 (see Open below). Every other
 check of the sign-off command and of the project's own scripts passes. The figures below come from run **r41**
