@@ -1346,7 +1346,9 @@ the records sent, exported and lost. Each run is selected by a plusarg and ends 
      - timeouts, DR-03, review cases R2-4 and R2-5, TIMEOUT lowered below slot ages, flow
        reads that must not refresh seen, and in every bank a record parked just before a
        tick forced by a TICK_CYCLES write below the running count, after which TIMEOUT = 1
-       must close its gap at once
+       must close its gap at once, and in every bank, with the held slot below and above
+       the waiting one, a closure held behind a ready slot that must follow that slot's
+       release within the closure bound (see Closure time)
    * - ``+test=cases +cases=tests/cases/config.hex``
      - register map, clamps, error replies, counter clear (each counter read twice, then
        cleared by its own write), flow reads, configuration on feed B, DR-09, framing
@@ -1380,14 +1382,19 @@ the records sent, exported and lost. Each run is selected by a plusarg and ends 
 The directed cases are generated with their expected export streams, counters and flow
 entries by ``model/make_cases.py`` from the reference model.
 
-The bench has 12 runs, signoff's limit, so new checks go into existing runs. Of the
-mutants in signoff's draw (that of r40, drawn again with the checks above), one survives: in bank 0, the timeout sweep's
-scan pointer held at bit 2 (``scan_q[2]`` stuck at 0 in ``slot_ready_q[scan_q]``). It only
-moves where the sweep stops while another slot of the bank is ready, which delays a
-timeout closure by up to about 32 cycles or swaps two closures. This specification gives
-the timeout to within a tick and leaves the order between flows free, so no port check
-separates it; a bound on the time from a slot reaching age T to its closure would. Other
-known limits of the bench:
+The bench has 12 runs, signoff's limit, so new checks go into existing runs. Signoff's
+draw of mutants (that of r40) left one survivor at r42, bank 0's timeout scan pointer
+with ``scan_q[2]`` stuck at 0 in ``slot_ready_q[scan_q]``. The pointer then tests
+the ready flag of slot s - 4 on slots 4 to 7, 12 to 15 and so on. It passes a waiting
+slot while that other slot is ready and stops on a ready slot while that other slot is
+not, which delays a closure by up to about 32 cycles. The timeout itself is given only to
+within a tick, so the bench catches this through the closure bound (see Closure time).
+With the change applied by hand (``tests/cases/scan_pointer_bit2.patch``), the
+``timeout.hex`` run fails in bank 0 with gaps of 32 cycles (X in slot 4, where the pointer
+stays on X's ready slot) and 16 cycles (X in slot 0) against the bound of 8, and
+``signoff run signoff/merger.toml --only mutants`` with this bench catches 30 of 30 drawn
+mutants and 20 of 20 control mutants. The former survivor now fails the ``timeout.hex``
+run there with the same two messages. Other known limits of the bench:
 
 * The bench cannot toggle ``scan_clk``, so the test-mode step in ``reset_qtr`` changes
   ``test_mode`` with ``scan_clk`` and ``clk_core`` both low, not with ``scan_clk`` high as
@@ -1405,6 +1412,56 @@ the rings, the tick, the counters and the registers to records in the order of t
 decisions. It predicts per-flow export streams, flow entries and counters, not cycle timing
 or the order between flows. ``model/make_cases.py`` writes the directed cases in
 ``tests/cases/`` from it.
+
+Closure time
+------------
+
+The time from a slot reaching age T to its closure follows from the scan pointer and the
+order of requests in the bank. The pointer moves one slot per cycle and stops only on a
+waiting slot (valid, not ready, not leaving and at age T or more), which it leaves only
+when the closure of that slot is granted. A slot that reaches age T in cycle t, at a tick
+or at a TIMEOUT write below its age, waits from cycle t + 1, so the pointer stands on it
+by cycle t + 32 unless it stops on other waiting slots first. The service request is
+registered, so the closure is offered one cycle after the pointer arrives. It is offered
+only while the bank has no ready slot, because release steps come first, and it is
+granted when the bank is free and nothing above it in the bank's order asks. A sweep visit
+owed at that moment goes first and costs two cycles.
+
+In a bank that gets no lookups and holds no other waiting slot, a slot that reaches age T
+in cycle t is therefore closed by cycle::
+
+   max(t + 33, r + 2) + 2
+
+Here r is the cycle in which the last ready slot of the bank is granted its release step,
+and the term r + 2 drops out when the bank has no ready slot. Each lookup or flow read
+granted to the bank while the closure is offered adds two cycles. A waiting slot that the
+pointer meets first is closed first, and the release steps of its run then count in r.
+Under full load from both feeds the closure can wait without limit, as noted under
+Protocol models.
+
+Take T = 2 and a tick in cycle 1,000 that brings slot 9 of a quiet bank to age 2, with the
+pointer on slot 10 in cycle 1,001. The pointer takes 31 steps to slot 9 and stands on it
+in cycle 1,032, and the closure is granted in cycle 1,033, or in cycle 1,035 behind a
+sweep visit. If slot 0 of the same bank is ready at the tick and waits for a release
+credit while the export is held, the pointer still stands on slot 9 from cycle 1,032 on.
+When slot 0's release step is granted in cycle 1,400, the closure of slot 9 follows in
+cycle 1,402, or 1,404 behind a sweep visit.
+
+The bench sees neither the tick nor the grants, so ``timeout.hex`` checks the second form
+at the ports. In each bank, flow X parks one tick before flow Y, once in slot 4 with Y in
+slot 0 and once in slot 0 with Y in slot 4. The export is held while four records of a
+flow in the opposite bank take every release credit, so after the next tick closes X's
+gap, X's slot stays ready. TIMEOUT is then lowered to 1, which brings Y's slot to age T,
+and the export is released. Y's closure is granted at most 4 cycles after X's release
+step, and 3 cycles later its slot is ready and asks for its own release step. A credit is
+free by then. The replies and the opposite bank's direct record, which have earlier
+timestamps or come earlier in their flow, have left their paths before X's step is
+granted, and from then on only the release path holds records and it frees one credit per
+export slot. Y's
+record therefore follows X's through the release path at most 7 cycles behind and leaves
+the export at most two export slots (8 cycles) after it. A longer gap fails the run with
+the message ``timeout closure of flow ... late``. In the ``timeout.hex`` run on the RTL
+every one of the 16 gaps is 4 cycles.
 
 Protocol models
 ---------------

@@ -25,6 +25,7 @@ OP_RATE = 0x0C
 OP_OUTCOME = 0x0D
 OP_OUTCOMES_END = 0x0E
 OP_ALIGN = 0x10
+OP_CLOSURE = 0x11
 OP_END = 0xFF
 
 FEED_A = 0
@@ -180,6 +181,12 @@ class CaseFile:
         next cycle. The caller has kept TICK_CYCLES at 0xFFFF for more than 1024 cycles."""
         self.config(OP_WRITE, REG_TICK_CYCLES, 1024, wait=False)
         self.model.tick()
+
+    def closure_time(self, earlier, later, limit):
+        """After a drain: record later, released by a timeout closure, must be exported at
+        most limit cycles after record earlier. Both are (flow, sequence)."""
+        body = header(earlier[0], earlier[1], 0) | (header(later[0], later[1], 0) << 128)
+        self.emit(command(OP_CLOSURE, a=limit, body=body))
 
     def reset_qtr(self, offset_ps, length, condition=0):
         self.emit(command(OP_RESET, 4, a=offset_ps, b=length, body=condition))
@@ -718,6 +725,59 @@ def timeout_cases():
         c.read_flow(x)
         c.read_flow(y)
         c.config(OP_WRITE, REG_TIMEOUT, 4)
+
+    # X parks one tick before Y, in slot 4 with Y in slot 0 or in slot 0 with Y in slot 4,
+    # and Z holds the slots below slot 4 until it is released. With the export held,
+    # four records of P in the opposite bank take every release credit, so after X's closure
+    # its slot stays ready while Y reaches age T. Y's record must then leave the export at
+    # most two export slots after X's.
+    c.begin("every bank: a closure held behind a ready slot follows its release")
+    c.config(OP_WRITE, REG_TICK_CYCLES, 0xFFFF)
+    c.config(OP_WRITE, REG_TIMEOUT, 2)
+    for x_in_slot_4 in (True, False):
+        for bank in range(8):
+            x = c.flow(bank=bank)
+            z = c.flow(bank=bank)
+            y = c.flow(bank=bank)
+            p = c.flow(bank=bank ^ 4)
+            if x_in_slot_4:
+                for seq in (0, 2, 3, 4, 5):
+                    c.send(FEED_A, z, seq)
+            c.send(FEED_A, x, 0)
+            c.send(FEED_A, x, 2)
+            c.send(FEED_A, p, 0)
+            c.drain(100)
+            c.wait(1100)
+            c.tick_at_once()
+            c.config(OP_WRITE, REG_TICK_CYCLES, 0xFFFF)
+            if x_in_slot_4:
+                c.send(FEED_B, z, 1)
+                c.drain(100)
+            else:
+                for seq in (0, 2, 3, 4):
+                    c.send(FEED_A, z, seq)
+            c.send(FEED_A, y, 0)
+            c.send(FEED_A, y, 2)
+            c.drain(100)
+            if not x_in_slot_4:
+                c.send(FEED_B, z, 1)
+                c.drain(100)
+
+            c.ready(0)
+            for seq in range(2, 6):
+                c.send(FEED_A, p, seq)
+            c.send(FEED_B, p, 1)
+            c.wait(1100)
+            c.tick_at_once()
+            c.config(OP_WRITE, REG_TICK_CYCLES, 0xFFFF, wait=False)
+            c.wait(100)
+            c.config(OP_WRITE, REG_TIMEOUT, 1, wait=False)
+            c.wait(200)
+            c.ready(1)
+            c.drain(100)
+            c.closure_time((x, 2), (y, 2), 8)
+            c.config(OP_WRITE, REG_TIMEOUT, 2)
+    c.check()
 
     c.begin("tick and timeout back to their reset values")
     c.config(OP_WRITE, REG_TICK_CYCLES, 4096)

@@ -169,6 +169,7 @@ module merger_tb;
   longint flow_sent [MAX_FLOWS];
   logic   sent_keys [logic [47:0]];
   logic   exported_keys [logic [47:0]];
+  longint export_cycle [logic [47:0]];
   int     watch_requests = 0;
   int     watch_served = 0;
   logic [47:0] first_record_key;
@@ -617,6 +618,7 @@ module merger_tb;
       fail($sformatf("flow %h sequence %h was sent while another flow held the entry, yet exported", flow, seq_number));
     case_exports.push_back(key_of(record));
     exported_keys[key_of(record)] = 1'b1;
+    if (!export_cycle.exists(key_of(record))) export_cycle[key_of(record)] = cycle;
     if (!flow_active[flow]) begin
       flow_active[flow] = 1'b1;
       flow_last[flow] = seq_number;
@@ -798,6 +800,7 @@ module merger_tb;
       flow_sent[i] = 0;
     end
     exported_keys.delete();
+    export_cycle.delete();
     data_exported = 0;
     for (int f = 0; f < 2; f++) begin
       records_accepted[f] = 0;

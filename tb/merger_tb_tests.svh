@@ -688,6 +688,30 @@
     end
   endtask
 
+  // Closure time
+  // The earlier record left its bank's last ready slot, so the later one, which a timeout
+  // closure releases, may leave the export at most limit cycles after it.
+  task automatic check_closure_time(input logic [255:0] word, input int number);
+    logic [47:0] earlier;
+    logic [47:0] later;
+    longint limit;
+    longint delay;
+    earlier = {word[15:0], word[63:32]};
+    later = {word[143:128], word[191:160]};
+    limit = longint'(word[239:208]);
+    if (!export_cycle.exists(earlier) || !export_cycle.exists(later)) begin
+      fail($sformatf("case %0d: closure time of flow %h not measured, flow %h sequence %h or flow %h sequence %h not exported",
+                     number, later[47:32], earlier[47:32], earlier[31:0], later[47:32], later[31:0]));
+      return;
+    end
+    delay = export_cycle[later] - export_cycle[earlier];
+    $display("case %0d: flow %h sequence %h exported %0d cycles after flow %h sequence %h (bound %0d)",
+             number, later[47:32], later[31:0], delay, earlier[47:32], earlier[31:0], limit);
+    if (delay > limit)
+      fail($sformatf("case %0d: timeout closure of flow %h late, its record exported %0d cycles after flow %h sequence %h, bound %0d",
+                     number, later[47:32], delay, earlier[47:32], earlier[31:0], limit));
+  endtask
+
   task automatic test_cases();
     logic [255:0] word;
     logic [7:0] op;
@@ -760,6 +784,7 @@
           @(edge_event);
           while ((cycle - core_release_cycle) % longint'(word[239:208]) != longint'(word[207:192])) @(edge_event);
         end
+        8'h11: check_closure_time(word, number);
         8'hFF: break;
         default: begin
           fail($sformatf("case file word %0d has unknown operation %h", pc, op));
