@@ -272,6 +272,7 @@ test-function:
 	signoff run signoff/merger.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 	bash tests/reset_sim/run.sh
 	sh scripts/rtl_test_mode_equiv.sh
+	BUILD_DIR=$(ROOT)/build/clock_report_cases bash tests/cases/clock_report/run.sh
 	$(PYTHON) scripts/crossing_table.py --run cases tests/cases/crossing_table/func_ss.txt \
 	  tests/cases/crossing_table/func_ff.txt > /dev/null
 	mkdir -p $(ROOT)/build && cd tests/cases/spef_drop && $(PYTHON) $(ROOT)/scripts/spef_drop_nets.py small.spef drop.txt $(ROOT)/build/spef_drop.spef && \
@@ -324,6 +325,9 @@ acceptance: final
 	    > $(ACCEPT)/clock_$${mode}_$${corner}.txt 2>&1; then echo 0; else echo 1; fi \
 	    > $(ACCEPT)/clock_$${mode}_$${corner}.rc ) & \
 	done; done; wait; \
+	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_RUN=$(RUN_NAME) \
+	  CLOCK_TABLE=$(ACCEPT)/clock_path_table.rst openroad -exit -no_splash -threads 3 scripts/clock_path_table.tcl \
+	  > $(ACCEPT)/clock_path_table.log 2>&1 || status=1; \
 	for mode in func shift; do for corner in ss ff; do \
 	  cat $(ACCEPT)/clock_$${mode}_$${corner}.txt; \
 	  test "$$(cat $(ACCEPT)/clock_$${mode}_$${corner}.rc)" = 0 || status=1; \

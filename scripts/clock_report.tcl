@@ -1,14 +1,10 @@
 # Clock tree figures of one mode and corner against the specification's limits
-fconfigure stdout -buffering line
-
-set mode $::env(CLOCK_MODE)
-set corner $::env(CLOCK_CORNER)
-set root [file dirname [file dirname [file normalize [info script]]]]
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set platform $flow_home/platforms/asap7
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/clock_setup.tcl
+source $script_dir/clock_paths.tcl
 set failures 0
 
-proc figure {name value unit limit {detail ""} {at_least 0}} {
+proc figure {name value unit limit {detail ""} {at_least 0} {digits 1}} {
   global mode corner failures
   if {![string is double -strict $value]} {
     puts [format "%-6s %-3s %-34s %10s       limit %6s %s  FAIL  %s" $mode $corner $name "unmeasured" $limit $unit $detail]
@@ -19,48 +15,8 @@ proc figure {name value unit limit {detail ""} {at_least 0}} {
   if {!$pass} {
     incr failures
   }
-  puts [format "%-6s %-3s %-34s %10.1f %-5s limit %6s %s  %s  %s" $mode $corner $name $value $unit \
+  puts [format "%-6s %-3s %-34s %10.${digits}f %-5s limit %6s %s  %s  %s" $mode $corner $name $value $unit \
     [expr {$at_least ? ">= $limit" : $limit}] $unit [expr {$pass ? "PASS" : "FAIL"}] $detail]
-}
-
-# design and libraries
-read_db $::env(CLOCK_ODB)
-set block [ord::get_db_block]
-
-set library_corner [dict get {ss SS ff FF} $corner]
-foreach flavor {RVT LVT SLVT} {
-  foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${library_corner}_nldm_$date
-  }
-}
-# The SRAM macros have a typical view only, which serves both corners.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set macros [[$inst getMaster] getName] 1
-  }
-}
-foreach macro [dict keys $macros] {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-
-# constraints of the mode, as sign-off reads them
-unset -nocomplain ::env(MERGER_SCAN_EN_FREE)
-set ::clock_tree_built 1
-read_sdc $root/constraints/$mode.sdc
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every
-# gated register of shift mode without a clock. scan_en selects no clock path, so we release it.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
-# parasitics
-# ASAP7 has one set of extraction rules, so the same SPEF serves the slow and fast corner.
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
 }
 
 # Largest clock arrival difference between the launch and capture register of any timed
@@ -72,6 +28,12 @@ proc worst_pair {from to} {
   foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
                  -group_path_count 10000000 -endpoint_path_count 1] {
     set endpoint [get_property $end endpoint]
+    # An output port is timed against its -reference_pin, a register clock pin that captures
+    # nothing, so a crossing pair to a port is a false one. Within a domain such pairs are
+    # still counted, which keeps the skew figures of earlier runs comparable.
+    if {$from ne $to && [$endpoint is_top_level_port]} {
+      continue
+    }
     # With scan_en released, shift mode counts the scan inputs only.
     if {$mode eq "shift" && ![string match */SI [get_full_name $endpoint]]} {
       continue
@@ -137,6 +99,7 @@ if {$mode eq "func"} {
 # Latency counts from the clock port, so the divided clocks include the divider and mux.
 set domains [dict get {func {clk_core clk_half clk_qtr} shift {scan_clk}} $mode]
 set insertion_limits {clk_core 350 clk_half 420 clk_qtr 420}
+set sram_domains {clk_core}
 foreach domain $domains {
   set master [expr {$domain eq "scan_clk" ? "scan_clk" : "clk_core"}]
   set port_arrival [get_property [sta::find_pin $master] arrival_max_rise]
@@ -152,6 +115,7 @@ foreach domain $domains {
   }
 
   set latest {}
+  set latest_of_kind {}
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -162,6 +126,10 @@ foreach domain $domains {
     set latency($domain,[get_full_name $pin]) [expr {$arrival - $port_arrival}]
     if {![llength $latest] || $arrival - $port_arrival > [lindex $latest 0]} {
       set latest [list [expr {$arrival - $port_arrival}] [get_full_name $pin]]
+    }
+    set kind [expr {[dict exists $macros [get_property [get_cells -of_objects $pin] ref_name]] ? "SRAM" : "register"}]
+    if {![dict exists $latest_of_kind $kind] || $arrival - $port_arrival > [lindex [dict get $latest_of_kind $kind] 0]} {
+      dict set latest_of_kind $kind [list [expr {$arrival - $port_arrival}] [get_full_name $pin]]
     }
   }
   if {![llength $latest]} {
@@ -190,6 +158,23 @@ foreach domain $domains {
     puts [format "%-6s %-3s %-34s %10.1f ps    no limit  at %s" $mode $corner "$domain insertion" {*}$latest]
   }
 
+  # latest register and latest SRAM clock pin, each on its own
+  foreach kind {register SRAM} {
+    set name "$domain insertion, $kind"
+    if {[dict exists $latest_of_kind $kind]} {
+      lassign [dict get $latest_of_kind $kind] value pin
+      if {[dict exists $insertion_limits $domain]} {
+        figure $name $value ps [dict get $insertion_limits $domain] "from $master at $pin"
+      } else {
+        puts [format "%-6s %-3s %-34s %10.1f ps    no limit  at %s" $mode $corner $name $value $pin]
+      }
+    } elseif {[dict exists $insertion_limits $domain] && ($kind eq "register" || $domain in $sram_domains)} {
+      figure $name "" ps [dict get $insertion_limits $domain] "no $kind clock pin on $domain"
+    } else {
+      puts [format "%-6s %-3s %-34s %10s       no %s clock pin on %s" $mode $corner $name none $kind $domain]
+    }
+  }
+
   lassign [worst_pair $domain $domain] difference launch capture pairs
   if {$pairs} {
     figure "$domain skew" $difference ps 80 "$pairs pairs, $launch to $capture"
@@ -216,6 +201,64 @@ foreach domain [lrange $domains 1 end] {
   }
 }
 
+# clock path length against distance, clk_core
+# The sinks are the register and SRAM clock pins, and the clock gate copies pass the clock
+# on. Near the pin a detour of a few um makes a large ratio, so near sinks are left out.
+if {"clk_core" in $domains} {
+  set ratio_limit 1.3
+  set near_um 100
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set routed [block_is_routed $block]
+  puts [format "%-6s %-3s %-34s %s" $mode $corner "clk_core path length" [expr {$routed
+    ? "routed wire from driver to load pin, summed over the nets of the path"
+    : "no wires in the database, Manhattan distance from driver to load pin, summed over the nets"}]]
+  set sinks {}
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    if {$pin ni $generator} {
+      lappend sinks [get_full_name $pin]
+    }
+  }
+  set port [$block findBTerm clk_core]
+  if {$port eq "NULL"} {
+    figure "clk_core path ratio" "" "" $ratio_limit "no clk_core port in the database"
+  } elseif {[catch {clock_tree_walk $port $routed} loads]} {
+    figure "clk_core path ratio" "" "" $ratio_limit $loads
+  } else {
+    lassign [pin_point $port] port_x port_y
+    set far 0
+    set missing {}
+    set worst {}
+    foreach sink $sinks {
+      if {![dict exists $loads $sink]} {
+        lappend missing $sink
+        continue
+      }
+      lassign [dict get $loads $sink] iterm driver net wire layers path
+      lassign [pin_point $iterm] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$distance < $near_um * $dbu} {
+        continue
+      }
+      incr far
+      set ratio [expr {double($path) / $distance}]
+      if {![llength $worst] || $ratio > [lindex $worst 0]} {
+        set worst [list $ratio $sink $path $distance]
+      }
+    }
+    if {[llength $missing]} {
+      figure "clk_core path ratio" "" "" $ratio_limit \
+        "[llength $missing] of [llength $sinks] sinks not found below the clk_core pin, such as [lindex $missing 0]"
+    } elseif {!$far} {
+      figure "clk_core path ratio" "" "" $ratio_limit "no sink $near_um um or more from the pin"
+    } else {
+      lassign $worst ratio sink path distance
+      figure "clk_core path ratio" $ratio "" $ratio_limit [format \
+        "%d of %d sinks %d um or more from the pin, worst %s: path %.1f um, distance %.1f um" \
+        $far [llength $sinks] $near_um $sink [expr {double($path) / $dbu}] [expr {double($distance) / $dbu}]] 0 2
+    }
+  }
+}
+
 # SLVT share of the standard cells, taps, fill and decaps left out
 set cells 0
 set slvt 0
@@ -237,7 +280,7 @@ if {$cells} {
 }
 
 # clock pin slew, only where the SDC limits it
-set sdc_text [read [open $root/constraints/$mode.sdc]]
+set sdc_text [read [open $sdc_file]]
 set slew_limit ""
 foreach line [split $sdc_text "\n"] {
   if {[regexp {^\s*set_max_transition\s.*-clock_path} $line]} {
