@@ -219,7 +219,7 @@ check-floorplan:
 	$(CHECK_ENV) openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.log
 
 # hand-off views from the final database: GDS, LEF, both netlists, SPEF and the pin table, per
-# mode and corner the standalone SDC, per corner the Liberty model of func, and the notes to
+# mode and corner the standalone SDC, per corner the late and early Liberty models of func, and the notes to
 # them. Each corner is an OpenROAD session of its own, and check-views reads every view back.
 VIEWS := $(FLOW_DIR)/views
 VIEW_THREADS ?= 4
@@ -281,6 +281,11 @@ test-function:
 	cd tests/cases/crossing_table && for bad in "func_ss.txt bad_missing_ff.txt" "bad_unread_ss.txt func_ff.txt"; do \
 	  if $(PYTHON) $(ROOT)/scripts/crossing_table.py --run cases $$bad > /dev/null 2>&1; then \
 	    echo "crossing_table.py passed the bad case $$bad"; exit 1; fi; done
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_views.py tests/cases/views_liberty --only liberty_ss \
+	  --work $(ROOT)/build/views_liberty_case > /dev/null
+	if FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_views.py tests/cases/views_liberty_optimistic --only liberty_ss \
+	  --work $(ROOT)/build/views_liberty_case > /dev/null 2>&1; then \
+	  echo "check_views.py passed the bad case views_liberty_optimistic"; exit 1; fi
 
 # Sign-off from a clean checkout: the flow to GDS, then side by side the signoff command (its
 # figures written to runs/signoff.csv), the project's own scripts (make acceptance) and the

@@ -458,22 +458,185 @@ The reference registers are a feed input register (``u_ingress_a.beat_data_q`` o
 ``u_ingress_b.beat_data_q``), an export register (a bit of ``u_export.export_data``) and a
 core register, and each SDC names its own in a comment above the group of delays.
 
-The Liberty models carry arcs only for ports timed on clk_core: the phase outputs,
-``rst_core_n`` and the scan ports of the 14 clk_core chains. The feed and export ports have
-no arcs, and neither have ``scan_in[15:14]``, ``scan_out[15:14]``, ``rst_half_n`` and
-``rst_qtr_n``. ``test_mode`` and ``scan_en`` are held at 0 in func and have none either. The
-timing-model writer of OpenSTA (``write_timing_model``) cannot express a port whose clock is
-generated inside the block. This is a 'tool:' limitation and not one of the block, and the
-figures at the clk_core pin above stand in for the missing arcs. Note
-also that a Liberty arc holds one delay table, filled from the late analysis, so the model
-overstates the minimum clock-to-output of the clk_core outputs. ``make views`` times the
-model against the block at sample ports (``work/check/check_liberty_<corner>_figures.txt``).
-At SS, on r41's views, the model's clock-to-output of ``half_phase`` and ``qtr_phase`` is
-1.8 and 9.9 ps above the block's for the late edge and 81.2 and 71.0 ps above it for the
-early one. At the scan ports it differs by -28.4 ps (``scan_in[0]`` setup), -21.4 ps
-(``scan_in[0]`` hold), -26.4 ps (``scan_out[0]``, late) and +79.7 ps (``scan_out[0]``,
-early). Hold at the chip on ``half_phase`` and ``qtr_phase`` must be taken from the table
-above or from the netlist, SPEF and SDC, not from the model.
+Liberty models
+--------------
+
+``make views`` writes two Liberty models of mode func for each corner, a late one
+(``merger_<corner>.lib``) and an early one (``merger_<corner>_early.lib``). They are read
+together as the maximum and minimum library of the corner, in OpenSTA with
+``read_liberty -max`` and ``read_liberty -min``. Every port of the feed, export, phase and
+scan interfaces has arcs on the rising edge of ``clk_core``: setup and hold at the inputs
+and clock-to-output at the outputs. The two models differ only in the clock-to-output
+tables, which give the latest and the earliest delay. Read alone, the late model makes hold
+at the outputs optimistic by the spread between the two. At SS that is 66 to 77 ps at
+``export_data`` and 307 ps at ``feed_a_ready``, whose latest path runs from the clk_half
+reset synchronizer.
+
+The arcs are the block's own timing. ``write_timing_model`` gives no arc to a port whose
+clock the block divides, and its one table per output serves hold with the late delay, so
+``scripts/handoff_views.tcl`` times each of these ports for each data edge, with the
+constraints' drivers and loads, the way the figures above are taken. ``scripts/liberty_arcs.py``
+then takes out the delay that the BUFx4_ASAP7_75t_R driver adds at the clock and data pins,
+since the chip puts its own drivers there, and writes the arcs into the tool's model. Each
+clock-to-output table holds the measured delay at the constraints' load and follows the
+table of the port's output buffer along the load axis. The clock pin's insertion arcs and the
+``rst_core_n`` check still come from ``write_timing_model``. ``rst_half_n``, ``rst_qtr_n``,
+and ``test_mode`` and ``scan_en``, which func holds at 0, have no arcs. Like the figures above,
+the arcs contain the block's 5% derates and none of its clock uncertainty. The models are
+meant for propagated clocks. With ideal clocks, OpenSTA took the clock pin's insertion delay
+(369 ps at SS) off the clock-to-output of ``export_valid`` in our trial below.
+
+A feed arc counts from the clk_core edge that is also a rising clk_half edge, and an export
+arc from the one that is a rising clk_qtr edge. The chip clocks the MACs and the host on its
+own clk_half and clk_qtr, so it must give these paths the multicycles below, in clk_core
+periods at the block's pins. Without them a transfer gets one clk_core period.
+
+.. list-table:: Multicycle paths through the model's pins
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Setup
+     - Hold
+   * - feed inputs (data, valid, last)
+     - 2, ``-end``
+     - 1, ``-end``
+   * - ``feed_a_ready``, ``feed_b_ready``
+     - 2, ``-start``
+     - 1, ``-start``
+   * - ``export_ready``
+     - 4, ``-end``
+     - 3, ``-end``
+   * - ``export_data``, ``export_valid``
+     - 4, ``-start``
+     - 3, ``-start``
+
+For example, with the block as ``u_merger``::
+
+    set_multicycle_path 4 -setup -start -through [get_pins {u_merger/export_data[*] u_merger/export_valid}]
+    set_multicycle_path 3 -hold -start -through [get_pins {u_merger/export_data[*] u_merger/export_valid}]
+
+We tried them in OpenSTA on the SS models, with a clk_half register driving
+``feed_a_data[0]`` and a clk_qtr register capturing ``export_valid``, both on generated clocks
+of the chip's clk_core. The feed input's setup was then checked two clk_core periods after
+the launch and its hold at the launch edge, and ``export_valid`` had four periods for setup
+and none for hold.
+
+In func the scan ports carry no data. Chains 14 and 15 are clocked by clk_half and clk_qtr,
+and their scan ports keep the block's timing of those crossings (``scan_in[15]`` has a setup
+of 2,681 ps at SS), so the chip can set false paths on the scan ports in func.
+
+``make views`` checks the models in OpenSTA (``scripts/check_views.py``). Both are read
+into a wrapper with the constraints' drivers and loads, and each sample port is timed at
+the clk_core pin as the block was: ``feed_a_data[0]`` and ``[255]``, ``feed_b_data[0]``,
+``feed_b_valid``, ``feed_b_last``, both ready outputs, ``export_ready``, ``export_data[0]``
+and ``[511]``, ``export_valid``, both phase outputs, and ``scan_in`` and ``scan_out`` 0 and 15.
+The check fails where the model shows a port more than 5 ps better than the block, and where
+a port that the block times has no arc. It fails on ``tests/cases/views_liberty_optimistic``,
+a small model whose late clock-to-output of ``export_data[0]`` was made 20 ps early::
+
+    FAIL liberty_ss: export_data[0] delay_max: the model is 18.7 ps optimistic (block 568.9, model 550.2)
+
+and passes ``tests/cases/views_liberty``, the same model without that change. We wrote the
+views with these scripts from release 1.1's final database (run r41, the flow of commit
+20d87e4), and every sample arc matches the block as below
+(``work/check/check_liberty_<corner>_figures.txt``).
+
+.. list-table:: Largest difference of the models from the block at the sample ports, r41
+   :header-rows: 1
+   :widths: 30 22 8 20 20
+
+   * - Ports
+     - Arc
+     - Samples
+     - SS
+     - FF
+   * - feed A inputs
+     - setup
+     - 2
+     - 0.01 ps optimistic
+     - exact
+   * - feed A inputs
+     - hold
+     - 2
+     - exact
+     - exact
+   * - feed B inputs
+     - setup
+     - 3
+     - 0.01 ps optimistic
+     - exact
+   * - feed B inputs
+     - hold
+     - 3
+     - exact
+     - exact
+   * - ``feed_a_ready``, ``feed_b_ready``
+     - clock to output, max
+     - 2
+     - exact
+     - 0.01 ps pessimistic
+   * - ``feed_a_ready``, ``feed_b_ready``
+     - clock to output, min
+     - 2
+     - exact
+     - exact
+   * - ``export_ready``
+     - setup
+     - 1
+     - exact
+     - exact
+   * - ``export_ready``
+     - hold
+     - 1
+     - exact
+     - exact
+   * - ``export_data``, ``export_valid``
+     - clock to output, max
+     - 3
+     - exact
+     - exact
+   * - ``export_data``, ``export_valid``
+     - clock to output, min
+     - 3
+     - exact
+     - exact
+   * - ``half_phase``, ``qtr_phase``
+     - clock to output, max
+     - 2
+     - exact
+     - exact
+   * - ``half_phase``, ``qtr_phase``
+     - clock to output, min
+     - 2
+     - exact
+     - exact
+   * - ``scan_in`` 0 and 15
+     - setup
+     - 2
+     - exact
+     - 0.01 ps optimistic
+   * - ``scan_in`` 0 and 15
+     - hold
+     - 2
+     - 0.01 ps optimistic
+     - exact
+   * - ``scan_out`` 0 and 15
+     - clock to output, max
+     - 2
+     - exact
+     - exact
+   * - ``scan_out`` 0 and 15
+     - clock to output, min
+     - 2
+     - exact
+     - 0.01 ps optimistic
+
+TT comes out the same, within 0.01 ps either way. The match is close to exact because the
+wrapper adds back the same driver delays that were taken out. What the check shows is that
+both models are read, paired and carry each arc the right way round. It does not cover other
+drivers or loads. A scalar setup or hold does not follow the slew at the pin, and a
+clock-to-output table follows only the port's output buffer, not the wire to the pin.
 
 Pin map
 =======
@@ -633,9 +796,10 @@ target depends on ``make final``, so it runs any flow stage whose inputs have ch
    * - ``merger.v``, ``merger_pg.v``
      - netlist without, and with, supply pins and physical-only cells
      - Yosys, and OpenROAD for the supply connections
-   * - ``merger_ss.lib``, ``merger_tt.lib``, ``merger_ff.lib``
-     - timing model of mode func per corner
-     - Yosys and OpenSTA, and timed against the block at sample ports
+   * - ``merger_<corner>.lib``, ``merger_<corner>_early.lib`` (SS, TT, FF)
+     - late and early timing models of mode func per corner
+     - Yosys and OpenSTA, and timed together against the block at sample ports, at most 5 ps
+       optimistic
    * - ``merger_func_<corner>.sdc`` (SS, TT, FF), ``merger_shift_<corner>.sdc`` (SS, FF)
      - standalone constraints per mode and corner, sourcing nothing
      - OpenSTA with the netlist and SPEF, which must give the signed-off port slacks within
@@ -694,7 +858,9 @@ And:
 * The block has 97,828 synthesized cells and 114,512 placed cells after routing and ECO,
   against the requirements' estimate of about 50,000 and the limits file's 100,000. The
   specification takes the measured size as its planned size.
-* The Liberty models have arcs only for the ports timed on clk_core (Port timing).
+* The Liberty models relate the feed and export ports to clk_core, so the chip must add the
+  multicycle paths of Port timing (Liberty models). Their setup and hold are scalars that do
+  not follow the slew at the pins.
 
 Estimates
 =========

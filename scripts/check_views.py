@@ -22,6 +22,10 @@ ROUTING_LAYERS = {f"M{i}" for i in range(1, 8)}
 # plain delays of the standalone SDC must give the signed-off port slacks to rounding.
 SLACK_TOLERANCE_PS = 0.5
 
+# Timed in a wrapper, the Liberty models may show a sample port at most this much better than
+# the block does. The wrapper lumps each pin's net into the model's pin capacitance.
+OPTIMISM_LIMIT_PS = 5.0
+
 
 def views_of(views):
     files = {
@@ -35,6 +39,7 @@ def views_of(views):
     }
     for corner in FUNC_CORNERS:
         files[f"liberty_{corner}"] = f"merger_{corner}.lib"
+        files[f"liberty_early_{corner}"] = f"merger_{corner}_early.lib"
         files[f"sdc_func_{corner}"] = f"merger_func_{corner}.sdc"
     for corner in SHIFT_CORNERS:
         files[f"sdc_shift_{corner}"] = f"merger_shift_{corner}.sdc"
@@ -216,18 +221,35 @@ def check_netlist_pg(files, work):
     return problems, f"OpenROAD: {instances} instances, VDD on {supply.get('VDD')} and VSS on {supply.get('VSS')} pins"
 
 
-def check_liberty(files, work, corner):
-    path = files[f"liberty_{corner}"]
-    output, problems = run(["yosys", "-p", f"read_liberty -lib {path}"], work / f"check_liberty_{corner}_yosys.log")
-    if "Imported" not in output and "merger" not in output:
-        problems.append("yosys read no cell")
+def model_error(check, block, model):
+    # Positive where the model is pessimistic: it asks more setup or hold, or gives a later
+    # latest or an earlier earliest clock-to-output.
+    return block - model if check == "delay_min" else model - block
+
+
+def direction(error):
+    if abs(error) < 0.005:
+        return "exact"
+    return f"{abs(error):.2f} ps {'pessimistic' if error > 0 else 'optimistic'}"
+
+
+def check_liberty(files, work, records, corner):
+    late, early = files[f"liberty_{corner}"], files[f"liberty_early_{corner}"]
+    problems = []
+    for path in (late, early):
+        output, more = run(["yosys", "-p", f"read_liberty -lib {path}"], work / f"check_liberty_{path.stem}_yosys.log")
+        problems += more
+        if "Imported" not in output and "merger" not in output:
+            problems.append(f"yosys read no cell from {path.name}")
 
     # model against the block's own figures at the clk_core pin
-    block = work.parent / f"merger_func_{corner}_clock_pin.csv"
+    block = records / f"merger_func_{corner}_clock_pin.csv"
     if not block.exists():
         return problems + [f"{block.name} is missing, so the model cannot be compared"], ""
     with open(block, newline="") as handle:
         samples = [row for row in csv.DictReader(handle) if row["scope"] == "sample"]
+    if not samples:
+        return problems + [f"{block.name} has no sample ports"], ""
     directions = {row["port"]: ("input" if row["check"] in ("setup", "hold") else "output") for row in samples}
     wrapper = work / "merger_wrapper.v"
     write_wrapper(files["netlist"], wrapper)
@@ -236,7 +258,8 @@ def check_liberty(files, work, corner):
         wrapper_sdc.write_text("".join(line for line in sdc if line.startswith(("set_load", "set_driving_cell"))))
     output, more = run(["sta", "-no_splash", "-exit", "-threads", THREADS, str(ROOT / "scripts/check_views.tcl")],
                        work / f"check_liberty_{corner}_sta.log",
-                       {"CHECK_PART": "model", "CHECK_VIEWS": str(path.parent), "CHECK_CORNER": corner,
+                       {"CHECK_PART": "model", "CHECK_VIEWS": str(late.parent), "CHECK_CORNER": corner,
+                        "CHECK_LATE": str(late), "CHECK_EARLY": str(early),
                         "CHECK_WRAPPER": str(wrapper), "CHECK_WRAPPER_SDC": str(wrapper_sdc),
                         "CHECK_SAMPLES": " ".join(f"{{{port}}} {direction}" for port, direction in directions.items())})
     problems += more
@@ -244,7 +267,7 @@ def check_liberty(files, work, corner):
         return problems + ["OpenSTA did not finish the model check"], ""
     model = {(port, check): value for port, check, value in lines_of(output, "figure")}
     report = []
-    worst = 0.0
+    arcs = {}
     for row in samples:
         key = (row["port"], row["check"])
         value = model.get(key)
@@ -252,20 +275,32 @@ def check_liberty(files, work, corner):
             problems.append(f"no model figure for {key}")
         elif row["value_ps"] == "unconstrained":
             report.append(f"{row['port']} {row['check']}: unconstrained in the block, model {value}")
+            if value != "none":
+                problems.append(f"the model times {row['port']} {row['check']}, which the block leaves unconstrained")
         elif value == "none":
-            report.append(f"{row['port']} {row['check']}: block {row['value_ps']} ps on {row['clock']}, no arc in the model")
-            if row["clock"] == "clk_core":
-                problems.append(f"the model has no {row['check']} arc for {row['port']}, a clk_core port")
+            report.append(f"{row['port']} {row['check']}: block {float(row['value_ps']):.1f} ps on {row['clock']}, no arc in the model")
+            problems.append(f"the model has no {row['check']} arc for {row['port']}")
         else:
-            difference = float(value) - float(row["value_ps"])
-            worst = max(worst, abs(difference))
-            report.append(f"{row['port']} {row['check']}: block {float(row['value_ps']):.1f} ps, model {float(value):.1f} ps, "
-                          f"difference {difference:+.1f} ps")
+            error = model_error(row["check"], float(row["value_ps"]), float(value))
+            report.append(f"{row['port']} {row['check']}: block {float(row['value_ps']):.1f} ps on {row['clock']}, "
+                          f"model {float(value):.1f} ps, {direction(error)}")
+            arcs.setdefault((row["interface"], row["check"]), []).append((error, row["port"]))
+            if error < -OPTIMISM_LIMIT_PS:
+                problems.append(f"{row['port']} {row['check']}: the model is {-error:.1f} ps optimistic "
+                                f"(block {float(row['value_ps']):.1f}, model {float(value):.1f})")
+    # per arc, the sample farthest from the block
+    report += ["", f"{'interface':<14} {'check':<10} {'samples':>7}  {'largest difference':<22} port"]
+    for (interface, check), errors in arcs.items():
+        error, port = max(errors, key=lambda item: abs(item[0]))
+        report.append(f"{interface:<14} {check:<10} {len(errors):>7}  {direction(error):<22} {port}")
     (work / f"check_liberty_{corner}_figures.txt").write_text("\n".join(report) + "\n")
-    # The differences are reported, not judged: the model has one table per arc and scalar
-    # checks, so it cannot follow the block's early and late timing.
-    return problems, (f"yosys and OpenSTA read it; clk_core ports differ from the block by up to {worst:.1f} ps "
-                      f"(check_liberty_{corner}_figures.txt)")
+    if not arcs:
+        return problems + ["no sample port was compared"], ""
+    optimism = min(error for errors in arcs.values() for error, _ in errors)
+    pessimism = max(error for errors in arcs.values() for error, _ in errors)
+    return problems, (f"yosys and OpenSTA read both views; {sum(len(errors) for errors in arcs.values())} sample arcs "
+                      f"within {max(-optimism, 0):.2f} ps optimistic (limit {OPTIMISM_LIMIT_PS:.0f}) and "
+                      f"{max(pessimism, 0):.2f} ps pessimistic (check_liberty_{corner}_figures.txt)")
 
 
 def write_wrapper(netlist, wrapper):
@@ -285,8 +320,8 @@ def write_wrapper(netlist, wrapper):
     wrapper.write_text("\n".join(text) + "\n")
 
 
-def check_timing(files, work, mode, corner):
-    paths = work.parent / f"merger_{mode}_{corner}_paths.csv"
+def check_timing(files, work, records, mode, corner):
+    paths = records / f"merger_{mode}_{corner}_paths.csv"
     if not paths.exists():
         return [f"{paths.name} is missing, so the path slacks cannot be compared"], ""
     with open(paths, newline="") as handle:
@@ -300,7 +335,7 @@ def check_timing(files, work, mode, corner):
     problems += [f"warning: {line}" for line in warnings[:5]]
     if "read-back timing done" not in output:
         return problems + ["OpenSTA did not finish reading the SDC and SPEF"], ""
-    signed_off = work.parent / f"merger_{mode}_{corner}_ports.csv"
+    signed_off = records / f"merger_{mode}_{corner}_ports.csv"
     if not signed_off.exists():
         return problems + [f"{signed_off.name} is missing, so the port slacks cannot be compared"], ""
     with open(signed_off, newline="") as handle:
@@ -411,9 +446,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", type=pathlib.Path)
     parser.add_argument("--only", action="append", default=[], help="checks to run, by name prefix")
+    parser.add_argument("--work", type=pathlib.Path, help="folder for the logs (default: work/check of the views)")
     args = parser.parse_args()
     files = views_of(args.views)
-    work = args.views / "work" / "check"
+    records = args.views / "work"
+    work = args.work or records / "check"
     work.mkdir(parents=True, exist_ok=True)
 
     checks = {
@@ -424,17 +461,22 @@ def main():
         "gds": lambda: check_gds(files, work),
     }
     for corner in FUNC_CORNERS:
-        checks[f"liberty_{corner}"] = lambda corner=corner: check_liberty(files, work, corner)
-        checks[f"timing_func_{corner}"] = lambda corner=corner: check_timing(files, work, "func", corner)
+        checks[f"liberty_{corner}"] = lambda corner=corner: check_liberty(files, work, records, corner)
+        checks[f"timing_func_{corner}"] = lambda corner=corner: check_timing(files, work, records, "func", corner)
     for corner in SHIFT_CORNERS:
-        checks[f"timing_shift_{corner}"] = lambda corner=corner: check_timing(files, work, "shift", corner)
-    if args.only:
-        checks = {name: check for name, check in checks.items() if any(name.startswith(key) for key in args.only)}
+        checks[f"timing_shift_{corner}"] = lambda corner=corner: check_timing(files, work, records, "shift", corner)
+    selected = lambda name: not args.only or any(name.startswith(key) for key in args.only)
+    checks = {name: check for name, check in checks.items() if selected(name)}
 
     results = {}
-    missing = [path.name for path in files.values() if not path.exists() or path.stat().st_size == 0]
-    results["files"] = ([f"{name} is missing or empty" for name in missing], f"{len(files)} views present")
-    results["headers"] = (check_headers(files), "every header names its script, timing views mark estimates")
+    if selected("files"):
+        missing = [path.name for path in files.values() if not path.exists() or path.stat().st_size == 0]
+        results["files"] = ([f"{name} is missing or empty" for name in missing], f"{len(files)} views present")
+    if selected("headers"):
+        results["headers"] = (check_headers(files), "every header names its script, timing views mark estimates")
+    if not checks and not results:
+        print(f"no check matches {args.only}")
+        return 1
 
     # Two tool sessions at a time: the timing sessions take several GB each.
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:

@@ -1,7 +1,7 @@
 # Read-back of the hand-off views in OpenROAD or OpenSTA, one part a session. It prints what
 # it read, and scripts/check_views.py judges that.
 # env: CHECK_PART (lef, netlist, timing or model), CHECK_VIEWS, CHECK_MODE, CHECK_CORNER,
-#      CHECK_WRAPPER (model)
+#      CHECK_WRAPPER, CHECK_WRAPPER_SDC, CHECK_LATE, CHECK_EARLY, CHECK_SAMPLES (model)
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -100,9 +100,10 @@ switch $part {
     }
   }
   model {
-    # Liberty model in a wrapper, timed at the clk_core pin like the block (OpenSTA)
+    # late and early Liberty model in a wrapper, timed at the clk_core pin like the block (OpenSTA)
     set corner $::env(CHECK_CORNER)
-    read_liberty $views/merger_$corner.lib
+    read_liberty -max $::env(CHECK_LATE)
+    read_liberty -min $::env(CHECK_EARLY)
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_[string toupper $corner]_nldm_220122.lib.gz
     read_verilog $::env(CHECK_WRAPPER)
     link_design merger_wrapper

@@ -1,6 +1,6 @@
 # Hand-off views of the final database, one mode and corner a session: the standalone SDC of
-# the mode, for func the Liberty model, and with VIEW_FIRST the LEF, both netlists, the pin
-# table and copies of the GDS and SPEF.
+# the mode, for func the late and early Liberty models, and with VIEW_FIRST the LEF, both
+# netlists, the pin table and copies of the GDS and SPEF.
 # env: VIEW_ODB, VIEW_SPEF, VIEW_GDS, VIEW_MODE (func or shift), VIEW_CORNER (ss, tt or ff),
 #      VIEW_OUT, VIEW_FIRST, PYTHON
 
@@ -103,9 +103,9 @@ if {$mode eq "func"} {
     scan_out output {scan_out[*]}
   }
   set samples {
-    feed_a_data[0] feed_a_data[255] feed_b_valid feed_a_ready feed_b_ready export_ready
-    export_data[0] export_data[511] export_valid half_phase qtr_phase scan_in[0] scan_in[15]
-    scan_out[0] scan_out[15]
+    feed_a_data[0] feed_a_data[255] feed_b_data[0] feed_b_valid feed_b_last feed_a_ready
+    feed_b_ready export_ready export_data[0] export_data[511] export_valid half_phase qtr_phase
+    scan_in[0] scan_in[15] scan_out[0] scan_out[15]
   }
   set table [open $work/merger_func_${corner}_clock_pin.csv w]
   puts $table "interface,scope,port,clock,check,value_ps"
@@ -266,23 +266,122 @@ dict for {key arrival} $arrivals {
 }
 close $table
 
-# Liberty model
+# Liberty models
 if {$mode eq "func"} {
-  # The SDC's driving cells would be counted into every arc of the model (25 ps on the
-  # clock port), which the integrating level then sees twice, so the model takes ideal
-  # drivers.
+  # port arcs
+  # write_timing_model relates no port to clk_core whose clock the block divides, and its one
+  # delay table per output gives hold the late clock-to-output. So the ports of the interfaces
+  # above are measured here, per data edge, with the SDC's drivers and loads, as pin_figure
+  # measures them, and scripts/liberty_arcs.py takes the drivers out again. The reset ports
+  # stay with the tool: a search from one runs through the synchronizers' clear arcs into
+  # most of the block.
+  set inputs {}
+  set outputs {}
+  foreach {interface direction patterns} $interfaces {
+    lappend ${direction}s {*}[get_ports $patterns]
+  }
+
+  # The worst path of each port, data edge and check, setup and hold as in pin_figure. One
+  # search from all inputs together did not end in ten minutes, so each port has its own, and
+  # an edge that its worst paths leave out gets one more. Each search deletes the paths of
+  # the one before, so they are read at once.
+  proc worst_input_edges {ends check side} {
+    global worst
+    set edges {}
+    foreach end $ends {
+      if {[$end is_unconstrained] || [$end is_path_delay]} {
+        continue
+      }
+      set points [get_property $end points]
+      set edge [string map {^ rise v fall} [[lindex $points 0] edge]]
+      lappend edges $edge
+      set start [get_property [lindex $points 0] arrival]
+      set inside [expr {[$end data_arrival_time] * 1e12 - $start}]
+      set margin [expr {[$end margin] * 1e12}]
+      set latency [expr {[$end target_clk_delay] * 1e12}]
+      set value [expr {$side eq "max" ? $inside + $margin - $latency : $latency + $margin - $inside}]
+      set key [list [get_full_name [get_property $end startpoint]] $check $edge]
+      if {![dict exists $worst $key] || $value > [lindex [dict get $worst $key] 1]} {
+        dict set worst $key [list [get_name [get_property $end endpoint_clock]] $value]
+      }
+    }
+    return $edges
+  }
+
+  set worst {}
+  foreach port $inputs {
+    foreach {check side} {setup max hold min} {
+      set ends [find_timing_paths -from $port -path_delay $side -group_path_count 64 -endpoint_path_count 2]
+      set edges [worst_input_edges $ends $check $side]
+      if {![llength $edges]} {
+        continue
+      }
+      foreach edge {rise fall} {
+        if {$edge ni $edges} {
+          worst_input_edges [find_timing_paths -${edge}_from $port -path_delay $side] $check $side
+        }
+      }
+    }
+  }
+  set drivers {}
+  foreach port $outputs {
+    set name [get_full_name $port]
+    foreach {check side} {delay_max max delay_min min} {
+      foreach edge {rise fall} {
+        set end [lindex [find_timing_paths -${edge}_to $port -path_delay $side] 0]
+        if {$end ne "" && ![$end is_unconstrained] && ![$end is_path_delay]} {
+          dict set worst [list $name $check $edge] \
+            [list [get_name [get_property $end startpoint_clock]] [expr {[$end data_arrival_time] * 1e12}]]
+        }
+      }
+    }
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set driver_input [get_pins -of_objects $cell -filter "direction == input"]
+    dict set drivers $name [list [get_property $cell ref_name] [get_property $driver_input slew_max] \
+      [get_property $driver_input slew_min]]
+  }
+  foreach port [concat $inputs $outputs] {
+    foreach edge {rise fall} {
+      set checks [expr {$port in $inputs ? {setup hold} : {delay_max delay_min}}]
+      foreach check $checks {
+        if {![dict exists $worst [list [get_full_name $port] $check $edge]]} {
+          error "no timed $edge path for the $check arc of [get_full_name $port]"
+        }
+      }
+    }
+  }
+  set table [open $work/merger_func_${corner}_arcs.csv w]
+  puts $table "port,check,edge,clock,value_ps,driver,slew_max_ps,slew_min_ps"
+  dict for {key entry} $worst {
+    lassign $key port check edge
+    lassign $entry clock value
+    set driver [expr {[dict exists $drivers $port] ? [dict get $drivers $port] : {{} {} {}}}]
+    puts $table [format "%s,%s,%s,%s,%.3f,%s" $port $check $edge $clock $value [join $driver ,]]
+  }
+  close $table
+
+  # The SDC's driving cells would be counted into every arc that the tool writes (25 ps on
+  # the clock port), which the integrating level then sees twice, so the tool takes ideal
+  # drivers. Of its arcs, those of the clock pin and rst_core_n stay in the models.
   set_drive 0 [all_inputs]
   write_timing_model -library_name merger_$corner $work/merger_${corner}_tool.lib
-  write_with_header $work/merger_${corner}_tool.lib $out/merger_$corner.lib "" [list \
-    "/*" \
-    " * merger, func at [string toupper $corner]: timing model of the final layout" \
-    " * $origin" \
-    " * and constraints/func.sdc with SPEF, through write_timing_model." \
-    " * The feed and export ports are timed on clk_half and clk_qtr, which the block divides" \
-    " * from clk_core, and write_timing_model gives such ports no arcs. Their figures at the" \
-    " * clk_core pin are in merger_notes.rst." \
-    " * $sram_note" \
-    " */"]
+  set corner_name [string toupper $corner]
+  set header [list \
+    "merger, func at $corner_name, @ROLE@ view: timing model of the final layout" \
+    "$origin" \
+    "and constraints/func.sdc with SPEF, through write_timing_model and scripts/liberty_arcs.py." \
+    "Every clocked data port has arcs on the rising edge of clk_core, measured on the block" \
+    "and counted from the clk_core arrival at the pin. Feed ports move only at clk_half edges" \
+    "and export ports only at clk_qtr edges, so they need the multicycle paths given in" \
+    "merger_notes.rst. merger_$corner.lib is the late view and merger_${corner}_early.lib the" \
+    "early one, the maximum and minimum library of the corner. They differ only in the" \
+    "clock-to-output tables." \
+    "$sram_note"]
+  exec $python $root/scripts/liberty_arcs.py --tool $work/merger_${corner}_tool.lib \
+    --arcs $work/merger_func_${corner}_arcs.csv --sdc $out/merger_func_$corner.sdc --corner $corner \
+    --platform $platform --header [join $header "\n"] --late $out/merger_$corner.lib \
+    --early $out/merger_${corner}_early.lib
 }
 
 if {![info exists ::env(VIEW_FIRST)] || !$::env(VIEW_FIRST)} {

@@ -1,0 +1,11 @@
+# drivers and loads at the small model's pins
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {clk_core}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {feed_a_data[0]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {feed_a_data[1]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {export_ready}]
+set_load -pin_load 5.0000 [get_ports {export_data[0]}]
+set_load -pin_load 5.0000 [get_ports {export_data[1]}]
+set_load -pin_load 5.0000 [get_ports {export_valid}]
+set_load -pin_load 10.0000 [get_ports {feed_a_ready}]
+set_load -pin_load 10.0000 [get_ports {half_phase}]
