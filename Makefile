@@ -138,10 +138,16 @@ endif
 
 $(eval $(call stage,synth,$(SYNTH_INPUTS),,$(RESULTS)/1_synth.odb,\
   $$(ORFS) do-yosys-canonicalize do-yosys do-1_synth))
+# CLOCK_PLAN=2: clk_core and scan_clk enter in the south-edge column nearest the farthest
+# core clock sink (flow/layout.tcl), the core trunk is built from the root down
+# (flow/clock_tree.tcl) and clock nets route on M6 and M7 (flow/fastroute.tcl). CLOCK_PLAN=1
+# is release 1.1's clocking.
+CLOCK_PLAN ?= 1
+export MERGER_CLOCK_PLAN := $(CLOCK_PLAN)
 $(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,$(RESULTS)/2_floorplan.odb,\
   $$(PYTHON) flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --out $(FLOW_DIR)/floorplan \
     --frozen flow/outline_frozen.json && \
-  $$(ORFS) do-floorplan))
+  $$(ORFS) do-floorplan,--setting 'CLOCK_PLAN=$(CLOCK_PLAN)'))
 $(eval $(call stage,place,$(PLACE_INPUTS),floorplan,$(RESULTS)/3_place.odb,\
   $$(ORFS) do-place))
 # Hold is repaired in a session of each corner alone (flow/hold_repair.tcl).
@@ -178,13 +184,14 @@ $(eval $(call stage,cts,$(CTS_INPUTS),place,$(RESULTS)/4_cts.odb,\
   MERGER_HOLD_STAGE=cts $(HOLD_REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=4_2_hold_slow && \
   MERGER_HOLD_STAGE=cts $(HOLD_REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=4_3_hold_fast,\
   --setting 'TRUNK_WIDTH=$(TRUNK_WIDTH)' --setting 'GATE_CELL=$(GATE_CELL)' \
-  --setting 'TREE_TRIM=$(TREE_TRIM)'))
+  --setting 'TREE_TRIM=$(TREE_TRIM)' --setting 'CLOCK_PLAN=$(CLOCK_PLAN)'))
 $(eval $(call stage,grt,$(GRT_INPUTS),cts,$(RESULTS)/5_1_grt.odb,\
   MERGER_SETUP_MARGIN=$(GRT_SETUP_MARGIN) $$(ORFS) do-5_1_grt && \
   $(if $(filter-out 0,$(TEST_MODE_BUFFER)),$$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/test_mode_fix.tcl RUN_LOG_NAME_STEM=5_1_test_mode &&) \
   MERGER_HOLD_STAGE=grt $(HOLD_REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=5_1_hold_slow && \
   MERGER_HOLD_STAGE=grt $(HOLD_REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=5_1_hold_fast,\
-  --setting 'TEST_MODE_BUFFER=$(TEST_MODE_BUFFER)' --setting 'GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN)'))
+  --setting 'TEST_MODE_BUFFER=$(TEST_MODE_BUFFER)' --setting 'GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN)' \
+  --setting 'CLOCK_PLAN=$(CLOCK_PLAN)'))
 $(eval $(call stage,route,$(ROUTE_INPUTS),grt,$(RESULTS)/5_route.odb,\
   $$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,eco,$(ECO_INPUTS),route,$(ECO_RESULTS)/6_1_fill.odb,\

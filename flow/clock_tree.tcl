@@ -7,6 +7,8 @@ set ::tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set ::tree_fanout 8
 set ::leaf_size 24
 set ::leaf_span [ord::microns_to_dbu 36.0]
+set ::clock_plan [expr {[info exists ::env(MERGER_CLOCK_PLAN)] ? $::env(MERGER_CLOCK_PLAN) : 1}]
+set ::level_reach [ord::microns_to_dbu 120.0]
 
 proc tree_centroid {items} {
   set sum_x 0
@@ -22,7 +24,7 @@ proc tree_centroid {items} {
 
 # One buffer for a group of clock input pins, placed at their centroid. Returns the buffer's
 # input pin and location, as an item for the level above.
-proc tree_buffer {name master items} {
+proc tree_buffer {name master items {location {}}} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -35,10 +37,43 @@ proc tree_buffer {name master items} {
     }
     $pin connect $net
   }
-  lassign [tree_centroid $items] x y
+  if {[llength $location]} {
+    lassign $location x y
+  } else {
+    lassign [tree_centroid $items] x y
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return [list [$buffer findITerm A] $x $y]
+}
+
+# top-down trunk
+# CLOCK_PLAN=2 builds the trunk from the root down. Every tap is the same number of levels
+# below the root, each level splits its taps by location into at most eight groups of equal
+# count, and each buffer goes from its parent toward its group's centroid by the share of
+# the distance that its level takes (a third for level 3, the whole for level 1), so that
+# each tap's path runs nearly straight from the root. Built bottom-up (CLOCK_PLAN=1), each
+# buffer sat at its group's centroid, and the path to the south-west banks bent up through
+# the middle band and back down.
+proc tree_down {prefix level source items} {
+  global tree_fanout trunk_master
+  lassign [tree_centroid $items] centre_x centre_y
+  lassign $source source_x source_y
+  set x [expr {$source_x + ($centre_x - $source_x) / $level}]
+  set y [expr {$source_y + ($centre_y - $source_y) / $level}]
+  if {$level == 1} {
+    set children $items
+  } else {
+    set parts [expr {min($tree_fanout, max(2, int(ceil(pow([llength $items], 1.0 / $level) - 1e-6))))}]
+    set size [expr {int(ceil(double([llength $items]) / $parts))}]
+    set children {}
+    foreach group [split_group $items $size] {
+      lappend children [tree_down $prefix [expr {$level - 1}] [list $x $y] $group]
+    }
+  }
+  set index [expr {[dict exists $::tree_index $prefix$level] ? [dict get $::tree_index $prefix$level] : 0}]
+  dict set ::tree_index $prefix$level [expr {$index + 1}]
+  return [tree_buffer ${prefix}${level}_$index $trunk_master $children [list $x $y]]
 }
 
 # One tree from a clock mux: taps, then the trunk, with the mux moved beside the root buffer.
@@ -93,6 +128,32 @@ proc build_tree {domain prefix {root_location {}}} {
 
   set level 1
   set front $taps
+  if {$::clock_plan == 2} {
+    set levels [expr {max(1, int(ceil(log([llength $taps]) / log($tree_fanout) - 1e-6)))}]
+    if {[llength $root_location]} {
+      set source $root_location
+      set reach 0
+      foreach tap $taps {
+        set reach [expr {max($reach, abs([lindex $tap 1] - [lindex $source 0]) + abs([lindex $tap 2] - [lindex $source 1]))}]
+      }
+      set levels [expr {max($levels, int(ceil($reach / double($::level_reach))))}]
+    } else {
+      set source [tree_centroid $taps]
+    }
+    set front $taps
+    if {$levels > 1} {
+      set parts [expr {min($tree_fanout, max(2, int(ceil(pow([llength $taps], 1.0 / $levels) - 1e-6))))}]
+      set size [expr {int(ceil(double([llength $taps]) / $parts))}]
+      set front {}
+      foreach group [split_group $taps $size] {
+        lappend front [tree_down $prefix [expr {$levels - 1}] $source $group]
+      }
+    }
+    set level $levels
+    foreach depth [lsort -integer [lmap key [dict keys $::tree_index $prefix*] {string range $key [string length $prefix] end}]] {
+      utl::info FLW 561 "clk_$domain trunk level $depth: [dict get $::tree_index $prefix$depth] buffers, from the root down"
+    }
+  }
   while {[llength $front] > $tree_fanout} {
     set next {}
     set index 0
@@ -127,6 +188,15 @@ set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set core_root [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
   [expr {[$pin_box yMax] + [ord::microns_to_dbu 5.0]}]]
 set ::sram_clock_pins {}
+set ::tree_index [dict create]
 build_tree core clktree_ $core_root
 build_tree half clktree_half_
-build_tree qtr clktree_qtr_
+# With CLOCK_PLAN=2 the clk_qtr tree starts at its divider by the pin, so that its levels
+# carry the 230 um to the export registers. Behind three repeaters from the divider to a
+# mux at its registers' centroid, clk_qtr came 57 ps after the core registers at the
+# crossing (first tree stage of r43), and the core root took that as trim.
+if {$::clock_plan == 2} {
+  build_tree qtr clktree_qtr_ [list [expr {[lindex $core_root 0] + [ord::microns_to_dbu 2.0]}] [lindex $core_root 1]]
+} else {
+  build_tree qtr clktree_qtr_
+}

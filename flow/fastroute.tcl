@@ -2,8 +2,13 @@
 
 # Signals on M2 to M7; M8 and M9 carry only the supply mesh. Clock nets above the leaves
 # (the trunk rule of flow/post_cts.tcl) go on M5 and M6, over the macros and clear of
-# the dense lower layers.
-set_routing_layers -signal M2-M7 -clock M5-M6
+# the dense lower layers, and with CLOCK_PLAN=2 on M6 and M7, whose resistance per um is
+# about 0.6 times M5's (M7 takes the verticals).
+if {[info exists ::env(MERGER_CLOCK_PLAN)] && $::env(MERGER_CLOCK_PLAN) == 2} {
+  set_routing_layers -signal M2-M7 -clock M6-M7
+} else {
+  set_routing_layers -signal M2-M7 -clock M5-M6
+}
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # notch

@@ -28,7 +28,11 @@ proc hold_buffers {} {
 set corner $::env(CORNERS)
 if {$stage eq "cts"} {
   # as the tree was built (flow/pre_cts.tcl)
-  set_wire_rc -clock -layer M5
+  if {[info exists ::env(MERGER_CLOCK_PLAN)] && $::env(MERGER_CLOCK_PLAN) == 2} {
+    set_wire_rc -clock -layers {M6 M7}
+  } else {
+    set_wire_rc -clock -layer M5
+  }
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing

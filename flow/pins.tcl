@@ -47,4 +47,11 @@ spread_pins [concat export_valid export_ready [bus export_data 511 256]] M4 notc
 # clocks, resets, test, scan and phase, south edge between the bank row and the ring
 set south_pins [concat [bus scan_in 7 0] [bus scan_out 7 0] rst_core_n rst_half_n rst_qtr_n \
   clk_core scan_clk test_mode scan_en half_phase qtr_phase [bus scan_in 15 8] [bus scan_out 15 8]]
+if {$::layout(clock_plan) == 2} {
+  set south_pins [lsearch -all -inline -not -regexp $south_pins {^(clk_core|scan_clk)$}]
+  set clock_x [expr {$::layout(clock_x) - 0.3}]
+  spread_pins {clk_core scan_clk} M5 south $clock_x [expr {$clock_x + 0.6}]
+  utl::info FLW 560 [format "clk_core and scan_clk at x = %.1f um, farthest core clock sink %.1f um away (columns: %s)" \
+    $::layout(clock_x) $::layout(clock_reach) [join [lmap column $::layout(clock_columns) {format "%.1f:%.1f" {*}$column}] " "]]
+}
 spread_pins $south_pins M5 south [expr {$::layout(south_end) + 2.0}] [expr {$::layout(ring_x) - 2.0}]

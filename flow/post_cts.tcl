@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set report_dir $::env(REPORTS_DIR)
+set clock_plan [expr {[info exists ::env(MERGER_CLOCK_PLAN)] ? $::env(MERGER_CLOCK_PLAN) : 1}]
 
 proc root_net {domain} {
   set inst [[ord::get_db_block] findInst u_clock_reset.u_${domain}_mux.u_cell]
@@ -151,7 +152,8 @@ set repeaters [clock_repeaters $entry_net [list $half_divider] [list $pin_x $pin
 
 # The core root sits at the pin, so its wires to the top trunk level are long. Each gets the
 # same number of repeaters, the most that any of them needs, so that every branch has as
-# many stages.
+# many stages. The top-down trunk (CLOCK_PLAN=2) places its top level a quarter of the
+# way to each group and needs none.
 set root_buffer [find_inst clktree_root]
 set root_net [[$root_buffer findITerm Y] getNet]
 set branches {}
@@ -162,7 +164,9 @@ foreach iterm [$root_net getITerms] {
     lassign [$iterm getAvgXY] found branch_x branch_y
     lassign [$root_buffer getLocation] root_x root_y
     set length [expr {abs($branch_x - $root_x) + abs($branch_y - $root_y)}]
-    set stages [expr {max($stages, int(ceil($length / double([ord::microns_to_dbu 65.0]))) - 1)}]
+    if {$clock_plan != 2} {
+      set stages [expr {max($stages, int(ceil($length / double([ord::microns_to_dbu 65.0]))) - 1)}]
+    }
   }
 }
 set index 0
@@ -723,6 +727,7 @@ set trunk_width [expr {[info exists ::env(MERGER_TRUNK_WIDTH)] ? $::env(MERGER_T
 if {$trunk_width ni {1 5}} {
   utl::error FLW 537 "TRUNK_WIDTH is $trunk_width, not 1 or 5 (the widths that M5's and M6's width tables allow)"
 }
+set trunk_layers [expr {$clock_plan == 2 ? {M6 M7} : {M5 M6}}]
 set rule [$block findNonDefaultRule clock_trunk]
 if {$rule eq "NULL"} {
   set rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
@@ -731,7 +736,7 @@ if {$rule eq "NULL"} {
       continue
     }
     set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-    set factor [expr {[$layer getName] in {M5 M6} ? 2 : 1}]
+    set factor [expr {[$layer getName] in $trunk_layers ? 2 : 1}]
     set width [expr {[$layer getName] in {M5 M6} ? $trunk_width : 1}]
     $layer_rule setWidth [expr {$width * [$layer getWidth]}]
     $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
@@ -777,7 +782,7 @@ while {[llength $front]} {
   }
   set front $next
 }
-utl::info FLW 424 "$trunks clock trunk nets on the double-spacing rule, $trunk_width times the width on M5 and M6"
+utl::info FLW 424 "$trunks clock trunk nets on the double-spacing rule on [join $trunk_layers " and "], $trunk_width times the width on M5 and M6"
 
 global_connect
 

@@ -3,8 +3,13 @@
 set block [ord::get_db_block]
 
 # The platform estimates clock wires at 51 ohm/um, nearly three times what the trunk sees
-# on M5, so the builder would oversize the tree and overstate insertion delay.
-set_wire_rc -clock -layer M5
+# on M5, so the builder would oversize the tree and overstate insertion delay. With
+# CLOCK_PLAN=2 the trunk runs on M6 and M7.
+if {[info exists ::env(MERGER_CLOCK_PLAN)] && $::env(MERGER_CLOCK_PLAN) == 2} {
+  set_wire_rc -clock -layers {M6 M7}
+} else {
+  set_wire_rc -clock -layer M5
+}
 
 proc find_inst {name} {
   foreach inst [[ord::get_db_block] getInsts] {

@@ -228,6 +228,19 @@ foreach bank {7} {
 if {$desc ne ""} {
   set south_high [[$desc getBBox] xMin]
 }
+# With CLOCK_PLAN=2 clk_core and scan_clk enter in the clock column that flow/layout.tcl
+# computes from the macro slots, and the other south pins stay in the window.
+set clock_plan [expr {[info exists ::env(MERGER_CLOCK_PLAN)] ? $::env(MERGER_CLOCK_PLAN) : 1}]
+if {$clock_plan == 2} {
+  source $::env(MERGER_ROOT)/flow/layout.tcl
+  foreach name {clk_core scan_clk} {
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {abs($x - $::layout(clock_x)) > 1.0} {
+      fail [format "%s at x = %.2f um, not in the clock column at x = %.2f um" $name $x $::layout(clock_x)]
+    }
+  }
+}
 set feed_a_low $die_y1
 set feed_b_high 0
 foreach bterm [$block getBTerms] {
@@ -257,7 +270,8 @@ foreach bterm [$block getBTerms] {
     set want notch_west
   } else {
     set want south
-    if {$box ne "" && ([$box xMin] < $south_low || [$box xMax] > $south_high)} {
+    if {$clock_plan == 2 && $name in {clk_core scan_clk}} {
+    } elseif {$box ne "" && ([$box xMin] < $south_low || [$box xMax] > $south_high)} {
       fail "$name is not between the south bank row and the ring"
     }
   }

@@ -22,6 +22,17 @@ set layer [[ord::get_db_tech] findLayer M5]
 odb::dbBox_create $pin $layer 30000 0 30024 192
 $pin setPlacementStatus "FIRM"
 
+# clk_core moved out of its column, 20 um east (a fault with CLOCK_PLAN=2 only)
+set bterm [$block findBTerm clk_core]
+set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+set x [expr {[$box xMin] + 20000}]
+foreach pin [$bterm getBPins] {
+  odb::dbBPin_destroy $pin
+}
+set pin [odb::dbBPin_create $bterm]
+odb::dbBox_create $pin [[ord::get_db_tech] findLayer M5] $x 0 [expr {$x + 24}] 192
+$pin setPlacementStatus "FIRM"
+
 # a standard cell in the notch
 set die [$block getDieArea]
 foreach inst [$block getInsts] {
