@@ -120,16 +120,21 @@ proc build_tree {domain prefix {root_location {}}} {
     lappend taps [tree_buffer ${prefix}tap_$index $tap_master $group]
     incr index
   }
+  set macro_taps {}
   foreach macro $macros {
-    lappend taps [tree_buffer ${prefix}tap_$index $tap_master [list $macro]]
+    lappend macro_taps [tree_buffer ${prefix}tap_$index $tap_master [list $macro]]
     incr index
+  }
+  if {$::clock_plan != 2} {
+    lappend taps {*}$macro_taps
+    set macro_taps {}
   }
   utl::info FLW 431 "clk_$domain taps: [llength $gates] clock gates, $index tap buffers ([llength $macros] for SRAMs)"
 
   set level 1
   set front $taps
   if {$::clock_plan == 2} {
-    set levels [expr {max(1, int(ceil(log([llength $taps]) / log($tree_fanout) - 1e-6)))}]
+    set levels [expr {max(1, int(ceil(log([llength $taps] + [llength $macro_taps]) / log($tree_fanout) - 1e-6)))}]
     if {[llength $root_location]} {
       set source $root_location
       set reach 0
@@ -142,16 +147,37 @@ proc build_tree {domain prefix {root_location {}}} {
     }
     set front $taps
     if {$levels > 1} {
-      set parts [expr {min($tree_fanout, max(2, int(ceil(pow([llength $taps], 1.0 / $levels) - 1e-6))))}]
+      set parts [expr {min($tree_fanout - 2 * ([llength $macro_taps] > 0), max(2, int(ceil(pow([llength $taps], 1.0 / $levels) - 1e-6))))}]
       set size [expr {int(ceil(double([llength $taps]) / $parts))}]
       set front {}
       foreach group [split_group $taps $size] {
         lappend front [tree_down $prefix [expr {$levels - 1}] $source $group]
       }
+      # The SRAM taps take two branches of their own from the root, one for each macro row,
+      # with as many levels. Grouped with the registers (r43), each macro's tap at the die
+      # edge pulled its level-1 buffer over the ring macros, and the clock to the ring macros
+      # ran 2.2 times their distance from the pin, and to the registers above the ring 1.6
+      # times. In one branch for both rows (r44), bank 3's state macro on the north edge
+      # shared a level-1 buffer with two ring macros on the south edge and came 64 ps after
+      # its registers.
+      if {[llength $macro_taps]} {
+        set middle [expr {[[[ord::get_db_block] getDieArea] yMax] / 2}]
+        set rows [dict create north {} south {}]
+        foreach tap $macro_taps {
+          dict lappend rows [expr {[lindex $tap 2] > $middle ? "north" : "south"}] $tap
+        }
+        dict for {row row_taps} $rows {
+          if {[llength $row_taps]} {
+            lappend front [tree_down ${prefix}sram_${row}_ [expr {$levels - 1}] $source $row_taps]
+          }
+        }
+      }
     }
     set level $levels
-    foreach depth [lsort -integer [lmap key [dict keys $::tree_index $prefix*] {string range $key [string length $prefix] end}]] {
-      utl::info FLW 561 "clk_$domain trunk level $depth: [dict get $::tree_index $prefix$depth] buffers, from the root down"
+    foreach key [lsort [dict keys $::tree_index $prefix*]] {
+      if {[regexp "^${prefix}(sram_\\w+_)?(\\d+)\$" $key -> branch depth]} {
+        utl::info FLW 561 "clk_$domain [expr {$branch ne {} ? "SRAM branch [string range $branch 5 end-1]" : {trunk}}] level $depth: [dict get $::tree_index $key] buffers, from the root down"
+      }
     }
   }
   while {[llength $front] > $tree_fanout} {

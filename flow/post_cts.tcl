@@ -152,8 +152,8 @@ set repeaters [clock_repeaters $entry_net [list $half_divider] [list $pin_x $pin
 
 # The core root sits at the pin, so its wires to the top trunk level are long. Each gets the
 # same number of repeaters, the most that any of them needs, so that every branch has as
-# many stages. The top-down trunk (CLOCK_PLAN=2) places its top level a quarter of the
-# way to each group and needs none.
+# many stages. The top-down trunk (CLOCK_PLAN=2) places its top level a third of the way
+# to each group and needs none.
 set root_buffer [find_inst clktree_root]
 set root_net [[$root_buffer findITerm Y] getNet]
 set branches {}
@@ -508,6 +508,12 @@ if {[info exists ::env(MERGER_TREE_TRIM)] && $::env(MERGER_TREE_TRIM)} {
       }
       lappend path [$driver getName]
       set iterm [tree_input $driver]
+      if {$iterm eq "NULL"} {
+        break
+      }
+    }
+    if {$top eq "" && $clock_plan == 2} {
+      continue
     }
     if {$top eq ""} {
       utl::error FLW 545 "level-2 trim: SRAM $name has no level-2 buffer above its clock"
@@ -600,13 +606,52 @@ if {[info exists ::env(MERGER_TREE_TRIM)] && $::env(MERGER_TREE_TRIM)} {
   estimate_parasitics -placement
 }
 
+# SRAM branch
+# With CLOCK_PLAN=2 the macros hang on a branch of their own, which carries far less load
+# than the register branches and so comes early. Each macro gets trim buffers in front of
+# its tap until its clock is within half a buffer of 10 ps ahead of the mean arrival of
+# the core registers on its read and write paths. The lead favours the read paths, whose
+# clock-to-output through the macro is the longest in a bank.
+source $::env(MERGER_ROOT)/flow/sram_clock.tcl
+if {$clock_plan == 2} {
+  estimate_parasitics -placement
+  set core_registers [core_register_names]
+  set ::level2_trims [expr {[info exists ::level2_trims] ? $::level2_trims : 0}]
+  set step 0.0
+  set added 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set name [$macro getName]
+    set tap [tree_driver [$macro findITerm clk]]
+    set mean [mean_clock_arrival [sram_partner_pins $name $core_registers]]
+    if {$tap eq "" || $mean eq ""} {
+      utl::error FLW 562 "SRAM branch: $name has no tap buffer or no core register on its data paths"
+    }
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    if {$step == 0.0} {
+      trim_chain [list [tree_input $tap]] 1 $tap
+      estimate_parasitics -placement
+      set step [expr {max(10.0, [get_property [get_pins $name/clk] arrival_max_rise] - $arrival)}]
+      set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+      incr added
+    }
+    set count [expr {max(0, min(12, int(round(($mean - 10.0 - $arrival) / $step))))}]
+    trim_chain [list [tree_input $tap]] $count $tap
+    incr added $count
+  }
+  estimate_parasitics -placement
+  utl::info FLW 563 [format "SRAM branch: %d trim buffers of %.1f ps in front of %d macro taps" \
+    $added $step [llength $::sram_clock_pins]]
+}
+
 # SRAM clocks
 # Each macro's tap buffer sits one cell below the same trunk level as the registers. Moving
 # a late macro's tap up to a higher trunk net, as the first run of r16 did, hung a long wire
 # on a net that also clocks about 2,000 registers and made that branch 70 ps late at FF,
 # which the hold repair then answered with thousands of buffers. So the macros are only
 # measured here, against the mean arrival of the core registers on their data paths.
-source $::env(MERGER_ROOT)/flow/sram_clock.tcl
 set core_registers [core_register_names]
 foreach name $::sram_clock_pins {
   set mean [mean_clock_arrival [sram_partner_pins $name $core_registers]]
@@ -737,7 +782,7 @@ if {$rule eq "NULL"} {
     }
     set layer_rule [odb::dbTechLayerRule_create $rule $layer]
     set factor [expr {[$layer getName] in $trunk_layers ? 2 : 1}]
-    set width [expr {[$layer getName] in {M5 M6} ? $trunk_width : 1}]
+    set width [expr {[$layer getName] in $trunk_layers ? $trunk_width : 1}]
     $layer_rule setWidth [expr {$width * [$layer getWidth]}]
     $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
   }
@@ -782,7 +827,7 @@ while {[llength $front]} {
   }
   set front $next
 }
-utl::info FLW 424 "$trunks clock trunk nets on the double-spacing rule on [join $trunk_layers " and "], $trunk_width times the width on M5 and M6"
+utl::info FLW 424 "$trunks clock trunk nets on the double-spacing rule on [join $trunk_layers " and "], $trunk_width times the layer's width"
 
 global_connect
 

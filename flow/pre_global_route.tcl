@@ -28,3 +28,32 @@ proc ::repair_design_helper {} {
 # test_mode's buffer (TEST_MODE_BUFFER=1) goes in after global routing, in a session of its
 # own (flow/test_mode_fix.tcl): put in here, before global routing, it changed the global
 # routes of the clock trunk (r36, r37).
+
+# short trunk nets
+# With CLOCK_PLAN=2, a trunk net whose pins lie within 20 um (width plus height) loses the
+# double-spacing rule. Held to M6 and M7 with the rule, three such level-1 nets of r43 (pins
+# within 6 um) each read 180 tracks of overflow in one cell, and the router took three
+# rounds of 30 iterations to clear them by dropping the rule itself (GRT-0273).
+if {[info exists ::env(MERGER_CLOCK_PLAN)] && $::env(MERGER_CLOCK_PLAN) == 2} {
+  set released 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < [ord::microns_to_dbu 20.0]} {
+      $net setNonDefaultRule NULL
+      incr released
+    }
+  }
+  utl::info FLW 564 "$released short trunk nets without the double-spacing rule"
+}
