@@ -38,6 +38,19 @@ grep -q "clk_core path length  *no wires in the database" "$work/placed.txt" \
 grep -q "clk_core path length  *routed wire" "$work/routed.txt" \
   || { echo "clock report cases: routed.odb not measured along its wires"; status=1; }
 
+# The path ratio is a target, not a limit: the good databases read within it, and the
+# detour, where a clock gate copy moved away from its registers, reads above it.
+for database in placed routed; do
+  grep -Eq "^func +ss +clk_core path ratio +[0-9.]+ +target +1.3 +WITHIN" "$work/$database.txt" \
+    || { echo "clock report cases: $database does not read its path ratio within the target"; status=1; }
+done
+if grep -Eq "^func +ss +clk_core path ratio +[0-9.]+ +target +1.3 +ABOVE" "$work/detour.txt"; then
+  echo "clock report cases: detour reads above the target: $(grep -E "^func +ss +clk_core path ratio" "$work/detour.txt")"
+else
+  echo "clock report cases: the bad case detour does not read its path ratio above the target"
+  status=1
+fi
+
 # Each bad database fails, with the given figure among its failures.
 while read -r database figure; do
   if [ "$(cat "$work/$database.rc")" = 0 ]; then
@@ -50,7 +63,6 @@ while read -r database figure; do
     echo "clock report cases: $database fails as expected: $(grep -E "^func +ss +$figure" "$work/$database.txt" | head -n 1)"
   fi
 done <<'CASES'
-detour clk_core path ratio +[0-9.]+ +limit +1.3 +FAIL
 moved clk_core insertion, SRAM +unmeasured .*FAIL
 moved clk_qtr insertion, register +unmeasured .*FAIL
 unwired clk_core path ratio +unmeasured .*FAIL +no routed wire on net trunk_1
