@@ -305,3 +305,84 @@ was taken.
      - risk
      - None taken.
      - sign-off clocks check (run r16)
+
+Clock entry and top-down trunk (CLOCK_PLAN=2)
+---------------------------------------------
+
+Release 1.1 missed the clk_core insertion limit at SS (387.8 ps against 350), so
+``CLOCK_PLAN=2`` moves clk_core and scan_clk into bank 6's channel, builds the trunks from
+the root down on M6 and M7 and, from r44 on, hangs the SRAM taps on branches of their own.
+This change to the clocking was reviewed by an engineer who had no part in it, against the
+requirements, the change and its code, and the tree-stage results of r43 and r44.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The level-2 trim walks up from each SRAM clock pin to a buffer named
+       ``clktree_2_*``. On the SRAM branch it passes the root and reaches the core mux,
+       whose input is not ``A``, and the tree stage of r44 stopped on a NULL pin.
+     - fault
+     - The walk ends where the clock leaves the buffers, and a macro on the SRAM branch is
+       trimmed by its own arrival instead.
+     - tree stage of r44 and r45 (FLW-0563)
+   * - C-2
+     - One SRAM branch for both rows split its taps by x first, so bank 3's state macro on
+       the north edge shared a level-1 buffer with ring data 2 and 3 on the south edge. Its
+       clock came 63.6 ps after its registers' mean at SS (330.1 ps), and the write path
+       from ``u_arbiter.busy_q[0]`` saw 87.8 ps of skew. Trim can only delay a macro.
+     - fault
+     - One SRAM branch per macro row (r45). Every macro then comes 2 to 18 ps ahead of
+       its registers' mean at the tree stage.
+     - FLW-0429 lines of r45's tree stage, the clock report's skew after routing
+   * - C-3
+     - In r43 the global router cleared overflow only after dropping the double-spacing
+       rule on three level-1 trunk nets whose pins lie within 6 um, in three extra rounds
+       (26 minutes against 4 for release 1.1). Every overflowing edge was on a trunk net.
+     - risk
+     - Trunk nets shorter than 20 um (width plus height) lose the rule before global
+       routing. r44 then routed in 4 min 52 s without overflow.
+     - FLW-0564 and the global-route log of r44
+   * - C-4
+     - With the faster core tree both divided clocks come late at their crossings (r44:
+       clk_qtr 20.4 ps, clk_half 12.4 ps). A divided root can only be delayed, and the core
+       root is trimmed only above 40 ps.
+     - risk
+     - None taken. The crossing skew stays within the 80 ps limit.
+     - clock report crossing skew at SS and FF
+   * - C-5
+     - The Makefile keeps ``CLOCK_PLAN=1``, so CI and ``make signoff`` build release 1.1's
+       clocking, which misses the insertion limit.
+     - remark
+     - None taken until a clean-clone release with ``CLOCK_PLAN=2`` passes.
+     - README
+   * - C-6
+     - The clk_qtr tree's level count keeps each level within 120 um of the root's reach,
+       but its hops follow group centroids: 137.3 um from ``clktree_qtr_2_2`` to
+       ``clktree_qtr_1_8``, with 83 to 88 ps of slew at SS.
+     - remark
+     - None taken.
+     - sign-off slew and clocks checks
+   * - C-7
+     - Comments and the specification still described release 1.1's clocking, and the
+       latest register of r43 is nine cells after the core mux, four of them level-2 trim.
+     - remark
+     - Comments fixed, and the specification describes both plans.
+     - this commit
+   * - C-8
+     - ``TRUNK_WIDTH`` still widened M5 and M6 under ``CLOCK_PLAN=2``.
+     - remark
+     - It now widens the trunk layers of the plan.
+     - ``flow/post_cts.tcl``
+
+The review also worked through the column choice (the macro slots of ``flow/layout.tcl``
+match the placed macros to within 0.02 um), the pin check and its fault case, the crossing
+and core skew of r43 at SS and FF, the divider clear (252.8 ps of setup slack at SS), the
+reset and test slews at the muxes, the cell density in bank 6's channel (42% against 40% in
+release 1.1) and the tree stage's hold buffers, and found them sound.

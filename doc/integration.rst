@@ -815,7 +815,9 @@ target depends on ``make final``, so it runs any flow stage whose inputs have ch
      - header check
 
 The current set was written from r41's final database by these scripts (``make views
-FLOW_DIR=build/flow_r41``, run by ``make signoff``) and passes the read-back, 15 views of 15.
+FLOW_DIR=build/flow_r41``, run by ``make signoff``) and passed the read-back, 15 views of 15.
+With the early Liberty models and their check, the same scripts on r41's final database
+write 18 views and pass all 15 checks.
 With the netlist and SPEF, the standalone SDC gives every port slack as signed off within
 0.0 ps in each mode and corner. It does so in OpenSTA, which also removes the common-path
 pessimism on the port paths, and a timer that does not will see those paths worse by that

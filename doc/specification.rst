@@ -1165,8 +1165,19 @@ The feeds enter on the west edge, A above B, and the ingress with its crossing r
 sits against that edge. The export leaves on the inner edges of the notch: bits 255:0 on
 the horizontal edge, the rest with ``export_valid`` and ``export_ready`` on the vertical
 edge, so neither edge takes all 512 bits. The export register and the core-side holding
-registers run along both edges. Clock, reset and test pins sit on the south edge in the
-window between bank 7 and the descriptor macro, with the clock generator just inside them.
+registers run along both edges. Reset, test, scan and phase pins sit on the south edge in the
+window between bank 7 and the descriptor macro. In release 1.1 (``CLOCK_PLAN=1``) clk_core
+and scan_clk sit there too, with the clock generator just inside them.
+
+With ``CLOCK_PLAN=2`` clk_core and scan_clk enter further west, in bank 6's channel at
+x = 108.6 um, and the clock generator sits in that channel beside them. The floorplan script
+(``flow/layout.tcl``) takes the column of standard-cell rows on the south edge from which the
+farthest core clock sink is nearest, counting every SRAM clock pin and every point of the
+free core area, since the insertion delay follows the longest path from the pin. From bank
+6's channel the farthest point is 343.6 um away, the far corner of the band under the notch.
+From the window it is 397.9 um, and the north-west macros' clock pins are 78 um farther.
+The gap between banks 6 and 7 comes second at 346.3 um. scan_clk enters beside clk_core
+because shift takes the same muxes and trees.
 Pins on the west and the vertical notch edge are on M4, those on the horizontal notch edge
 and the south edge on M5. They are spread evenly over their stretch of edge on the layer's
 tracks and placed FIXED, because the flow would otherwise move placed pins during global
@@ -1188,52 +1199,87 @@ same trunk level:
   height), and the ICGx4 copy drives its group directly.
 * Ungated registers are grouped the same way under a BUFx12f tap buffer.
 * Each SRAM clock pin has a tap buffer of its own.
-* The trunk groups the taps by location into groups of at most eight, with a BUFx16f at
-  each group's centroid, level by level up to one root buffer beside the core clock mux.
-  About 1,300 taps give four levels.
+* ``CLOCK_PLAN=2`` builds the trunk from the root down. Every tap is the same number of
+  levels below the root. Each level splits its taps by location into at most eight groups
+  of equal count, and each BUFx16f goes from its parent toward its group's centroid by the
+  share of the distance that its level takes (a third for level 3, a half for level 2, the
+  whole for level 1). About 1,300 taps give the root and three levels, so a register is
+  five cells after the core mux: the root, three trunk buffers and its gate copy or tap
+  buffer. The SRAM taps hang on two branches of their own from the root, one for each macro
+  row, with as many levels.
+* Release 1.1 (``CLOCK_PLAN=1``) built the trunk from the taps up: groups of at most eight
+  by location, with a BUFx16f at each group's centroid, level by level up to one root buffer
+  beside the core clock mux. Its path to the south-west banks bent up through the middle
+  band and back down, ten buffers after the core mux.
 
-A BUFx16f at the clk_core pin and one repeater per 65 um carry the port wire to the core mux
-at the root. The divided clocks pass the divider, its inverter and their mux (about 95 ps at
-SS) before their trees, so each divider bit sits where its tree comes out in time: the
-clk_qtr bit at the pin, beside the notch and the export registers, and the clk_half bit at
-the core root, nearer the feed registers. Each divided tree is built the same way as the
-core tree, with its mux beside its root, and repeaters, again one per 65 um, carry the wire
-from the divider to it. All cells on the clock path are
-SLVT. Trunk nets use a double-spacing rule on M5 and M6, and leaf nets the default rule.
-Wider trunk wires do not count: the kit's extraction rules give each layer one width, so a
-wire five times as wide extracts with the same resistance per um (runs/r31-trunk-width.rst).
+A BUFx16f at the clk_core pin drives the core mux and the clk_qtr divider beside it, and one
+repeater per 65 um carries the wire to the clk_half divider. The divided clocks pass the
+divider, its inverter and their mux (about 95 ps at SS) before their trees. The clk_half
+divider sits beside its mux at the middle of its registers, nearer the feeds. With
+``CLOCK_PLAN=2`` the clk_qtr mux sits beside its divider by the pin, and its tree, built
+like the core tree, takes three levels to carry the 230 um to the export registers. In
+release 1.1 the clk_qtr mux sat at the middle of the export registers behind repeaters. All
+cells on the clock path are SLVT.
 
-.. list-table:: clk_core insertion budget at SS
+With ``CLOCK_PLAN=2`` clock nets route on M6 and M7, whose resistance per um is about 0.6
+times M5's (11.9 and 12.5 against 19.3 ohm/um in the kit's RC table), and M7 takes the
+verticals. Trunk nets longer than 20 um (width plus height) use a double-spacing rule on
+those layers, and leaf nets the default rule. The tree stage estimates clock wires with the
+mean of M6 and M7. Release 1.1 routed clock nets on M5 and M6. Wider trunk wires do not
+count: the kit's extraction rules give each layer one width, so a wire five times as wide
+extracts with the same resistance per um (runs/r31-trunk-width.rst).
+
+Each level-2 buffer's subtree gets BUFx16f trim until its latest register comes within half
+a buffer of the latest in the tree, because the branches near the pin are shorter. With
+``CLOCK_PLAN=2`` each SRAM macro gets trim in front of its tap until its clock comes within
+half a buffer of 10 ps ahead of the mean arrival of the core registers on its read and
+write paths. The lead favours the read paths, whose clock-to-output through the macro is
+the longest in a bank. In release 1.1 the macros shared the level-2 trim of their subtree,
+each with its own count.
+
+The budget below is for ``CLOCK_PLAN=2``, at SS, along the path to the latest register. Its
+figures come from the tree stage of r45 with the clock wires estimated on M6 and M7, where
+that path, to a bank 0 register under a clock gate, reads 291.2 ps.
+
+.. list-table:: clk_core insertion budget at SS, CLOCK_PLAN=2
    :header-rows: 1
-   :widths: 40 30 15
+   :widths: 45 25 15
 
    * - Stage
      - Cells
      - Budget
-   * - Port, entry buffer and port wire to the generator (about 190 um)
-     - BUFx16f, two repeaters
-     - 85 ps
-   * - Core clock mux
+   * - Port, entry buffer and wire to the core mux
+     - BUFx16f
+     - 30 ps
+   * - Core clock mux, with its wire to the root
      - AO22x2
-     - 20 ps
-   * - Root and three trunk levels, with their wires
+     - 25 ps
+   * - Root, level-3 and level-2 buffers, with about 225 um of M6 and M7
      - BUFx16f
      - 140 ps
+   * - Level-1 buffer, with its wire to the taps
+     - BUFx16f
+     - 35 ps
    * - Clock gate copy or tap buffer, with the leaf wire
      - ICGx4 or BUFx12f
-     - 55 ps
+     - 45 ps
+   * - Level-2 trim on the latest branch, at most one buffer
+     - BUFx16f
+     - 30 ps
    * - Total, latest register
-     -
-     - 300 ps
+     - six cells after the mux
+     - 305 ps
 
-The limit is 350 ps, so 50 ps are left for routing detours. Each SRAM's tap buffer sits at
-its clock pin, one cell below the same trunk level as the registers, so the macro is clocked
-close to the mean arrival of the core registers on its read and write paths. The tree stage
-and the ECO stage report that difference for every macro. A macro's tap is not moved up the
-trunk: in run r16 that hung long wires on trunk nets shared with about 2,000 registers each
-and made those branches 70 ps late at FF.
+The tree stage must read at most 330 ps, and the limit is 350 ps, which leaves 45 ps for
+routing. The trim can land on the latest branch because it rounds each subtree to the
+nearest buffer. Release 1.1's tree took ten buffers after the mux, and its latest register
+read 384.3 ps routed (r41). The SRAM branches hang from the root but carry no registers: in
+run r16 a macro tap moved up to a trunk net shared with about 2,000 registers hung a long
+wire on it and made that branch 70 ps late at FF. The tree stage and the ECO stage report
+each macro's clock against its registers' mean.
 
-The divided trees have two trunk levels each (about 37 and 27 taps). Whichever root is
+The divided trees have two trunk levels each (about 40 and 25 taps), and with
+``CLOCK_PLAN=2`` the clk_qtr tree three, since it starts by the pin. Whichever root is
 early gets trim buffers until the mean arrival of the divided registers matches that of the
 core registers they exchange data with, so the trim lands on a divided root and the core
 tree keeps its own insertion.
