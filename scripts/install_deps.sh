@@ -7,6 +7,8 @@ packages=()
 command -v make >/dev/null || packages+=(make)
 command -v git >/dev/null || packages+=(git)
 command -v gzip >/dev/null || packages+=(gzip)
+# tests/cases/clock_report/run.sh parses the clock path table as reStructuredText
+python3 -c "import docutils" 2>/dev/null || packages+=(python3-docutils)
 if ((${#packages[@]})); then
     apt-get update -qq
     DEBIAN_FRONTEND=noninteractive apt-get install -y -qq "${packages[@]}"
