@@ -684,6 +684,86 @@ the vertical notch edge and 0.384 um on the south edge. The full table, with eve
 edge, order, layer and position, is ``merger_pins.csv``, which ``make views`` writes from
 the final database.
 
+With ``CLOCK_PLAN=2``, the clocking meant for release 1.2, clk_core and scan_clk move out of
+the south window to x = 108.300 and 108.588 um on M5, in front of bank 6's channel, and the
+other 39 south pins spread over the window as before, so the LEF and the pin table change on the
+south edge only. The chip's clock must then reach x = 108.3 um. Run r43 built this form
+(runs/r43-clock-entry.rst, not a release), and its views give these port figures at the
+clk_core pin, in place of r41's in Port timing:
+
+.. list-table:: Port figures at the clk_core pin with CLOCK_PLAN=2 (r43, not a release)
+   :header-rows: 1
+   :widths: 26 10 28 12 12 12
+
+   * - Ports
+     - Clock
+     - Figure at the clk_core pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Feed A inputs
+     - clk_half
+     - setup before the edge
+     - -62.1
+     - -60.4
+     - -59.0
+   * - Feed A inputs
+     - clk_half
+     - hold after the edge
+     - 228.1
+     - 180.2
+     - 155.8
+   * - Feed B inputs
+     - clk_half
+     - setup before the edge
+     - -64.7
+     - -56.9
+     - -51.9
+   * - Feed B inputs
+     - clk_half
+     - hold after the edge
+     - 227.6
+     - 177.8
+     - 156.3
+   * - ``feed_a_ready``, ``feed_b_ready``
+     - clk_half
+     - clock to output, max
+     - 750.2
+     - 549.5
+     - 437.5
+   * - ``feed_a_ready``, ``feed_b_ready``
+     - clk_half
+     - clock to output, min
+     - 415.3
+     - 313.4
+     - 256.8
+   * - ``export_ready``
+     - clk_qtr
+     - setup before the edge
+     - 246.9
+     - 153.7
+     - 100.4
+   * - ``export_ready``
+     - clk_qtr
+     - hold after the edge
+     - 196.2
+     - 167.6
+     - 152.5
+   * - ``export_data``, ``export_valid``
+     - clk_qtr
+     - clock to output, max
+     - 521.1
+     - 386.6
+     - 312.0
+   * - ``export_data``, ``export_valid``
+     - clk_qtr
+     - clock to output, min
+     - 327.6
+     - 249.7
+     - 206.7
+
+Chip-level timing must be redone with the release's own figures.
+
 Power
 =====
 

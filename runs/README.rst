@@ -73,6 +73,15 @@ r39   r39 global route                 ECO timing   +0.54      0.00        -0.02
 r40   r39 routed, hold in rounds       ECO timing   +0.54      0.00        +0.50   0         0      SIGNOFF PASS; insertion open
 r41   clean clone of 20d87e4           ECO timing   +0.54      0.00        +0.50   0         0      release 1.1; SIGNOFF PASS
 r42   r41, testbench of bb27e42        sign-off     +0.54      0.00        +0.50   0         0      SIGNOFF PASS; csv figures
+r43   r20 synthesis, CLOCK_PLAN=2      tree         -2.79      n/a         -29.5   n/a       n/a    5,933 hold buffers
+      (clock column, top-down trunk)
+r43   r43 tree                         global       +5.41      n/a         +4.39   0         n/a    6,775 hold buffers
+r43   r43 global route                 ECO timing   +1.25      0.00        +0.80   0         0      signoff FAIL: clock-pin slew
+r44   r43 placement, one SRAM branch   tree         -3.78      n/a         -52.5   n/a       n/a    4,896 hold buffers
+r44   r44 tree                         global (st)  n/a        n/a         n/a     0         n/a    stopped after routing
+r45   r43 placement, SRAM row          tree         -4.31      n/a         -26.6   n/a       n/a    4,625 hold buffers
+      branches, short trunk nets
+r45   r45 tree                         global       -1.00      n/a         +4.06   0         n/a    5,651 hold buffers
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -92,7 +101,7 @@ the flow's two-corner session, which gives the divided clocks the slow corner's 
 the fast one (runs/r15); its last row is signoff's, like r13's. From r16 on, WNS and hold
 come from OpenROAD sessions of one corner each, the slow one for setup and both for hold (the
 worst, before the hold repair at the tree stage and after it at global route); r16's hold
-figures are before repair. The routed rows of r20, r23, r25, r28, r34, r37, r39, r40, r41 and r42 are signoff's own timing, worst of
+figures are before repair. The routed rows of r20, r23, r25, r28, r34, r37, r39, r40, r41, r42 and r43 are signoff's own timing, worst of
 modes and corners (TNS shown as -0.00 for a single endpoint of 1 to 2 ps), and their DRC is
 signoff's routing and deck count. r24's row is its ECO sessions' own timing (one mode and
 corner a session, read as sign-off reads them): setup after its setup session, hold (shift,
@@ -170,6 +179,10 @@ Records:
 * r41-release.rst: release 1.1, ``make signoff`` from a clean clone: SIGNOFF PASS, every
   database through the routed one equal to r20's or r39's, and the final database equal to
   r40's; r42, sign-off of its databases with the testbench of commit bb27e42
+* r43-clock-entry.rst: r43 to r45, ``CLOCK_PLAN=2``: clk_core and scan_clk in bank 6's
+  channel, the trunks built from the root down on M6 and M7, and in r45 the SRAMs on one
+  branch per macro row; release 1.1's clock path stage by stage; tree-stage figures (r45:
+  291.2 ps insertion at SS, skew 40.5 ps); r43 routed and signed off
 * r30-level2-trim.rst: every level-2 buffer of the core tree trimmed to the latest (the
   change in r30-level2-trim.patch, not adopted); routed, clk_core skew met 80 ps (62.0 ps at
   SS, 52.4 at FF) and sign-off's clocks check passed, insertion grew to 394.1 ps, and three
@@ -210,6 +223,14 @@ Report excerpts of r40 (excerpts/r40/), from ``make signoff FLOW_DIR=build/flow_
 SIGNOFF_FLAGS= NUM_CORES=6`` at commit 20d87e4 on r39's routed database, after the ECO of
 commit 4101bf0: signoff.txt (sign-off's whole output) and clock_report.txt. Its wires are
 r39's, so img/r39_route.png shows it.
+
+Report excerpts of r43 (excerpts/r43/), from ``make signoff FLOW_DIR=build/flow_r43
+CLOCK_PLAN=2 NUM_CORES=8`` in a worktree of commit 97b04f9's flow with a099da8's scripts and
+e38f544's clock report: signoff.txt (sign-off's whole output), clock_report.txt,
+clock_path_table.rst (the latest register's and SRAM's clock paths stage by stage),
+crossing_skew.rst and own_scripts.txt. excerpts/r41/clock_path_table.rst is the same table
+for r41, from scripts/clock_path_table.tcl on its final database. Pictures:
+img/r43_route.png and img/r43_clock_tree.png.
 
 Report excerpts of r41 (excerpts/r41/), from ``make signoff FLOW_DIR=build/flow_r41
 NUM_CORES=14`` in a clean clone of commit 20d87e4: signoff.txt (sign-off's whole output),

@@ -30,6 +30,37 @@ unchanged, so they build the same design. **r42** is sign-off at commit bb27e42 
 database, which judges the new testbench too: SIGNOFF PASS, and its figures are in
 runs/signoff.csv. Release 1.0 (commit b9ea081, run r28) was not signed off.
 
+**The clocking for release 1.2 is `CLOCK_PLAN=2`, which is not released yet.** clk_core and
+scan_clk enter in bank 6's channel, the nearest column to the farthest clock sink, the
+trunks are built from the root down, and clock nets route on M6 and M7
+([runs/r43-clock-entry.rst](runs/r43-clock-entry.rst), the specification's Pins and Clock
+tree sections). Run **r43**, its first form (the flow of commit 97b04f9, from r20's
+synthesis), was routed and run through `make signoff` in a worktree. The project's clock
+report passes in func and shift at SS and FF, with clk_core insertion at 317.9 ps at SS
+and skew 77.8 ps, and every own script passes, but sign-off gives SIGNOFF FAIL on one
+check: clocks, with the register clock-pin slew at TT at 69.0 ps against 60 on 25 pins,
+the worst of them under one clock-gate copy of 23 registers in the merge (table below). The committed form (commit d123e5f) also
+hangs the SRAM macros on one branch per macro row; at the tree stage it reads better in
+every clock figure (run **r45**: 291.2 ps, skew 40.5 ps), but it has been taken through
+global routing only. The Makefile's default stays `CLOCK_PLAN=1`, release 1.1's clocking,
+until `make signoff CLOCK_PLAN=2` from a clean clone passes, and that run will be release
+1.2.
+
+| Figure at SS unless named | Limit | Release 1.1 (r41) | `CLOCK_PLAN=2` (r43) |
+|---|---|---|---|
+| clk_core insertion, latest register / SRAM | 350 ps | **384.3** / **387.8** ps | 317.9 / 287.3 ps |
+| clk_core insertion at FF | 350 ps | 280.4 ps | 224.2 ps |
+| clk_core skew, SS / FF | 80 ps | 67.4 / 53.6 ps | 77.8 / 51.9 ps |
+| clk_half / clk_qtr insertion | 420 ps | 359.8 / 358.2 ps | 293.0 / 275.3 ps |
+| Crossing skew clk_half, SS / FF | 80 ps | 29.1 / 34.3 ps | 35.3 / 24.8 ps |
+| Crossing skew clk_qtr, SS / FF | 80 ps | 30.7 / 51.5 ps | 30.5 / 23.1 ps |
+| Clock path to the latest register / its distance from the pin | target 1.3 times | 474.7 / 175.9 um | 206.8 / 139.5 um |
+| Worst path ratio of sinks 100 um or more from the pin | target 1.3 | 3.77 | 2.50 (1,880 of 16,462 above 1.3) |
+| Setup / hold, worst of modes and corners | 0 | +0.54 / +0.50 ps | +1.25 / +0.80 ps |
+| Register clock-pin slew at TT | 60 ps | 58.7 ps | **69.0 ps**, 25 pins over |
+| Power, workload at TT (SRAM part estimated) | none | 137.3 mW | 139.5 mW |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (clocks) |
+
 ## Targets against results
 
 | Target | Limit | Result | Run |
@@ -65,16 +96,20 @@ Figures through the SRAM macros rest on their typical-only timing views and are 
 
 Closed:
 
-* Specification, interface, review table (DR-01 to DR-13, the second review's five cases, and
-  R3-1 to R3-17 from the review of the clock-structure change), protocol models
+* Specification, interface, review table (DR-01 to DR-13, the second review's five cases,
+  R3-1 to R3-17 from the review of the clock-structure change, and C-1 to C-8 from the
+  review of `CLOCK_PLAN=2`), protocol models
   (`make model`), reference model, RTL at full size and the testbench; the RTL is frozen at
   bace557 ([doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
 * Sign-off command: SIGNOFF PASS on r41 (27 checks pass; frozen, antenna, rebuilt, levels
   and faults have nothing to judge, lock is not applicable in a clone without the lock, and
   record because `--record` writes the figures) and on r42 in the working checkout.
 * Function: bench, coverage, mutants, gatesim and the rtl check pass. The testbench catches
-  29 of 30 drawn mutants and all 20 control mutants (r42). The survivor and the bench's
-  known limits are listed in the specification's verification section.
+  all 30 drawn mutants and all 20 control mutants (r43's sign-off, with the bench of commit
+  27d485e): the former survivor, bank 0's sweep pointer with `scan_q[2]` stuck at
+  0, fails the closure-time bound that the specification now states and the `timeout.hex`
+  run checks. The bench's known limits are listed in the specification's verification
+  section.
 * The four-state reset simulation passes on the RTL and, with the kit's cell models in Icarus,
   on r41's synthesized and final netlists: 41 releases of the core reset over a clk_qtr
   period and 56 test-mode exits, with the phase enables and outputs checked against the
@@ -103,9 +138,12 @@ Closed:
 * Size: the specification takes the measured size as its planned size, beside the
   requirements' estimate of about 50,000.
 * Hand-off views: `make views` wrote them from r41's final database, and all 15 read back
-  (`scripts/check_views.py`). The Liberty models have no arcs for the ports on the divided
-  clocks (`write_timing_model` cannot express them), so the integration notes give those
-  ports at the clk_core pin.
+  (`scripts/check_views.py`). The Liberty models now carry arcs for the feed and export
+  ports too, related to clk_core, with the multicycles that integration applies stated in
+  the integration notes, as a late and an early model per corner. On r41's final database
+  every sample arc of every interface is within 0.01 ps of the block at SS, TT and FF, and
+  the check fails an arc more than 5 ps optimistic (commit a099da8, views written in a
+  scratch folder). r43's `make signoff` wrote them as well, with 15 of 15 checks passing.
 * Release 1.1: `make signoff` from a clean clone rebuilt every result from committed files
   (r41). Its synthesis, floorplan, placement and tree databases match r20's and r39's bit for
   bit, and its routed database matches r39's. `signoff run signoff/merger.toml --release` was
@@ -120,8 +158,28 @@ Open (see `signoff/pending`, with its figures, cause and the fixes tried):
   root at the taps' centroid (r19), the root at the pin (r20, release 1.0: 373.3 ps),
   span-bounded trunk groups (r29), wide trunk wires (r34, which the extraction rules read as
   narrow ones) and the level-2 trim (r30, r37, r39 to r41), which met the skew but delays the
-  early branches to the latest. What is left needs a floorplan change (the pin window or the
-  macro rows nearer the west banks) or fewer tree stages; neither is tried.
+  early branches to the latest. The seventh and eighth tries, `CLOCK_PLAN=2` (r43 and r45,
+  above), move the clock pins and build the trunk from the root down with five cells after
+  the mux: r43 meets the limit routed (317.9 ps), and the row stays open until release 1.2.
+* r43's sign-off fails its clocks check on the register clock-pin slew at TT: 69.0 ps
+  against 60 ps on 25 pins, the registers of `u_merge.g_path[0].g_entry[1]`'s gate copy
+  6 at the worst, whose output slew is 47.0 ps at the gate and 69.0 ps at its far register after the
+  leaf wire. Leaves of 23 and 24 registers had little margin in every run (r37 71.4 ps,
+  r41 58.7 ps). Not fixed: gate groups of at most 18 registers are the fix at the cause,
+  untried with `CLOCK_PLAN=2`.
+* Release 1.2: `make signoff CLOCK_PLAN=2` from a clean clone has not been run. It builds
+  the committed form with the SRAM row branches (r45), which no run has routed yet. r45's
+  route was started beside r43's sign-off and stopped in its first pass to keep the
+  machine's memory for the sign-off; its global-route database is kept. Setup after r45's
+  global routing read -1.00 ps at SS, which the ECO's swaps have closed in earlier runs.
+* The clock path ratio misses its target of 1.3 (the tree's construction goal, not a
+  limit of the specification): 2.50 in r43 routed, with 1,880 of 16,462 far sinks above
+  1.3, and 1.62 in r45 at the tree stage, with 500 above. The worst are sinks near 100 um
+  from the pin whose top-level group's centroid lies elsewhere, and in r43 the SRAM taps
+  grouped with registers.
+* r43's clk_core skew at SS is 77.8 ps, 2.2 ps inside the limit. The latest register sits
+  on a near branch that took three level-2 trim buffers at the tree stage and whose level-2
+  net was routed on M4 and M5. The trim counts rest on the placement estimate.
 
 ## Building and testing
 
@@ -133,12 +191,15 @@ It runs `signoff run signoff/merger.toml --only lock,design,bench,mutants,covera
 reset simulation (`tests/reset_sim/run.sh`), the SymbiYosys proof of the clock and reset
 module (`scripts/rtl_test_mode_equiv.sh`: with test_mode at 0 equal to that of 0e1a9aa, and
 the phase counter equal to the divider), the own scripts' cases (`scripts/crossing_table.py`
-and `scripts/spef_drop_nets.py`, each on a good and a bad input), and then `make ci-flow`:
+and `scripts/spef_drop_nets.py`, each on a good and a bad input; the clock report and the
+clock path table on a small placed and routed design with bad cases,
+`tests/cases/clock_report/run.sh`; the Liberty check on a good and an optimistic model),
+and then `make ci-flow`:
 the flow through placement, the flow's constraint gate (no unconstrained endpoint, no
 constraint that matches nothing, legal macros, every supply pin connected), the own
 floorplan and scan check, `signoff run --early` on the placed database, and `size`,
 `structure` and `crossings` on it. From an empty build, in a clean clone with an empty
-HOME, `.ci/run` took 26 minutes at six threads (commit bb27e42, beside a routing run).
+HOME, `.ci/run` took 28 minutes at six threads (commit a6defc8, beside r43's ECO and r45's first routing pass).
 
 | Target | Does |
 |---|---|
@@ -148,8 +209,8 @@ HOME, `.ci/run` took 26 minutes at six threads (commit bb27e42, beside a routing
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `make picture` | `runs/img/place.png` from the placed database |
 | `make signoff` | the flow to GDS, then side by side the full sign-off run (`--record`), `make acceptance` and `make views`, each logged in the flow folder |
-| `make acceptance` | the project's own scripts on the final database, outputs kept in `build/flow/acceptance/`: scan shift through every chain, the reset simulation on the RTL and on the synthesized and final netlists, the clock report per mode and corner, and the crossing-skew table |
-| `make views` | hand-off views from the final database: LEF, both netlists, SPEF, GDS, pin table, per mode and corner the standalone SDC, per corner the Liberty model of func, and notes; then `make check-views` reads each back |
+| `make acceptance` | the project's own scripts on the final database, outputs kept in `build/flow/acceptance/`: scan shift through every chain, the reset simulation on the RTL and on the synthesized and final netlists, the clock report per mode and corner (insertion at the latest register and the latest SRAM of each domain, skew, crossing skew, the clk_core path ratio against its 1.3 target), the clock path table of the latest register and SRAM, and the crossing-skew table |
+| `make views` | hand-off views from the final database: LEF, both netlists, SPEF, GDS, pin table, per mode and corner the standalone SDC, per corner the late and early Liberty models of func with arcs for every interface, and notes; then `make check-views` reads each back and times the models against the block |
 | `make clock-picture` | `runs/img/clock_tree.png`, the three clock trees of the final database |
 
 `build/` may be a link to a cache folder; the Makefile creates it if missing.
