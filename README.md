@@ -68,7 +68,7 @@ until `make signoff CLOCK_PLAN=2` from a clean clone passes, and that run will b
 | Feed rate, full-rate workload | 1000 per mille | 1000 | bench `+test=workload`, r41 signoff |
 | In-order latency | at most 20 clk_core cycles | 15 | bench `+test=latency`, r41 signoff |
 | RTL line / branch coverage | 90% / 90% | 100% / 100% | r42 signoff (r41: 100% / 99.7%) |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 100% (one survivor, listed in the specification) | r42 signoff (r41: 90% / 80%) |
+| Mutants caught, all / control | 85% / 70% | 100% / 100% (30 of 30, 20 of 20; one more drawn mutant proved equivalent) | r43 signoff, bench of 27d485e (r42: 96.7% / 100%) |
 | Outline | L, 1.6:1 box, notch 40% x 45% | die 339.12 x 213.84 um (72,518 um2 box), notch 135.648 x 97.2 um, frozen | flow/outline_frozen.json |
 | Utilization over the L, scan flops counted | 52% | 51.5% | floorplan of r16 (r20's placement, which r28 and r41 rebuilt bit for bit) |
 | Cells: estimate / planned / measured | about 50,000 / 97,849 synthesized | 97,828 synthesized, 114,512 placed after routing and ECO | specification, r41 |
