@@ -267,9 +267,10 @@ mutants pass. The clocks check fails on the register clock-pin slew at TT:
 The worst pin hangs with 22 other registers on one clock gate copy,
 ``u_merge.g_path[0].g_entry[1].u_gate.u_cell_copy6``. The gate's output slew at TT is
 47.0 ps and its clock input's 12.6 ps, and the leaf wire takes the far register to
-69.0 ps. The other 24 pins were not traced. r41 passed with 58.7 ps and r37 failed with 71.4 ps on such leaves, so
-groups of 23 and 24 registers have had little margin in every tree. The new placement puts
-this group's registers farther apart. Gate groups of at most 18 registers, the fix at the
+69.0 ps, although the leaf's pins lie within 11.2 by 16.2 um. Leaf nets route on M2 to M4
+(the latest register's leaf: 31.2 um, 14.1 ps). The other 24 pins were not traced. r41 passed with 58.7 ps and r37 failed with 71.4 ps on such leaves, so
+groups of 23 and 24 registers have had little margin in every tree. Why this leaf loses more
+than r41's worst was not examined. Gate groups of at most 18 registers, the fix at the
 cause, were not tried.
 
 ``make acceptance`` passes: the clock reports, scan shift through all 16 chains, the reset
