@@ -140,9 +140,9 @@ $(eval $(call stage,synth,$(SYNTH_INPUTS),,$(RESULTS)/1_synth.odb,\
   $$(ORFS) do-yosys-canonicalize do-yosys do-1_synth))
 # CLOCK_PLAN=2: clk_core and scan_clk enter in the south-edge column nearest the farthest
 # core clock sink (flow/layout.tcl), the core trunk is built from the root down
-# (flow/clock_tree.tcl) and clock nets route on M6 and M7 (flow/fastroute.tcl). CLOCK_PLAN=1
-# is release 1.1's clocking.
-CLOCK_PLAN ?= 1
+# (flow/clock_tree.tcl) and clock nets route on M6 and M7 (flow/fastroute.tcl); the default
+# for release 1.2. CLOCK_PLAN=1 is release 1.1's clocking.
+CLOCK_PLAN ?= 2
 export MERGER_CLOCK_PLAN := $(CLOCK_PLAN)
 $(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),synth,$(RESULTS)/2_floorplan.odb,\
   $$(PYTHON) flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --out $(FLOW_DIR)/floorplan \
@@ -156,6 +156,9 @@ HOLD_REPAIR = $$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_repair.tcl
 # Settings of the tree and global-route stages, kept in their stamps:
 # TRUNK_WIDTH  width of the tree's trunk nets on M5 and M6, in the layer's widths (flow/post_cts.tcl)
 # GATE_CELL    master of every clock-gate copy (flow/pre_cts.tcl)
+# GATE_GROUP   most registers under one clock-gate copy (flow/pre_cts.tcl): 24 for
+#              CLOCK_PLAN=1 (release 1.1), 18 for CLOCK_PLAN=2, whose r43 missed the TT
+#              clock-pin slew on a leaf of 23 registers
 # TEST_MODE_BUFFER=1  select inverters by their muxes and a buffer by test_mode's far pins,
 #              after global routing (flow/test_mode_fix.tcl; before global routing in r34,
 #              r36 and r37, flow/pre_global_route.tcl up to commit 1b0b1a0)
@@ -172,11 +175,13 @@ HOLD_REPAIR = $$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_repair.tcl
 # (runs/r31-trunk-width.rst). r36 sets TEST_MODE_BUFFER alone.
 TRUNK_WIDTH ?= 1
 GATE_CELL ?= ICGx4_ASAP7_75t_SL
+GATE_GROUP ?= $(if $(filter 2,$(CLOCK_PLAN)),18,24)
 TEST_MODE_BUFFER ?= 1
 TREE_TRIM ?= 1
 GRT_SETUP_MARGIN ?= 10
 export MERGER_TRUNK_WIDTH := $(TRUNK_WIDTH)
 export MERGER_GATE_CELL := $(GATE_CELL)
+export MERGER_GATE_GROUP := $(GATE_GROUP)
 export MERGER_TEST_MODE_BUFFER := $(TEST_MODE_BUFFER)
 export MERGER_TREE_TRIM := $(TREE_TRIM)
 $(eval $(call stage,cts,$(CTS_INPUTS),place,$(RESULTS)/4_cts.odb,\
@@ -184,7 +189,8 @@ $(eval $(call stage,cts,$(CTS_INPUTS),place,$(RESULTS)/4_cts.odb,\
   MERGER_HOLD_STAGE=cts $(HOLD_REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=4_2_hold_slow && \
   MERGER_HOLD_STAGE=cts $(HOLD_REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=4_3_hold_fast,\
   --setting 'TRUNK_WIDTH=$(TRUNK_WIDTH)' --setting 'GATE_CELL=$(GATE_CELL)' \
-  --setting 'TREE_TRIM=$(TREE_TRIM)' --setting 'CLOCK_PLAN=$(CLOCK_PLAN)'))
+  --setting 'TREE_TRIM=$(TREE_TRIM)' --setting 'CLOCK_PLAN=$(CLOCK_PLAN)' \
+  --setting 'GATE_GROUP=$(GATE_GROUP)'))
 $(eval $(call stage,grt,$(GRT_INPUTS),cts,$(RESULTS)/5_1_grt.odb,\
   MERGER_SETUP_MARGIN=$(GRT_SETUP_MARGIN) $$(ORFS) do-5_1_grt && \
   $(if $(filter-out 0,$(TEST_MODE_BUFFER)),$$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/test_mode_fix.tcl RUN_LOG_NAME_STEM=5_1_test_mode &&) \

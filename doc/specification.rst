@@ -1195,8 +1195,10 @@ builder, which made nine buffer levels above each clock gate and two below it (r
 runs/r15). The registers, the clock gates and the SRAM clock pins all sit one cell below the
 same trunk level:
 
-* Each clock gate is copied once per group of at most 24 registers within 36 um (width plus
-  height), and the ICGx4 copy drives its group directly.
+* Each clock gate is copied once per group of at most 18 registers (24 in release 1.1)
+  within 36 um (width plus height), and the ICGx4 copy drives its group directly. With 24,
+  a leaf of 23 registers in r43 read 69.0 ps at its farthest clock pin at TT, against 60
+  ps.
 * Ungated registers are grouped the same way under a BUFx12f tap buffer.
 * Each SRAM clock pin has a tap buffer of its own.
 * ``CLOCK_PLAN=2`` builds the trunk from the root down. Every tap is the same number of

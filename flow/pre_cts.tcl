@@ -93,9 +93,16 @@ foreach name $divider(qtr) {
 # the same depth (runs/r07). Each gate's registers are split by location into groups, with a
 # copy of the gate for each group; every copy has the gate's clock, enable and test enable,
 # so each register sees the same gated clock. Each copy drives its registers directly, with
-# no buffer under it (flow/clock_tree.tcl), so a group takes at most 24 registers within
-# 36 um of width plus height, which keeps their clock slew near 60 ps at SS.
-set group_size 24
+# no buffer under it (flow/clock_tree.tcl), so a group takes at most GATE_GROUP registers
+# (MERGER_GATE_GROUP; 24 unless set) within 36 um of width plus height. With 24, the leaves
+# of 23 and 24 registers came within 1.3 ps of sign-off's 60 ps clock-pin slew at TT in r41
+# (58.7 ps) and missed it by 9.0 ps in r43 (69.0 ps: 47.0 ps at the ICGx4 output and 22 ps
+# more on the leaf wire). A group of at most 18 cuts the load on the gate and the length of
+# the leaf wire by about a quarter each; the Makefile sets 18 for CLOCK_PLAN=2.
+set group_size [expr {[info exists ::env(MERGER_GATE_GROUP)] ? $::env(MERGER_GATE_GROUP) : 24}]
+if {![string is integer -strict $group_size] || $group_size < 2 || $group_size > 64} {
+  utl::error FLW 565 "GATE_GROUP $group_size is not a register count from 2 to 64"
+}
 set group_span [ord::microns_to_dbu 36.0]
 # GATE_CELL (MERGER_GATE_CELL) names the copies' master, ICGx4_ASAP7_75t_SL unless set.
 set gate_cell [expr {[info exists ::env(MERGER_GATE_CELL)] ? $::env(MERGER_GATE_CELL) : "ICGx4_ASAP7_75t_SL"}]

@@ -42,9 +42,10 @@ check: clocks, with the register clock-pin slew at TT at 69.0 ps against 60 on 2
 the worst of them under one clock-gate copy of 23 registers in the merge (table below). The committed form (commit d123e5f) also
 hangs the SRAM macros on one branch per macro row; at the tree stage it reads better in
 every clock figure (run **r45**: 291.2 ps, skew 40.5 ps), but it has been taken through
-global routing only. The Makefile's default stays `CLOCK_PLAN=1`, release 1.1's clocking,
-until `make signoff CLOCK_PLAN=2` from a clean clone passes, and that run will be release
-1.2.
+global routing only. The Makefile's default is now `CLOCK_PLAN=2`, with clock-gate groups
+of at most 18 registers against r43's slew miss (`GATE_GROUP`); `make signoff
+CLOCK_PLAN=1` builds release 1.1's clocking. Until a `make signoff` from a clean clone of
+this default passes, release 1.1 stays the shipped design.
 
 | Figure at SS unless named | Limit | Release 1.1 (r41) | `CLOCK_PLAN=2` (r43) |
 |---|---|---|---|
