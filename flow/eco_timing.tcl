@@ -247,6 +247,69 @@ if {$step eq "setup"} {
       set slack $best_slack
     }
   }
+
+  # Endpoints still short once no data-path cell gains: the cell that drives the capture
+  # register's clock pin (a clock-gate copy or a tap buffer) one threshold slower, which
+  # delays the capture clock of its leaf's registers. In r46 the read path from bank 7's
+  # state macro, whose clock the SRAM trim puts 19 ps after this register's, kept -0.17 ps
+  # with every data-path cell at SLVT. The swap is taken only where the endpoint gains, no
+  # other endpoint falls below the margin or the endpoint's new slack (the paths that the
+  # leaf's registers launch lose what the capture gains), and every clock pin on the
+  # driver's net stays within ECO_CLOCK_SLEW_GUARD ps at SS (70: the pins at sign-off's 60 ps
+  # at TT read 75 to 77 ps at SS in r20). Hold at FF on the paths into the leaf is repaired
+  # by the hold sessions after this one.
+  set slew_guard [expr {[info exists ::env(ECO_CLOCK_SLEW_GUARD)] ? $::env(ECO_CLOCK_SLEW_GUARD) : 70}]
+  foreach end_name [endpoint_names max $margin] {
+    set end [get_pins_or_port $end_name]
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set slack [endpoint_slack $end max]
+    set capture [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    set clock_iterm [$capture findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    set clock_net [$clock_iterm getNet]
+    set driver ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [dict exists $frozen [$driver getName]] || [dict exists $swaps [$driver getName]]} {
+      continue
+    }
+    set master [$driver getMaster]
+    set slower [twin [$master getName] slower]
+    if {$slower eq "" || ![regexp {^(ICG|BUF)} [$master getName]]} {
+      continue
+    }
+    $driver swapMaster $slower
+    set trial [endpoint_slack $end max]
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set worst_slew 0
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+          utl::error FLW 566 "ECO timing: no slew at [get_full_name $pin] ($slew)"
+        }
+        set worst_slew [expr {max($worst_slew, $slew)}]
+      }
+    }
+    set taken [expr {$trial > $slack + 0.05 && $worst >= min($margin, $trial) - 0.005 \
+                       && $worst_slew <= $slew_guard}]
+    puts [format "  setup %s: capture clock driver %s to %s, %.2f -> %.2f ps, worst %.2f ps, clock pin slew %.1f ps at SS: %s" \
+      [get_full_name $end] [$driver getName] [$slower getName] $slack $trial $worst $worst_slew \
+      [expr {$taken ? "taken" : "not taken"}]]
+    if {$taken} {
+      dict set swaps [$driver getName] [$slower getName]
+    } else {
+      $driver swapMaster $master
+    }
+  }
   report_state "after"
 
   # Setup slack at every cell output, for the hold sessions.
