@@ -13,14 +13,14 @@ Runs
 
 The four runs differ only in how the SRAM clock pins join the tree after it is built.
 
-====  =====================================  ===========  ========  =========  ==========
-Run   SRAM clock                             SRAM vs mean Hold bufs  Worst hold  Setup WNS
-====  =====================================  ===========  ========  =========  ==========
-t4    nearest ungated leaf net, direct       up to +180   9,545      -156.2     -158.8
-t6    nearest tree net, any level, direct    -90 to +150  16,350     -103.3     -161.7
-t7    t6, then up one level while late       -92 to +146  11,812     -103.2     -176.5
-t8    own BUFx12 fed from a clock-gate net   -54 to +9    12,149     -45.7      -160.6
-====  =====================================  ===========  ========  =========  ==========
+====  =====================================  ============  =========  ==========  ==========
+Run   SRAM clock                             SRAM vs mean  Hold bufs  Worst hold  Setup WNS
+====  =====================================  ============  =========  ==========  ==========
+t4    nearest ungated leaf net, direct       up to +180    9,545      -156.2      -158.8
+t6    nearest tree net, any level, direct    -90 to +150   16,350     -103.3      -161.7
+t7    t6, then up one level while late       -92 to +146   11,812     -103.2      -176.5
+t8    own BUFx12 fed from a clock-gate net   -54 to +9     12,149     -45.7       -160.6
+====  =====================================  ============  =========  ==========  ==========
 
 "SRAM vs mean" is each macro's clock arrival less the mean over the core registers (ps,
 SS). The macros' clock pins face the 10 um channels, where there are no registers, and in

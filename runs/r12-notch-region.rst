@@ -117,7 +117,7 @@ endpoints, the worst at bank 3's state macro address (``addr_in[5]``); hold repa
 found no antenna violation. The whole stage took 45 minutes.
 
 Detailed route
--------------
+--------------
 
 ``make final NUM_CORES=12`` from 5_1_grt.odb, started right after the global-route stage.
 Pin access and track assignment took 6 minutes. Violations after each of the router's

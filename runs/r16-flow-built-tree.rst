@@ -1,5 +1,5 @@
 r16: phase counter, the flow-built clk_core tree and per-corner hold repair, to global route
-===========================================================================================
+============================================================================================
 
 Input: RTL bace557, flow f7dce8b, ``make grt FLOW_DIR=build/flow_r16 NUM_CORES=14``. Result:
 build/flow_r16 through global routing. It was stopped during the last hold session there,
