@@ -70,8 +70,9 @@ FINAL_INPUTS := flow/pre_final_report.tcl scripts/eco_held_check.py
 # follows on the new wires. Both are off by default.
 # By default (ECO_EDIT=0) the swaps of flow/eco.tcl are followed by flow/eco_timing.tcl's
 # sessions, each of one mode and one corner read as sign-off reads them: faster thresholds
-# for the last setup misses (func, SS), slower ones for hold (func and shift, FF) where
-# setup has room, and a setup check; flow/eco_apply.tcl applies them (5_7_eco_swapped).
+# for the last setup misses, or a slower capture clock driver where none gains (func, SS),
+# slower ones for hold (func and shift, FF) where setup has room, and a setup check;
+# flow/eco_apply.tcl applies them (5_7_eco_swapped).
 # ECO_EDIT=3 runs flow/eco_cells.tcl before those sessions: a buffer on test_mode and larger
 # clock gates for slow register clock pins, routed incrementally with every other wire kept.
 ECO_EDIT ?= 0

@@ -357,11 +357,11 @@ requirements, the change and its code, and the tree-stage results of r43 and r44
      - None taken. The crossing skew stays within the 80 ps limit.
      - clock report crossing skew at SS and FF
    * - C-5
-     - The Makefile keeps ``CLOCK_PLAN=1``, so CI and ``make signoff`` build release 1.1's
+     - The Makefile kept ``CLOCK_PLAN=1``, so CI and ``make signoff`` built release 1.1's
        clocking, which misses the insertion limit.
      - remark
-     - None taken until a clean-clone release with ``CLOCK_PLAN=2`` passes.
-     - README
+     - The default is ``CLOCK_PLAN=2`` from commit d32c777, with gate groups of 18.
+     - README, CI
    * - C-6
      - The clk_qtr tree's level count keeps each level within 120 um of the root's reach,
        but its hops follow group centroids: 137.3 um from ``clktree_qtr_2_2`` to
@@ -386,3 +386,110 @@ match the placed macros to within 0.02 um), the pin check and its fault case, th
 and core skew of r43 at SS and FF, the divider clear (252.8 ps of setup slack at SS), the
 reset and test slews at the muxes, the cell density in bank 6's channel (42% against 40% in
 release 1.1) and the tree stage's hold buffers, and found them sound.
+
+Gate groups of 18 and the ECO's clock swap
+------------------------------------------
+
+r43 missed sign-off's clock-pin slew at TT on a leaf of 23 registers, and r46's first
+build kept one setup miss of -0.17 ps after the ECO on an SRAM read path. Commit d32c777
+limits the gate copies of ``CLOCK_PLAN=2`` to 18 registers (``GATE_GROUP``) and makes that
+plan the default, and the ECO's setup session may delay a capture leaf by taking its clock
+driver one threshold slower. Both changes were reviewed by an engineer who had no part in
+them, against the requirements, the specification, both commits and the C-1 to C-8 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C-9
+     - The first form kept a clock swap only while the design's worst setup stayed at or
+       above the lower of the margin and the endpoint's new slack. Any untouched endpoint
+       below that figure refused it, so two short endpoints under different leaves blocked
+       each other.
+     - fault
+     - A swap is judged on the endpoints other than the short one, whose worst setup must
+       stay at or above the lower of the margin and its value before the swap.
+     - ``capture clock driver`` lines of 5_6_eco_setup_func.log (r46)
+   * - C-10
+     - At a clock-gate enable the capture cell is the gate copy itself, so the driver found
+       from its CLK pin is a level-1 trunk buffer, and the swap would delay up to eight taps.
+     - fault
+     - Endpoints at a clock-gate enable are skipped, and a driver is taken only when every
+       load is a register clock pin.
+     - ``capture clock driver`` lines of 5_6_eco_setup_func.log (r46)
+   * - C-11
+     - One threshold step on an ICGx4 copy adds about 9 to 15 ps at SS and 3.5 to 5.5 ps at
+       FF, in both modes, and the first form read none of the clock report's figures. In
+       r43 the skew at SS was 77.8 ps against 80.
+     - risk
+     - The leaf may not become the latest register, and no timed pair through it may exceed
+       70 ps of skew at SS (a pair already over may not grow). FF and shift are not read in
+       the session.
+     - the clock report at SS and FF in func and shift on r46's final database
+   * - C-12
+     - The swap costs hold on every path into the leaf about what it gains in setup, and no
+       ECO session repairs hold at SS, where r39's worst was 14.7 ps into an SI pin.
+     - risk
+     - Hold at SS on the leaf's D pins in func must stay above 5 ps, or above its value
+       before the swap. The SI pins in shift are not read in the session.
+     - sign-off's hold at SS and FF in func and shift (r46)
+   * - C-13
+     - Gate groups of 18 were built once before, in r29, with span-bounded trunk groups that
+       split neighbouring merge registers over branches about 100 ps apart (setup -114 ps at
+       global routing).
+     - risk
+     - The specification cites r29. r46's tree stage and global route are compared with r43
+       and r45 in its record.
+     - runs/r46-release.rst
+   * - C-14
+     - Ungated registers still go in groups of 24 under a BUFx12f tap, while the
+       specification said that they are grouped as the gate copies are.
+     - remark
+     - The specification gives 24 for the taps.
+     - sign-off's clocks check at TT (r46)
+   * - C-15
+     - The clock loop takes its endpoint list once, after the data-path loop, so an endpoint
+       that a taken swap pushes below the margin gets no further pass.
+     - remark
+     - None taken. The session's ``after`` line and sign-off show what is left.
+     - sign-off's setup at SS (r46)
+   * - C-16
+     - The session reads the SDC once. A delayed clk_half or clk_qtr leaf moves the mean
+       arrival that the port delays are taken from by about 0.35 ps.
+     - remark
+     - None taken. The check session at SS reads the SDC on the swapped design.
+     - check session at SS, sign-off's port setup (r46)
+   * - C-17
+     - The slew guard was read from the environment only, so it was no Makefile setting and
+       not part of the ECO stage's stamp.
+     - remark
+     - The guards are constants of flow/eco_timing.tcl, whose content the stamp holds.
+     - ``flow/eco_timing.tcl``
+   * - C-18
+     - The specification said that every clock cell is SLVT and did not mention the ECO's
+       clock swap. The script header, the Makefile's ECO comment and the comment on the
+       frozen set described faster swaps only, and C-5 still gave ``CLOCK_PLAN=1``.
+     - remark
+     - The specification states the swap and its limits, the comments and C-5 follow the
+       code, and the frozen test that could never hold in the setup session is gone.
+     - this commit
+   * - C-19
+     - The endpoint behind the swap is an SRAM read path into a bank's result register.
+       The SRAM trim leads each macro on the mean of all its registers, while the capture
+       registers of its read paths come earlier.
+     - remark
+     - None taken. The trim could take its lead from the capture registers of the read
+       paths.
+     - ``FLW-0429`` lines of the tree stage, sign-off's setup at SS
+
+The review also worked through the following and found them sound: GATE_GROUP's plumbing
+(set by plan, exported, in the tree stage's stamp, range-checked by ``FLW-0565``),
+``CLOCK_PLAN=1`` building release 1.1's tree unchanged, the register counts, scan chains and
+equivalence check (every copy keeps SE on scan_en), the SLVT share, the twins' footprints,
+the swap file that later sessions and flow/eco_apply.tcl apply, the units of slew and slack,
+and that neither change adds a timing exception.

@@ -1199,7 +1199,10 @@ same trunk level:
   within 36 um (width plus height), and the ICGx4 copy drives its group directly. With 24,
   a leaf of 23 registers in r43 read 69.0 ps at its farthest clock pin at TT, against 60
   ps.
-* Ungated registers are grouped the same way under a BUFx12f tap buffer.
+* Ungated registers go in groups of at most 24 within 36 um under a BUFx12f tap buffer.
+  Groups of 18 were first built in r29, with trunk groups bounded in span that split
+  neighbouring registers over unequal branches; the equal levels of ``CLOCK_PLAN=2`` keep
+  the trunk as it was.
 * Each SRAM clock pin has a tap buffer of its own.
 * ``CLOCK_PLAN=2`` builds the trunk from the root down. Every tap is the same number of
   levels below the root. Each level splits its taps by location into at most eight groups
@@ -1220,8 +1223,8 @@ divider, its inverter and their mux (about 95 ps at SS) before their trees. The 
 divider sits beside its mux at the middle of its registers, nearer the feeds. With
 ``CLOCK_PLAN=2`` the clk_qtr mux sits beside its divider by the pin, and its tree, built
 like the core tree, takes three levels to carry the 230 um to the export registers. In
-release 1.1 the clk_qtr mux sat at the middle of the export registers behind repeaters. All
-cells on the clock path are SLVT.
+release 1.1 the clk_qtr mux sat at the middle of the export registers behind repeaters. The
+tree is built from SLVT cells only. The ECO may later take a leaf driver to LVT (below).
 
 With ``CLOCK_PLAN=2`` clock nets route on M6 and M7, whose resistance per um is about 0.6
 times M5's (11.9 and 12.5 against 19.3 ohm/um in the kit's RC table), and M7 takes the
@@ -1238,6 +1241,16 @@ half a buffer of 10 ps ahead of the mean arrival of the core registers on its re
 write paths. The lead favours the read paths, whose clock-to-output through the macro is
 the longest in a bank. In release 1.1 the macros shared the level-2 trim of their subtree,
 each with its own count.
+
+The trim leads each macro on the mean of all its registers, so a read path into a register
+that is clocked earlier than that mean can stay short of setup after routing with every data
+cell at SLVT. The ECO's setup session then takes the capture register's gate copy or tap
+buffer one threshold slower, which delays its leaf by about 9 to 15 ps at SS. We keep such a
+swap only when the endpoint gains, no other endpoint falls below the 0.5 ps margin, every
+clock pin on the leaf stays within 70 ps of slew at SS (the TT limit is 60 ps), the leaf does
+not become the latest register, no timed pair through it exceeds 70 ps of skew and hold at its
+D pins stays above 5 ps at SS. Endpoints at a clock-gate enable are never handled this way,
+because their driver is a trunk buffer.
 
 The budget below is for ``CLOCK_PLAN=2``, at SS, along the path to the latest register. Its
 figures come from the tree stage of r45 with the clock wires estimated on M6 and M7, where

@@ -4,8 +4,9 @@
 #
 #   MERGER_ECO_STEP=setup  func at SS:  faster thresholds on the endpoints still short of setup
 #                                       (the capture register included, which flow/eco.tcl's
-#                                       repair leaves alone), then every cell output's setup
-#                                       slack at SS to 5_6_eco_slack.txt
+#                                       repair leaves alone), where none gains the capture
+#                                       leaf's clock driver one threshold slower, then every
+#                                       cell output's setup slack at SS to 5_6_eco_slack.txt
 #   MERGER_ECO_STEP=hold   func at FF, then shift at FF: slower thresholds on the cells of each
 #                                       path short of hold, its registers included, only where
 #                                       5_6_eco_slack.txt leaves setup to spare
@@ -125,7 +126,7 @@ foreach name $earlier {
       utl::error FLW 506 "ECO timing: no instance $inst_name or no master $master_name ($file)"
     }
     $inst swapMaster $master
-    # A cell that one session made faster is not made slower by the next.
+    # A cell that one session swapped is not swapped back by the next.
     dict set frozen $inst_name 1
   }
   close $stream
@@ -248,36 +249,109 @@ if {$step eq "setup"} {
     }
   }
 
-  # Endpoints still short once no data-path cell gains: the cell that drives the capture
-  # register's clock pin (a clock-gate copy or a tap buffer) one threshold slower, which
-  # delays the capture clock of its leaf's registers. In r46 the read path from bank 7's
-  # state macro, whose clock the SRAM trim puts 19 ps after this register's, kept -0.17 ps
-  # with every data-path cell at SLVT. The swap is taken only where the endpoint gains, no
-  # other endpoint falls below the margin or the endpoint's new slack (the paths that the
-  # leaf's registers launch lose what the capture gains), and every clock pin on the
-  # driver's net stays within ECO_CLOCK_SLEW_GUARD ps at SS (70: the pins at sign-off's 60 ps
-  # at TT read 75 to 77 ps at SS in r20). Hold at FF on the paths into the leaf is repaired
-  # by the hold sessions after this one.
-  set slew_guard [expr {[info exists ::env(ECO_CLOCK_SLEW_GUARD)] ? $::env(ECO_CLOCK_SLEW_GUARD) : 70}]
-  foreach end_name [endpoint_names max $margin] {
-    set end [get_pins_or_port $end_name]
-    if {[get_property $end is_port]} {
+  # Endpoints still short with every data-path cell at its fastest: the capture leaf's clock
+  # driver (a gate copy or tap buffer) one threshold slower, which delays that leaf at SS by
+  # about 9 to 15 ps. r46 kept -0.17 ps on a read path from bank 7's state macro, whose clock
+  # the SRAM trim put 19 ps after its capture register's. A swap is kept only if the endpoint
+  # gains and the leaf stays inside the clock limits with margin: SS slew at its pins 70 ps
+  # (sign-off's 60 ps is at TT), no later than the latest register before, every timed pair
+  # through it within 70 ps of skew, hold at its D pins no worse than 5 ps, and no other
+  # endpoint below the margin or its worst before. The FF hold sessions after this one repair
+  # the paths into the leaf. Clock-gate enables are left alone, since their driver is a trunk buffer.
+  set clock_slew_guard 70.0
+  set pair_skew_guard 70.0
+  set hold_guard 5.0
+
+  proc clock_arrival {pin {required 1}} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      if {!$required} {
+        return ""
+      }
+      utl::error FLW 567 "ECO timing: no clock arrival at [get_full_name $pin] ($arrival)"
+    }
+    return $arrival
+  }
+
+  proc worst_other {end side} {
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 2 -endpoint_path_count 1 \
+                        -sort_by_slack] {
+      if {[get_full_name [get_property $path_end endpoint]] ne [get_full_name $end]} {
+        return [get_property $path_end slack]
+      }
+    }
+    return 1e9
+  }
+
+  proc worst_at {pins side} {
+    if {![llength $pins]} {
+      return 1e9
+    }
+    set ends [find_timing_paths -to $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    return [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 1e9}]
+  }
+
+  set short [endpoint_names max $margin]
+  set latest ""
+  if {[llength $short]} {
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [regexp {^ICG} [$master getName]]} {
+        continue
+      }
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set arrival [clock_arrival [get_pins "[$inst getName]/CLK"]]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    puts [format "  latest register clock arrival at SS before the clock swaps: %.1f ps" $latest]
+  }
+
+  foreach end_name $short {
+    if {[lindex $end_name 1]} {
       continue
     }
+    set end [get_pins_or_port $end_name]
     set slack [endpoint_slack $end max]
+    if {$slack >= $margin} {
+      continue
+    }
     set capture [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    if {[regexp {^ICG} [[$capture getMaster] getName]]} {
+      puts [format "  setup %s: %.2f ps at a clock-gate enable, no clock swap" [get_full_name $end] $slack]
+      continue
+    }
     set clock_iterm [$capture findITerm CLK]
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
       continue
     }
+
+    # the leaf: its driver and register clock pins
     set clock_net [$clock_iterm getNet]
     set driver ""
+    set leaf {}
+    set data_pins {}
+    set registers_only 1
     foreach iterm [$clock_net getITerms] {
+      set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+        set driver $inst
+        continue
       }
+      set load_master [$inst getMaster]
+      if {![$load_master isSequential] || [regexp {^ICG} [$load_master getName]] \
+            || [[$iterm getMTerm] getName] ne "CLK"} {
+        set registers_only 0
+        continue
+      }
+      lappend leaf [get_pins "[$inst getName]/CLK"]
+      lappend data_pins {*}[get_pins -quiet "[$inst getName]/D"]
     }
-    if {$driver eq "" || [dict exists $frozen [$driver getName]] || [dict exists $swaps [$driver getName]]} {
+    if {$driver eq "" || !$registers_only || [dict exists $swaps [$driver getName]]} {
       continue
     }
     set master [$driver getMaster]
@@ -285,24 +359,75 @@ if {$step eq "setup"} {
     if {$slower eq "" || ![regexp {^(ICG|BUF)} [$master getName]]} {
       continue
     }
-    $driver swapMaster $slower
-    set trial [endpoint_slack $end max]
-    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set worst_slew 0
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set slew [get_property $pin slew_max]
-        if {![string is double -strict $slew]} {
-          utl::error FLW 566 "ECO timing: no slew at [get_full_name $pin] ($slew)"
-        }
-        set worst_slew [expr {max($worst_slew, $slew)}]
+
+    # timed pairs through the leaf, as the clock report forms them
+    set leaf_names {}
+    foreach pin $leaf {
+      dict set leaf_names [get_full_name $pin] 1
+    }
+    set partners {}
+    foreach pin $data_pins {
+      foreach start [get_fanin -to $pin -flat -startpoints_only] {
+        lappend partners $start
       }
     }
-    set taken [expr {$trial > $slack + 0.05 && $worst >= min($margin, $trial) - 0.005 \
-                       && $worst_slew <= $slew_guard}]
-    puts [format "  setup %s: capture clock driver %s to %s, %.2f -> %.2f ps, worst %.2f ps, clock pin slew %.1f ps at SS: %s" \
-      [get_full_name $end] [$driver getName] [$slower getName] $slack $trial $worst $worst_slew \
+    foreach path_end [find_timing_paths -from $leaf -path_delay max -group_path_count 100000 \
+                        -endpoint_path_count 1] {
+      if {![catch {get_full_name [get_property $path_end endpoint_clock_pin]}]} {
+        lappend partners [get_property $path_end endpoint_clock_pin]
+      }
+    }
+    set partner_arrivals [dict create]
+    foreach pin $partners {
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0 || [dict exists $leaf_names $name] || [dict exists $partner_arrivals $name]} {
+        continue
+      }
+      set arrival [clock_arrival $pin 0]
+      if {$arrival ne ""} {
+        dict set partner_arrivals $name $arrival
+      }
+    }
+    set before {}
+    foreach pin $leaf {
+      lappend before [clock_arrival $pin]
+    }
+    set other_before [worst_other $end max]
+    set hold_before [worst_at $data_pins min]
+
+    $driver swapMaster $slower
+    set trial [endpoint_slack $end max]
+    set other_after [worst_other $end max]
+    set hold_after [worst_at $data_pins min]
+    set worst_slew 0
+    set leaf_latest ""
+    set worst_pair 0
+    foreach pin $leaf arrival_before $before {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        utl::error FLW 566 "ECO timing: no slew at [get_full_name $pin] ($slew)"
+      }
+      set worst_slew [expr {max($worst_slew, $slew)}]
+      set arrival [clock_arrival $pin]
+      if {$leaf_latest eq "" || $arrival > $leaf_latest} {
+        set leaf_latest $arrival
+      }
+      # a pair already over the guard may not grow
+      foreach partner_arrival [dict values $partner_arrivals] {
+        set difference [expr {abs($partner_arrival - $arrival)}]
+        if {$difference > $pair_skew_guard && $difference > abs($partner_arrival - $arrival_before) + 0.005} {
+          set worst_pair [expr {max($worst_pair, $difference)}]
+        }
+      }
+    }
+    set taken [expr {$trial > $slack + 0.05 && $other_after >= min($margin, $other_before) - 0.005 \
+                       && $worst_slew <= $clock_slew_guard && $leaf_latest <= $latest \
+                       && $worst_pair == 0 && $hold_after >= min($hold_guard, $hold_before) - 0.005}]
+    puts [format "  setup %s: capture clock driver %s to %s, %.2f -> %.2f ps; other endpoints %.2f -> %.2f ps;\
+      leaf of %d registers, slew %.1f ps, latest %.1f ps (design %.1f), %d pairs, worst over the guard %.1f ps,\
+      hold at D %.2f -> %.2f ps: %s" \
+      [get_full_name $end] [$driver getName] [$slower getName] $slack $trial $other_before $other_after \
+      [llength $leaf] $worst_slew $leaf_latest $latest [dict size $partner_arrivals] $worst_pair $hold_before $hold_after \
       [expr {$taken ? "taken" : "not taken"}]]
     if {$taken} {
       dict set swaps [$driver getName] [$slower getName]
