@@ -493,3 +493,8 @@ The review also worked through the following and found them sound: GATE_GROUP's 
 equivalence check (every copy keeps SE on scan_en), the SLVT share, the twins' footprints,
 the swap file that later sessions and flow/eco_apply.tcl apply, the units of slew and slack,
 and that neither change adds a timing exception.
+
+In r46's ECO the session took one clock swap (``g_bank[7].u_bank.u_window_gate.u_cell_copy5``
+to LVT, a leaf of four registers: -0.17 to +4.77 ps, hold at its D pins 77.05 to 70.62 ps at
+SS, no other endpoint below +0.52 ps), and r46's sign-off and clock report then passed in
+every mode and corner.

@@ -12,21 +12,21 @@ The outline is an L. Its bounding box is 339.12 by 213.84 um, and the notch take
 by 97.2 um (40% of the width, 45% of the height) out of the upper right corner. As a polygon
 in um, the outline is (0, 0), (0, 213.84), (203.472, 213.84), (203.472, 116.64), (339.12,
 116.64), (339.12, 0). It is frozen in ``flow/outline_frozen.json``. The block holds 21 SRAM
-macros and 114,512 placed cells after the clock tree, repair and ECO (run r41).
+macros and 114,186 placed cells after the clock tree, repair and ECO (run r46).
 
-Sign-off passes on run r41 (RTL of commit bace557, the frozen RTL), and every layout and
-timing figure below comes from r41 unless another run is named. One target of the
-specification, the clk_core insertion delay at SS, is still missed (Known limits), so the
-design is not signed off. r41 is
-``make signoff FLOW_DIR=build/flow_r41 NUM_CORES=14`` in a clean clone of commit 20d87e4
-(runs/r41-release.rst). It ran the flow from synthesis to the final database, and then the
-full sign-off run, ``make acceptance`` and ``make views`` side by side. Since release 1.0
-(r28), the flow delays the early level-2 branches of the core tree to the latest one with
-trim buffers (``TREE_TRIM``), buffers ``test_mode`` after global routing, gives the repair after global routing 10 ps of
-setup margin, and repairs hold in the ECO in rounds (runs/r37-sram-trim.rst,
-runs/r40-eco-rounds.rst). r41's routed database is byte for byte that of r39, and its ECO
-makes the same swaps as r40's, so its final database is that of r40. The ECO at the end of
-the flow changes only threshold flavors.
+Integration takes release 1.2 (commit a491dae, run r46), which is signed off. r46 is
+``make signoff FLOW_DIR=build/flow_r46 NUM_CORES=14`` in a clean clone of commit 321f238
+(runs/r46-release.rst), on the frozen RTL of commit bace557. It built the flow from
+synthesis to the final database and then ran the full sign-off, ``make acceptance`` and
+``make views`` side by side. Every layout and timing figure below comes from r46 unless
+another run is named. Release 1.2 brings clk_core and scan_clk in through bank 6's channel,
+builds the clock trunks from the root down and puts at most 18 registers under one
+clock-gate copy (``CLOCK_PLAN=2`` with ``GATE_GROUP=18``, the flow's default). The ECO at
+the end of the flow changes only threshold flavors.
+
+Release 1.1 (run r41) was signed off by the command but missed the specification's clk_core
+insertion limit at SS, with 387.8 ps against 350 ps. Its pin positions, views and port
+figures no longer apply.
 
 Clocks and phase outputs
 ========================
@@ -89,21 +89,22 @@ The four-state reset simulation (``tests/reset_sim/run.sh``, run by ``make accep
 shows this for 41 positions of the ``rst_core_n`` release over a clk_qtr period and for 56
 exits from test mode: the levels of clk_half and clk_qtr after clk_core edges 1 to 8 and the
 phase outputs in the cycles ending at them, with every position giving the sequence above.
-It ran on the RTL and, with the kit's cell models in Icarus, on r41's synthesized and final
+It ran on the RTL and, with the kit's cell models in Icarus, on r46's synthesized and final
 netlists. The release table is the same in all three. In the synthesized netlist the 16
 test-mode exits outside the rule release at clk_core edge 3 rather than edge 2, and every
-exit still passes. ``runs/excerpts/r41/reset_sim_final.txt`` is the final netlist's output.
+exit still passes. The final netlist's output is ``acceptance/reset_sim_final.txt`` in r46's
+flow folder, which is not among the committed excerpts.
 
 Insertion delay
 ---------------
 
 Port budgets count from the clock arrival at the block's port registers, so the chip sees
 the block's insertion delay on every feed and export path. The figures are from the clock
-report (``scripts/clock_report.tcl``, run by ``make acceptance``) on r41's final database
+report (``scripts/clock_report.tcl``, run by ``make acceptance``) on r46's final database
 with its SPEF. Insertion is the latest clock pin of each clock, of a register or of an SRAM
 macro, counted from the clk_core pin.
 
-.. list-table:: Insertion delay from the clk_core pin, r41 (ps)
+.. list-table:: Insertion delay from the clk_core pin, r46 (ps)
    :header-rows: 1
    :widths: 20 15 15 15
 
@@ -112,26 +113,32 @@ macro, counted from the clk_core pin.
      - FF
      - Limit
    * - clk_core
-     - 387.8
-     - 280.4
+     - 298.0
+     - 214.5
      - 350
    * - clk_half
-     - 359.8
-     - 245.3
+     - 275.1
+     - 182.2
      - 420
    * - clk_qtr
-     - 358.2
-     - 232.7
+     - 277.8
+     - 192.3
      - 420
 
-clk_core misses its 350 ps at SS (signoff/pending, clock_insertion). The latest clock pin
-is that of the ring data macro ``u_release.g_ring_data[3]``, and the latest register,
-``g_bank[5].u_bank.res_distance_q[29]``, is at 384.3 ps, so the miss does not come from the
-macros alone. The trim buffers delay the early level-2 branches of the core tree to the
-latest one. That brings the clk_core skew within 80 ps (67.4 ps at SS and 53.6 ps at FF),
-but it cannot make the latest branch earlier.
+Every clock meets its limit at both corners. At SS the latest clk_core pin is the register
+``u_merge.g_path[2].g_entry[0].order_q[0]``, 94.1 um from the pin behind three level-2 trim
+buffers, and the latest SRAM clock is bank 0's state macro (``g_bank[0].u_bank.u_state_ram``)
+at 265.2 ps (FF: 191.5 ps). The clk_core skew is 50.0 ps at SS and 49.0 ps at FF, against
+80 ps.
+
+In its setup session the ECO took one capture clock driver, the clock-gate copy
+``g_bank[7].u_bank.u_window_gate.u_cell_copy5``, to LVT (ICGx4_ASAP7_75t_L) to close a
+setup path into ``g_bank[7].u_bank.result_kind[4]``. Its leaf of 4 registers therefore comes
+a few ps later, and the ECO read that leaf's latest register at 286.3 ps at SS, below the
+design's latest. Every other cell of the tree is SLVT.
+
 Sign-off's mean clock arrivals at the registers, from which every port budget counts, are
-330.3, 323.8 and 323.8 ps at SS and 228.7, 218.9 and 208.0 ps at FF for clk_core, clk_half
+251.7, 243.6 and 251.7 ps at SS and 179.0, 159.2 and 173.3 ps at FF for clk_core, clk_half
 and clk_qtr.
 
 Skew at the crossings
@@ -139,13 +146,13 @@ Skew at the crossings
 
 Both crossings are single-period paths timed at their synchronous relation
 (specification, Crossings). The table below was generated by ``scripts/crossing_table.py``
-from r41's clock reports (``make acceptance``), and gives both directions of each
+from r46's clock reports (``make acceptance``), and gives both directions of each
 crossing, the number of register pairs with a timed path, and the worst pair. All eight
 figures meet the 80 ps limit. The clk_core to clk_half pairs are the three paths from the
 core reset synchronizer to the clk_half one and the path from ``grant_q`` to ``ready_q``
 in each ingress.
 
-.. list-table:: Skew at crossing registers, r41, mode func (limit 80 ps)
+.. list-table:: Skew at crossing registers, r46, mode func (limit 80 ps)
    :header-rows: 1
    :widths: 22 8 10 10 50
 
@@ -156,49 +163,48 @@ in each ingress.
      - Worst pair
    * - clk_core to clk_half
      - SS
-     - 19.3
+     - 2.7
      - 5
-     - ``u_ingress_a.grant_q`` to ``u_ingress_a.ready_q``
+     - ``u_ingress_b.grant_q`` to ``u_ingress_b.ready_q``
    * - clk_core to clk_half
      - FF
-     - 26.4
+     - 20.5
      - 5
-     - ``u_ingress_a.grant_q`` to ``u_ingress_a.ready_q``
+     - ``u_ingress_b.grant_q`` to ``u_ingress_b.ready_q``
    * - clk_half to clk_core
      - SS
-     - 29.1
-     - 3,149
-     - ``u_ingress_b.beat_data_q[32]`` to ``u_ingress_b.entry_q[0][288]``
+     - 28.3
+     - 3,148
+     - ``u_ingress_b.beat_data_q[98]`` to ``u_ingress_b.entry_q[1][98]``
    * - clk_half to clk_core
      - FF
-     - 34.3
-     - 3,149
-     - ``u_ingress_b.beat_data_q[16]`` to ``u_ingress_b.entry_q[1][272]``
+     - 34.9
+     - 3,148
+     - ``u_ingress_a.beat_data_q[50]`` to ``u_ingress_a.entry_q[0][50]``
    * - clk_core to clk_qtr
      - SS
-     - 30.7
+     - 17.8
      - 516
-     - ``u_export.hold_q[68]`` to ``u_export.export_data[68]``
+     - ``u_export.hold_q[203]`` to ``u_export.export_data[203]``
    * - clk_core to clk_qtr
      - FF
-     - 51.5
+     - 14.5
      - 516
-     - ``u_export.hold_q[68]`` to ``u_export.export_data[68]``
+     - ``u_export.hold_q[474]`` to ``u_export.export_data[474]``
    * - clk_qtr to clk_core
      - SS
-     - 6.4
-     - 7
+     - 11.5
+     - 6
      - ``u_clock_reset.u_qtr_sync.stage_q[2]`` to ``u_export.qtr_on_q``
    * - clk_qtr to clk_core
      - FF
-     - 20.6
-     - 7
-     - ``u_export.export_data[320]`` to ``u_hash.index_a[2]``
+     - 7.4
+     - 6
+     - ``u_export.ready_seen_q`` to ``u_export.done_q``
 
-At FF the clk_qtr to clk_core figure is not a register pair. It is the path from
-``u_export.export_data[320]``, the last flop of chain 15, to ``scan_out[15]``, whose output
-delay func gives on clk_core, and the report names the clk_core register from whose clock
-arrival that delay counts.
+Release 1.1's table counted a seventh clk_qtr to clk_core pair, the path from the last flop
+of chain 15 to the port ``scan_out[15]``. The clock report no longer counts port paths as
+pairs.
 
 Resets
 ======
@@ -294,11 +300,12 @@ counts from the clk_core edge at the pin that coincides with a rising edge of th
 clock (the edge that ``half_phase`` or ``qtr_phase`` marks), and it already contains the
 block's clock insertion. It is the worst port of each group, with the 5% derates and
 without the clock uncertainty. The figures are those of ``merger_notes.rst`` from the views
-of r41, and the phase outputs come from the same records
+of r46, and the phase outputs come from the same records
 (``work/merger_func_<corner>_clock_pin.csv``). A negative setup means the data may arrive
-after the edge.
+after the edge. They replace release 1.1's figures, and chip timing done with the views of
+r41, or of r43, which was not a release, must be redone.
 
-.. list-table:: Port figures at the clk_core pin, r41 (ps, estimates)
+.. list-table:: Port figures at the clk_core pin, r46 (ps, estimates)
    :header-rows: 1
    :widths: 28 10 26 12 12 12
 
@@ -311,85 +318,87 @@ after the edge.
    * - feed A inputs
      - clk_half
      - setup before the edge
-     - -118.8
-     - -101.8
-     - -95.2
+     - -36.1
+     - -31.9
+     - -32.1
    * - feed A inputs
      - clk_half
      - hold after the edge
-     - 295.7
-     - 237.2
-     - 210.2
+     - 208.2
+     - 164.9
+     - 143.1
    * - feed B inputs
      - clk_half
      - setup before the edge
-     - -126.9
-     - -119.2
-     - -110.7
+     - -45.9
+     - -44.1
+     - -40.6
    * - feed B inputs
      - clk_half
      - hold after the edge
-     - 290.3
-     - 235.3
-     - 208.1
+     - 217.7
+     - 171.7
+     - 150.9
    * - ``feed_a_ready``, ``feed_b_ready``
      - clk_half
      - clock to output, max
-     - 783.2
-     - 582.4
-     - 470.9
-   * - ``feed_a_ready``, ``feed_b_ready``
-     - clk_half
-     - clock to output, min
-     - 455.5
-     - 347.4
-     - 287.5
-   * - ``export_ready``
-     - clk_qtr
-     - setup before the edge
-     - 180.5
-     - 106.1
-     - 63.8
-   * - ``export_ready``
-     - clk_qtr
-     - hold after the edge
-     - 272.2
-     - 216.9
-     - 190.3
-   * - ``export_data``, ``export_valid``
-     - clk_qtr
-     - clock to output, max
-     - 608.0
-     - 443.6
-     - 352.7
-   * - ``export_data``, ``export_valid``
-     - clk_qtr
-     - clock to output, min
+     - 703.5
+     - 516.0
      - 412.1
-     - 309.1
-     - 252.1
+   * - ``feed_a_ready``, ``feed_b_ready``
+     - clk_half
+     - clock to output, min
+     - 383.9
+     - 286.1
+     - 232.1
+   * - ``export_ready``
+     - clk_qtr
+     - setup before the edge
+     - 279.2
+     - 171.3
+     - 111.8
+   * - ``export_ready``
+     - clk_qtr
+     - hold after the edge
+     - 172.9
+     - 153.2
+     - 143.1
+   * - ``export_data``, ``export_valid``
+     - clk_qtr
+     - clock to output, max
+     - 521.4
+     - 387.0
+     - 312.7
+   * - ``export_data``, ``export_valid``
+     - clk_qtr
+     - clock to output, min
+     - 329.6
+     - 251.6
+     - 208.6
    * - ``half_phase``, ``qtr_phase``
      - clk_core
      - clock to output, max
-     - 633.6
-     - 478.7
-     - 394.1
+     - 519.6
+     - 389.7
+     - 318.9
    * - ``half_phase``, ``qtr_phase``
      - clk_core
      - clock to output, min
-     - 402.6
-     - 307.6
-     - 256.9
+     - 327.4
+     - 249.7
+     - 208.8
 
-As an example, at SS a feed A input must be stable from 118.8 ps to 295.7 ps after the
-clk_core edge at the pin that starts a clk_half cycle.
+As an example, at SS a feed A input must be stable from 36.1 ps to 208.2 ps after the
+clk_core edge at the pin that starts a clk_half cycle. The two phase outputs differ by
+about 130 ps. The ``half_phase`` flop drives its pin through two wire buffers, and at SS its
+clock to output is 445.2 to 519.6 ps, against 327.4 to 389.0 ps for ``qtr_phase``.
 
 The budgets of the port table were signed off against one port register per clock, and
 the standalone SDC writes each delay as the budget plus that register's clock arrival,
 counted from the ideal edge at the clock pin. These are the arrivals (``merger_notes.rst``,
 Constraints):
 
-.. list-table:: Clock arrival at the reference port register, r41 (ps)
+.. list-table:: Clock arrival at the reference port register, r46, mode func (ps)
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -401,62 +410,63 @@ Constraints):
      - Output max
    * - clk_half
      - SS
-     - 299.5
-     - 348.0
-     - 327.8
-     - 319.7
+     - 223.7
+     - 263.5
+     - 247.4
+     - 239.8
    * - clk_qtr
      - SS
-     - 299.7
-     - 347.9
-     - 327.1
-     - 320.6
+     - 231.3
+     - 272.1
+     - 249.2
+     - 254.2
    * - clk_core
      - SS
-     - 303.9
-     - 356.8
-     - 303.9
-     - 356.8
+     - 229.4
+     - 274.0
+     - 229.4
+     - 274.0
    * - clk_half
      - TT
-     - 236.6
-     - 273.5
-     - 258.4
-     - 251.6
+     - 173.6
+     - 202.8
+     - 191.2
+     - 185.2
    * - clk_qtr
      - TT
-     - 230.0
-     - 265.6
-     - 250.2
-     - 245.5
+     - 183.6
+     - 215.8
+     - 196.3
+     - 203.1
    * - clk_core
      - TT
-     - 241.9
-     - 283.4
-     - 241.9
-     - 283.4
+     - 184.7
+     - 220.6
+     - 184.7
+     - 220.6
    * - clk_half
      - FF
-     - 203.3
-     - 234.5
-     - 221.9
-     - 216.0
+     - 147.1
+     - 171.3
+     - 161.6
+     - 156.8
    * - clk_qtr
      - FF
-     - 193.2
-     - 222.6
-     - 209.7
-     - 206.1
+     - 159.8
+     - 186.7
+     - 169.8
+     - 176.7
    * - clk_core
      - FF
-     - 211.1
-     - 246.3
-     - 211.1
-     - 246.3
+     - 163.5
+     - 194.6
+     - 163.5
+     - 194.6
 
-The reference registers are a feed input register (``u_ingress_a.beat_data_q`` or
-``u_ingress_b.beat_data_q``), an export register (a bit of ``u_export.export_data``) and a
-core register, and each SDC names its own in a comment above the group of delays.
+The reference registers are a feed B input register (a bit of ``u_ingress_b.beat_data_q``),
+an export register on clk_qtr (a bit of ``u_export.export_data`` at SS and TT,
+``u_export.offered_q`` at FF) and a core register, and each SDC names its own in a comment
+above the group of delays.
 
 Liberty models
 --------------
@@ -468,9 +478,9 @@ together as the maximum and minimum library of the corner, in OpenSTA with
 scan interfaces has arcs on the rising edge of ``clk_core``: setup and hold at the inputs
 and clock-to-output at the outputs. The two models differ only in the clock-to-output
 tables, which give the latest and the earliest delay. Read alone, the late model makes hold
-at the outputs optimistic by the spread between the two. At SS that is 66 to 77 ps at
-``export_data`` and 307 ps at ``feed_a_ready``, whose latest path runs from the clk_half
-reset synchronizer.
+at the outputs optimistic by the spread between the two. At SS in r46 that is 63 and 73 ps
+at the sampled bits ``export_data[511]`` and ``[0]``, 150 ps at ``export_valid`` and 287 ps
+at ``feed_a_ready``, whose latest path runs from the clk_half reset synchronizer.
 
 The arcs are the block's own timing. ``write_timing_model`` gives no arc to a port whose
 clock the block divides, and its one table per output serves hold with the late delay, so
@@ -483,8 +493,10 @@ table of the port's output buffer along the load axis. The clock pin's insertion
 ``rst_core_n`` check still come from ``write_timing_model``. ``rst_half_n``, ``rst_qtr_n``,
 and ``test_mode`` and ``scan_en``, which func holds at 0, have no arcs. Like the figures above,
 the arcs contain the block's 5% derates and none of its clock uncertainty. The models are
-meant for propagated clocks. With ideal clocks, OpenSTA took the clock pin's insertion delay
-(369 ps at SS) off the clock-to-output of ``export_valid`` in our trial below.
+meant for propagated clocks. With ideal clocks, OpenSTA took the clock pin's insertion
+delay off the clock-to-output of ``export_valid`` in our trial below, which ran on release
+1.1's SS models (369 ps there). r46's SS model gives that arc as 283.8 ps on the rising
+edge.
 
 A feed arc counts from the clk_core edge that is also a rising clk_half edge, and an export
 arc from the one that is a rising clk_qtr edge. The chip clocks the MACs and the host on its
@@ -516,15 +528,15 @@ For example, with the block as ``u_merger``::
     set_multicycle_path 4 -setup -start -through [get_pins {u_merger/export_data[*] u_merger/export_valid}]
     set_multicycle_path 3 -hold -start -through [get_pins {u_merger/export_data[*] u_merger/export_valid}]
 
-We tried them in OpenSTA on the SS models, with a clk_half register driving
+We tried them in OpenSTA on release 1.1's SS models (r41), with a clk_half register driving
 ``feed_a_data[0]`` and a clk_qtr register capturing ``export_valid``, both on generated clocks
 of the chip's clk_core. The feed input's setup was then checked two clk_core periods after
 the launch and its hold at the launch edge, and ``export_valid`` had four periods for setup
-and none for hold.
+and none for hold. The trial was not repeated on r46's models.
 
 In func the scan ports carry no data. Chains 14 and 15 are clocked by clk_half and clk_qtr,
 and their scan ports keep the block's timing of those crossings (``scan_in[15]`` has a setup
-of 2,681 ps at SS), so the chip can set false paths on the scan ports in func.
+of 2,731 ps at SS), so the chip can set false paths on the scan ports in func.
 
 ``make views`` checks the models in OpenSTA (``scripts/check_views.py``). Both are read
 into a wrapper with the constraints' drivers and loads, and each sample port is timed at
@@ -537,38 +549,42 @@ a small model whose late clock-to-output of ``export_data[0]`` was made 20 ps ea
 
     FAIL liberty_ss: export_data[0] delay_max: the model is 18.7 ps optimistic (block 568.9, model 550.2)
 
-and passes ``tests/cases/views_liberty``, the same model without that change. We wrote the
-views with these scripts from release 1.1's final database (run r41, the flow of commit
-20d87e4), and every sample arc matches the block as below
-(``work/check/check_liberty_<corner>_figures.txt``).
+and passes ``tests/cases/views_liberty``, the same model without that change. On r46's views
+all 34 sample arcs of each corner agree with the block within 0.01 ps
+(``work/check/check_liberty_<corner>_figures.txt``):
 
-.. list-table:: Largest difference of the models from the block at the sample ports, r41
+.. list-table:: Largest difference of the models from the block at the sample ports, r46
    :header-rows: 1
-   :widths: 30 22 8 20 20
+   :widths: 26 20 8 16 16 16
 
    * - Ports
      - Arc
      - Samples
      - SS
+     - TT
      - FF
    * - feed A inputs
      - setup
      - 2
-     - 0.01 ps optimistic
+     - exact
+     - exact
      - exact
    * - feed A inputs
      - hold
      - 2
      - exact
      - exact
+     - exact
    * - feed B inputs
      - setup
      - 3
-     - 0.01 ps optimistic
      - exact
+     - exact
+     - 0.01 ps pessimistic
    * - feed B inputs
      - hold
      - 3
+     - 0.01 ps pessimistic
      - exact
      - exact
    * - ``feed_a_ready``, ``feed_b_ready``
@@ -576,14 +592,17 @@ views with these scripts from release 1.1's final database (run r41, the flow of
      - 2
      - exact
      - 0.01 ps pessimistic
+     - exact
    * - ``feed_a_ready``, ``feed_b_ready``
      - clock to output, min
      - 2
      - exact
      - exact
+     - exact
    * - ``export_ready``
      - setup
      - 1
+     - exact
      - exact
      - exact
    * - ``export_ready``
@@ -591,9 +610,11 @@ views with these scripts from release 1.1's final database (run r41, the flow of
      - 1
      - exact
      - exact
+     - exact
    * - ``export_data``, ``export_valid``
      - clock to output, max
      - 3
+     - exact
      - exact
      - exact
    * - ``export_data``, ``export_valid``
@@ -601,24 +622,29 @@ views with these scripts from release 1.1's final database (run r41, the flow of
      - 3
      - exact
      - exact
+     - exact
    * - ``half_phase``, ``qtr_phase``
      - clock to output, max
      - 2
      - exact
+     - 0.01 ps pessimistic
      - exact
    * - ``half_phase``, ``qtr_phase``
      - clock to output, min
      - 2
+     - exact
      - exact
      - exact
    * - ``scan_in`` 0 and 15
      - setup
      - 2
      - exact
-     - 0.01 ps optimistic
+     - exact
+     - exact
    * - ``scan_in`` 0 and 15
      - hold
      - 2
+     - exact
      - 0.01 ps optimistic
      - exact
    * - ``scan_out`` 0 and 15
@@ -626,17 +652,19 @@ views with these scripts from release 1.1's final database (run r41, the flow of
      - 2
      - exact
      - exact
+     - exact
    * - ``scan_out`` 0 and 15
      - clock to output, min
      - 2
      - exact
-     - 0.01 ps optimistic
+     - exact
+     - exact
 
-TT comes out the same, within 0.01 ps either way. The match is close to exact because the
-wrapper adds back the same driver delays that were taken out. What the check shows is that
-both models are read, paired and carry each arc the right way round. It does not cover other
-drivers or loads. A scalar setup or hold does not follow the slew at the pin, and a
-clock-to-output table follows only the port's output buffer, not the wire to the pin.
+The match is close to exact because the wrapper adds back the same driver delays that were
+taken out. What the check shows is that both models are read, paired and carry each arc the
+right way round. It does not cover other drivers or loads. A scalar setup or hold does not
+follow the slew at the pin, and a clock-to-output table follows only the port's output
+buffer, not the wire to the pin.
 
 Pin map
 =======
@@ -645,7 +673,7 @@ Every signal pin sits on the outline on its layer's tracks and is placed FIXED. 
 has 1,073 signal pins. Order counts from the west end of a horizontal edge and from the
 south end of a vertical one.
 
-.. list-table::
+.. list-table:: Signal pins by edge, r46 (``merger_pins.csv``)
    :header-rows: 1
    :widths: 18 8 8 18 48
 
@@ -671,98 +699,34 @@ south end of a vertical one.
      - y 119.676 to 206.028
      - ``export_valid``, ``export_ready``, then ``export_data[511]`` to
        ``export_data[256]``
-   * - south (y = 0)
+   * - south (y = 0), bank 6's channel
      - M5
-     - 41
-     - x 179.436 to 194.796
+     - 2
+     - x 108.300 and 108.588
+     - ``clk_core``, ``scan_clk``
+   * - south (y = 0), window between bank 7 and the descriptor macro
+     - M5
+     - 39
+     - x 179.436 to 195.852
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``rst_core_n``, ``rst_half_n``, ``rst_qtr_n``,
-       ``clk_core``, ``scan_clk``, ``test_mode``, ``scan_en``, ``half_phase``,
-       ``qtr_phase``, ``scan_in[15:8]``, ``scan_out[15:8]``
+       ``test_mode``, ``scan_en``, ``half_phase``, ``qtr_phase``, ``scan_in[15:8]``,
+       ``scan_out[15:8]``
 
 The pitch is 0.192 um on the west edge, 0.48 um on the horizontal notch edge, 0.336 um on
-the vertical notch edge and 0.384 um on the south edge. The full table, with every pin's
+the vertical notch edge and 0.432 um in the south window. The full table, with every pin's
 edge, order, layer and position, is ``merger_pins.csv``, which ``make views`` writes from
 the final database.
 
-With ``CLOCK_PLAN=2``, the clocking meant for release 1.2, clk_core and scan_clk move out of
-the south window to x = 108.300 and 108.588 um on M5, in front of bank 6's channel, and the
-other 39 south pins spread over the window as before, so the LEF and the pin table change on the
-south edge only. The chip's clock must then reach x = 108.3 um. Run r43 built this form
-(runs/r43-clock-entry.rst, not a release), and its views give these port figures at the
-clk_core pin, in place of r41's in Port timing:
-
-.. list-table:: Port figures at the clk_core pin with CLOCK_PLAN=2 (r43, not a release)
-   :header-rows: 1
-   :widths: 26 10 28 12 12 12
-
-   * - Ports
-     - Clock
-     - Figure at the clk_core pin
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - Feed A inputs
-     - clk_half
-     - setup before the edge
-     - -62.1
-     - -60.4
-     - -59.0
-   * - Feed A inputs
-     - clk_half
-     - hold after the edge
-     - 228.1
-     - 180.2
-     - 155.8
-   * - Feed B inputs
-     - clk_half
-     - setup before the edge
-     - -64.7
-     - -56.9
-     - -51.9
-   * - Feed B inputs
-     - clk_half
-     - hold after the edge
-     - 227.6
-     - 177.8
-     - 156.3
-   * - ``feed_a_ready``, ``feed_b_ready``
-     - clk_half
-     - clock to output, max
-     - 750.2
-     - 549.5
-     - 437.5
-   * - ``feed_a_ready``, ``feed_b_ready``
-     - clk_half
-     - clock to output, min
-     - 415.3
-     - 313.4
-     - 256.8
-   * - ``export_ready``
-     - clk_qtr
-     - setup before the edge
-     - 246.9
-     - 153.7
-     - 100.4
-   * - ``export_ready``
-     - clk_qtr
-     - hold after the edge
-     - 196.2
-     - 167.6
-     - 152.5
-   * - ``export_data``, ``export_valid``
-     - clk_qtr
-     - clock to output, max
-     - 521.1
-     - 386.6
-     - 312.0
-   * - ``export_data``, ``export_valid``
-     - clk_qtr
-     - clock to output, min
-     - 327.6
-     - 249.7
-     - 206.7
-
-Chip-level timing must be redone with the release's own figures.
+Against release 1.1 the pins moved on the south edge only, so the LEF changed there. In
+release 1.1 all 41 south pins sat in the window at a pitch of 0.384 um, from x = 179.436 to
+194.796 um, with ``clk_core`` and ``scan_clk`` between ``rst_qtr_n`` and ``test_mode`` at
+x = 186.732 and 187.116 um. Release 1.2 moves these two about 78.4 um west, to x = 108.300
+and 108.588 um in front of bank 6's channel, and the chip's clock must reach x = 108.3 um.
+The other 39 south pins keep their order and spread over the window at the wider pitch.
+``scan_in[7]`` stays at x = 179.436 um, and every other window pin moves east by 0.048 um
+(``scan_in[6]``) up to 1.056 um (``scan_out[8]``, now at x = 195.852 um). The feed pins on
+the west edge and the export pins on the notch edges are where release 1.1 had them, on the
+same layers, in the same order, over the same spans at the same pitches.
 
 Power
 =====
@@ -772,12 +736,12 @@ pitch per rail and running north to south. The LEF also gives the M8 straps of t
 which run east to west, as pin shapes. Signals route on M2 to M7 inside the block, and the
 LEF obstructs M1 to M7 over the whole L.
 
-The static IR drop of r41 is 1.74% on VDD (12.2 mV) and 1.73% on VSS (12.1 mV) against the
+The static IR drop of r46 is 2.06% on VDD (14.4 mV) and 2.16% on VSS (15.1 mV) against the
 specification's 3% per rail, with the supplies ideal at the M9 pins. The chip grid's drop up
 to those pins adds to it. The analysis takes the macro powers that the specification gives
 (2.0, 1.2 and 3.5 mW per 256x64, 256x32 and 256x128 macro). Power at TT on the full-rate
-workload is 137.3 mW, 3.0 mW of it leakage and 104.5 mW in the SRAM macros, an estimate
-(r41).
+workload is 139.9 mW, 3.0 mW of it leakage and 104.5 mW in the SRAM macros, an estimate
+(r46).
 
 Test mode and scan
 ==================
@@ -807,18 +771,18 @@ are blocked at the muxes. Only the modes func and shift are constrained.
 After global routing, the flow moves the select inverters of ``test_mode`` next to their
 clock muxes and adds a buffer that drives the net's far pins. With the BUFx4 driver that
 the constraints assume at the port, every pin of the net meets the 320 ps slew limit at
-every corner (r41).
+every corner (r46).
 
 ``test_mode`` must change only while ``scan_clk`` is high. Leaving test mode is a core
 reset, because ``test_mode`` also clears the core reset synchronizer. The synchronizer
 releases three clk_core edges after ``test_mode`` falls, so ``clk_core`` must run then, and
 the block restarts as after a release of ``rst_core_n``. The neighbors then realign to the
 phase outputs. This rule came with commit bace557, and r20 is the first routed run with it.
-The four-state reset simulation checks it on r41's final netlist (56 test-mode exits).
+The four-state reset simulation checks it on r46's final netlist (56 test-mode exits).
 
 Full scan uses 16 chains, each inside one clock domain, so no lockup latch is needed.
 
-.. list-table:: Scan chains, r41
+.. list-table:: Scan chains, r46
    :header-rows: 1
    :widths: 30 20 20
 
@@ -839,15 +803,15 @@ That makes 19,979 scanned flops. Each ``scan_in`` pin drives a buffer beside it 
 the chain. The flops are SDFH cells, which have only an inverted output, so every flop
 inverts the bit that it passes on, and patterns must allow for it. The
 scan shift simulation (``scripts/scan_shift/scan_shift.py``) passes through all 16 chains
-of r41's final netlist. In shift, every data port is timed on scan_clk with 1,500 ps each
+of r46's final netlist. In shift, every data port is timed on scan_clk with 1,500 ps each
 way, counted from the clock arrival at the register nearest the mean scan_clk arrival of
 all registers. The export registers, on the clk_qtr tree, are clocked earlier than that
-mean. Before r41's ECO, 70 of the 533 outputs missed their 0 ps hold in shift at FF, by up
-to 5.7 ps. A threshold swap changes a register's clock-pin load, so it moves the mean and
-can change the reference register. The ECO therefore repairs hold in rounds and reads the
-SDC again before each round. In r41 it swapped 90 export registers to RVT in the first
-round and 34 in the second, and the third found nothing to repair. Every output then meets
-its hold, the closest being ``export_data[193]`` at +0.50 ps.
+mean. A threshold swap changes a register's clock-pin load, so it moves the mean and can
+change the reference register. The ECO therefore repairs hold in rounds and reads the SDC
+again before each round. In release 1.1 (r41) 70 of the 533 outputs missed their 0 ps hold
+in shift at FF before the ECO, which repaired them in two rounds. In r46 the rounds found
+nothing to repair in shift, and the closest output hold in shift is ``export_data[489]`` at
++11.6 ps at FF.
 
 Hand-off views
 ==============
@@ -882,8 +846,8 @@ target depends on ``make final``, so it runs any flow stage whose inputs have ch
        optimistic
    * - ``merger_func_<corner>.sdc`` (SS, TT, FF), ``merger_shift_<corner>.sdc`` (SS, FF)
      - standalone constraints per mode and corner, sourcing nothing
-     - OpenSTA with the netlist and SPEF, which must give the signed-off port slacks within
-       0.5 ps
+     - OpenSTA with the netlist and SPEF, which must give the port slacks of the views'
+       timing session within 0.5 ps
    * - ``merger.spef``
      - parasitics, one RC corner
      - OpenSTA, in the timing read-back
@@ -894,16 +858,16 @@ target depends on ``make final``, so it runs any flow stage whose inputs have ch
      - port figures at the clk_core pin and the clock arrivals behind the SDC
      - header check
 
-The current set was written from r41's final database by these scripts (``make views
-FLOW_DIR=build/flow_r41``, run by ``make signoff``) and passed the read-back, 15 views of 15.
-With the early Liberty models and their check, the same scripts on r41's final database
-write 18 views and pass all 15 checks.
-With the netlist and SPEF, the standalone SDC gives every port slack as signed off within
-0.0 ps in each mode and corner. It does so in OpenSTA, which also removes the common-path
-pessimism on the port paths, and a timer that does not will see those paths worse by that
-amount. The read-back fails on a Liberty file cut short.
+The current set was written from r46's final database by these scripts (``make views
+FLOW_DIR=build/flow_r46``, run by ``make signoff``). It holds 18 views and passed all 15
+checks of the read-back (``views.log`` in the flow folder). With the netlist and SPEF, the
+standalone SDC gives every port slack of the views' own timing session
+(``work/merger_<mode>_<corner>_ports.csv``) within 0.0 ps in each mode and corner. In func
+those slacks are sign-off's, but in shift they are not (below). The timing runs in OpenSTA,
+which also removes the common-path pessimism on the port paths, and a timer that does not
+will see those paths worse by that amount. The read-back fails on a Liberty file cut short.
 
-Some limits of the views come from the kit or the tools:
+The views have these limits:
 
 * The kit's extraction rules hold one process model, and OpenRCX skips extraction when
   asked for a second corner (RCX-0222). There is one RC corner, so one SPEF serves every
@@ -915,34 +879,48 @@ Some limits of the views come from the kit or the tools:
   the notch must be checked against the obstructions or the GDS outline.
 * Every timing view (Liberty, SDC arrivals, port figures) rests on the typical-only SRAM
   models and is an estimate.
-* The views describe r41. The one open item below, the clk_core insertion, holds for them.
+* The shift SDCs of r46 do not give sign-off's shift slacks, so chip-level shift timing
+  must not rest on them. Their scan_clk delays count from other reference registers than
+  sign-off's (``u_ingress_a.entry_q[0][116]`` at SS and ``u_ingress_b.entry_q[1][312]`` at
+  FF, where sign-off used ``u_ingress_a.entry_q[0][415]`` and
+  ``g_bank[4].u_bank.express_index_q[5]``). Every timed shift port is therefore off by the
+  same amount, 13.3 ps of setup and 12.4 ps of hold at SS and 10.3 and 7.4 ps at FF. The
+  outputs read worse for setup and better for hold than at sign-off, and the three timed
+  inputs the other way, so ``scan_in[12]`` reads -0.20 ps of hold at FF against sign-off's
+  +7.16 ps. The views' session also finds no timed path at 23 scan ports (``scan_in`` 0 to
+  11 and 13, ``scan_out`` 0 to 7, 9 and 10) that sign-off times. The read-back compares the
+  SDC with that same session, so it passes.
 
 Known limits
 ============
 
-The full ``signoff run`` on r41 gives SIGNOFF PASS, with 27 checks passing. Frozen,
-antenna, rebuilt, levels and faults do not apply. Neither do lock, because the clean clone
-holds no lock, and record, because the run wrote its figures with ``--record`` instead of
-comparing them. The project's own clock report finds one miss, which stays listed in
-``signoff/pending`` (clock_insertion):
-
-* clk_core insertion at SS is 387.8 ps against 350, at the ring data macro
-  ``u_release.g_ring_data[3]``, and 384.3 ps at the latest register,
-  ``g_bank[5].u_bank.res_distance_q[29]`` (Insertion delay above). At FF, and for the
-  divided clocks at both corners, insertion meets its limit.
-
-And:
+The full ``signoff run`` on r46 gives SIGNOFF PASS, with 28 checks passing, the lock
+included. Frozen, antenna, rebuilt, levels and faults do not apply. Neither does record,
+because the run wrote its figures into runs/signoff.csv with ``--record`` instead of
+comparing them. ``make acceptance`` passes: the clock report in func and shift at SS and FF,
+scan shift through all 16 chains, and the reset simulation on the RTL, the synthesized and
+the final netlist. No row is left in ``signoff/pending``, and the file was removed. These
+limits remain:
 
 * Setup and hold meet in every mode and corner, but with little to spare. The worst setup
-  slack is +0.54 ps at SS in func, and the worst hold slack +0.50 ps at FF in shift (output
-  hold at ``export_data[193]``) and +0.89 ps at FF in func (r41). Flat timing at the chip,
-  with its own parasitics around the block, can take more than that.
-* The block has 97,828 synthesized cells and 114,512 placed cells after routing and ECO,
+  slack is +0.515 ps at SS in func, from ``g_bank[5].u_bank.wb_expected_q[8]`` to
+  ``g_bank[5].u_bank.result_kind[4]``. The worst hold slack is +0.71 ps at FF in func, the
+  input hold from ``feed_b_data[2]`` to ``u_ingress_b.beat_data_q[2]``, and between
+  registers +0.77 ps at FF in shift. Flat timing at the chip, with its own parasitics
+  around the block, can take more than that, and the hold at ``feed_b_data[2]`` depends on
+  the chip's driver and wire at that pin.
+* The block has 97,828 synthesized cells and 114,186 placed cells after routing and ECO,
   against the requirements' estimate of about 50,000 and the limits file's 100,000. The
   specification takes the measured size as its planned size.
 * The Liberty models relate the feed and export ports to clk_core, so the chip must add the
   multicycle paths of Port timing (Liberty models). Their setup and hold are scalars that do
   not follow the slew at the pins.
+* The shift SDCs do not match sign-off (Hand-off views).
+
+The routed clk_core paths are still long against their distance from the pin. Of the 16,462
+sinks at least 100 um from the pin, 5,267 have a path ratio above 1.3, and the worst is 2.11
+(``u_hash.record_a[290]``, 212.1 um of clock wire over 100.5 um). The 1.3 is a target of the
+tree's construction and not a limit, and the insertion and skew limits are met.
 
 Estimates
 =========
@@ -950,12 +928,12 @@ Estimates
 The kit has only typical Liberty views for the SRAM macros, and the constraints give them a
 10% derate each way at every corner. These figures rest on those views and are estimates:
 
-* every timing figure through a macro (r41's worst setup path, +0.54 ps from
-  ``g_bank[0].u_bank.scan_q[0]`` to ``g_bank[0].u_bank.pick_index_q[4]``, does not pass
+* every timing figure through a macro (r46's worst setup path, +0.515 ps from
+  ``g_bank[5].u_bank.wb_expected_q[8]`` to ``g_bank[5].u_bank.result_kind[4]``, does not pass
   through one, but r20's setup miss of 1.9 ps did),
 * every timing view (Liberty models, the arrivals in the standalone SDC, the port figures at
   the clk_core pin),
-* the power of 137.3 mW at TT, as far as the macros contribute to it (104.5 mW).
+* the power of 139.9 mW at TT, as far as the macros contribute to it (104.5 mW).
 
 The static IR drop takes the macro powers that the specification assumes (see Power), so it
 is an estimate as well.

@@ -1288,7 +1288,10 @@ that path, to a bank 0 register under a clock gate, reads 291.2 ps.
 The tree stage must read at most 330 ps, and the limit is 350 ps, which leaves 45 ps for
 routing. The trim can land on the latest branch because it rounds each subtree to the
 nearest buffer. Release 1.1's tree took ten buffers after the mux, and its latest register
-read 384.3 ps routed (r41). The SRAM branches hang from the root but carry no registers: in
+read 384.3 ps routed (r41). Release 1.2's latest register read 298.0 ps routed (r46), on a
+near branch 94 um from the pin with three trim buffers. The trim is counted on the placement
+estimate, on which that branch was early, so the budget's single trim buffer holds for the
+far branches only. The SRAM branches hang from the root but carry no registers: in
 run r16 a macro tap moved up to a trunk net shared with about 2,000 registers hung a long
 wire on it and made that branch 70 ps late at FF. The tree stage and the ECO stage report
 each macro's clock against its registers' mean.

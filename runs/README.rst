@@ -82,6 +82,10 @@ r44   r44 tree                         global (st)  n/a        n/a         n/a  
 r45   r43 placement, SRAM row          tree         -4.31      n/a         -26.6   n/a       n/a    4,625 hold buffers
       branches, short trunk nets
 r45   r45 tree                         global       -1.00      n/a         +4.06   0         n/a    5,651 hold buffers
+r46   clean clone of 321f238,          tree         -1.75      n/a         -22.2   n/a       n/a    4,928 hold buffers
+      CLOCK_PLAN=2, gate groups of 18
+r46   r46 tree                         global       -6.81      n/a         +4.90   0         n/a    5,793 hold buffers
+r46   r46 global route                 ECO timing   +0.52      0.00        +0.71   0         0      release 1.2; SIGNOFF PASS
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -101,7 +105,7 @@ the flow's two-corner session, which gives the divided clocks the slow corner's 
 the fast one (runs/r15); its last row is signoff's, like r13's. From r16 on, WNS and hold
 come from OpenROAD sessions of one corner each, the slow one for setup and both for hold (the
 worst, before the hold repair at the tree stage and after it at global route); r16's hold
-figures are before repair. The routed rows of r20, r23, r25, r28, r34, r37, r39, r40, r41, r42 and r43 are signoff's own timing, worst of
+figures are before repair. The routed rows of r20, r23, r25, r28, r34, r37, r39, r40, r41, r42, r43 and r46 are signoff's own timing, worst of
 modes and corners (TNS shown as -0.00 for a single endpoint of 1 to 2 ps), and their DRC is
 signoff's routing and deck count. r24's row is its ECO sessions' own timing (one mode and
 corner a session, read as sign-off reads them): setup after its setup session, hold (shift,
@@ -183,6 +187,9 @@ Records:
   channel, the trunks built from the root down on M6 and M7, and in r45 the SRAMs on one
   branch per macro row; release 1.1's clock path stage by stage; tree-stage figures (r45:
   291.2 ps insertion at SS, skew 40.5 ps); r43 routed and signed off
+* r46-release.rst: release 1.2, ``make signoff`` from a clean clone with ``CLOCK_PLAN=2``
+  and clock-gate groups of 18: SIGNOFF PASS with the lock compared, clk_core insertion
+  298.0 ps at SS, and the ECO's clock swap on one leaf
 * r30-level2-trim.rst: every level-2 buffer of the core tree trimmed to the latest (the
   change in r30-level2-trim.patch, not adopted); routed, clk_core skew met 80 ps (62.0 ps at
   SS, 52.4 at FF) and sign-off's clocks check passed, insertion grew to 394.1 ps, and three
@@ -231,6 +238,13 @@ clock_path_table.rst (the latest register's and SRAM's clock paths stage by stag
 crossing_skew.rst and own_scripts.txt. excerpts/r41/clock_path_table.rst is the same table
 for r41, from scripts/clock_path_table.tcl on its final database. Pictures:
 img/r43_route.png and img/r43_clock_tree.png.
+
+Report excerpts of r46 (excerpts/r46/), from ``make signoff FLOW_DIR=build/flow_r46
+NUM_CORES=14`` in a clean clone of commit 321f238: signoff.txt (sign-off's whole output),
+release.txt (the ``--release`` run at commit a491dae on the same databases),
+clock_report.txt, clock_path_table.rst, crossing_skew.rst, own_scripts.txt, eco_timing.txt
+(the ECO's timing sessions) and worst_paths.txt. Pictures: img/r46_route.png,
+img/r46_clock_tree_final.png and img/r46_clock_tree.png (tree stage).
 
 Report excerpts of r41 (excerpts/r41/), from ``make signoff FLOW_DIR=build/flow_r41
 NUM_CORES=14`` in a clean clone of commit 20d87e4: signoff.txt (sign-off's whole output),

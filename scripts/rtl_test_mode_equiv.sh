@@ -1,8 +1,8 @@
 #!/bin/sh
 # Proof that merger_clock_reset with test_mode at 0 behaves as the module of commit 0e1a9aa,
 # and that with test_mode free its phase counter equals the divider in func after release
-# The first stands in for signoff's rtl check, which fails inside the tool on the current
-# module (signoff/pending, merger:rtl) and passes on the RTL of 0e1a9aa.
+# The first stood in for signoff's rtl check while that check failed inside the tool on the
+# current module; the check passes since r41.
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
 old=$root/tests/cases/merger_clock_reset_0e1a9aa.sv
