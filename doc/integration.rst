@@ -859,11 +859,12 @@ target depends on ``make final``, so it runs any flow stage whose inputs have ch
      - header check
 
 The current set was written from r46's final database by these scripts (``make views
-FLOW_DIR=build/flow_r46``, run by ``make signoff``). It holds 18 views and passed all 15
-checks of the read-back (``views.log`` in the flow folder). With the netlist and SPEF, the
+FLOW_DIR=build/flow_r46`` in r46's clone, once scripts/handoff_views.tcl read shift with the
+libraries below; ``make signoff`` had written a first set). It holds 18 views and passed
+all 15 checks of the read-back (``views.log`` in the flow folder). With the netlist and SPEF, the
 standalone SDC gives every port slack of the views' own timing session
-(``work/merger_<mode>_<corner>_ports.csv``) within 0.0 ps in each mode and corner. In func
-those slacks are sign-off's, but in shift they are not (below). The timing runs in OpenSTA,
+(``work/merger_<mode>_<corner>_ports.csv``) within 0.0 ps in each mode and corner. These
+are sign-off's slacks in both modes (in shift, with the libraries below). The timing runs in OpenSTA,
 which also removes the common-path pessimism on the port paths, and a timer that does not
 will see those paths worse by that amount. The read-back fails on a Liberty file cut short.
 
@@ -879,17 +880,14 @@ The views have these limits:
   the notch must be checked against the obstructions or the GDS outline.
 * Every timing view (Liberty, SDC arrivals, port figures) rests on the typical-only SRAM
   models and is an estimate.
-* The shift SDCs of r46 do not give sign-off's shift slacks, so chip-level shift timing
-  must not rest on them. Their scan_clk delays count from other reference registers than
-  sign-off's (``u_ingress_a.entry_q[0][116]`` at SS and ``u_ingress_b.entry_q[1][312]`` at
-  FF, where sign-off used ``u_ingress_a.entry_q[0][415]`` and
-  ``g_bank[4].u_bank.express_index_q[5]``). Every timed shift port is therefore off by the
-  same amount, 13.3 ps of setup and 12.4 ps of hold at SS and 10.3 and 7.4 ps at FF. The
-  outputs read worse for setup and better for hold than at sign-off, and the three timed
-  inputs the other way, so ``scan_in[12]`` reads -0.20 ps of hold at FF against sign-off's
-  +7.16 ps. The views' session also finds no timed path at 23 scan ports (``scan_in`` 0 to
-  11 and 13, ``scan_out`` 0 to 7, 9 and 10) that sign-off times. The read-back compares the
-  SDC with that same session, so it passes.
+* In shift, ``scan_en`` holds every clock gate's SE at 1, and OpenSTA passes no edge
+  through the kit's ICG cells, whose arc to GCLK carries ``when : "(ENA) + (!ENA * SE)"``.
+  The shift SDCs were written, and are read back, with run-time copies of the kit's
+  sequential libraries without that line. A chip-level shift run in OpenSTA needs the same
+  copies, or every gated register loses its clock. The views that ``make signoff`` first
+  wrote for r46 were written without them: their scan_clk delays counted from other
+  reference registers than sign-off's, every timed shift port was off by 7 to 13 ps, and
+  23 scan ports had no timed path. Those shift SDCs are replaced (runs/r46-release.rst).
 
 Known limits
 ============
@@ -915,7 +913,6 @@ limits remain:
 * The Liberty models relate the feed and export ports to clk_core, so the chip must add the
   multicycle paths of Port timing (Liberty models). Their setup and hold are scalars that do
   not follow the slew at the pins.
-* The shift SDCs do not match sign-off (Hand-off views).
 
 The routed clk_core paths are still long against their distance from the pin. Of the 16,462
 sinks at least 100 um from the pin, 5,267 have a path ratio above 1.3, and the worst is 2.11

@@ -279,6 +279,29 @@ faults``, and its report marks the run as a release. The record check compared t
 figures with runs/signoff.csv and passed. The run took 40 minutes beside a test of the
 views.
 
+Shift views
+-----------
+
+The views that ``make signoff`` wrote passed their read-back, but their shift SDCs did not
+give sign-off's shift slacks. In shift, ``scan_en`` holds every clock gate's SE at 1, and
+OpenSTA passes no edge through the kit's ICG arc, which carries ``when : "(ENA) + (!ENA *
+SE)"``. The views' session therefore lost the clock of every gated register and took the
+port delays from other reference registers than sign-off's (``u_ingress_a.entry_q[0][116]``
+at SS and ``u_ingress_b.entry_q[1][312]`` at FF, against ``u_ingress_a.entry_q[0][415]``
+and ``g_bank[4].u_bank.express_index_q[5]``). Every timed shift port was off by 7.4 to
+13.3 ps, ``scan_in[12]`` read -0.20 ps of hold at FF against sign-off's +7.16 ps, and 23
+scan ports had no timed path. The read-back compares the SDC with the same session, so it
+passed.
+
+scripts/handoff_views.tcl and scripts/check_views.tcl now read shift with run-time copies of
+the sequential libraries without that line, as flow/eco_timing.tcl does. The new
+check_views.tcl fails on the first set (``FAIL timing_shift_ff: scan_in[0] max: constrained
+in one SDC only``, 26 port sides). The views were written again from r46's final database
+with the new scripts, first in a scratch folder and then by ``make views`` in r46's clone:
+15 of 15 checks pass, the func views are unchanged but for the header's path, and on the
+32 shift port sides that sign-off's timing lists, the new ports differ from sign-off's by
+less than 0.01 ps at SS and FF, with none left untimed.
+
 What failed or went unchecked
 -----------------------------
 
@@ -291,6 +314,8 @@ What failed or went unchecked
 * The ECO's clock swap was judged in func at SS, with hold at its D pins at SS only. Sign-off
   read shift at SS and every mode at FF afterwards, and passed.
 * The total clock wire length was not measured.
+* The shift views that ``make signoff`` wrote missed sign-off's shift slacks (Shift views
+  above); they were written again with the fixed scripts.
 * Stage figures from synthesis to global routing agree between the three builds. The
   first build's route and ECO agree with this one's as far as its record goes, but its
   databases were lost with its machine, so that was not compared further.

@@ -9,7 +9,10 @@ set platform $flow_home/platforms/asap7
 set views $::env(CHECK_VIEWS)
 set part $::env(CHECK_PART)
 
-proc read_corner_libraries {corner} {
+# In shift, the clock gates' SE is held at 1, and OpenSTA passes no edge through the kit's
+# ICG arc with its 'when : "(ENA) + (!ENA * SE)"'. Shift is read with copies of the
+# sequential libraries without that line, as the views were written.
+proc read_corner_libraries {corner {mode func}} {
   # The kit's Liberty has timing groups on output pins (STA-1212), which are harmless.
   if {[info commands suppress_message] ne ""} {
     suppress_message STA 1212
@@ -18,11 +21,27 @@ proc read_corner_libraries {corner} {
   }
   global platform
   set library_corner [dict get {ss SS tt TT ff FF} $corner]
+  set copies [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_views_lib_[pid]]
   foreach flavor {RVT LVT SLVT} {
     foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${library_corner}_nldm_$date
+      set library $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${library_corner}_nldm_$date
+      if {$mode eq "shift" && $group eq "SEQ"} {
+        set stream [open $library r]
+        set text [read $stream]
+        close $stream
+        if {[regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text] == 0} {
+          error "$library has no clock-gate 'when' line to remove"
+        }
+        file mkdir $copies
+        set library $copies/[file tail $library]
+        set stream [open $library w]
+        puts -nonewline $stream $text
+        close $stream
+      }
+      read_liberty $library
     }
   }
+  file delete -force $copies
   foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
@@ -80,7 +99,7 @@ switch $part {
     # standalone SDC and SPEF on the netlist (OpenSTA)
     set mode $::env(CHECK_MODE)
     set corner $::env(CHECK_CORNER)
-    read_corner_libraries $corner
+    read_corner_libraries $corner $mode
     read_verilog $views/merger.v
     link_design merger
     read_spef $views/merger.spef

@@ -39,11 +39,32 @@ proc write_with_header {source target prefix lines {suffix ""}} {
 # is written in a session of its own.
 source $platform/liberty_suppressions.tcl
 set library_corner [dict get {ss SS tt TT ff FF} $corner]
+# In shift, scan_en holds every clock gate's SE at 1, and OpenSTA passes no edge through a
+# gate whose arc to GCLK carries the kit's 'when : "(ENA) + (!ENA * SE)"'. The gated
+# registers would lose their clock, and the port delays would count from another reference
+# register than sign-off's (r46). So shift reads run-time copies of the sequential
+# libraries without that line, as the ECO's timing sessions do, outside the views.
+set library_copies [file join [file dirname [file normalize $out]] views_lib_$corner]
 foreach flavor {RVT LVT SLVT} {
   foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${library_corner}_nldm_$date
+    set library $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${library_corner}_nldm_$date
+    if {$mode eq "shift" && $group eq "SEQ"} {
+      set stream [open $library r]
+      set text [read $stream]
+      close $stream
+      if {[regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text] == 0} {
+        error "$library has no clock-gate 'when' line to remove"
+      }
+      file mkdir $library_copies
+      set library $library_copies/[file tail $library]
+      set stream [open $library w]
+      puts -nonewline $stream $text
+      close $stream
+    }
+    read_liberty $library
   }
 }
+file delete -force $library_copies
 # The SRAM macros have a typical view only, which serves every corner.
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
   read_liberty $platform/lib/NLDM/$macro.lib

@@ -134,8 +134,12 @@ Closed:
   related to clk_core, with the multicycles that integration applies stated in the
   integration notes, as a late and an early model per corner. On r46's views the 34 sample arcs of
   every corner are within 0.01 ps of the block, and the check fails an arc more than 5 ps
-  optimistic. The LEF changed against release 1.1 on the south edge, where
-  clk_core and scan_clk moved (integration notes, Pin map).
+  optimistic. In shift the views are written and read back with copies of the kit's
+  sequential libraries whose clock gates pass the clock with SE held at 1, as sign-off and
+  the ECO read them; the set that `make signoff` first wrote lacked them, and its shift
+  SDCs missed sign-off's port slacks by up to 13.3 ps (runs/r46-release.rst). The LEF
+  changed against release 1.1 on the south edge, where clk_core and scan_clk moved
+  (integration notes, Pin map).
 * Release 1.2: `make signoff` from a clean clone rebuilt every result from committed files
   in 3 h 21 min (r46), and three builds of it on three machines gave the same figures at
   every stage that each of them finished.
@@ -152,13 +156,6 @@ Open (none of them a limit of the specification):
 * The SRAM trim leads each macro on the mean of its registers, so a read path into an early
   capture register can stay short after routing (C-19). In r46 one endpoint did, and the
   ECO's clock swap closed it.
-* The shift-mode SDC views of r46 do not give sign-off's shift slacks. Their scan_clk
-  delays count from other reference registers than sign-off's, so every timed shift port
-  is off by 7 to 13 ps (`scan_in[12]` reads -0.20 ps of hold at FF against +7.16 ps), , and
-  their session finds no timed path at 23 scan ports that sign-off times. The views'
-  read-back compares the SDC with that same session, so it passes. Chip-level shift timing
-  must not rest on them (integration notes, Hand-off views). The cause was not examined; a
-  likely one is that OpenSTA passes no clock through a clock gate whose SE is held at 1.
 * Of r46's 139.9 mW at TT, 104.5 mW is in the SRAM macros: 62.9 mW from their Liberty
   views and 41.6 mW from the limits file's per-macro figures. Whether the two count the
   same power was not examined; the figure is an estimate either way.
