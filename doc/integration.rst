@@ -860,8 +860,8 @@ target depends on ``make final``, so it runs any flow stage whose inputs have ch
 
 The current set was written from r46's final database by these scripts (``make views
 FLOW_DIR=build/flow_r46`` in r46's clone, once scripts/handoff_views.tcl read shift with the
-libraries below; ``make signoff`` had written a first set). It holds 18 views and passed
-all 15 checks of the read-back (``views.log`` in the flow folder). With the netlist and SPEF, the
+libraries below, at commit 6bd76f2; ``make signoff`` had written a first set). It holds 18 views and passed
+all 15 checks of the read-back (logs in the views' ``work/check``). With the netlist and SPEF, the
 standalone SDC gives every port slack of the views' own timing session
 (``work/merger_<mode>_<corner>_ports.csv``) within 0.0 ps in each mode and corner. These
 are sign-off's slacks in both modes (in shift, with the libraries below). The timing runs in OpenSTA,

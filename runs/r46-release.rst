@@ -293,8 +293,9 @@ and ``g_bank[4].u_bank.express_index_q[5]``). Every timed shift port was off by 
 scan ports had no timed path. The read-back compares the SDC with the same session, so it
 passed.
 
-scripts/handoff_views.tcl and scripts/check_views.tcl now read shift with run-time copies of
-the sequential libraries without that line, as flow/eco_timing.tcl does. The new
+Since commit 6bd76f2, scripts/handoff_views.tcl and scripts/check_views.tcl read shift
+with run-time copies of the sequential libraries without that line, as flow/eco_timing.tcl
+does. The new
 check_views.tcl fails on the first set (``FAIL timing_shift_ff: scan_in[0] max: constrained
 in one SDC only``, 26 port sides). The views were written again from r46's final database
 with the new scripts, first in a scratch folder and then by ``make views`` in r46's clone:

@@ -26,8 +26,8 @@ func and shift at SS and FF. Commit a491dae adds r46's sign-off figures (runs/si
 and removes the last pending row. On that commit, `signoff run signoff/merger.toml
 --release` on r46's databases gives SIGNOFF PASS with 29 checks, its record check
 comparing the figures with runs/signoff.csv. The flow's
-files are the same at 321f238 and a491dae, and the commits after a491dae change records, documents
-and a script comment only. The figures below are r46's unless a row names another run.
+files are the same at 321f238 and a491dae, and the commits after a491dae change records, documents,
+a script comment and the hand-off views' shift sessions (6bd76f2). The figures below are r46's unless a row names another run.
 
 Release 1.2 moves clk_core and scan_clk into bank 6's channel, the nearest column to the
 farthest clock sink, builds the trunks from the root down, routes clock nets on M6 and M7
@@ -137,7 +137,8 @@ Closed:
   optimistic. In shift the views are written and read back with copies of the kit's
   sequential libraries whose clock gates pass the clock with SE held at 1, as sign-off and
   the ECO read them; the set that `make signoff` first wrote lacked them, and its shift
-  SDCs missed sign-off's port slacks by up to 13.3 ps (runs/r46-release.rst). The LEF
+  SDCs missed sign-off's port slacks by up to 13.3 ps. `make views` at commit 6bd76f2
+  wrote them again on r46's final database, within 0.01 ps of sign-off (runs/r46-release.rst). The LEF
   changed against release 1.1 on the south edge, where clk_core and scan_clk moved
   (integration notes, Pin map).
 * Release 1.2: `make signoff` from a clean clone rebuilt every result from committed files
