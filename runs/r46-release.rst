@@ -248,9 +248,9 @@ The groups of 18 met the clock-pin slew with 13.5 ps to spare, against r43's mis
 ps, and the skew fell by 27.8 ps at SS. The latest register is now
 ``u_merge.g_path[2].g_entry[0].order_q[0]``, 94.1 um from the pin, behind three level-2
 trim buffers (57 ps) and its own clock gate (excerpts/r46/clock_path_table.rst). As in r43,
-the trim counts come from the placement estimate, and the routed wires of the far branches
-came out faster than those of the near ones: the latest register read 288.7 ps at the tree
-stage and 298.0 ps routed. The latest SRAM is bank 0's state macro, 301.2 um from the pin
+the trim counts come from the placement estimate. The tree stage's latest register
+(``g_bank[1].u_bank.result_feed``) read 288.7 ps, and this near one reads 298.0 ps routed.
+Why routing moved this branch past the far ones was not examined. The latest SRAM is bank 0's state macro, 301.2 um from the pin
 with a path ratio of 1.18.
 
 The routed path ratio, 2.11 with 5,267 far sinks above 1.3, is worse than the tree stage's

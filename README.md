@@ -132,15 +132,15 @@ Closed:
 * Hand-off views: `make views` wrote them from r46's final database, and all 15 read back
   (`scripts/check_views.py`). The Liberty models carry arcs for the feed and export ports,
   related to clk_core, with the multicycles that integration applies stated in the
-  integration notes, as a late and an early model per corner. On r46's views the 34 sample arcs of
-  every corner are within 0.01 ps of the block, and the check fails an arc more than 5 ps
+  integration notes, as a late and an early model per corner. On r46's views the 34 sample arcs
+  of every corner are within 0.01 ps of the block, and the check fails an arc more than 5 ps
   optimistic. In shift the views are written and read back with copies of the kit's
   sequential libraries whose clock gates pass the clock with SE held at 1, as sign-off and
   the ECO read them; the set that `make signoff` first wrote lacked them, and its shift
   SDCs missed sign-off's port slacks by up to 13.3 ps. `make views` at commit 6bd76f2
-  wrote them again on r46's final database, within 0.01 ps of sign-off (runs/r46-release.rst). The LEF
-  changed against release 1.1 on the south edge, where clk_core and scan_clk moved
-  (integration notes, Pin map).
+  wrote them again on r46's final database, within 0.01 ps of sign-off
+  (runs/r46-release.rst). The LEF changed against release 1.1 on the south edge, where
+  clk_core and scan_clk moved (integration notes, Pin map).
 * Release 1.2: `make signoff` from a clean clone rebuilt every result from committed files
   in 3 h 21 min (r46), and three builds of it on three machines gave the same figures at
   every stage that each of them finished.
@@ -152,8 +152,9 @@ Open (none of them a limit of the specification):
   its tree stage. The worst sink, `u_hash.record_a[290]`, lies 100.5 um from the pin with
   212.1 um of clock wire.
 * The latest register, `u_merge.g_path[2].g_entry[0].order_q[0]`, sits 94.1 um from the pin
-  behind three level-2 trim buffers. The trim counts rest on the placement estimate, where
-  this branch was earlier than routed (288.7 ps at the tree stage against 298.0 ps).
+  behind three level-2 trim buffers. The trim counts rest on the placement estimate, on
+  which this branch was early: the tree stage's latest register read 288.7 ps, and this
+  one reads 298.0 ps routed.
 * The SRAM trim leads each macro on the mean of its registers, so a read path into an early
   capture register can stay short after routing (C-19). In r46 one endpoint did, and the
   ECO's clock swap closed it.
