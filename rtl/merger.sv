@@ -92,6 +92,7 @@ module merger
   // Banks
   logic [7:0]       service_valid;
   logic [7:0]       service_release;
+  logic [7:0]       run_starting;
   logic [7:0][7:0]  service_index;
   logic [7:0]       bank_free;
   logic [7:0]       result_valid;
@@ -281,6 +282,7 @@ module merger
     .service_valid   (service_valid),
     .service_release (service_release),
     .service_index   (service_index),
+    .run_starting    (run_starting),
     .grant_valid     (grant_valid),
     .grant_kind      (grant_kind),
     .grant_index     (grant_index),
@@ -316,6 +318,7 @@ module merger
       .service_valid   (service_valid[b]),
       .service_release (service_release[b]),
       .service_index   (service_index[b]),
+      .run_starting    (run_starting[b]),
       .free_valid      (bank_free[b]),
       .free_slot       (free_address[4:0]),
       .result_valid    (result_valid[b]),

@@ -3,7 +3,8 @@
 // between the read of one operation and the write-back of the one before. A bank takes, in
 // order: a sweep visit once its sweep is 8 visits behind, a release step, the record registers
 // (alternating between the feeds), a sweep visit, a timeout closure. One release step is
-// granted per cycle over all banks, and only with a free release staging credit.
+// granted per cycle over all banks, and only with a free release staging credit. A bank takes
+// no feed request while a run of its ring is under way.
 module merger_arbiter
   import merger_pkg::*;
 (
@@ -27,6 +28,7 @@ module merger_arbiter
   input  logic [7:0]      service_valid,
   input  logic [7:0]      service_release,
   input  logic [7:0][7:0] service_index,
+  input  logic [7:0]      run_starting,
   output logic [7:0]      grant_valid,
   output logic [7:0][2:0] grant_kind,
   output logic [7:0][7:0] grant_index,
@@ -54,6 +56,7 @@ module merger_arbiter
   logic [7:0]  release_pick;
   logic [7:0]  release_later;
   logic [7:0]  release_next;
+  logic [7:0]  run_active;
   logic [7:0]  feed_a_here;
   logic [7:0]  feed_b_here;
   logic [7:0]  take_a;
@@ -126,11 +129,16 @@ module merger_arbiter
   // Release pick, round robin over the banks
   assign free = ~busy_q & {8{~init_active_q}};
 
+  // A run holds the feeds off its bank from the result cycle that sets its first ready flag
+  // until its last release step is granted, also while the step waits for a release credit.
+  // A lookup granted between two steps would otherwise read an E that the run still moves.
+  assign run_active = service_release | run_starting;
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       release_candidate[b] = free[b] & service_valid[b] & service_release[b] & ~sweep_urgent[b];
-      feed_a_here[b]       = request_a & (bank_a == 3'(b));
-      feed_b_here[b]       = request_b & (bank_b == 3'(b));
+      feed_a_here[b]       = request_a & (bank_a == 3'(b)) & ~run_active[b];
+      feed_b_here[b]       = request_b & (bank_b == 3'(b)) & ~run_active[b];
     end
   end
 

@@ -29,6 +29,7 @@ module merger_flow_bank
   output logic        service_valid,
   output logic        service_release,
   output logic [7:0]  service_index,
+  output logic        run_starting,
   input  logic        free_valid,
   input  logic [4:0]  free_slot,
   output logic        result_valid,
@@ -85,6 +86,7 @@ module merger_flow_bank
   logic        res_flag_q;
   logic [31:0] res_match_q;
   logic        res_duplicate_q;
+  logic        res_below_q;
   logic        res_conflict_q;
   logic        res_parked_q;
   logic        res_released_q;
@@ -94,6 +96,7 @@ module merger_flow_bank
   logic        res_jump_q;
   logic [31:0] res_lost;
   logic        res_changed_q;
+  logic        res_owner_q;
   logic        res_step_q;
   logic [4:0]  res_step_size_q;
   logic        res_add_loss_q;
@@ -122,6 +125,14 @@ module merger_flow_bank
   logic        res_set_next_q;
   logic [4:0]  expected_low;
   logic [16:0] loss_sum;
+  logic [5:0]  span;
+  logic [5:0]  below_distance;
+  logic        below_near;
+  logic        below_start;
+  logic        loss_added;
+  logic [31:0] span_step;
+  logic [31:0] span_sum;
+  logic [5:0]  span_finished;
   logic        ring_clk;
   logic        ring_enable;
 
@@ -400,8 +411,8 @@ module merger_flow_bank
   assign stale    = expired | (idle > {1'b0, timeout});
 
   // Window rules
-  // A record that had to wait (rule 7) never parks on a retry: it closes the gap below its
-  // lowest parked record or, with none below it, jumps E to itself.
+  // A retry parks as a first lookup does. Only a retry that cannot park closes the gap below
+  // its lowest parked record or, with none below it, jumps E to itself.
   assign lookup     = (op_kind_q == OP_LOOKUP);
   assign take_entry = lookup & (~entry_valid | ((entry_tag != op_tag_q) & stale & empty & ~occupied));
   assign conflict   = lookup & entry_valid & (entry_tag != op_tag_q) & ~take_entry;
@@ -409,7 +420,7 @@ module merger_flow_bank
   assign duplicate  = matched & (below | (in_window & window_bit));
   assign fresh      = matched & ~duplicate;
   assign direct     = fresh & at_expected;
-  assign park       = fresh & ~at_expected & in_window & ~ring_full & ~op_retry_q;
+  assign park       = fresh & ~at_expected & in_window & ~ring_full;
   assign hold       = fresh & ~at_expected & ~park & ~op_retry_q;
   assign close      = fresh & ~at_expected & ~park & op_retry_q & parked_below;
   assign jump       = fresh & ~at_expected & ~park & op_retry_q & ~parked_below;
@@ -495,7 +506,9 @@ module merger_flow_bank
     res_sequence_q  <= sequence_value[4:0];
     res_flag_q      <= expected_moved;
     res_match_q     <= index_match & ~slot_leaving_q;
+    res_owner_q     <= |(index_match & ~slot_leaving_q);
     res_duplicate_q <= duplicate;
+    res_below_q     <= matched & below;
     res_conflict_q  <= conflict;
     res_parked_q    <= park;
     res_released_q  <= advance;
@@ -509,7 +522,21 @@ module merger_flow_bank
   // The operation register is loaded again at the earliest at the end of the result cycle,
   // so s + 1 and the tag are still taken from it here.
   assign sequence_next     = op_sequence_q + 32'd1;
-  assign res_lost          = res_jump_q ? res_distance_q : {27'd0, res_trailing_q};
+
+  // Records below the flow's start
+  // Span counts the sequences decided since the entry was initialized, up to 63. A record
+  // below E by more than the span and by at most 63 was never decided. It moves the start
+  // down to itself, and the sequences from it to the old start are counted lost. The test
+  // waits for the result cycle, because the decide cycle has no room for it, and it changes
+  // only the counts of a record that the decision drops anyway.
+  assign span           = wb_upper_q[14:9];
+  assign below_distance = 6'd0 - res_distance_q[5:0];
+  assign below_near     = (&res_distance_q[31:6]) & (res_distance_q[5:0] != 6'd0);
+  assign below_start    = res_below_q & below_near & (below_distance > span);
+  assign loss_added     = res_add_loss_q | below_start;
+
+  assign res_lost          = below_start ? {26'd0, below_distance - span} :
+                             (res_jump_q ? res_distance_q : {27'd0, res_trailing_q});
   assign expected_stepped  = wb_expected_q + {27'd0, res_step_size_q};
   assign expected_finished = res_set_next_q ? sequence_next : (res_step_q ? expected_stepped : wb_expected_q);
   assign expected_low      = expected_finished[4:0];
@@ -531,10 +558,24 @@ module merger_flow_bank
     endcase
   end
 
+  assign span_step = res_set_next_q ? res_distance_q + 32'd1 : (res_step_q ? {27'd0, res_step_size_q} : 32'd0);
+  assign span_sum  = {26'd0, span} + span_step;
+
   always_comb begin
-    upper_finished = wb_upper_q;
+    if (below_start) begin
+      span_finished = below_distance;
+    end else if (span_sum > 32'd63) begin
+      span_finished = 6'd63;
+    end else begin
+      span_finished = span_sum[5:0];
+    end
+  end
+
+  always_comb begin
+    upper_finished       = wb_upper_q;
+    upper_finished[14:9] = span_finished;
     if (res_take_q) begin
-      upper_finished = {1'b1, 6'd0, op_tag_q, now};
+      upper_finished = {1'b1, 6'd1, op_tag_q, now};
     end else if (res_touch_q) begin
       upper_finished[3:0] = now;
     end else if (res_expire_q) begin
@@ -546,7 +587,7 @@ module merger_flow_bank
     loss_finished = wb_loss_q;
     if (res_take_q) begin
       loss_finished = 16'd0;
-    end else if (res_add_loss_q) begin
+    end else if (loss_added) begin
       loss_finished = ((res_lost[31:16] != 16'd0) | loss_sum[16]) ? 16'hffff : loss_sum[15:0];
     end
   end
@@ -572,12 +613,12 @@ module merger_flow_bank
   assign result_index    = wb_index_q;
   assign result_state    = wb_word;
   assign result_window   = wb_window_q;
-  assign count_duplicate = res_valid_q & res_duplicate_q;
+  assign count_duplicate = res_valid_q & res_duplicate_q & ~below_start;
   assign count_conflict  = res_valid_q & res_conflict_q;
   assign count_parked    = res_valid_q & res_parked_q;
   assign count_released  = res_valid_q & res_released_q;
   assign count_timeout   = res_valid_q & res_timeout_q;
-  assign lost_increment  = res_lost & {32{res_valid_q & res_add_loss_q}};
+  assign lost_increment  = res_lost & {32{res_valid_q & loss_added}};
 
   // Service request
   // Ready slots come first: they hold the record at E of a flow whose bit 0 is set. Timeouts
@@ -645,6 +686,10 @@ module merger_flow_bank
     pick_index_q    <= pick_index;
     pick_slot_q     <= pick_slot;
   end
+
+  // A result cycle that moves E of a flow with a record in the ring may set a ready flag,
+  // which the express request shows only one cycle later.
+  assign run_starting    = res_valid_q & res_flag_q & res_owner_q;
 
   assign service_valid   = express_valid_q | pick_valid_q;
   assign service_release = express_valid_q | pick_release_q;

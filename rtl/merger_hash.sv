@@ -97,7 +97,8 @@ module merger_hash
 
   // Register release
   // A granted record finishes its lookup even when rst_half_n arrives, because its decision
-  // has already moved E. Records that wait for a grant are cleared by that reset.
+  // has already moved E. Records that wait for a grant are cleared by that reset, and their
+  // requests are masked in the same cycle, so that no unit acts on a record as it is cleared.
   always_comb begin
     leave_a = 1'b0;
     case (state_a_q)
@@ -222,16 +223,16 @@ module merger_hash
   end
 
   // Requests
-  assign pending_a        = (state_a_q == PENDING);
+  assign pending_a        = (state_a_q == PENDING) & half_rst_n;
   assign kind_a           = kind_a_q;
   assign bank_a           = bank_a_q;
   assign index_a          = index_a_q;
   assign tag_a            = tag_a_q;
   assign retry_a          = retry_a_q;
   assign record_a         = data_a_q;
-  assign register_request = (state_a_q == REGISTER);
+  assign register_request = (state_a_q == REGISTER) & half_rst_n;
 
-  assign pending_b = (state_b_q == PENDING);
+  assign pending_b = (state_b_q == PENDING) & half_rst_n;
   assign bank_b    = bank_b_q;
   assign index_b   = index_b_q;
   assign tag_b     = tag_b_q;
