@@ -57,6 +57,9 @@ module merger_arbiter
   logic [7:0]  release_later;
   logic [7:0]  release_next;
   logic [7:0]  run_active;
+  logic [7:0]  feed_a_wants;
+  logic [7:0]  feed_b_wants;
+  logic [7:0]  feeds_held;
   logic [7:0]  feed_a_here;
   logic [7:0]  feed_b_here;
   logic [7:0]  take_a;
@@ -130,15 +133,19 @@ module merger_arbiter
   assign free = ~busy_q & {8{~init_active_q}};
 
   // A run holds the feeds off its bank from the result cycle that sets its first ready flag
-  // until its last release step is granted, also while the step waits for a release credit.
+  // until its last released slot is freed, also while a step waits for a release credit.
   // A lookup granted between two steps would otherwise read an E that the run still moves.
+  // A timeout closure must not pass a held record, which may be the filler of its gap.
   assign run_active = service_release | run_starting;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       release_candidate[b] = free[b] & service_valid[b] & service_release[b] & ~sweep_urgent[b];
-      feed_a_here[b]       = request_a & (bank_a == 3'(b)) & ~run_active[b];
-      feed_b_here[b]       = request_b & (bank_b == 3'(b)) & ~run_active[b];
+      feed_a_wants[b]      = request_a & (bank_a == 3'(b));
+      feed_b_wants[b]      = request_b & (bank_b == 3'(b));
+      feeds_held[b]        = run_active[b] & (feed_a_wants[b] | feed_b_wants[b]);
+      feed_a_here[b]       = feed_a_wants[b] & ~run_active[b];
+      feed_b_here[b]       = feed_b_wants[b] & ~run_active[b];
     end
   end
 
@@ -191,7 +198,7 @@ module merger_arbiter
           grant_kind[b]  = OP_SWEEP;
           grant_index[b] = sweep_index[b];
           take_sweep[b]  = 1'b1;
-        end else if (service_valid[b] && !service_release[b]) begin
+        end else if (service_valid[b] && !service_release[b] && !feeds_held[b]) begin
           grant_valid[b] = 1'b1;
           grant_kind[b]  = OP_TIMEOUT;
         end

@@ -130,8 +130,9 @@ module merger_flow_bank
   logic        below_near;
   logic        below_start;
   logic        loss_added;
-  logic [31:0] span_step;
-  logic [31:0] span_sum;
+  logic [5:0]  span_step;
+  logic        span_far;
+  logic [6:0]  span_sum;
   logic [5:0]  span_finished;
   logic        ring_clk;
   logic        ring_enable;
@@ -558,13 +559,16 @@ module merger_flow_bank
     endcase
   end
 
-  assign span_step = res_set_next_q ? res_distance_q + 32'd1 : (res_step_q ? {27'd0, res_step_size_q} : 32'd0);
-  assign span_sum  = {26'd0, span} + span_step;
+  // E moves by d + 1 for a direct record or a jump, else by the step size. Only the low bits
+  // of the move count, because the span saturates at 63.
+  assign span_step = res_set_next_q ? res_distance_q[5:0] : (res_step_q ? {1'b0, res_step_size_q} : 6'd0);
+  assign span_far  = res_set_next_q & (res_distance_q[31:6] != 26'd0);
+  assign span_sum  = {1'b0, span} + {1'b0, span_step} + {6'd0, res_set_next_q};
 
   always_comb begin
     if (below_start) begin
       span_finished = below_distance;
-    end else if (span_sum > 32'd63) begin
+    end else if (span_far || span_sum > 7'd63) begin
       span_finished = 6'd63;
     end else begin
       span_finished = span_sum[5:0];
@@ -688,8 +692,9 @@ module merger_flow_bank
   end
 
   // A result cycle that moves E of a flow with a record in the ring may set a ready flag,
-  // which the express request shows only one cycle later.
-  assign run_starting    = res_valid_q & res_flag_q & res_owner_q;
+  // which the express request shows only one cycle later. A released slot counts until its
+  // ring read frees it, so that a retry after the run finds the slots that the run gave back.
+  assign run_starting    = (res_valid_q & res_flag_q & res_owner_q) | (|slot_leaving_q);
 
   assign service_valid   = express_valid_q | pick_valid_q;
   assign service_release = express_valid_q | pick_release_q;
