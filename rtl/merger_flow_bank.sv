@@ -95,6 +95,10 @@ module merger_flow_bank
   logic [4:0]  res_trailing_q;
   logic        res_jump_q;
   logic [31:0] res_lost;
+  logic [31:0] gap_lost;
+  logic [5:0]  below_lost;
+  logic [5:0]  below_lost_q;
+  logic        below_duplicate_q;
   logic        res_changed_q;
   logic        res_owner_q;
   logic        res_step_q;
@@ -529,15 +533,18 @@ module merger_flow_bank
   // below E by more than the span and by at most 63 was never decided. It moves the start
   // down to itself, and the sequences from it to the old start are counted lost. The test
   // waits for the result cycle, because the decide cycle has no room for it, and it changes
-  // only the counts of a record that the decision drops anyway.
+  // only the counts of a record that the decision drops anyway. Its counter events leave a
+  // cycle later, from registers, to keep the test off the long wires to the counters. The
+  // bank has no result in that cycle, since its operations are two cycles apart.
   assign span           = wb_upper_q[14:9];
   assign below_distance = 6'd0 - res_distance_q[5:0];
   assign below_near     = (&res_distance_q[31:6]) & (res_distance_q[5:0] != 6'd0);
   assign below_start    = res_below_q & below_near & (below_distance > span);
   assign loss_added     = res_add_loss_q | below_start;
 
-  assign res_lost          = below_start ? {26'd0, below_distance - span} :
-                             (res_jump_q ? res_distance_q : {27'd0, res_trailing_q});
+  assign below_lost        = below_distance - span;
+  assign gap_lost          = res_jump_q ? res_distance_q : {27'd0, res_trailing_q};
+  assign res_lost          = below_start ? {26'd0, below_lost} : gap_lost;
   assign expected_stepped  = wb_expected_q + {27'd0, res_step_size_q};
   assign expected_finished = res_set_next_q ? sequence_next : (res_step_q ? expected_stepped : wb_expected_q);
   assign expected_low      = expected_finished[4:0];
@@ -617,12 +624,17 @@ module merger_flow_bank
   assign result_index    = wb_index_q;
   assign result_state    = wb_word;
   assign result_window   = wb_window_q;
-  assign count_duplicate = res_valid_q & res_duplicate_q & ~below_start;
+  always_ff @(posedge clk) begin
+    below_lost_q      <= below_lost & {6{res_valid_q & below_start}};
+    below_duplicate_q <= res_valid_q & res_below_q & ~below_start;
+  end
+
+  assign count_duplicate = (res_valid_q & res_duplicate_q & ~res_below_q) | below_duplicate_q;
   assign count_conflict  = res_valid_q & res_conflict_q;
   assign count_parked    = res_valid_q & res_parked_q;
   assign count_released  = res_valid_q & res_released_q;
   assign count_timeout   = res_valid_q & res_timeout_q;
-  assign lost_increment  = res_lost & {32{res_valid_q & loss_added}};
+  assign lost_increment  = (gap_lost & {32{res_valid_q & res_add_loss_q}}) | {26'd0, below_lost_q};
 
   // Service request
   // Ready slots come first: they hold the record at E of a flow whose bit 0 is set. Timeouts
