@@ -209,7 +209,10 @@ module merger_flow_bank
   logic [31:0] expected_stepped;
   logic [31:0] shifted_distance;
   logic [31:0] parked_window;
-  logic        parked_below;
+  logic        below_inside;
+  logic        full_inside;
+  logic        outcome;
+  logic        retry_move;
   logic [4:0]  idle_raw;
   logic [3:0]  idle;
   logic        expired;
@@ -406,7 +409,7 @@ module merger_flow_bank
     end
   end
 
-  assign parked_below     = ~empty & (~in_window | (trailing < distance_low));
+  assign below_inside     = (trailing < distance_low);
   assign step_size        = (op_kind_q == OP_RELEASE) ? 5'd1 : trailing;
 
   // Idle time in ticks, modulo 15
@@ -425,10 +428,16 @@ module merger_flow_bank
   assign duplicate  = matched & (below | (in_window & window_bit));
   assign fresh      = matched & ~duplicate;
   assign direct     = fresh & at_expected;
-  assign park       = fresh & ~at_expected & in_window & ~ring_full;
-  assign hold       = fresh & ~at_expected & ~park & ~op_retry_q;
-  assign close      = fresh & ~at_expected & ~park & op_retry_q & parked_below;
-  assign jump       = fresh & ~at_expected & ~park & op_retry_q & ~parked_below;
+  assign outcome    = fresh & ~at_expected;
+  assign park       = outcome & in_window & ~ring_full;
+  assign hold       = outcome & ~park & ~op_retry_q;
+
+  // The decide cycle has no room for the park test in front of the gap test, so a retry's
+  // close and jump are written out for the two cases in which it cannot park: outside the
+  // window, or inside it with the ring full.
+  assign full_inside = ring_full & in_window;
+  assign close      = outcome & op_retry_q & ~empty & (~in_window | (full_inside & below_inside));
+  assign jump       = outcome & op_retry_q & ((~in_window & empty) | (full_inside & (empty | ~below_inside)));
   assign advance    = (op_kind_q == OP_RELEASE) & window[0];
   assign closure    = (op_kind_q == OP_TIMEOUT) & ~window[0] & ~empty;
   assign expire     = (op_kind_q == OP_SWEEP) & entry_valid & ~expired & stale & empty & ~occupied;
@@ -470,7 +479,11 @@ module merger_flow_bank
   end
 
   assign changed        = take_entry | matched | advance | closure | expire;
-  assign expected_moved = direct | jump | advance | closure | (close & (trailing != 5'd0));
+  // A retry moves E when it closes a gap of nonzero length or jumps. The flag leaves out the
+  // park test and is also set for a retry that parks. E does not move then, and since no
+  // lookup finds bit 0 of the window set, no ready flag follows.
+  assign retry_move     = outcome & op_retry_q & (empty | (trailing != 5'd0) | (in_window & ~below_inside));
+  assign expected_moved = direct | advance | closure | retry_move;
   assign step           = close | advance | closure;
   assign add_loss       = close | closure | jump;
 
