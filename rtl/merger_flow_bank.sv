@@ -449,23 +449,40 @@ module merger_flow_bank
   assign closure    = (op_kind_q == OP_TIMEOUT) & ~window[0] & ~empty;
   assign expire     = (op_kind_q == OP_SWEEP) & entry_valid & ~expired & stale & empty & ~occupied;
 
-  // The outcomes are exclusive, so each bit of the update code and of the result kind is a
-  // plain OR. A priority chain would put the late terms in front of every bit.
-  assign next_update[0] = take_entry | (jump & ~in_window) | park | advance;
-  assign next_update[1] = direct | (jump & in_window) | park;
-  assign next_update[2] = close | closure | advance;
+  always_comb begin
+    next_update = KEEP;
+    if (take_entry) begin
+      next_update = CLEAR;
+    end else if (direct | jump) begin
+      next_update = in_window ? SHIFT_DISTANCE : CLEAR;
+    end else if (park) begin
+      next_update = SET_BIT;
+    end else if (close | closure) begin
+      next_update = SHIFT_TRAILING;
+    end else if (advance) begin
+      next_update = SHIFT_ONE;
+    end
+  end
 
   // The result kind is registered one-hot, so the units that act on it need no decoder
   // behind the long wires from the bank.
   always_comb begin
-    next_kind                  = 8'd0;
-    next_kind[RES_DIRECT]      = take_entry | direct | jump;
-    next_kind[RES_DROP]        = conflict | duplicate;
-    next_kind[RES_PARK]        = park;
-    next_kind[RES_WAIT]        = hold | close;
-    next_kind[RES_REPLY]       = (op_kind_q == OP_FLOW_READ);
-    next_kind[RES_RELEASE]     = advance;
-    next_kind[RES_RELEASE_NOP] = (op_kind_q == OP_RELEASE) & ~window[0];
+    next_kind = 8'd0;
+    if (take_entry | direct | jump) begin
+      next_kind[RES_DIRECT] = 1'b1;
+    end else if (conflict | duplicate) begin
+      next_kind[RES_DROP] = 1'b1;
+    end else if (park) begin
+      next_kind[RES_PARK] = 1'b1;
+    end else if (hold | close) begin
+      next_kind[RES_WAIT] = 1'b1;
+    end else if (op_kind_q == OP_FLOW_READ) begin
+      next_kind[RES_REPLY] = 1'b1;
+    end else if (advance) begin
+      next_kind[RES_RELEASE] = 1'b1;
+    end else if (op_kind_q == OP_RELEASE) begin
+      next_kind[RES_RELEASE_NOP] = 1'b1;
+    end
   end
 
   assign changed        = take_entry | matched | advance | closure | expire;
