@@ -222,10 +222,16 @@ the block offers a new record in every clk_qtr cycle. ``export_data`` carries a 
 unchanged, or a configuration reply. Its value is not defined while ``export_valid`` is low.
 
 Every copy of a data record that was accepted on a feed and passed the framing check is
-exported once, dropped as a duplicate or a table conflict (both counted), or discarded by a
-feed or core reset before its decision placed it (not counted). Per flow, data records
-leave in sequence order. While a flow keeps its entry, every sequence between two of its
-exported records that was not exported is counted once in its loss count and in LOST.
+exported once, dropped as a duplicate or a table conflict (both counted), dropped as a late
+record below its flow's start (counted lost), or discarded by a feed or core reset before
+its decision placed it (not counted). Per flow, data records leave in sequence order. While
+a flow keeps its entry, every sequence between two of its exported records that was not
+exported is counted once in its loss count and in LOST. A flow's start is its lowest
+sequence that was exported or counted lost. A record that arrives below the start, by at
+most 63 below the flow's next expected sequence E and while fewer than 63 sequences have
+been decided since the entry was taken, moves the start down to itself, and it and every
+sequence up to the old start are counted lost once. Any other record below E is a
+duplicate.
 Records of different flows leave in timestamp order among the heads of the
 four staging paths (direct A, direct B, release, reply), with equal timestamps going to the
 path listed first. This is not a global sort: a record may leave before one with a smaller
@@ -280,7 +286,8 @@ Configuration
 =============
 
 Configuration requests are data records on feed A with flow ID 0xFFFF. Every request gets
-exactly one reply on the export, ordered among the records by the request's timestamp.
+exactly one reply on the export, ordered among the records by the request's timestamp,
+unless a feed reset discards it while it waits for a reply credit or a grant.
 Requests are handled in the order they arrive on feed A.
 
 .. list-table:: Request (record bits)
@@ -386,7 +393,8 @@ Registers
      - DUPLICATES
      - RO, write clears
      - 0
-     - records dropped as duplicates
+     - records dropped as duplicates (a late record below its flow's start is counted in
+       LOST instead)
    * - 0x0011
      - PARKED
      - RO, write clears
@@ -448,8 +456,9 @@ outcome.
      - Outcome
    * - Both feeds want one bank in one cycle
      - The bank grants one lookup and the other waits for the bank's next free slot, two
-       cycles later, unless a release step or an overdue sweep visit takes that slot. No
-       record is dropped. Per bank the feeds alternate: feed A goes first at the first such
+       cycles later, unless a release step or an overdue sweep visit takes that slot, or
+       the granted lookup starts a run, which holds the bank's feed requests until it ends.
+       No record is dropped. Per bank the feeds alternate: feed A goes first at the first such
        conflict after a core reset, and afterwards the feed that was not granted last on
        that bank. When both carry the same record, the copy granted first is exported with
        its own timestamp and payload, and the other is a duplicate.
@@ -464,11 +473,13 @@ outcome.
        served last.
    * - A release step and a lookup of the same flow
      - The release step that continues a run is granted before any later lookup of its
-       bank, and the lookup sees the updated E and window.
+       bank, and the lookup sees the updated E and window. The bank takes no lookup or
+       flow read until the run's last step is granted, also while a step waits for a
+       release credit, so the feed whose record wants that bank waits.
    * - A gap filler against the timeout of its gap
      - Whichever the bank grants first decides. A timeout closure has the lowest priority
-       in its bank, so a filler that waits for a grant at the same time goes first and
-       leaves directly. A filler that arrives after the closure is a duplicate and its
+       in its bank and is not granted while a run holds a feed request of the bank back, so
+       a filler that waits for a grant at the same time goes first and leaves directly. A filler that arrives after the closure is a duplicate and its
        sequence stays counted lost.
    * - A sweep visit and a lookup of the same entry
      - The bank serializes them, and the order has no visible effect: a lookup with a
@@ -507,8 +518,9 @@ outcome.
        for a tick.
    * - A counter clear against an increment in the same cycle
      - The clear wins. Events reach a counter two core cycles after the result cycle of
-       the decision that causes them (three for LOST), and those that reach it in the
-       cycle of the clear are not counted.
+       the decision that causes them (three for LOST), or one cycle later for a record
+       below E (rule 3), and those that reach it in the cycle of the clear are not
+       counted.
    * - Records of one flow waiting under rule 7 on both feeds
      - Each retry is a lookup at feed priority, so the bank alternates them and the order
        is free. Example with the bank's ring full: E = 101, 101 lost on both feeds, 103 to

@@ -11,7 +11,9 @@ The design
 
 The merger receives one telemetry stream on two redundant 100GbE feeds, A and B, and gives
 the host one copy of it. Every record appears once on the export, in sequence order for its
-flow, or is counted as lost. Records are 64 bytes. Each feed delivers a record as two
+flow, or is counted as lost. A late record below its flow's start is counted lost only
+while it lies at most 63 sequences below what the flow expects next (see Window rules).
+Records are 64 bytes. Each feed delivers a record as two
 256-bit beats on clk_half, and the host takes one 512-bit record per clk_qtr cycle on the
 export.
 
@@ -175,14 +177,23 @@ window macro.
      - tag
      - flow ID bits 15:11
    * - 62:57
-     - head
-     - not used, written 0 (the release engine finds the slot from the slot tags)
+     - span
+     - sequences decided since the entry was initialized, saturating at 63
    * - 63
      - valid
      - the entry holds a flow
 
 Window bit k is set when sequence E+k is parked in the bank's ring. Bit 0 is set only while
-a run waits for its release steps.
+a run waits for its release steps. The release engine finds a record's slot from the slot
+tags, so the state word holds no ring pointer.
+
+The span tells a late record of the flow from one that it has already decided. It is 1 when
+the entry is initialized, rises by k whenever E moves by k, up to 63, and is set by rule 3
+when a late record moves the start down. While it is below 63, E - span is the lowest
+sequence of the flow that was released or counted lost, which we call the flow's start.
+The state word has no bit left, so the span stops at 63. A late record more than 63 below E
+is therefore taken for a duplicate even when it lies below the start. For the first records
+of a new flow this needs the lagging feed to trail by 63 or more records of that flow.
 
 Window rules
 ============
@@ -192,13 +203,17 @@ Sequence numbers are compared in serial arithmetic modulo 2^32. For a record wit
 s on an entry (E, w), d = s - E. The rules are applied in this order.
 
 1. The entry is not valid. The entry is initialized (tag, E = s, loss 0, w = 0), the record
-   is released directly and E becomes s+1.
+   is released directly, E becomes s+1 and the span 1.
 2. The entry is valid with another tag. The record takes the entry over only when the entry
    is expired or idle for more than T ticks, its window is empty and none of its ring
    slots is occupied. It then initializes the entry as in rule 1. Otherwise the record is
    dropped and counted as a table conflict. Sequences of the previous flow are not counted
    lost.
-3. d lies in [2^31, 2^32), so s is below E. The record is a duplicate, dropped and counted.
+3. d lies in [2^31, 2^32), so s is below E by u = E - s. When span < u <= 63, s lies below
+   the flow's start and was never decided. The record is dropped, the u - span sequences
+   from s up to the start are counted lost (loss += u - span), and the span becomes u, so s
+   is the new start.
+   Otherwise the record is a duplicate, dropped and counted.
 4. d < 32 and w[d] = 1. The record is a duplicate, dropped and counted.
 5. d = 0. The record is released directly, E becomes s+1 and the window shifts right by one.
    If the new w[0] is 1, the release engine continues with the run. A record at E is
@@ -208,8 +223,9 @@ s on an entry (E, w), d = s - E. The rules are applied in this order.
    set, a ring slot is tagged (index, s mod 32) with age 0, and the record is counted as
    parked.
 7. d >= 32 (beyond the window), or 0 < d < 32 with the bank's ring full. The record waits in
-   its record register and is looked up again at feed priority. A retry applies rules 3 to 5
-   again but never parks. Otherwise, when the window holds a parked
+   its record register and is looked up again at feed priority. A retry applies rules 3 to 6
+   again, so it parks when the record now lies in the window and the ring has a free slot.
+   Otherwise, when the window holds a parked
    sequence p = E + tz(w) below s, the gap below p is closed (loss += tz(w), E = p) and the
    release engine releases the run that starts at p, while the record keeps waiting. When no
    parked record lies below s, the gap below s is closed (loss += d, E = s), the record is
@@ -229,8 +245,8 @@ s on an entry (E, w), d = s - E. The rules are applied in this order.
     16-bit saturation.
 
 Here tz(w) is the number of trailing zeros of w. The first lookup of a record under rule 7
-only waits, and gap closures and the jump come from its retries. A retry that finds w[0] set
-(a run waiting for release) changes nothing but seen. A run is the sequence of parked
+only waits, and gap closures and the jump come from its retries. No lookup finds w[0] set,
+because the bank takes no lookup while a run is under way (see Rings and release). A run is the sequence of parked
 records at E, E+1, and so on up to the first clear window bit.
 
 Example: a gap filled by the other feed
@@ -248,9 +264,16 @@ It matters for a record above E. Take the same start (E = 100, 101 to 103 parked
 ring full, and let 105 arrive on feed A. It cannot park, so it waits in its record register
 by rule 7. On its first retry the lowest parked sequence, 101, lies below it, so the gap at
 100 is closed (one sequence lost, E = 101) and the release engine moves 101 to 103 out
-(E = 104).
-On a later retry no parked record lies below 105, so 104 is counted lost, 105 is released
-directly and E becomes 106. When 100 arrives on feed B afterwards, it is a duplicate.
+(E = 104), which frees their slots. On a later retry 105 lies in the window with a free slot,
+so it parks at d = 1. When 104 and then 100 arrive on feed B, 104 is released directly and
+105 follows it from the ring, and 100 is a duplicate. Had the ring still been full at that
+retry, no parked record would have lain below 105, so 104 would have been counted lost and
+105 released directly.
+
+A new flow's first record need not be its lowest. Let feed A lose 500 of a new flow and
+deliver 501, which initializes the entry (E = 502, span 1). Feed B lags and delivers 500
+and 501. For 500, u = 2 exceeds the span, so 500 is counted lost and the span becomes 2.
+B's 501 (u = 1) is a duplicate.
 
 Time, timeout and sweep
 -----------------------
@@ -359,13 +382,15 @@ Each bank chooses among its requests in this order:
 2. a release step (one per cycle over all banks, round robin, only with a release staging
    credit),
 3. the feed record registers, alternating between A and B when both want the bank (A
-   first after a core reset, then the feed not granted last on this bank). A lookup needs a
-   direct staging credit of its own feed, a flow read a reply credit,
+   first after a core reset, then the feed not granted last on this bank), except while a
+   run of the bank is under way (see Rings and release). A lookup needs a direct staging
+   credit of its own feed, a flow read a reply credit,
 4. a sweep visit with any debt,
 5. a timeout closure.
 
 A conflict between the feeds on one bank costs the losing feed two cycles, which its record
-buffer absorbs. With every record in one bank the two feeds alone would offer one lookup
+buffer absorbs, unless the granted lookup starts a run. The losing feed then waits for the
+whole run, about four cycles a record once the release credits are taken. With every record in one bank the two feeds alone would offer one lookup
 every two cycles, the full capacity, so the sweep and release steps would then slow the
 feeds. The full rate is required for uniformly hashed flows only.
 
@@ -389,9 +414,20 @@ for the slot under a scan pointer (one slot per cycle) when that slot is valid, 
 not leaving and at age T or more. The pointer stays on such a slot until its closure is
 granted. A granted release step moves its slot from ready to leaving and pushes the slot
 address into the release queue (MERGE_DEPTH entries, in decision order). At its own result
-cycle it marks the next slot of the run ready, and that step is granted before any later
-lookup of the bank, so a run moves one record every three cycles. While bit 0 of a flow is
-set only release steps move its E, so the ready slot always holds the record at E.
+cycle it marks the next slot of the run ready, so a run moves one record every three cycles
+while the release path has credit. Without credit the step waits, and a long run soon does,
+because the export takes one record every four cycles.
+
+While a run is under way its bank takes no lookup or flow read. The bank holds the feeds off
+from the result cycle of a decision that moves E of a flow with a record in the ring, which
+is the cycle that can set the run's first ready flag, for as long as it offers a release
+request, which lasts until the last step of the run is granted, and until every slot that
+it released has been freed by its ring read. Every later lookup of the bank therefore sees
+the E and window that the run left, and a retry that waited for a full ring finds the slots
+that the run gave back. While the bank holds a feed request back, it grants no timeout
+closure either, because the held record may be the filler of the gap that the closure would
+count lost. While bit 0 of a flow is set only
+release steps move its E, so the ready slot always holds the record at E.
 
 Ring port load
 --------------
@@ -473,7 +509,7 @@ Configuration and counters
 Configuration requests are records on feed A with flow ID 0xFFFF. On feed B such a record
 is dropped and counted in CONFIG_B. A request can read a register, write a register or read
 a flow entry. Every request gets exactly one reply on the export stream, which the merge
-orders by the request's timestamp. A flow read is a bank operation granted like a
+orders by the request's timestamp, unless ``rst_half_n`` discards it before it is answered. A flow read is a bank operation granted like a
 record's lookup, so it returns the state after every decision granted before it and none
 after. A register request does not use the banks and is answered in the cycle it finds a
 reply staging credit. Requests are handled one at a time in feed A order, and the records
@@ -489,7 +525,7 @@ The counters are 32 bits wide and saturate. A write to a counter clears it.
    * - Register
      - Counts
    * - DUPLICATES
-     - records dropped by rule 3 or 4
+     - records dropped as duplicates by rule 3 or 4 (not late records below the start)
    * - PARKED
      - records parked by rule 6
    * - RELEASED
@@ -497,7 +533,7 @@ The counters are 32 bits wide and saturate. A write to a counter clears it.
    * - TIMEOUTS
      - gap closures by rule 9
    * - LOST
-     - sequences counted lost by rules 7 and 9, before the per-flow saturation
+     - sequences counted lost by rules 3, 7 and 9, before the per-flow saturation
    * - CONFLICTS
      - records dropped by rule 2
    * - FRAMING_A, FRAMING_B
@@ -713,8 +749,12 @@ A synchronizer samples its port at the rising edges of its own clock. Let R be t
 clk_half edge counted from the first one that samples ``rst_half_n`` low. ``half_rst_n``,
 and with it ``feed_x_ready``, falls right after R. A beat that transfers at R itself is
 discarded: at the core edge after R the ingress clears the held beat 0, all three buffered
-records, the ready credit and the framing pulse, and the arbiter drops every record not yet
-granted a lookup. ``ready_q`` clears at the next clk_half edge. On release, let L be the
+records, the ready credit and the framing pulse, and the record registers drop every record
+not yet granted. The record registers stop requesting as soon as ``half_rst_n`` is low, so
+the last grant is made at edge R itself, and a record granted by then completes. At the
+ports, a record whose beat 1 transfers at R - 2 or later is always discarded, and one whose
+beat 1 transfers at R - 4 completes only when it waits at most one cycle for its grant.
+``ready_q`` clears at the next clk_half edge. On release, let L be the
 third clk_half edge from the first that samples ``rst_half_n`` high. ``half_rst_n`` rises
 right after L, the core makes the first ready grant at the next core edge, and
 ``feed_x_ready`` rises right after the clk_half edge that follows L. The first beat can
@@ -1400,12 +1440,16 @@ the records sent, exported and lost. Each run is selected by a plusarg and ends 
        ``FIGURE inorder_latency_cycles``, the largest latency as defined under Latency
        (limit 20).
    * - ``+test=cases +cases=tests/cases/window.hex``
-     - window rules, ring, duplicates, both examples above, review case R2-1, DR-12, d = 32,
+     - window rules, ring, duplicates, the three examples above, review case R2-1, DR-12, d = 32,
        sequence wrap and the 2^31 boundary, two new flows of one bank in one cycle, both
        feeds waiting under rule 7 for one flow (either decision order accepted), records
        parked and duplicated in the next block of 32 above E, and, with the ring full, a
        waiting record below every parked one that must jump on its retry, each in all eight
-       banks
+       banks, a follower right behind a gap filler on feed B while a run of 31 records
+       leaves (140 must park, 132 leave directly), a record beyond the window that must park
+       on a retry once a closure has made room, and a new flow's lower record on the lagging
+       feed counted lost, decided after the first record, after waiting for a direct B
+       credit, and after a takeover
    * - ``+test=cases +cases=tests/cases/timeout.hex``
      - timeouts, DR-03, review cases R2-4 and R2-5, TIMEOUT lowered below slot ages, flow
        reads that must not refresh seen, and in every bank a record parked just before a
@@ -1418,7 +1462,9 @@ the records sent, exported and lost. Each run is selected by a plusarg and ends 
        cleared by its own write), flow reads, configuration on feed B, DR-09, framing
        errors
    * - ``+test=cases +cases=tests/cases/export.hex``
-     - export back-pressure, DR-06, review cases R2-2 and R2-3
+     - export back-pressure, DR-06, review cases R2-2 and R2-3, and ``rst_half_n`` placed
+       by clk_half edges against a record of feed A, which is discarded with beat 1 at R-2
+       and must leave no ring slot behind, and parks with beat 1 at R-4
    * - ``+test=random +seed=1``
      - 5,000 records over 48 flows with 12% losses per feed, loss bursts beyond the window,
        reordering, repeats, gaps between beats and ``export_ready`` at 75% with stalls, at
@@ -1488,7 +1534,8 @@ or at a TIMEOUT write below its age, waits from cycle t + 1, so the pointer stan
 by cycle t + 32 unless it stops on other waiting slots first. The service request is
 registered, so the closure is offered one cycle after the pointer arrives. It is offered
 only while the bank has no ready slot, because release steps come first, and it is
-granted when the bank is free and nothing above it in the bank's order asks. A sweep visit
+granted when the bank is free, nothing above it in the bank's order asks and no feed
+request waits for the end of a run of the bank. A sweep visit
 owed at that moment goes first and costs two cycles.
 
 In a bank that gets no lookups and holds no other waiting slot, a slot that reaches age T
@@ -1546,29 +1593,43 @@ one of its cover conditions is reached.
    * - ``flow_window.m``
      - the window rules of one bank at message level (each delivery or loss, retry,
        release step, timeout and tick is one atomic step), with two feeds and two flows on
-       two entries or on one entry, sequences modulo 16, window 4, ring of 2 slots, T of 2
-       ticks, and 6 and 3 records that both wrap
+       two entries or on one entry, sequences modulo 16, window 4, span limit 8, ring of 2
+       slots, T of 2 ticks, and 6 and 2 records that both wrap
      - the 4-bit time code and its wrap (idle time saturates at T+1, which the sweep
        guarantees), counters other than the loss count, configuration, framing and the
        merge (records leave in decision order)
    * - ``bank_pipeline.m``
-     - one flow bank cycle by cycle as built: record registers, arbiter, grant, decide
-       with the write-back bypass, result cycle, ring slot flags, ring port, release queue
-       and read stage, and the merge with its credits, eligibility and pick registers, with
-       MERGE_DEPTH 2, T of 1 tick, a ring of 2 slots or 1, and 4 and 2 records on two
-       entries of the bank
-     - takeover and the expiry sweep (checked in ``flow_window.m``), the other seven
-       banks and so ring port contention between banks, flow reads and replies, resets,
-       the 8-bit order numbers and their guard (kept as ranks, which the guard
-       preserves), timestamps (any eligible head may be picked, which covers every
-       timestamp order) and livelock
+     - one flow bank cycle by cycle as built: record registers, arbiter with its hold
+       during a run, grant, decide with the write-back bypass, result cycle, ring slot
+       flags, ring port, release queue and read stage, and the merge with its credits,
+       eligibility and pick registers, with MERGE_DEPTH 2 or 1, T of 1 tick, a ring of 2
+       slots or 1, span limit 8, and 4 and 2 records on two entries of the bank
+     - takeover and the expiry sweep (checked in ``flow_window.m``), a retry that parks
+       (also checked there, because these streams are too short for a slot to come free
+       while a record waits), the hold's last part, while released slots wait for their
+       ring read, and the timeout closure held behind a held feed request, the other seven
+       banks and so ring port contention between
+       banks, flow reads and replies, resets, the 8-bit order numbers and their guard (kept
+       as ranks, which the guard preserves), timestamps (any eligible head may be picked,
+       which covers every timestamp order) and livelock
+
+The span limit of 8 is the largest distance below E that a compare modulo 16 can tell
+apart, and it stands in for the design's 63. The streams never take the span that far, so
+in the models every record below a flow's start falls under the first case of rule 3.
+MERGE_DEPTH 1 lets a run of two records wait for release credit, as a run longer than
+MERGE_DEPTH does in the design.
 
 Both models check slot ownership (every busy slot backs exactly one set window bit of its
 entry's owner), data (a release step reads the record parked for that flow and sequence),
 per-flow order, that every sequence below E left once or was counted lost and never both,
-that E never moves backwards, and deadlock (a state whose rules change nothing must be
-quiet, with every sequence accounted for). The pipeline model also checks that a decision
-never sees a stale state word and that the credits cover every reserved and staged entry.
+that E never moves backwards, that E - span is the flow's start, that a record dropped as a
+duplicate below E had already left or been counted lost, and deadlock (a state whose rules
+change nothing must be quiet, with every sequence accounted for). The window model also
+checks that a retry counts sequences lost only when it cannot park. The pipeline model also
+checks that a decision never sees a stale state word, that the credits cover every reserved
+and staged entry, that no lookup is granted while its bank has a ready slot or is in a
+result cycle that sets a ready flag, and that no lookup is decided while a run of its flow
+waits for its release steps.
 
 .. list-table:: Results of ``make model`` (4 threads)
    :header-rows: 1
@@ -1580,19 +1641,19 @@ never sees a stale state word and that the credits cover every reserved and stag
      - Time
      - Result
    * - flow_window
-     - 12,016,433
-     - 57,671,407
-     - 174 s
-     - pass, 13 covers hit
+     - 3,956,293
+     - 18,063,782
+     - 52 s
+     - pass, 15 covers hit
    * - bank_pipeline
-     - 729,833
-     - 3,686,050
-     - 163 s
-     - pass, 8 covers hit
+     - 966,333
+     - 4,519,581
+     - 95 s
+     - pass, 11 covers hit
 
 No counterexample was found against the rules above or the pipeline as built. With one
-rule put back as the plan had it before review, or with a plausible slip in the RTL, the
-models fail, and each trace is written up as a directed bench case:
+rule changed as listed below, the models fail. The traces of the first four rows are
+written up as directed bench cases.
 
 .. list-table::
    :header-rows: 1
@@ -1608,18 +1669,28 @@ models fail, and each trace is written up as a directed bench case:
      - a decision sees a stale state word, after 5 cycles
    * - a direct head waits only while its flow is in the release path (DR-02)
      - a flow is exported out of sequence order, after 10 cycles
+   * - every record below E is a duplicate (rule 3 without the span)
+     - a record is dropped as a duplicate although it never left and was never counted
+       lost, after 3 steps
+   * - a retry never parks
+     - a retry counts sequences lost although it could have parked, after 9 steps
+   * - the feeds are not held off while a run is under way
+     - a lookup is granted while its bank has a ready slot or sets one, after 8 cycles.
+       Without that check, a lookup is decided while a run of its flow waits for its
+       release steps, after 9 cycles
 
-The models rest on these decisions: a retry with tz(w) = 0 changes nothing but seen, a bank
-keeps at most one pending run per entry, and per feed the records of a flow arrive in
-sequence order with losses while the feeds interleave freely. Both models let a retry park
-when it finds a free slot, while rule 7 as built never parks on a retry. A retry that
-closes a gap or jumps although a slot has come free is therefore not covered by the
-models. The window model bounds the lag between the feeds to less than T
-ticks, which is the condition for a safe takeover stated under Time, timeout and sweep.
+The models rest on these decisions: a retry that cannot park and finds tz(w) = 0 changes
+nothing but seen, a bank keeps at most one pending run per entry, and per feed the records
+of a flow arrive in sequence order with losses while the feeds interleave freely. The window
+model bounds the lag between the feeds to less than T ticks, which is the condition for a
+safe takeover stated under Time, timeout and sweep.
 
 Some behavior is correct but deserves note. With the ring full, rule 7 closes the gap below
 a waiting record at once, so sequences that the lagging feed is about to deliver are counted
 lost and then dropped as duplicates. When records of one flow wait on both feeds, the
 outcome depends on which retry the bank grants first (see ``doc/interface.rst``). A timeout
 closure has the lowest priority in its bank, so while both feeds keep one bank fully busy a
-timeout waits. Neither model checks fairness.
+timeout waits. Neither model checks fairness. Rule 3 tells a record below the flow's start
+from a duplicate only within 63 of E. When the lagging feed delivers the first records of a
+new flow after the leading feed has moved E more than 63 past them, they are dropped as
+duplicates and neither leave nor count as lost. The models are too small to show this.

@@ -6,12 +6,15 @@
 -- that cycle (records offered by the feeds, the time tick, export ready and
 -- the timestamp pick among eligible heads).
 --
--- Scaled down: sequences modulo 16 (serial half 8), window 4, ring of 2
--- slots (or 1, chosen at the start, so that one flow can fill it), and
--- MERGE_DEPTH 2, timeout 1 tick. Flow 0 sends 4 records from sequence 14 on
--- both feeds, flow 1 sends 2 from sequence 15 on feed A only. They sit on two
--- entries of the bank, so they share its macro port, write-back register,
--- ring and arbiter. The last record of each stream is never lost.
+-- Scaled down: sequences modulo 16 (serial half 8), window 4, span limit 8,
+-- ring of 2 slots (or 1, chosen at the start, so that one flow can fill it),
+-- MERGE_DEPTH 2 (or 1, chosen at the start, so that a run of two records
+-- waits for release credit), timeout 1 tick. Flow 0 sends 4 records from
+-- sequence 14 on both feeds, flow 1 sends 2 from sequence 15 on feed A only.
+-- They sit on two entries of the bank, so they share its macro port,
+-- write-back register, ring and arbiter. The last record of each stream is
+-- never lost. The streams are too short for a record that waited to find a
+-- free slot on its retry, so retry parking is checked in flow_window.m only.
 -- Left out: takeover and the expiry sweep (both flows own their entries;
 -- takeover is checked in flow_window.m), the other seven banks and the ring
 -- port writes they would take (so a release read never waits for a park and
@@ -28,6 +31,7 @@ const
   SLOTS: 2;
   DEPTH: 2;
   TIMEOUT: 1;
+  SPAN_LIMIT: 8;
   RECORDS: 4;
   FLOWS: 2;
   CHOICES: 9;
@@ -47,11 +51,13 @@ type
   position_t: 0..RECORDS;
   age_t: 0..TIMEOUT;
   order_t: 0..ORDERS;
+  span_t: 0..SPAN_LIMIT;
   choice_t: 0..CHOICES-1;
 
   word_t: record
     valid: boolean;
     expected: seq_t;
+    span: span_t;
     window: array[offset_t] of boolean;
   end;
 
@@ -91,6 +97,7 @@ type
     slot: slot_t;
     low: offset_t;
     flag: boolean;
+    starting: boolean;
     match: array[slot_t] of boolean;
   end;
 
@@ -129,6 +136,7 @@ type
 
   machine_t: record
     capacity: 1..SLOTS;
+    depth: 1..DEPTH;
     next: array[feed_t] of array[flow_t] of position_t;
     register: array[feed_t] of register_t;
     accept: array[feed_t] of boolean;
@@ -217,6 +225,11 @@ end;
 procedure advance(var w: word_t; n: seq_t);
 begin
   assert n < HALF "E moves backwards";
+  if w.span + n < SPAN_LIMIT then
+    w.span := w.span + n;
+  else
+    w.span := SPAN_LIMIT;
+  endif;
   for o: offset_t do
     if o + n < WINDOW then
       w.window[o] := w.window[o + n];
@@ -231,6 +244,7 @@ procedure clear_word(var w: word_t);
 begin
   w.valid := false;
   w.expected := 0;
+  w.span := 0;
   for o: offset_t do
     w.window[o] := false;
   endfor;
@@ -240,7 +254,7 @@ function same_word(a: word_t; b: word_t): boolean;
 begin
   if a.valid != b.valid then return false; endif;
   if !a.valid then return true; endif;
-  if a.expected != b.expected then return false; endif;
+  if a.expected != b.expected | a.span != b.span then return false; endif;
   for o: offset_t do
     if a.window[o] != b.window[o] then return false; endif;
   endfor;
@@ -328,6 +342,7 @@ begin
   undefine m.result.slot;
   undefine m.result.low;
   undefine m.result.flag;
+  undefine m.result.starting;
   undefine m.result.match;
 end;
 
@@ -471,6 +486,7 @@ var f: flow_t;
 var r: record_t;
 var s: seq_t;
 var d: seq_t;
+var u: 1..SEQ_MOD;
 var t: 0..WINDOW;
 var kind: result_t;
 var changed: boolean;
@@ -507,9 +523,11 @@ begin
     r := before.register[x].number;
     s := seq_of(f, r);
     assert before.register[x].phase = FLIGHT & f = before.op.index "lookup without its record";
+    assert !w.window[0] "lookup decided while a run of its flow is under way";
     if !w.valid then
       next_word.valid := true;
       next_word.expected := s;
+      next_word.span := 0;
       for k: offset_t do
         next_word.window[k] := false;
       endfor;
@@ -521,7 +539,15 @@ begin
     else
       changed := true;
       d := distance(s, w.expected);
-      if d >= HALF then
+      u := SEQ_MOD - d;
+      if d >= HALF & w.span < u & u <= SPAN_LIMIT then
+        cover true "record below the flow's start";
+        lose(f, s, u - w.span);
+        next_word.span := u;
+        m.first[f] := r;
+        kind := RES_DROP;
+      elsif d >= HALF then
+        assert m.decided[f][r] | m.lost[f][r] "duplicate of a record never released or counted lost";
         kind := RES_DROP;
       elsif d < WINDOW & w.window[d % WINDOW] then
         kind := RES_DROP;
@@ -607,8 +633,12 @@ begin
   else
     undefine m.result.low;
   endif;
+  m.result.starting := false;
   for k: slot_t do
     m.result.match[k] := before.slots[k].valid & !before.slots[k].leaving & before.slots[k].index = before.op.index;
+    if m.result.match[k] & moved then
+      m.result.starting := true;
+    endif;
   endfor;
   if kind != RES_DIRECT & kind != RES_PARK & kind != RES_DROP & kind != RES_WAIT then
     undefine m.result.feed;
@@ -741,6 +771,7 @@ var grant: boolean;
 var grant_kind: operation_t;
 var grant_feed: feed_t;
 var grant_index: flow_t;
+var held: boolean;
 var service: 0..SLOTS;
 var aged: 0..SLOTS;
 var want: array[feed_t] of boolean;
@@ -892,12 +923,20 @@ begin
       if before.slots[j].age >= TIMEOUT then aged := j; endif;
     endif;
   endfor;
+
+  -- Feeds held off while a run is under way
+  held := service < SLOTS | (before.result.valid & before.result.starting);
   for y: feed_t do
-    want[y] := before.register[y].phase = PENDING & before.used[y] < DEPTH;
+    want[y] := before.register[y].phase = PENDING & before.used[y] < before.depth;
+    cover !before.busy & want[y] & service < SLOTS & before.used[2] = before.depth
+      "lookup held while a release step waits for credit";
+    cover !before.busy & want[y] & service = SLOTS & held
+      "lookup held in the result cycle that starts a run";
+    want[y] := want[y] & !held;
   endfor;
   grant := false;
   if !before.busy then
-    if service < SLOTS & before.used[2] < DEPTH then
+    if service < SLOTS & before.used[2] < before.depth then
       grant := true;
       grant_kind := OP_RELEASE;
       grant_index := before.slots[service].index;
@@ -921,6 +960,10 @@ begin
       grant_kind := OP_TIMEOUT;
       grant_index := before.slots[aged].index;
     endif;
+  endif;
+  if grant & grant_kind = OP_LOOKUP then
+    assert service = SLOTS & !(before.result.valid & before.result.flag)
+      "lookup granted while a run of its bank is under way";
   endif;
 
   -- Decide, write-back and macro write
@@ -1020,10 +1063,11 @@ end;
 
 -- Start: after the initialization sweep, every macro word zero
 
-ruleset capacity: 1..SLOTS do
+ruleset capacity: 1..SLOTS; depth: 1..DEPTH do
 startstate "bank idle after the initialization sweep"
 begin
   m.capacity := capacity;
+  m.depth := depth;
   parity := false;
   for x: feed_t do
     for f: flow_t do
@@ -1075,7 +1119,9 @@ begin
 end;
 endruleset;
 
-ruleset offer_a: choice_t; offer_b: choice_t; tick: boolean; ready: boolean; pick: pick_t do
+-- Feed B carries flow 0 only, whose choices come first, so its range stops
+-- there and the rule has fewer instances to test.
+ruleset offer_a: choice_t; offer_b: 0..RECORDS; tick: boolean; ready: boolean; pick: pick_t do
   rule "clk_core edge"
     offer_allowed(0, offer_a) & offer_allowed(1, offer_b) &
     (!tick | tick_matters()) & (!ready | m.select != 3) &
@@ -1183,6 +1229,18 @@ begin
   return true;
 end;
 
+-- E - span is the lowest sequence of the flow released or counted lost
+function span_reaches_start(f: flow_t): boolean;
+var n: seq_t;
+begin
+  if !m.state[f].valid then return true; endif;
+  n := index_of(f, m.state[f].expected);
+  if n - m.first[f] < SPAN_LIMIT then
+    return m.state[f].span = n - m.first[f];
+  endif;
+  return m.state[f].span = SPAN_LIMIT;
+end;
+
 function drained(): boolean;
 begin
   for f: flow_t do
@@ -1202,9 +1260,12 @@ invariant "ring slots match the windows"
 invariant "sequences below E released once or counted lost"
   forall f: flow_t do accounted(f) endforall;
 
+invariant "span reaches down to the flow's start"
+  forall f: flow_t do span_reaches_start(f) endforall;
+
 invariant "credits cover every reserved and staged entry"
   forall p: path_t do
-    m.used[p] <= DEPTH &
+    m.used[p] <= m.depth &
     (p = 2 -> m.used[p] >= path_count(2) + queue_count() + (m.stage.valid ? 1 : 0)) &
     (p < 2 -> m.used[p] >= path_count(p))
   endforall;

@@ -4,12 +4,12 @@
 -- bank_pipeline.m.
 --
 -- Scaled down: sequences modulo 16 (serial half 8), window 4, ring of 2 slots,
--- timeout 2 ticks. Flow 0 sends 6 records from sequence 14 and flow 1 sends 3
--- from sequence 15, so both wrap and flow 0 can land beyond the window. Each
--- feed carries each record or loses it, in stream order per flow; the feeds
--- interleave freely, but the lag between them stays below two ticks. The two
--- flows either sit on two entries of the bank (sharing its ring) or on one
--- entry (table conflicts and takeover).
+-- timeout 2 ticks, span limit 8. Flow 0 sends 6 records from sequence 14 and
+-- flow 1 sends 2 from sequence 15, so both wrap and flow 0 can land beyond the
+-- window. Each feed carries each record or loses it, in stream order per
+-- flow; the feeds interleave freely, but the lag between them stays below two
+-- ticks. The two flows either sit on two entries of the bank (sharing its
+-- ring) or on one entry (table conflicts and takeover).
 -- Left out: the 4-bit time code and its wrap (an entry's idle time saturates
 -- at T+1 instead, which is what the expiry sweep guarantees), the loss and
 -- event counters (flags per record kept by the model stand in for the loss
@@ -25,6 +25,9 @@ const
   TIMEOUT: 2;
   RECORDS: 6;
   FLOWS: 2;
+  -- A record can lie at most 8 below E before the serial compare takes it for
+  -- one above, so the span limit stands in for the 63 of the design.
+  SPAN_LIMIT: 8;
 
 type
   seq_t: 0..SEQ_MOD-1;
@@ -37,11 +40,14 @@ type
   position_t: 0..RECORDS;
   age_t: 0..TIMEOUT;
   idle_t: 0..TIMEOUT+1;
+  span_t: 0..SPAN_LIMIT;
+  below_t: 1..HALF;
 
   entry_state: record
     valid: boolean;
     tag: flow_t;
     expected: seq_t;
+    span: span_t;
     window: array[offset_t] of boolean;
     idle: idle_t;
     run: boolean;
@@ -79,7 +85,7 @@ var
 
 function records(f: flow_t): position_t;
 begin
-  if f = 0 then return 6; else return 3; endif;
+  if f = 0 then return 6; else return 2; endif;
 end;
 
 function start(f: flow_t): seq_t;
@@ -147,6 +153,16 @@ begin
   return SLOTS;
 end;
 
+function parked(f: flow_t; r: record_t): boolean;
+begin
+  for k: slot_t do
+    if ring[k].busy then
+      if ring[k].flow = f & ring[k].number = r then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- Records leaving and sequences counted lost
 
 procedure release(f: flow_t; r: record_t);
@@ -161,14 +177,13 @@ begin
   exported[f][r] := true;
 end;
 
-procedure lose(e: entry_t; n: seq_t);
-var f: flow_t;
+-- n sequences of flow f from base up
+procedure lose(f: flow_t; base: seq_t; n: seq_t);
 var r: seq_t;
 begin
-  f := table[e].tag;
   for k: seq_t do
     if k < n then
-      r := index_of(f, (table[e].expected + k) % SEQ_MOD);
+      r := index_of(f, (base + k) % SEQ_MOD);
       assert r < records(f) "loss counted for a sequence never sent";
       assert !exported[f][r] "sequence counted lost after export";
       assert !lost[f][r] "sequence counted lost twice";
@@ -177,10 +192,15 @@ begin
   endfor;
 end;
 
--- E += n, w >>= n
+-- E += n, w >>= n, span += n
 procedure advance(e: entry_t; n: seq_t);
 begin
   assert n < HALF "E moves backwards";
+  if table[e].span + n < SPAN_LIMIT then
+    table[e].span := table[e].span + n;
+  else
+    table[e].span := SPAN_LIMIT;
+  endif;
   for o: offset_t do
     if o + n < WINDOW then
       table[e].window[o] := table[e].window[o + n];
@@ -200,6 +220,7 @@ begin
   table[e].valid := true;
   table[e].tag := f;
   table[e].expected := seq_of(f, r);
+  table[e].span := 0;
   for o: offset_t do
     table[e].window[o] := false;
   endfor;
@@ -215,8 +236,10 @@ procedure decide(f: flow_t; r: record_t; retry: boolean; var wait: boolean);
 var e: entry_t;
 var s: seq_t;
 var d: seq_t;
+var u: below_t;
 var t: 0..WINDOW;
 var k: 0..SLOTS;
+var room: boolean;
 begin
   wait := false;
   e := entry_of(f);
@@ -238,14 +261,26 @@ begin
   endif;
   table[e].idle := 0;
 
-  -- rules 3 and 4
+  -- rule 3
   d := distance(s, table[e].expected);
   if d >= HALF then
+    u := SEQ_MOD - d;
+    if table[e].span < u & u <= SPAN_LIMIT then
+      cover true "record below the flow's start";
+      lose(f, s, u - table[e].span);
+      table[e].span := u;
+      first[f] := r;
+      return;
+    endif;
+    assert exported[f][r] | lost[f][r] "duplicate of a record never exported or counted lost";
     cover true "duplicate below E";
     return;
   endif;
+
+  -- rule 4
   if d < WINDOW then
     if table[e].window[d] then
+      assert parked(f, r) "duplicate of a parked sequence that no slot holds";
       cover true "duplicate of a parked record";
       return;
     endif;
@@ -276,6 +311,7 @@ begin
     ring[k].age := 0;
     ring[k].flow := f;
     ring[k].number := r;
+    cover retry "retry parks";
     return;
   endif;
 
@@ -286,17 +322,20 @@ begin
   if !retry then
     return;
   endif;
+  room := d < WINDOW & free_slot() < SLOTS;
   t := trailing(e);
   if t < d then
+    assert t = 0 | !room "retry counts sequences lost although it could park";
     cover t > 0 "gap below a waiting record closed";
-    lose(e, t);
+    lose(f, table[e].expected, t);
     advance(e, t);
     table[e].run := true;
     return;
   endif;
+  assert !room "retry counts sequences lost although it could park";
   cover d < WINDOW "forced release with the ring full";
   cover d >= WINDOW "forced release beyond the window";
-  lose(e, d);
+  lose(f, table[e].expected, d);
   advance(e, d);
   release(f, r);
   advance(e, 1);
@@ -316,6 +355,7 @@ ruleset layout: boolean do
       table[e].valid := false;
       undefine table[e].tag;
       undefine table[e].expected;
+      undefine table[e].span;
       undefine table[e].window;
       undefine table[e].idle;
       table[e].run := false;
@@ -446,7 +486,7 @@ ruleset k: slot_t do
     endif;
     if t > 0 then
       cover true "gap closed by timeout";
-      lose(e, t);
+      lose(table[e].tag, table[e].expected, t);
       advance(e, t);
       table[e].run := true;
     elsif !table[e].run then
@@ -547,6 +587,23 @@ begin
   return true;
 end;
 
+-- E - span is the lowest sequence of the owner that was released or counted
+-- lost.
+function span_reaches_start(e: entry_t): boolean;
+var f: flow_t;
+var n: seq_t;
+begin
+  if !table[e].valid then return true; endif;
+  f := table[e].tag;
+  if isundefined(first[f]) then return false; endif;
+  n := index_of(f, table[e].expected);
+  if n <= first[f] then return false; endif;
+  if n - first[f] < SPAN_LIMIT then
+    return table[e].span = n - first[f];
+  endif;
+  return table[e].span = SPAN_LIMIT;
+end;
+
 function quiet(): boolean;
 begin
   for x: feed_t do
@@ -572,6 +629,9 @@ invariant "parked sequence has exactly one slot"
 
 invariant "sequences below E exported once or counted lost"
   forall f: flow_t do accounted(f) endforall;
+
+invariant "span reaches down to the flow's start"
+  forall e: entry_t do span_reaches_start(e) endforall;
 
 invariant "release run pending exactly when the record at E is parked"
   forall e: entry_t do

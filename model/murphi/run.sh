@@ -21,7 +21,7 @@ mkdir -p "$out" || exit 2
 # name and rumur options per model
 models=(
   "flow_window --deadlock-detection stuttering"
-  "bank_pipeline --deadlock-detection stuttering"
+  "bank_pipeline --deadlock-detection stuttering --pack-state off"
 )
 
 status=0
