@@ -498,3 +498,145 @@ In r46's ECO the session took one clock swap (``g_bank[7].u_bank.u_window_gate.u
 to LVT, a leaf of four registers: -0.17 to +4.77 ps, hold at its D pins 77.05 to 70.62 ps at
 SS, no other endpoint below +0.52 ps), and r46's sign-off and clock report then passed in
 every mode and corner.
+
+Window rules, run hold and feed reset
+-------------------------------------
+
+Release 1.3 mends four faults that lost delivered records or exported a ring slot that was
+never written: a feed reset at the edge that grants a waiting record, a lookup granted
+between the release steps of a run, a retry under rule 7 that never parked, and a late
+record below a new flow's first one taken for a duplicate. The mends change rules 1, 3 and
+7, add the span to the state word and hold a bank's feed requests during a run. They were
+reviewed against the requirements and the specification by an engineer who had no part in
+them, and the fixes below went into the specification before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - W-1
+     - With 31 slots of the bank held by other flows and 101 parked in the last one, 103
+       waits for the full ring. Its first retry closes the gap at 100 and starts the run of
+       101. The hold ended when the step was granted, so the second retry was decided
+       before 101's slot was freed, found the ring full and jumped: 102 was counted lost
+       although feed B delivered it.
+     - serious
+     - The hold lasts until every slot that the run released has been freed by its ring
+       read.
+     - directed case in ``window.hex`` (retry after a run that frees the last slot)
+   * - W-2
+     - While a run of flow Y holds the feeds, the gap of flow X in the same bank times out.
+       In the cycle between two of Y's steps the closure was granted, ahead of X's filler
+       that the hold kept waiting, and the filler became a duplicate.
+     - minor
+     - A timeout closure is not granted while the bank holds a feed request back.
+     - reasoning; ``timeout.hex`` keeps the closure bound
+   * - W-3
+     - The counter table still gave DUPLICATES for every rule 3 drop and LOST for rules 7
+       and 9 only, and rule 3 did not state the loss increment.
+     - minor
+     - Both rows and rule 3 name the below-start case and loss += u - span.
+     - ``window.hex`` counters
+   * - W-4
+     - The specification did not say that the record registers stop requesting while the
+       feed reset is low, nor which records complete.
+     - minor
+     - The last grant is made at edge R. A record whose beat 1 transfers at R - 2 or later
+       is discarded, one at R - 4 completes when it waits at most one cycle.
+     - directed case of the feed reset
+   * - W-5
+     - A register request that the feed reset clears gets no reply, while both documents
+       promised exactly one reply to every request.
+     - minor
+     - Both documents state the exception.
+     - ``+test=reset_half``
+   * - W-6
+     - The protocol models still said that a retry never parks and had neither the span
+       nor the hold.
+     - minor
+     - Both models follow the rules and fail with each old rule put back.
+     - ``make model``
+   * - W-7
+     - The span stops at 63, so a lagging feed that trails a new flow by more than 63
+       records still has its first records taken for duplicates. The state word has no
+       bit left.
+     - minor
+     - None taken. The limit is stated under The design and the state word.
+     - none
+   * - W-8
+     - A bank conflict whose granted lookup starts a run costs the other feed the whole run,
+       not two cycles.
+     - minor
+     - The conflict cost and the interface row say so. The loss-free workload never parks,
+       so its feed rate is unchanged.
+     - ``+test=workload``
+
+The review also worked through the bank load, the feed rate at full load, the latency, the
+merge's deadlock argument, the closure-time bound, the sweep and takeover arguments with the
+span, the three examples under Window rules and the interface's example of records waiting
+on both feeds, and found them sound. It noted that no lookup can now find bit 0 of the
+window set, and the specification says so.
+
+A second review by another engineer who had no part in the change checked the fixes of W-1
+to W-8 against the documents as committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - W-9
+     - The interface still ended the hold at the run's last step grant, which gives W-1's
+       failing outcome.
+     - minor
+     - The interface row states the whole hold and that a retry that waited for a full
+       ring is decided only after the run's slots are free.
+     - as W-1
+   * - W-10
+     - A gap filler that waits for a direct staging credit, or for the order-number guard,
+       is still passed by the timeout closure.
+     - minor
+     - None taken in the design. The interface row states which fillers go first, and the
+       outcome of a rule 7 retry against the closure of the same gap.
+     - none
+   * - W-11
+     - The closure hold was worded three ways, and two of them let a closure pass a filler
+       held in the result cycle of an E move that starts no run.
+     - minor
+     - One wording everywhere: no closure while the bank holds a feed request back.
+     - reasoning
+   * - W-12
+     - The interface's feed reset row did not give the boundary, and neither document said
+       what happens to a register request in the cycle after R or to a lookup granted at R
+       whose result is a wait.
+     - minor
+     - Both documents state the boundary, that such a lookup's record is discarded and
+       that the last register request is answered in the cycle that ends at R.
+     - ``export`` case 7 (beat 1 at R - 2 and R - 4)
+   * - W-13
+     - W-1 and W-2 had no directed case, and ``bank_pipeline.m`` leaves out the retry park,
+       the hold's last part and the closure hold, which a ring of one slot would reach.
+     - minor
+     - A directed case for W-1 in ``window.hex``. The model's table says what it leaves
+       out. W-2 has no directed case.
+     - ``window`` case for W-1
+   * - W-14
+     - The closure-time text assumed that a lookup adds two cycles, the pointer left a slot
+       only at its closure, and the span was missing from the result cycle's updates.
+     - note
+     - The specification states each.
+     - none
+
+It also found that a feed held behind a run waits as long as the release path waits for
+export slots, which is bounded only when both feeds take their timestamps from one time
+base. The specification states this.
+

@@ -255,7 +255,11 @@ Resets at the ports
        beat can transfer at edge 264.
    * - rst_half_n
      - both ``feed_x_ready`` fall right after R, the third clk_half edge counted from the
-       first that samples the reset low. A beat that transfers at R is discarded.
+       first that samples the reset low. A beat that transfers at R is discarded. A record
+       whose beat 1 transfers at R - 2 or later is discarded, and one whose beat 1 transfers
+       at R - 4 is decided only when it waits at most one cycle for its lookup. A record
+       that waits under rule 7, or whose lookup ends in a wait, is discarded, and the last
+       register request is answered in the cycle that ends at R.
      - ``feed_x_ready`` rises right after the clk_half edge that follows L, the third
        clk_half edge that samples the reset high. Flow state, rings, staged records,
        export, registers and counters are unchanged, and the ingress expects beat 0.
@@ -393,8 +397,8 @@ Registers
      - DUPLICATES
      - RO, write clears
      - 0
-     - records dropped as duplicates (a late record below its flow's start is counted in
-       LOST instead)
+     - records dropped as duplicates (a record that rule 3 counts lost is counted in LOST
+       instead)
    * - 0x0011
      - PARKED
      - RO, write clears
@@ -457,7 +461,8 @@ outcome.
    * - Both feeds want one bank in one cycle
      - The bank grants one lookup and the other waits for the bank's next free slot, two
        cycles later, unless a release step or an overdue sweep visit takes that slot, or
-       the granted lookup starts a run, which holds the bank's feed requests until it ends.
+       the granted lookup moves E of a flow with a record in the ring, which holds the
+       bank's feed requests for that cycle and, when it starts a run, until the run ends.
        No record is dropped. Per bank the feeds alternate: feed A goes first at the first such
        conflict after a core reset, and afterwards the feed that was not granted last on
        that bank. When both carry the same record, the copy granted first is exported with
@@ -474,12 +479,19 @@ outcome.
    * - A release step and a lookup of the same flow
      - The release step that continues a run is granted before any later lookup of its
        bank, and the lookup sees the updated E and window. The bank takes no lookup or
-       flow read until the run's last step is granted, also while a step waits for a
-       release credit, so the feed whose record wants that bank waits.
+       flow read from the result cycle of a decision that moves E of a flow with a record
+       in the ring until the run's last step is granted and every slot that the run
+       released has been read out of the ring, also while a step waits for a release
+       credit. A retry that waited for a full ring is therefore decided only after those
+       slots are free.
    * - A gap filler against the timeout of its gap
      - Whichever the bank grants first decides. A timeout closure has the lowest priority
-       in its bank and is not granted while a run holds a feed request of the bank back, so
-       a filler that waits for a grant at the same time goes first and leaves directly. A filler that arrives after the closure is a duplicate and its
+       in its bank and is not granted while the bank holds a feed request back, so a filler
+       that the bank could grant, or holds back, goes first and leaves directly. A filler
+       that waits for a direct staging credit or for the order-number guard can be passed
+       by the closure, and is then a duplicate with its sequence counted lost. A record
+       waiting under rule 7 above the gap closes it on its retry when it goes first (LOST
+       counts the gap, TIMEOUTS does not), and the closure counts it otherwise. A filler that arrives after the closure is a duplicate and its
        sequence stays counted lost.
    * - A sweep visit and a lookup of the same entry
      - The bank serializes them, and the order has no visible effect: a lookup with a

@@ -193,7 +193,7 @@ when a late record moves the start down. While it is below 63, E - span is the l
 sequence of the flow that was released or counted lost, which we call the flow's start.
 The state word has no bit left, so the span stops at 63. A late record more than 63 below E
 is therefore taken for a duplicate even when it lies below the start. For the first records
-of a new flow this needs the lagging feed to trail by 63 or more records of that flow.
+of a new flow this needs the lagging feed to trail by 63 or more sequences of that flow.
 
 Window rules
 ============
@@ -332,7 +332,7 @@ retry flag from the record register. In the decide cycle D that follows, the rea
 the bank's write-back register when the previous operation of the bank touched the same
 entry (a select registered at G), is classified by the window rules, and the old words are
 copied into the write-back register. In the result cycle W the field updates are applied to
-the write-back register (E, loss, seen, tag, valid and the new window), a direct record is
+the write-back register (E, loss, span, seen, tag, valid and the new window), a direct record is
 written into its staging path and a parked record takes its ring slot (the ring write
 follows one cycle later). The write-back goes to both macros in the first cycle after W
 without a read, which is always before the next decision of the bank. A bank starts at
@@ -426,7 +426,9 @@ it released has been freed by its ring read. Every later lookup of the bank ther
 the E and window that the run left, and a retry that waited for a full ring finds the slots
 that the run gave back. While the bank holds a feed request back, it grants no timeout
 closure either, because the held record may be the filler of the gap that the closure would
-count lost. While bit 0 of a flow is set only
+count lost. The hold needs the export to take the run's records, so a feed whose record
+wants the bank waits as long as the release path waits for export slots. With both feeds
+timestamped from one time base the release path gets its turn within a few export slots. While bit 0 of a flow is set only
 release steps move its E, so the ready slot always holds the record at E.
 
 Ring port load
@@ -525,7 +527,8 @@ The counters are 32 bits wide and saturate. A write to a counter clears it.
    * - Register
      - Counts
    * - DUPLICATES
-     - records dropped as duplicates by rule 3 or 4 (not late records below the start)
+     - records dropped as duplicates by rule 3 or 4 (a record that rule 3 counts lost is
+       counted in LOST instead)
    * - PARKED
      - records parked by rule 6
    * - RELEASED
@@ -754,6 +757,8 @@ not yet granted. The record registers stop requesting as soon as ``half_rst_n`` 
 the last grant is made at edge R itself, and a record granted by then completes. At the
 ports, a record whose beat 1 transfers at R - 2 or later is always discarded, and one whose
 beat 1 transfers at R - 4 completes only when it waits at most one cycle for its grant.
+A granted lookup whose result is a wait leaves its record register as every waiting record
+does, and the last register request is answered in the cycle that ends at R.
 ``ready_q`` clears at the next clk_half edge. On release, let L be the
 third clk_half edge from the first that samples ``rst_half_n`` high. ``half_rst_n`` rises
 right after L, the core makes the first ready grant at the next core edge, and
@@ -1451,7 +1456,10 @@ the records sent, exported and lost. Each run is selected by a plusarg and ends 
        feed counted lost, decided after the first record, after waiting for a direct B
        credit, and after a takeover
    * - ``+test=cases +cases=tests/cases/timeout.hex``
-     - timeouts, DR-03, review cases R2-4 and R2-5, TIMEOUT lowered below slot ages, flow
+     - timeouts, DR-03, review case R2-4 with the lookup held behind a run of another flow
+       of the bank and granted ahead of the gap's closure, review case R2-5, a record of
+       another flow held behind the old flow's run that takes the entry once the run has
+       freed its slots, TIMEOUT lowered below slot ages, flow
        reads that must not refresh seen, and in every bank a record parked just before a
        tick forced by a TICK_CYCLES write below the running count, after which TIMEOUT = 1
        must close its gap at once, and in every bank, with the held slot below and above
@@ -1528,14 +1536,14 @@ Closure time
 
 The time from a slot reaching age T to its closure follows from the scan pointer and the
 order of requests in the bank. The pointer moves one slot per cycle and stops only on a
-waiting slot (valid, not ready, not leaving and at age T or more), which it leaves only
-when the closure of that slot is granted. A slot that reaches age T in cycle t, at a tick
+waiting slot (valid, not ready, not leaving and at age T or more), which it leaves when the
+closure of that slot is granted or the slot stops waiting (its gap filled first). A slot that reaches age T in cycle t, at a tick
 or at a TIMEOUT write below its age, waits from cycle t + 1, so the pointer stands on it
 by cycle t + 32 unless it stops on other waiting slots first. The service request is
 registered, so the closure is offered one cycle after the pointer arrives. It is offered
 only while the bank has no ready slot, because release steps come first, and it is
-granted when the bank is free, nothing above it in the bank's order asks and no feed
-request waits for the end of a run of the bank. A sweep visit
+granted when the bank is free, nothing above it in the bank's order asks and the bank holds
+no feed request back. A sweep visit
 owed at that moment goes first and costs two cycles.
 
 In a bank that gets no lookups and holds no other waiting slot, a slot that reaches age T
@@ -1545,10 +1553,12 @@ in cycle t is therefore closed by cycle::
 
 Here r is the cycle in which the last ready slot of the bank is granted its release step,
 and the term r + 2 drops out when the bank has no ready slot. Each lookup or flow read
-granted to the bank while the closure is offered adds two cycles. A waiting slot that the
+granted to the bank while the closure is offered adds two cycles. A lookup that a run holds
+back keeps the closure back until the run's last slot has been read out of the ring, and
+then adds its two cycles. A waiting slot that the
 pointer meets first is closed first, and the release steps of its run then count in r.
-Under full load from both feeds the closure can wait without limit, as noted under
-Protocol models.
+Under full load from both feeds, or while records of the bank wait behind long runs, the
+closure can wait without limit, as noted under Protocol models.
 
 Take T = 2 and a tick in cycle 1,000 that brings slot 9 of a quiet bank to age 2, with the
 pointer on slot 10 in cycle 1,001. The pointer takes 31 steps to slot 9 and stands on it
@@ -1605,9 +1615,9 @@ one of its cover conditions is reached.
        eligibility and pick registers, with MERGE_DEPTH 2 or 1, T of 1 tick, a ring of 2
        slots or 1, span limit 8, and 4 and 2 records on two entries of the bank
      - takeover and the expiry sweep (checked in ``flow_window.m``), a retry that parks
-       (also checked there, because these streams are too short for a slot to come free
-       while a record waits), the hold's last part, while released slots wait for their
-       ring read, and the timeout closure held behind a held feed request, the other seven
+       (checked there at message level), the hold's last part, while released slots wait
+       for their ring read, and the timeout closure held behind a held feed request (these
+       three came with the second review and were not added to the model), the other seven
        banks and so ring port contention between
        banks, flow reads and replies, resets, the 8-bit order numbers and their guard (kept
        as ranks, which the guard preserves), timestamps (any eligible head may be picked,
