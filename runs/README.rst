@@ -86,6 +86,8 @@ r46   clean clone of 321f238,          tree         -1.75      n/a         -22.2
       CLOCK_PLAN=2, gate groups of 18
 r46   r46 tree                         global       -6.81      n/a         +4.90   0         n/a    5,793 hold buffers
 r46   r46 global route                 ECO timing   +0.52      0.00        +0.71   0         0      release 1.2; SIGNOFF PASS
+r47   RTL 824ba96, four mends          tree         -95.4      n/a         n/a     n/a       n/a    558 setup endpoints short
+r47   RTL 748fa6e, stale table         tree         -54.4      n/a         n/a     n/a       n/a    13 setup endpoints short
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -190,6 +192,9 @@ Records:
 * r46-release.rst: release 1.2, ``make signoff`` from a clean clone with ``CLOCK_PLAN=2``
   and clock-gate groups of 18: SIGNOFF PASS with the lock compared, clk_core insertion
   298.0 ps at SS, and the ECO's clock swap on one leaf
+* r47-rtl-mends.rst: release 1.3's RTL (four faults mended) on the frozen outline; six
+  builds stopped by the tree stage or after it, short in the decide cycle or the grant path
+  (-54.4 ps at best), and the decide cycle's slack after synthesis across seven forms of the same function
 * r30-level2-trim.rst: every level-2 buffer of the core tree trimmed to the latest (the
   change in r30-level2-trim.patch, not adopted); routed, clk_core skew met 80 ps (62.0 ps at
   SS, 52.4 at FF) and sign-off's clocks check passed, insertion grew to 394.1 ps, and three
