@@ -508,7 +508,10 @@ between the release steps of a run, a retry under rule 7 that never parked, and 
 record below a new flow's first one taken for a duplicate. The mends change rules 1, 3 and
 7, add the span to the state word and hold a bank's feed requests during a run. They were
 reviewed against the requirements and the specification by an engineer who had no part in
-them, and the fixes below went into the specification before the layout.
+them, and the fixes below went into the specification before the layout. The faults
+themselves are covered by ``export`` case 7 (the feed reset), ``window`` cases 21 and 22 (the
+lookup between release steps), 23 (the retry) and 24 (the late record), each of which fails
+on the RTL before the mends.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +531,7 @@ them, and the fixes below went into the specification before the layout.
      - serious
      - The hold lasts until every slot that the run released has been freed by its ring
        read.
-     - directed case in ``window.hex`` (retry after a run that frees the last slot)
+     - ``window`` case 25
    * - W-2
      - While a run of flow Y holds the feeds, the gap of flow X in the same bank times out.
        In the cycle between two of Y's steps the closure was granted, ahead of X's filler
@@ -628,7 +631,7 @@ to W-8 against the documents as committed.
      - minor
      - A directed case for W-1 in ``window.hex``. The model's table says what it leaves
        out. W-2 has no directed case.
-     - ``window`` case for W-1
+     - ``window`` case 25
    * - W-14
      - The closure-time text assumed that a lookup adds two cycles, the pointer left a slot
        only at its closure, and the span was missing from the result cycle's updates.

@@ -1452,9 +1452,12 @@ the records sent, exported and lost. Each run is selected by a plusarg and ends 
        waiting record below every parked one that must jump on its retry, each in all eight
        banks, a follower right behind a gap filler on feed B while a run of 31 records
        leaves (140 must park, 132 leave directly), a record beyond the window that must park
-       on a retry once a closure has made room, and a new flow's lower record on the lagging
+       on a retry once a closure has made room, a new flow's lower record on the lagging
        feed counted lost, decided after the first record, after waiting for a direct B
-       credit, and after a takeover
+       credit, and after a takeover, review case W-1, a retry that must park in the
+       last slot of a full ring once the run it started has freed that slot, and in every
+       bank late records of a new flow 11, 64 and 63 below E, and a retry that must park
+       below a parked record of its flow once another flow's run has freed the full ring
    * - ``+test=cases +cases=tests/cases/timeout.hex``
      - timeouts, DR-03, review case R2-4 with the lookup held behind a run of another flow
        of the bank and granted ahead of the gap's closure, review case R2-5, a record of
@@ -1462,9 +1465,12 @@ the records sent, exported and lost. Each run is selected by a plusarg and ends 
        freed its slots, TIMEOUT lowered below slot ages, flow
        reads that must not refresh seen, and in every bank a record parked just before a
        tick forced by a TICK_CYCLES write below the running count, after which TIMEOUT = 1
-       must close its gap at once, and in every bank, with the held slot below and above
+       must close its gap at once, in every bank, with the held slot below and above
        the waiting one, a closure held behind a ready slot that must follow that slot's
-       release within the closure bound (see Closure time)
+       release within the closure bound (see Closure time), and in every bank a waiting
+       closure that must be granted in the result cycle of another flow's filler, so that
+       the record behind the closed gap leaves within six export slots of the filler and
+       not behind the filler's run of 14
    * - ``+test=cases +cases=tests/cases/config.hex``
      - register map, clamps, error replies, counter clear (each counter read twice, then
        cleared by its own write), flow reads, configuration on feed B, DR-09, framing
@@ -1498,7 +1504,12 @@ the records sent, exported and lost. Each run is selected by a plusarg and ends 
      - random traffic with flows that share entries, with tenures and takeovers
 
 The directed cases are generated with their expected export streams, counters and flow
-entries by ``model/make_cases.py`` from the reference model.
+entries by ``model/make_cases.py`` from the reference model. With ``--only window.hex:25``
+(a file and a list of case numbers) the script writes just those cases, behind the
+commands that precede the file's first case, into a file of their own (``window_25.hex``),
+which runs alone in the same way. A case that builds on registers or entries left by an
+earlier case (``timeout.hex`` shortens the tick in its case 1) needs that case in the list
+as well. The bench prints the first 30 errors, or as many as ``+errors_shown`` asks for.
 
 The bench has 12 runs, signoff's limit, so new checks go into existing runs. Signoff's
 draw of mutants (that of r40) left one survivor at r42, bank 0's timeout scan pointer
@@ -1510,9 +1521,25 @@ within a tick, so the bench catches this through the closure bound (see Closure 
 With the change applied by hand (``tests/cases/scan_pointer_bit2.patch``), the
 ``timeout.hex`` run fails in bank 0 with gaps of 32 cycles (X in slot 4, where the pointer
 stays on X's ready slot) and 16 cycles (X in slot 0) against the bound of 8, and
-``signoff run signoff/merger.toml --only mutants`` with this bench catches 30 of 30 drawn
+``signoff run signoff/merger.toml --only mutants`` with this bench caught 30 of 30 drawn
 mutants and 20 of 20 control mutants. The former survivor now fails the ``timeout.hex``
-run there with the same two messages. Other known limits of the bench:
+run there with the same two messages. On the RTL with the mends of release 1.3 the draw
+first left four survivors: the below-start test and a span bit in bank 3, bank 2's
+``close`` term, and feed A's request in bank 6 stuck in the closure hold. The late records
+of ``window.hex`` case 26, the retry of case 27 and the closure of ``timeout.hex`` case 16
+catch them, and the same command then catches 30 of 30 drawn and 20 of 20 control mutants.
+Other known limits of the bench:
+
+* The end-of-run accounting cannot tell a record dropped below its flow's start from a
+  duplicate, because the ports do not show E at its decision. It only bounds the number of
+  such records, so the rule 3 loss is checked by the directed cases alone.
+* No run reaches the order-number guard of the staged heads, so its two lines
+  (``rtl/merger_merge.sv``) are not covered.
+* The second review's W-2 form, a timeout closure granted between two steps of another
+  flow's run while the filler waits, has no directed case. Cases 21 and 22 of
+  ``window.hex`` cover a follower held behind a run.
+* ``export.hex`` case 7 places its feed reset at a fixed phase of the sweep's 16-cycle
+  window, and its R - 2 and R - 4 records assume no other traffic.
 
 * The bench cannot toggle ``scan_clk``, so the test-mode step in ``reset_qtr`` changes
   ``test_mode`` with ``scan_clk`` and ``clk_core`` both low, not with ``scan_clk`` high as

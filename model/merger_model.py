@@ -6,6 +6,7 @@ CONFIG_FLOW = 0xFFFF
 WINDOW = 32
 RING_SLOTS = 32
 SEEN_EXPIRED = 15
+SPAN_LIMIT = 63
 
 OP_READ = 0x0001
 OP_WRITE = 0x0002
@@ -67,6 +68,7 @@ class Entry:
         self.seen = 0
         self.seen_tick = 0
         self.window = 0
+        self.span = 0
 
     def state_word(self):
         return (
@@ -74,6 +76,7 @@ class Entry:
             | (self.loss << 32)
             | (self.seen << 48)
             | (self.tag << 52)
+            | (self.span << 57)
             | (int(self.valid) << 63)
         )
 
@@ -108,12 +111,14 @@ class Merger:
         self.exports = []
         self.export_stalled = False
         self.pending_runs = []
+        self.held_records = []
         self.expect_beat1 = [False, False]
         self.held_beat = [None, None]
 
     def reset_half(self):
         self.expect_beat1 = [False, False]
         self.held_beat = [None, None]
+        self.held_records = []
 
     # counters
 
@@ -124,6 +129,11 @@ class Merger:
         if amount:
             entry.loss = min(entry.loss + amount, 0xFFFF)
             self.count("LOST", amount)
+
+    # E and the span move together
+    def advance(self, entry, amount):
+        entry.expected = (entry.expected + amount) & MASK32
+        entry.span = min(entry.span + amount, SPAN_LIMIT)
 
     # time
 
@@ -154,6 +164,8 @@ class Merger:
 
     def run_timeouts(self):
         for bank in range(8):
+            if self.feeds_held(bank):
+                continue
             indices = sorted({s.index for s in self.rings[bank] if s is not None})
             for index in indices:
                 entry = self.entries[bank][index]
@@ -164,7 +176,7 @@ class Merger:
                         break
                     skip = trailing_zeros(entry.window)
                     self.add_loss(entry, skip)
-                    entry.expected = (entry.expected + skip) & MASK32
+                    self.advance(entry, skip)
                     entry.window >>= skip
                     self.count("TIMEOUTS")
                     self.release_run(bank, index)
@@ -208,7 +220,7 @@ class Merger:
             slot = self.rings[bank][match[0]]
             self.rings[bank][match[0]] = None
             self.exports.append((slot.flow, slot.sequence))
-            entry.expected = (entry.expected + 1) & MASK32
+            self.advance(entry, 1)
             entry.window >>= 1
             self.count("RELEASED")
 
@@ -218,20 +230,45 @@ class Merger:
             runs, self.pending_runs = self.pending_runs, []
             for bank, index in runs:
                 self.release_run(bank, index)
+            held, self.held_records = self.held_records, []
+            for feed, record in held:
+                self.record(feed, record)
+            self.run_timeouts()
+
+    def run_under_way(self, bank):
+        return any(b == bank for b, _ in self.pending_runs)
+
+    def feeds_held(self, bank):
+        """A bank that holds a feed record back behind its run grants no timeout closure."""
+        return self.run_under_way(bank) and any(
+            flow_entry(record & 0xFFFF)[0] == bank for _, record in self.held_records)
 
     # records
 
     def release_direct(self, entry, flow, sequence):
         self.exports.append((flow, sequence))
-        entry.expected = (sequence + 1) & MASK32
+        self.advance(entry, (sequence + 1 - entry.expected) & MASK32)
 
     def initialize(self, entry, tag, flow, sequence):
         entry.valid = True
         entry.tag = tag
         entry.loss = 0
         entry.window = 0
+        entry.expected = sequence
+        entry.span = 0
         self.touch(entry)
         self.release_direct(entry, flow, sequence)
+
+    def below_expected(self, entry, sequence):
+        """Rule 3: a record below its flow's start is counted lost, any other one below E
+        is a duplicate."""
+        under = (entry.expected - sequence) & MASK32
+        if entry.span < under <= SPAN_LIMIT:
+            self.add_loss(entry, under - entry.span)
+            entry.span = under
+            return "below start"
+        self.count("DUPLICATES")
+        return "duplicate"
 
     def decide(self, flow, sequence):
         """Decision for one data record (rules 1 to 8, 10)."""
@@ -254,8 +291,7 @@ class Merger:
         self.touch(entry)
         distance = (sequence - entry.expected) & MASK32
         if distance >= HALF32:
-            self.count("DUPLICATES")
-            return "duplicate"
+            return self.below_expected(entry, sequence)
         if distance < WINDOW and (entry.window >> distance) & 1:
             self.count("DUPLICATES")
             return "duplicate"
@@ -269,20 +305,26 @@ class Merger:
             self.park(bank, index, flow, sequence)
             return "parked"
 
-        # rule 7: wait and retry; the model retries at once. A waiting record does not
-        # park on a retry, as in the specification's example of 105 with the ring full.
+        # rule 7: wait and retry; the model retries at once. A retry parks once a closure
+        # has brought the record into the window with a free slot.
         if self.export_stalled:
             raise ModelError("rule 7 with the export held is not modelled")
         while True:
             distance = (sequence - entry.expected) & MASK32
-            if distance >= HALF32 or (distance < WINDOW and (entry.window >> distance) & 1):
+            if distance >= HALF32:
+                return self.below_expected(entry, sequence)
+            if distance < WINDOW and (entry.window >> distance) & 1:
                 self.count("DUPLICATES")
                 return "duplicate"
+            if 0 < distance < WINDOW and not self.ring_full(bank):
+                entry.window |= 1 << distance
+                self.park(bank, index, flow, sequence)
+                return "parked on retry"
             if entry.window:
                 skip = trailing_zeros(entry.window)
                 if skip < distance:
                     self.add_loss(entry, skip)
-                    entry.expected = (entry.expected + skip) & MASK32
+                    self.advance(entry, skip)
                     entry.window >>= skip
                     self.release_run(bank, index)
                     continue
@@ -317,12 +359,19 @@ class Merger:
         return self.record(feed, record)
 
     def record(self, feed, record):
+        """A record that passed the framing check. While a run of its bank waits for the
+        export, a lookup is held, and so is every later record of its feed."""
         flow = record & 0xFFFF
         if flow == CONFIG_FLOW:
             if feed == 1:
                 self.count("CONFIG_B")
                 return "config on B"
+            if any(f == 0 for f, _ in self.held_records):
+                raise ModelError("request behind a held record is not modelled")
             return self.config(record)
+        if any(f == feed for f, _ in self.held_records) or self.run_under_way(flow_entry(flow)[0]):
+            self.held_records.append((feed, record))
+            return "held"
         return self.decide(flow, (record >> 32) & MASK32)
 
     # configuration
@@ -334,6 +383,8 @@ class Merger:
         data = (record >> 160) & MASK32
         if opcode == OP_FLOW_READ:
             bank, index, _ = flow_entry(address)
+            if self.run_under_way(bank):
+                raise ModelError("flow read held behind a run is not modelled")
             entry = self.entries[bank][index]
             return (0, 0, entry.state_word(), entry.window)
         if opcode not in (OP_READ, OP_WRITE):

@@ -78,6 +78,7 @@ module merger_tb;
   string  case_file;
   int     seed;
   int     error_count = 0;
+  int     errors_shown = 30;
   logic   trace_exports;
   longint cycle = 0;
   longint cycle_limit;
@@ -146,6 +147,7 @@ module merger_tb;
   longint reset_window_end;
   longint completion_cycles [2][$];
   longint beat0_cycle [logic [47:0]];
+  longint beat1_cycle [logic [47:0]];
 
   // export driver
   int     ready_mode;
@@ -164,6 +166,7 @@ module merger_tb;
   // scoreboard per flow
   logic   flow_active [MAX_FLOWS];
   logic [31:0] flow_last [MAX_FLOWS];
+  logic [31:0] flow_first [MAX_FLOWS];
   longint flow_missing [MAX_FLOWS];
   longint flow_exported [MAX_FLOWS];
   longint flow_sent [MAX_FLOWS];
@@ -218,6 +221,9 @@ module merger_tb;
   logic   must_conflict [logic [47:0]];
   longint intruders_accepted = 0;
   longint retired_missing = 0;
+  longint retired_below = 0;
+  longint retired_below_records = 0;
+  logic   accepted_keys [logic [47:0]];
   logic   abandon_on_reset;
 
   assign feed_a_data = drive_data[0];
@@ -307,7 +313,7 @@ module merger_tb;
 
   task automatic fail(input string message);
     error_count++;
-    if (error_count <= 30) $display("ERROR cycle %0d: %s", cycle, message);
+    if (error_count <= errors_shown) $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
   // clock engine
@@ -483,8 +489,12 @@ module merger_tb;
       end
       if (offered[f].ends_record && beat0_taken[f]) begin
         records_accepted[f]++;
+        beat1_cycle[offered[f].key] = cycle;
         if (offered[f].key[47:32] == CONFIG_FLOW) config_accepted[f]++;
-        else data_accepted[f]++;
+        else begin
+          data_accepted[f]++;
+          accepted_keys[offered[f].key] = 1'b1;
+        end
         if (must_conflict.exists(offered[f].key)) intruders_accepted++;
         if (trace_exports) $display("feed %0d record %h complete at cycle %0d", f, offered[f].key, cycle);
         completion_cycles[f].push_back(cycle);
@@ -621,6 +631,7 @@ module merger_tb;
     if (!export_cycle.exists(key_of(record))) export_cycle[key_of(record)] = cycle;
     if (!flow_active[flow]) begin
       flow_active[flow] = 1'b1;
+      flow_first[flow] = seq_number;
       flow_last[flow] = seq_number;
       flow_exported[flow] = 1;
       return;
@@ -810,6 +821,9 @@ module merger_tb;
     uncertain_records = 0;
     intruders_accepted = 0;
     retired_missing = 0;
+    retired_below = 0;
+    retired_below_records = 0;
+    accepted_keys.delete();
   endtask
 
   // Records still queued at a core reset are given up by the source.
@@ -830,6 +844,12 @@ module merger_tb;
       foreach (completion_cycles[f][i]) if (completion_cycles[f][i] + 400 >= cycle) uncertain_records++;
       completion_cycles[f].delete();
     end
+  endtask
+
+  task automatic wait_until_before_half_edge();
+    // after this the next clk_core edge is a clk_half edge
+    @(edge_event);
+    while (!half_phase) @(edge_event);
   endtask
 
   task automatic wait_until_before_qtr_edge();
@@ -1049,7 +1069,14 @@ module merger_tb;
   endtask
 
   function automatic void retire_flow(input logic [15:0] flow);
-    if (flow_active[flow]) retired_missing += flow_missing[flow];
+    longint sequences;
+    longint records;
+    if (flow_active[flow]) begin
+      retired_missing += flow_missing[flow];
+      below_start_bound(flow, sequences, records);
+      retired_below += sequences;
+      retired_below_records += records;
+    end
     flow_active[flow] = 1'b0;
     flow_missing[flow] = 0;
   endfunction
@@ -1079,6 +1106,22 @@ module merger_tb;
 
   // end of run checks
 
+  // A late record at most 62 below its flow's first export may lie below the flow's start,
+  // and is then dropped and counts itself and every sequence up to that export as lost.
+  // Whether it does depends on E at its decision, which the ports do not show, so only the
+  // most sequences and records that rule 3 can have counted this way are known.
+  function automatic void below_start_bound(input logic [15:0] flow, output longint sequences,
+                                            output longint records);
+    sequences = 0;
+    records = 0;
+    if (!flow_active[flow]) return;
+    for (int under = 1; under <= 62; under++)
+      if (accepted_keys.exists({flow, flow_first[flow] - 32'(under)})) begin
+        sequences = under;
+        records++;
+      end
+  endfunction
+
   // Wait until every parked record has left its ring, then compare the counters with the
   // export stream seen since the last core reset.
   task automatic reconcile(input logic exact, input logic expect_no_loss, input int flow_reads);
@@ -1094,6 +1137,15 @@ module merger_tb;
     logic [31:0] id;
     longint missing;
     longint missing_alone;
+    longint below;
+    longint below_records;
+    longint flow_below;
+    longint flow_below_records;
+    longint drops_min;
+    longint drops_max;
+    longint loss_low;
+    longint loss_high;
+    logic [31:0] start_gap;
     int entry_users [2048];
     longint limit;
     longint start;
@@ -1136,28 +1188,41 @@ module merger_tb;
     foreach (traffic_flow_id[i]) entry_users[entry_of(traffic_flow_id[i])]++;
     missing = retired_missing;
     missing_alone = retired_missing;
+    below = retired_below;
+    below_records = retired_below_records;
     for (int flow = 0; flow < MAX_FLOWS; flow++) if (flow_active[flow]) begin
       missing += flow_missing[flow];
       if (takeover_pairs > 0 || entry_users[entry_of(16'(flow))] <= 1) missing_alone += flow_missing[flow];
+      below_start_bound(16'(flow), flow_below, flow_below_records);
+      below += flow_below;
+      below_records += flow_below_records;
     end
     accepted = data_accepted[0] + data_accepted[1];
     accounted = data_exported + longint'(duplicates) + longint'(conflicts);
     $display("counters: exported %0d duplicates %0d conflicts %0d lost %0d parked %0d released %0d timeouts %0d framing %0d/%0d config_b %0d",
              data_exported, duplicates, conflicts, lost, parked, released, timeouts, framing_a, framing_b, config_b);
-    $display("accepted records: %0d data (%0d uncertain), missing in export %0d", accepted,
-             uncertain_records, missing);
-    if (longint'(lost) < missing_alone || longint'(lost) > missing)
-      fail($sformatf("LOST %0d but %0d sequences are missing between exported records (%0d of flows alone on their entry)",
-                     lost, missing, missing_alone));
+    $display("accepted records: %0d data (%0d uncertain), missing in export %0d, below first exports at most %0d sequences in %0d records",
+             accepted, uncertain_records, missing, below, below_records);
+    if (longint'(lost) < missing_alone || longint'(lost) > missing + below)
+      fail($sformatf("LOST %0d but %0d sequences are missing between exported records (%0d of flows alone on their entry) and at most %0d below first exports",
+                     lost, missing, missing_alone, below));
     if (expect_no_loss && (missing_alone != 0 || lost != 0))
       fail($sformatf("%0d sequences lost without any loss on the feeds", lost));
+
+    // Every record dropped below its flow's start counts at least one sequence in LOST, and
+    // LOST above the gaps between exports needs at least one such record.
+    drops_min = longint'(lost) > missing ? 1 : 0;
+    drops_max = longint'(lost) - missing_alone;
+    if (drops_max > below_records) drops_max = below_records;
+    if (drops_max < 0) drops_max = 0;
     if (exact) begin
-      if (accounted != accepted)
-        fail($sformatf("exported + duplicates + conflicts = %0d, records accepted = %0d", accounted, accepted));
+      if (accepted - accounted < drops_min || accepted - accounted > drops_max)
+        fail($sformatf("exported + duplicates + conflicts = %0d, records accepted = %0d, of which %0d to %0d may lie below their flow's start",
+                       accounted, accepted, drops_min, drops_max));
     end else begin
-      if (accounted > accepted || accounted < accepted - uncertain_records)
-        fail($sformatf("exported + duplicates + conflicts = %0d, accepted %0d with %0d uncertain",
-                       accounted, accepted, uncertain_records));
+      if (accounted > accepted - drops_min || accounted < accepted - uncertain_records - drops_max)
+        fail($sformatf("exported + duplicates + conflicts = %0d, accepted %0d with %0d uncertain and %0d to %0d below their flow's start",
+                       accounted, accepted, uncertain_records, drops_min, drops_max));
     end
     if (takeover_pairs > 0 && longint'(conflicts) != intruders_accepted)
       fail($sformatf("CONFLICTS %0d, records sent while the partner flow held the entry %0d",
@@ -1176,8 +1241,25 @@ module merger_tb;
         fail($sformatf("flow %h: entry valid %b tag %h", flow, state[63], state[56:52]));
       else if (state[31:0] != flow_last[flow] + 1 || window != 0)
         fail($sformatf("flow %h: E %h window %h, last exported %h", flow, state[31:0], window, flow_last[flow]));
-      else if (longint'(state[47:32]) != (flow_missing[flow] > 65535 ? 65535 : flow_missing[flow]))
-        fail($sformatf("flow %h: loss %0d, missing %0d", flow, state[47:32], flow_missing[flow]));
+      else begin
+        // Below 63 the span gives the flow's start, and so the loss below its first export.
+        below_start_bound(flow, flow_below, flow_below_records);
+        loss_low = flow_missing[flow];
+        loss_high = flow_missing[flow] + flow_below;
+        start_gap = flow_first[flow] - (state[31:0] - 32'(state[62:57]));
+        if (state[62:57] < 6'd63) begin
+          if (longint'(start_gap) > flow_below)
+            fail($sformatf("flow %h: span %0d gives start %h, first exported %h", flow, state[62:57],
+                           state[31:0] - 32'(state[62:57]), flow_first[flow]));
+          loss_low += longint'(start_gap);
+          loss_high = loss_low;
+        end
+        if (loss_low > 65535) loss_low = 65535;
+        if (loss_high > 65535) loss_high = 65535;
+        if (longint'(state[47:32]) < loss_low || longint'(state[47:32]) > loss_high)
+          fail($sformatf("flow %h: loss %0d, missing %0d, below the first export %0d to %0d", flow, state[47:32],
+                         flow_missing[flow], loss_low - flow_missing[flow], loss_high - flow_missing[flow]));
+      end
     end
 
     foreach (config_outstanding[number])
@@ -1210,6 +1292,7 @@ module merger_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_file));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("errors_shown=%d", errors_shown));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     if (random_state == 0) random_state = 1;
     high_time = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;

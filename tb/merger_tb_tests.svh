@@ -549,11 +549,11 @@
       logic [63:0] state;
       state = reply[255:192];
       if (state[63] !== body[149] || (body[149] && (state[31:0] !== body[127:96] || state[47:32] !== body[143:128]
-          || state[56:52] !== body[148:144] || reply[287:256] !== body[191:160]))) begin
+          || state[56:52] !== body[148:144] || state[62:57] !== body[155:150] || reply[287:256] !== body[191:160]))) begin
         mismatches++;
-        if (report) fail($sformatf("flow %h: valid %b E %h loss %h tag %h window %h; expected %b %h %h %h %h", address,
-                       state[63], state[31:0], state[47:32], state[56:52], reply[287:256],
-                       body[149], body[127:96], body[143:128], body[148:144], body[191:160]));
+        if (report) fail($sformatf("flow %h: valid %b E %h loss %h tag %h span %0d window %h; expected %b %h %h %h %0d %h", address,
+                       state[63], state[31:0], state[47:32], state[56:52], state[62:57], reply[287:256],
+                       body[149], body[127:96], body[143:128], body[148:144], body[155:150], body[191:160]));
       end
     end
     if (opcode == OP_WRITE && address == REG_TICK_CYCLES && !reply[31]) tick_cycles_now = int'(reply[175:160]);
@@ -587,6 +587,50 @@
     end else begin
       pulse_resets(mask, offset, length, length, length);
     end
+  endtask
+
+  // The record goes alone on its feed, and rst_half_n is pulled low in the core cycle before
+  // the clk_half edge R - 4 for length core cycles, so that R, the third clk_half edge that
+  // samples it low, comes the given number of clk_half edges after the record's beat 1.
+  task automatic case_half_reset(input logic [255:0] word, input int number);
+    int f;
+    int edges;
+    int length;
+    logic [511:0] record;
+    logic [47:0] key;
+    longint beat1_due;
+
+    f = int'(word[247:240]);
+    edges = int'(word[239:208]);
+    length = int'(word[207:192]);
+    record = make_record(word[15:0], word[63:32], word[127:64]);
+    key = key_of(record);
+    sent_keys[key] = 1'b1;
+    wait_feeds_idle(200000);
+    feed_hold[f] = 1'b1;
+    push_record(f, record);
+
+    // Beat 0 is offered after the next clk_half edge and transfers at the one after it.
+    wait_until_before_half_edge();
+    feed_hold[f] = 1'b0;
+    beat1_due = cycle + 5;
+    wait_cycles(2 * edges);
+    #(period_ns / 2.0);
+    mark_requests_droppable();
+    reset_window_requests++;
+    reset_window_end = cycle + 64;
+    rst_half_n = 1'b0;
+    #(real'(length) * period_ns);
+    rst_half_n = 1'b1;
+    reset_window_end = cycle + 16;
+    while (cycle <= beat1_due) @(edge_event);
+
+    if (!beat1_cycle.exists(key) || beat1_cycle[key] != beat1_due)
+      fail($sformatf("case %0d: beat 1 of flow %h sequence %h did not transfer %0d clk_half edges before R",
+                     number, key[47:32], key[31:0], edges));
+    else
+      $display("case %0d: flow %h sequence %h on feed %s, beat 1 at R-%0d", number, key[47:32],
+               key[31:0], f == 0 ? "A" : "B", 2 * edges);
   endtask
 
   // Where the order of two decisions is free, the file lists one block of expectations per
@@ -785,6 +829,7 @@
           while ((cycle - core_release_cycle) % longint'(word[239:208]) != longint'(word[207:192])) @(edge_event);
         end
         8'h11: check_closure_time(word, number);
+        8'h12: case_half_reset(word, number);
         8'hFF: break;
         default: begin
           fail($sformatf("case file word %0d has unknown operation %h", pc, op));
