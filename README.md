@@ -16,6 +16,18 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
+**Release 1.3 is in progress and not signed off.** It mends four faults that lost delivered
+records or exported a ring slot that no feed wrote (commits a697555 to 748fa6e): a feed reset
+at the edge that granted a waiting record, a lookup granted between the release steps of a
+run, a retry under rule 7 that never parked, and a late record below a new flow's first
+record taken for a duplicate. The window rules, the reference model, the directed cases, the
+protocol models and the review table (W-1 to W-14) follow the mends, and the function checks
+pass on this RTL (see Status). Its layout is open: run r47
+([runs/r47-rtl-mends.rst](runs/r47-rtl-mends.rst)) built it six times on the frozen outline,
+and the best tree stage ended 54.4 ps short in setup (13 endpoints; r46 ended at -1.75 ps),
+so no build went on to routing and sign-off. The signed-off layout below, release 1.2, is of
+the RTL before the mends, and every layout figure in this file is r46's.
+
 **Release 1.2 is commit a491dae, and it is signed off.** Run **r46**
 ([runs/r46-release.rst](runs/r46-release.rst)) is `make signoff FLOW_DIR=build/flow_r46
 NUM_CORES=14` in a clean clone of commit 321f238 with the locked limits beside it and an
@@ -85,14 +97,30 @@ Figures through the SRAM macros rest on their typical-only timing views and are 
 
 ## Status
 
-Closed:
+Closed in release 1.3 (commit cbde786, RTL of 748fa6e), function only:
+
+* The four faults are mended at their causes, and each has a directed case that fails on
+  the RTL before the mends and passes after them (`export` case 7, `window` cases 21 to 24,
+  and case 25 for review row W-1).
+* `signoff run signoff/merger.toml --only bench` passes all 12 runs, and `--only
+  coverage,mutants` gives 855 of 857 lines, 391 of 392 branches, 30 of 30 drawn and 20 of 20
+  control mutants. Four survivors of the first draw on this RTL got better tests (`window`
+  cases 26 and 27, `timeout` case 16). The bench's new known limits are in the
+  specification's verification section.
+* `make model`: both protocol models pass with the span, rule 3's below-start case, retries
+  that park and the run hold, and fail with each old rule put back.
+* Two reviews of the change by engineers who had no part in it (W-1 to W-14), and the
+  specification and interface follow them.
+
+Closed in release 1.2 (r46, RTL bace557):
 
 * Specification, interface, review table (DR-01 to DR-13, the second review's five cases,
   R3-1 to R3-17 from the review of the clock-structure change, C-1 to C-8 from the
   review of `CLOCK_PLAN=2`, and C-9 to C-19 from the review of the gate groups of 18 and
   the ECO's clock swap), protocol models
-  (`make model`), reference model, RTL at full size and the testbench; the RTL is frozen at
-  bace557 ([doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
+  (`make model`), reference model, RTL at full size and the testbench. Release 1.2's RTL was
+  frozen at bace557; release 1.3's RTL, with the review rows W-1 to W-14, is not frozen
+  while its layout misses timing ([doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
 * Sign-off command: SIGNOFF PASS on r46 (28 checks pass, the lock included; frozen,
   antenna, rebuilt, levels and faults have nothing to judge, and record is not compared
   because `--record` writes the figures). Nothing is pending, so `signoff/pending` has been
@@ -145,7 +173,23 @@ Closed:
   in 3 h 21 min (r46), and three builds of it on three machines gave the same figures at
   every stage that each of them finished.
 
-Open (none of them a limit of the specification):
+Open:
+
+* Release 1.3's layout. Its RTL (748fa6e) has not been laid out to timing, so setup, the
+  sign-off command (with its gatesim, equiv and rtl checks, which need the final netlist),
+  `make acceptance` and `make views` have not been run on it, and the
+  release 1.2 figures in this file are of the RTL before the mends. The banks' decide cycle
+  came out of synthesis between 19 and 77 ps short with ideal clocks across the forms tried,
+  where r46's RTL had 50 ps to spare, and the best tree stage ended at -54.4 ps with the
+  worst endpoint on the grant path into the feed B record register
+  ([runs/r47-rtl-mends.rst](runs/r47-rtl-mends.rst)). This misses the specification's
+  clock period.
+* The span stops at 63, so a new flow's first records that arrive more than 63 sequences
+  below E on the lagging feed are still taken for duplicates (W-7). A gap filler that waits
+  for a direct staging credit can still be passed by its gap's timeout closure (W-10).
+  Both are stated in the documents.
+
+The items below are of release 1.2 (r46), none of them a limit of the specification:
 
 * The clock path ratio misses its target of 1.3, the tree's construction goal: 2.11 on
   r46's routed database, with 5,267 of 16,462 far sinks above 1.3, against 1.62 and 620 at
