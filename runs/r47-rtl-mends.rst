@@ -60,7 +60,8 @@ repair could not mend, and the cause was read from the paths before the next one
        ``g_bank[5].u_bank.res_update_q[4]`` for 2,000 moves, then mended the decide cycle
        and ended at -54.4 ps with 13 endpoints short, the worst on the grant path into
        ``u_hash.state_b_q[3]`` (the SS session then read -57.6 ps setup and -21.3 ps hold
-       before hold repair, against r46's -1.75 and -22.2)
+       before hold repair, against r46's -1.75 and -22.2); global routing's setup repair
+       stood at -43.0 ps after 850 moves, worst on the same path, when the session ended
      - placement with ideal clocks gave -269.9 ps on the path from ``window_macro_q``
        through the window word's zero test, with three wire repeaters on one net
 
@@ -108,13 +109,15 @@ What is open
 Release 1.3 has no layout that meets timing. r46 closed the decide cycle with 50 ps of
 synthesis slack and ended its tree stage at -1.75 ps. No form of the new RTL came within
 65 ps of that after synthesis, and the best tree stage, 748fa6e's, ended at -54.4 ps. That
-build went on into global routing and was stopped with the session. The candidates for
+build went on into global routing (1.50 m of wire and no overflow at its first route) and was
+stopped with the session during its setup repair, at -43.0 ps; r46 ended that repair at
+-6.81 ps. The candidates for
 the next build are a decide cycle that does not depend on the mapping (the window word's
 zero test and trailing-zero count taken from the write-back path a cycle early where the
 bypass allows it, or the bank kept as its own module in synthesis so that its mapping no
 longer follows the rest of the design), then a tree stage judged against r46's -1.75 ps
 before the run goes on to routing.
 
-Not run: global routing and everything after it for any form of the new RTL, the
+Not run: detailed routing and everything after it for any form of the new RTL, the
 sign-off command on a layout of it, ``make acceptance`` and ``make views``. Release 1.2
 (commit a491dae, run r46) stays the last signed-off layout, of the RTL before the mends.

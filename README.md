@@ -24,8 +24,9 @@ record taken for a duplicate. The window rules, the reference model, the directe
 protocol models and the review table (W-1 to W-14) follow the mends, and the function checks
 pass on this RTL (see Status). Its layout is open: run r47
 ([runs/r47-rtl-mends.rst](runs/r47-rtl-mends.rst)) built it six times on the frozen outline,
-and the best tree stage ended 54.4 ps short in setup (13 endpoints; r46 ended at -1.75 ps),
-so no build went on to routing and sign-off. The signed-off layout below, release 1.2, is of
+and the best tree stage ended 54.4 ps short in setup (13 endpoints; r46 ended at -1.75 ps).
+That build's global routing was still repairing setup at -43.0 ps when the session ended, so
+no build reached detailed routing or sign-off. The signed-off layout below, release 1.2, is of
 the RTL before the mends, and every layout figure in this file is r46's.
 
 **Release 1.2 is commit a491dae, and it is signed off.** Run **r46**
