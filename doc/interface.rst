@@ -209,7 +209,8 @@ reset the ingress expects beat 0.
      - modulo 2^32 per flow
    * - 127:64
      - timestamp
-     - MAC timestamp, which orders the export across flows
+     - receive time from the feed's MAC, on one time base for both feeds; orders the
+       export across flows
 
 Export handshake
 ================
@@ -312,7 +313,7 @@ Requests are handled in the order they arrive on feed A.
      - any, returned in the reply
    * - 127:64
      - timestamp
-     - orders the reply on the export
+     - receive time from feed A's MAC, as for a data record; orders the reply on the export
    * - 143:128
      - address
      - register address, or flow ID for a flow read
@@ -463,10 +464,14 @@ outcome.
        cycles later, unless a release step or an overdue sweep visit takes that slot, or
        the granted lookup moves E of a flow with a record in the ring, which holds the
        bank's feed requests for that cycle and, when it starts a run, until the run ends.
-       No record is dropped. Per bank the feeds alternate: feed A goes first at the first such
-       conflict after a core reset, and afterwards the feed that was not granted last on
-       that bank. When both carry the same record, the copy granted first is exported with
-       its own timestamp and payload, and the other is a duplicate.
+       No record is dropped. Per bank the feeds alternate: the feed that was not granted
+       last on that bank goes first, counting every lookup, retry and flow read granted
+       since the core reset (feed A when neither has been granted). When both carry the
+       same record, the copy granted first is exported with its own timestamp and payload,
+       and the other is a duplicate. Of two copies whose beats 1 transfer at different
+       clk_half edges, the earlier is granted first unless it waits behind an earlier
+       record of its feed or another operation of its bank; otherwise either copy may be
+       exported.
    * - Park write and release read on the ring port in one cycle
      - The write goes first and the read follows one cycle later. Nothing is visible at
        the ports except timing.

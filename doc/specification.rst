@@ -381,8 +381,8 @@ Each bank chooses among its requests in this order:
 1. a sweep visit with a debt of 8,
 2. a release step (one per cycle over all banks, round robin, only with a release staging
    credit),
-3. the feed record registers, alternating between A and B when both want the bank (A
-   first after a core reset, then the feed not granted last on this bank), except while a
+3. the feed record registers, alternating between A and B when both want the bank (the
+   order is the interface's row "Both feeds want one bank in one cycle"), except while a
    run of the bank is under way (see Rings and release). A lookup needs a direct staging
    credit of its own feed, a flow read a reply credit,
 4. a sweep visit with any debt,
