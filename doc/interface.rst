@@ -257,8 +257,10 @@ Resets at the ports
    * - rst_half_n
      - both ``feed_x_ready`` fall right after R, the third clk_half edge counted from the
        first that samples the reset low. A beat that transfers at R is discarded. A record
-       whose beat 1 transfers at R - 2 or later is discarded, and one whose beat 1 transfers
-       at R - 4 is decided only when it waits at most one cycle for its lookup. A record
+       whose beat 1 transfers at R - 2 or later is discarded (a configuration record on
+       feed B whose beat 1 transfers at R - 2 may still be counted in CONFIG_B), and one
+       whose beat 1 transfers at R - 4 is decided only when it waits at most one cycle for
+       its lookup. A record
        that waits under rule 7, or whose lookup ends in a wait, is discarded, and the last
        register request is answered in the cycle that ends at R.
      - ``feed_x_ready`` rises right after the clk_half edge that follows L, the third

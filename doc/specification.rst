@@ -755,8 +755,10 @@ discarded: at the core edge after R the ingress clears the held beat 0, all thre
 records, the ready credit and the framing pulse, and the record registers drop every record
 not yet granted. The record registers stop requesting as soon as ``half_rst_n`` is low, so
 the last grant is made at edge R itself, and a record granted by then completes. At the
-ports, a record whose beat 1 transfers at R - 2 or later is always discarded, and one whose
-beat 1 transfers at R - 4 completes only when it waits at most one cycle for its grant.
+ports, a record whose beat 1 transfers at R - 2 or later is always discarded (for a
+configuration record on feed B, see the interface's row rst_half_n under "Resets at the
+ports"), and one whose beat 1 transfers at R - 4 completes only when it waits at most one
+cycle for its grant.
 A granted lookup whose result is a wait leaves its record register as every waiting record
 does, and the last register request is answered in the cycle that ends at R.
 ``ready_q`` clears at the next clk_half edge. On release, let L be the
