@@ -167,7 +167,10 @@ module merger_arbiter
   // Per-bank choice
   // The release pick comes last out of the round robin, so the choice among the other
   // requests is made first and the release step then overrides it. A picked bank is free and
-  // has no urgent sweep visit, so the priority order is unchanged.
+  // has no urgent sweep visit, so the priority order is unchanged. A picked bank offers a
+  // release step, so its run holds the feeds (run_active) and neither record register is
+  // taken there: the pick overrides only the sweep, and the record registers' grants do not
+  // wait for the round robin.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       grant_valid[b] = 1'b0;
@@ -207,9 +210,6 @@ module merger_arbiter
         grant_valid[b] = 1'b1;
         grant_kind[b]  = OP_RELEASE;
         grant_index[b] = service_index[b];
-        grant_feed[b]  = 1'b0;
-        take_a[b]      = 1'b0;
-        take_b[b]      = 1'b0;
         take_sweep[b]  = 1'b0;
       end
     end
@@ -218,6 +218,13 @@ module merger_arbiter
   assign grant_a       = |take_a;
   assign grant_b       = |take_b;
   assign grant_release = |release_pick;
+
+  // A release pick never meets a record register's grant on its bank.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((release_pick & (take_a | take_b | grant_feed)) == 8'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

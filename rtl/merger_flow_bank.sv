@@ -114,6 +114,7 @@ module merger_flow_bank
   logic [2:0]  slot_age_q      [32];
   logic [31:0] slot_ready_q;
   logic [31:0] slot_leaving_q;
+  logic        leaving_any_q;
 
   logic        op_clk;
   logic        window_clk;
@@ -726,7 +727,18 @@ module merger_flow_bank
   // A result cycle that moves E of a flow with a record in the ring may set a ready flag,
   // which the express request shows only one cycle later. A released slot counts until its
   // ring read frees it, so that a retry after the run finds the slots that the run gave back.
-  assign run_starting    = (res_valid_q & res_flag_q & res_owner_q) | (|slot_leaving_q);
+  // leaving_any_q is the OR of slot_leaving_q, formed from its next value so that the OR of
+  // 32 flags stays off the grant path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaving_any_q <= 1'b0;
+    end else begin
+      leaving_any_q <= release_grant
+                     | (|(slot_leaving_q & ~({31'd0, free_valid} << free_slot)));
+    end
+  end
+
+  assign run_starting    = (res_valid_q & res_flag_q & res_owner_q) | leaving_any_q;
 
   assign service_valid   = express_valid_q | pick_valid_q;
   assign service_release = express_valid_q | pick_release_q;
@@ -802,6 +814,9 @@ module merger_flow_bank
 
   // A release step always finds its record at E, and a park never finds the ring full.
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (leaving_any_q == (|slot_leaving_q));
+    end
     if (rst_n && op_valid_q && op_kind_q == OP_RELEASE) begin
       assert (window[0] && expected[4:0] == slot_sequence_q[op_slot_q]);
     end
