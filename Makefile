@@ -286,6 +286,7 @@ test-function:
 	signoff run signoff/merger.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 	bash tests/reset_sim/run.sh
 	sh scripts/rtl_test_mode_equiv.sh
+	sh scripts/rtl_grant_path_proof.sh
 	BUILD_DIR=$(ROOT)/build/clock_report_cases bash tests/cases/clock_report/run.sh
 	$(PYTHON) scripts/crossing_table.py --run cases tests/cases/crossing_table/func_ss.txt \
 	  tests/cases/crossing_table/func_ff.txt > /dev/null
