@@ -186,8 +186,8 @@ Clock structure after r15
 r15's clock report led to two changes: the divider flops became clock-only, with a phase
 counter on the core tree for the enables (``rtl/merger_clock_reset.sv``), and the flow
 builds the clk_core tree itself (``flow/clock_tree.tcl``), with hold repaired in a session
-of each corner alone (``flow/hold_repair.tcl``). The plan of both was reviewed by an
-engineer who had no part in it. Each finding below gives the fix taken, or says that none
+of each corner alone (``flow/hold_repair.tcl``). The plan of both was reviewed apart
+from its writing. Each finding below gives the fix taken, or says that none
 was taken.
 
 .. list-table::
@@ -312,7 +312,7 @@ Clock entry and top-down trunk (CLOCK_PLAN=2)
 Release 1.1 missed the clk_core insertion limit at SS (387.8 ps against 350), so
 ``CLOCK_PLAN=2`` moves clk_core and scan_clk into bank 6's channel, builds the trunks from
 the root down on M6 and M7 and, from r44 on, hangs the SRAM taps on branches of their own.
-This change to the clocking was reviewed by an engineer who had no part in it, against the
+This change to the clocking was reviewed apart from its writing, against the
 requirements, the change and its code, and the tree-stage results of r43 and r44.
 
 .. list-table::
@@ -394,8 +394,8 @@ r43 missed sign-off's clock-pin slew at TT on a leaf of 23 registers, and r46's 
 build kept one setup miss of -0.17 ps after the ECO on an SRAM read path. Commit d32c777
 limits the gate copies of ``CLOCK_PLAN=2`` to 18 registers (``GATE_GROUP``) and makes that
 plan the default, and the ECO's setup session may delay a capture leaf by taking its clock
-driver one threshold slower. Both changes were reviewed by an engineer who had no part in
-them, against the requirements, the specification, both commits and the C-1 to C-8 rows.
+driver one threshold slower. Both changes were reviewed apart from their writing,
+against the requirements, the specification, both commits and the C-1 to C-8 rows.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +507,8 @@ never written: a feed reset at the edge that grants a waiting record, a lookup g
 between the release steps of a run, a retry under rule 7 that never parked, and a late
 record below a new flow's first one taken for a duplicate. The mends change rules 1, 3 and
 7, add the span to the state word and hold a bank's feed requests during a run. They were
-reviewed against the requirements and the specification by an engineer who had no part in
-them, and the fixes below went into the specification before the layout. The faults
+reviewed against the requirements and the specification apart from their writing, and the
+fixes below went into the specification before the layout. The faults
 themselves are covered by ``export`` case 7 (the feed reset), ``window`` cases 21 and 22 (the
 lookup between release steps), 23 (the retry) and 24 (the late record), each of which fails
 on the RTL before the mends.
@@ -585,7 +585,7 @@ span, the three examples under Window rules and the interface's example of recor
 on both feeds, and found them sound. It noted that no lookup can now find bit 0 of the
 window set, and the specification says so.
 
-A second review by another engineer who had no part in the change checked the fixes of W-1
+A second review, also apart from the change's writing, checked the fixes of W-1
 to W-8 against the documents as committed.
 
 .. list-table::

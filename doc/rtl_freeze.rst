@@ -1,14 +1,16 @@
 RTL freeze
 ==========
 
-Release 1.2's RTL was frozen at commit bace557: the sources that design.json lists, with
-MERGE_DEPTH 3. That freeze was declared with runs r16 to r19, which took it through global
-routing (runs/r16-flow-built-tree.rst, runs/r19-divided-trees.rst). Release 1.3 changes
-the record registers, the bank arbiter and the flow banks for four faults that lost
-delivered records or exported a ring slot that was never written (commits a697555 to
-748fa6e, design review W-1 to W-14). That RTL passes the function checks, but its layout
-(run r47, runs/r47-rtl-mends.rst) has not met timing in the banks' decide cycle, so it is
-not frozen yet. The outline stays frozen (below). From here an RTL change needs a
+Release 1.3's RTL is frozen at commit d7d5ced: the sources that design.json lists, with
+MERGE_DEPTH 3. It changes the record registers, the bank arbiter and the flow banks for four
+faults that lost delivered records or exported a ring slot that was never written (commits
+a697555 to 748fa6e, design review W-1 to W-14), and d7d5ced takes the record registers'
+grants off the release round robin and the 32-flag OR without changing behavior
+(scripts/rtl_grant_path_proof.sh proves the two modules equal to 748fa6e's). That freeze is
+declared with run r48, which took it from a clean clone through sign-off: SIGNOFF PASS
+(runs/r48-release.rst). Release 1.2's RTL was frozen at commit bace557, declared with runs
+r16 to r19 (runs/r16-flow-built-tree.rst, runs/r19-divided-trees.rst). The outline stays
+frozen (below). From here an RTL change needs a
 reason from a report, a review or a failing test, named in its commit; a change asked for as
 an ECO leaves the RTL and the scripts as they are and comes as a script on the frozen
 design's database.

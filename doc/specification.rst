@@ -1338,7 +1338,8 @@ nearest buffer. Release 1.1's tree took ten buffers after the mux, and its lates
 read 384.3 ps routed (r41). Release 1.2's latest register read 298.0 ps routed (r46), on a
 near branch 94 um from the pin with three trim buffers. The trim is counted on the placement
 estimate, on which that branch was early, so the budget's single trim buffer holds for the
-far branches only. The SRAM branches hang from the root but carry no registers: in
+far branches only. Release 1.3's latest register read 291.3 ps routed (r48), 193 um from
+the pin. The SRAM branches hang from the root but carry no registers: in
 run r16 a macro tap moved up to a trunk net shared with about 2,000 registers hung a long
 wire on it and made that branch 70 ps late at FF. The tree stage and the ECO stage report
 each macro's clock against its registers' mean.

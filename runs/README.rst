@@ -88,6 +88,10 @@ r46   r46 tree                         global       -6.81      n/a         +4.90
 r46   r46 global route                 ECO timing   +0.52      0.00        +0.71   0         0      release 1.2; SIGNOFF PASS
 r47   RTL 824ba96, four mends          tree         -95.4      n/a         n/a     n/a       n/a    558 setup endpoints short
 r47   RTL 748fa6e, stale table         tree         -54.4      n/a         n/a     n/a       n/a    13 setup endpoints short
+r48   clean clone of d7d5ced,          tree         -10.23     n/a         -30.37  n/a       n/a    5,030 hold buffers
+      grant path off the round robin
+r48   r48 tree                         global       -14.28     n/a         +4.74   0         n/a    5,599 hold buffers
+r48   r48 global route                 ECO timing   +0.58      0.00        +0.74   0         0      release 1.3; SIGNOFF PASS
 ====  ===============================  ===========  =========  ==========  ======  ========  =====  =====================
 
 r05's figures are after the tree with propagated clocks and are dominated by the scan enable
@@ -107,7 +111,7 @@ the flow's two-corner session, which gives the divided clocks the slow corner's 
 the fast one (runs/r15); its last row is signoff's, like r13's. From r16 on, WNS and hold
 come from OpenROAD sessions of one corner each, the slow one for setup and both for hold (the
 worst, before the hold repair at the tree stage and after it at global route); r16's hold
-figures are before repair. The routed rows of r20, r23, r25, r28, r34, r37, r39, r40, r41, r42, r43 and r46 are signoff's own timing, worst of
+figures are before repair. The routed rows of r20, r23, r25, r28, r34, r37, r39, r40, r41, r42, r43, r46 and r48 are signoff's own timing, worst of
 modes and corners (TNS shown as -0.00 for a single endpoint of 1 to 2 ps), and their DRC is
 signoff's routing and deck count. r24's row is its ECO sessions' own timing (one mode and
 corner a session, read as sign-off reads them): setup after its setup session, hold (shift,
@@ -195,6 +199,9 @@ Records:
 * r47-rtl-mends.rst: release 1.3's RTL (four faults mended) on the frozen outline; six
   builds stopped by the tree stage or after it, short in the decide cycle or the grant path
   (-54.4 ps at best), and the decide cycle's slack after synthesis across seven forms of the same function
+* r48-release.rst: release 1.3, ``make signoff`` from a clean clone of d7d5ced, whose
+  arbiter and flow bank take the record registers' grants off the release round robin and
+  the 32-flag OR (proven equal to 748fa6e's): SIGNOFF PASS, setup +0.58 ps and hold +0.74 ps
 * r30-level2-trim.rst: every level-2 buffer of the core tree trimmed to the latest (the
   change in r30-level2-trim.patch, not adopted); routed, clk_core skew met 80 ps (62.0 ps at
   SS, 52.4 at FF) and sign-off's clocks check passed, insertion grew to 394.1 ps, and three
