@@ -12,21 +12,23 @@ The outline is an L. Its bounding box is 339.12 by 213.84 um, and the notch take
 by 97.2 um (40% of the width, 45% of the height) out of the upper right corner. As a polygon
 in um, the outline is (0, 0), (0, 213.84), (203.472, 213.84), (203.472, 116.64), (339.12,
 116.64), (339.12, 0). It is frozen in ``flow/outline_frozen.json``. The block holds 21 SRAM
-macros and 114,186 placed cells after the clock tree, repair and ECO (run r46).
+macros and 116,716 placed cells after the clock tree, repair and ECO (run r48).
 
-Integration takes release 1.2 (commit a491dae, run r46), which is signed off. r46 is
-``make signoff FLOW_DIR=build/flow_r46 NUM_CORES=14`` in a clean clone of commit 321f238
-(runs/r46-release.rst), on the frozen RTL of commit bace557. It built the flow from
-synthesis to the final database and then ran the full sign-off, ``make acceptance`` and
-``make views`` side by side. Every layout and timing figure below comes from r46 unless
-another run is named. Release 1.2 brings clk_core and scan_clk in through bank 6's channel,
-builds the clock trunks from the root down and puts at most 18 registers under one
-clock-gate copy (``CLOCK_PLAN=2`` with ``GATE_GROUP=18``, the flow's default). The ECO at
-the end of the flow changes only threshold flavors.
+Integration takes release 1.3 (run r48, RTL of commit d7d5ced), which is signed off. r48 is
+``make signoff FLOW_DIR=build/flow_r48 NUM_CORES=12`` in a clean clone of commit d7d5ced
+(runs/r48-release.rst), where the RTL is frozen. It built the flow from synthesis to the
+final database and then ran the full sign-off, ``make acceptance`` and ``make views`` side
+by side. Every layout and timing figure below comes from r48 unless another run is named.
+Release 1.3 mends four RTL faults and keeps the pins, outline, clocking and flow of release
+1.2. As there, clk_core and scan_clk come in through bank 6's channel, the clock trunks are
+built from the root down and at most 18 registers hang under one clock-gate copy
+(``CLOCK_PLAN=2`` with ``GATE_GROUP=18``, the flow's default). The ECO at the end of the flow changes only
+threshold flavors.
 
-Release 1.1 (run r41) was signed off by the command but missed the specification's clk_core
-insertion limit at SS, with 387.8 ps against 350 ps. Its pin positions, views and port
-figures no longer apply.
+The previous release, 1.2 (commit a491dae, run r46), was signed off on the RTL before the
+mends, and its views and port figures no longer apply. Release 1.1 (run r41) was signed off
+by the command but missed the specification's clk_core insertion limit at SS, with 387.8 ps
+against 350 ps.
 
 Clocks and phase outputs
 ========================
@@ -89,10 +91,10 @@ The four-state reset simulation (``tests/reset_sim/run.sh``, run by ``make accep
 shows this for 41 positions of the ``rst_core_n`` release over a clk_qtr period and for 56
 exits from test mode: the levels of clk_half and clk_qtr after clk_core edges 1 to 8 and the
 phase outputs in the cycles ending at them, with every position giving the sequence above.
-It ran on the RTL and, with the kit's cell models in Icarus, on r46's synthesized and final
+It ran on the RTL and, with the kit's cell models in Icarus, on r48's synthesized and final
 netlists. The release table is the same in all three. In the synthesized netlist the 16
 test-mode exits outside the rule release at clk_core edge 3 rather than edge 2, and every
-exit still passes. The final netlist's output is ``acceptance/reset_sim_final.txt`` in r46's
+exit still passes. The final netlist's output is ``acceptance/reset_sim_final.txt`` in r48's
 flow folder, which is not among the committed excerpts.
 
 Insertion delay
@@ -100,11 +102,11 @@ Insertion delay
 
 Port budgets count from the clock arrival at the block's port registers, so the chip sees
 the block's insertion delay on every feed and export path. The figures are from the clock
-report (``scripts/clock_report.tcl``, run by ``make acceptance``) on r46's final database
+report (``scripts/clock_report.tcl``, run by ``make acceptance``) on r48's final database
 with its SPEF. Insertion is the latest clock pin of each clock, of a register or of an SRAM
 macro, counted from the clk_core pin.
 
-.. list-table:: Insertion delay from the clk_core pin, r46 (ps)
+.. list-table:: Insertion delay from the clk_core pin, r48 (ps)
    :header-rows: 1
    :widths: 20 15 15 15
 
@@ -113,32 +115,30 @@ macro, counted from the clk_core pin.
      - FF
      - Limit
    * - clk_core
-     - 298.0
-     - 214.5
+     - 291.3
+     - 213.8
      - 350
    * - clk_half
-     - 275.1
-     - 182.2
+     - 271.9
+     - 179.5
      - 420
    * - clk_qtr
-     - 277.8
-     - 192.3
+     - 275.1
+     - 188.0
      - 420
 
 Every clock meets its limit at both corners. At SS the latest clk_core pin is the register
-``u_merge.g_path[2].g_entry[0].order_q[0]``, 94.1 um from the pin behind three level-2 trim
-buffers, and the latest SRAM clock is bank 0's state macro (``g_bank[0].u_bank.u_state_ram``)
-at 265.2 ps (FF: 191.5 ps). The clk_core skew is 50.0 ps at SS and 49.0 ps at FF, against
-80 ps.
+``g_bank[0].u_bank.g_slot[23].sequence_q[4]``, 193.0 um from the pin with 275.1 um of routed
+clock path, behind one level-2 trim buffer and its slot's clock gate. The latest SRAM clock
+at SS is bank 4's state macro (``g_bank[4].u_bank.u_state_ram``) at 259.1 ps. At FF the
+latest pins are the register ``g_bank[1].u_bank.slot_age_q[4][2]`` and bank 0's state macro
+at 184.3 ps. The clk_core skew is 42.6 ps at SS and 47.4 ps at FF, against 80 ps.
 
-In its setup session the ECO took one capture clock driver, the clock-gate copy
-``g_bank[7].u_bank.u_window_gate.u_cell_copy5``, to LVT (ICGx4_ASAP7_75t_L) to close a
-setup path into ``g_bank[7].u_bank.result_kind[4]``. Its leaf of 4 registers therefore comes
-a few ps later, and the ECO read that leaf's latest register at 286.3 ps at SS, below the
-design's latest. Every other cell of the tree is SLVT.
+The ECO of r48 swapped no clock driver, and every buffer and clock-gate copy of the tree is
+SLVT.
 
 Sign-off's mean clock arrivals at the registers, from which every port budget counts, are
-251.7, 243.6 and 251.7 ps at SS and 179.0, 159.2 and 173.3 ps at FF for clk_core, clk_half
+248.0, 242.8 and 248.9 ps at SS and 174.4, 158.8 and 170.4 ps at FF for clk_core, clk_half
 and clk_qtr.
 
 Skew at the crossings
@@ -146,13 +146,13 @@ Skew at the crossings
 
 Both crossings are single-period paths timed at their synchronous relation
 (specification, Crossings). The table below was generated by ``scripts/crossing_table.py``
-from r46's clock reports (``make acceptance``), and gives both directions of each
-crossing, the number of register pairs with a timed path, and the worst pair. All eight
-figures meet the 80 ps limit. The clk_core to clk_half pairs are the three paths from the
+from r48's clock reports (``make acceptance``), and gives both directions of each
+crossing, the number of launch and capture pairs with a timed path, and the worst pair. All
+eight figures meet the 80 ps limit. The clk_core to clk_half pairs are the three paths from the
 core reset synchronizer to the clk_half one and the path from ``grant_q`` to ``ready_q``
 in each ingress.
 
-.. list-table:: Skew at crossing registers, r46, mode func (limit 80 ps)
+.. list-table:: Skew at crossing registers, r48, mode func (limit 80 ps)
    :header-rows: 1
    :widths: 22 8 10 10 50
 
@@ -163,44 +163,44 @@ in each ingress.
      - Worst pair
    * - clk_core to clk_half
      - SS
-     - 2.7
+     - 13.9
      - 5
      - ``u_ingress_b.grant_q`` to ``u_ingress_b.ready_q``
    * - clk_core to clk_half
      - FF
-     - 20.5
+     - 11.9
      - 5
-     - ``u_ingress_b.grant_q`` to ``u_ingress_b.ready_q``
+     - ``u_clock_reset.u_core_sync.stage_q[2]`` to ``u_clock_reset.u_half_sync.stage_q[1]``
    * - clk_half to clk_core
      - SS
-     - 28.3
-     - 3,148
-     - ``u_ingress_b.beat_data_q[98]`` to ``u_ingress_b.entry_q[1][98]``
+     - 26.3
+     - 4,233
+     - ``u_clock_reset.u_half_sync.stage_q[2]`` to ``g_bank[5].u_bank.u_state_ram.u_macro/clk``
    * - clk_half to clk_core
      - FF
-     - 34.9
-     - 3,148
-     - ``u_ingress_a.beat_data_q[50]`` to ``u_ingress_a.entry_q[0][50]``
+     - 33.2
+     - 4,233
+     - ``u_clock_reset.u_half_sync.stage_q[2]`` to ``g_bank[0].u_bank.op_index_q[4]``
    * - clk_core to clk_qtr
      - SS
-     - 17.8
+     - 17.7
      - 516
-     - ``u_export.hold_q[203]`` to ``u_export.export_data[203]``
+     - ``u_export.hold_q[231]`` to ``u_export.export_data[231]``
    * - clk_core to clk_qtr
      - FF
-     - 14.5
+     - 16.1
      - 516
-     - ``u_export.hold_q[474]`` to ``u_export.export_data[474]``
+     - ``u_export.hold_q[354]`` to ``u_export.export_data[354]``
    * - clk_qtr to clk_core
      - SS
-     - 11.5
+     - 11.1
      - 6
      - ``u_clock_reset.u_qtr_sync.stage_q[2]`` to ``u_export.qtr_on_q``
    * - clk_qtr to clk_core
      - FF
-     - 7.4
+     - 3.3
      - 6
-     - ``u_export.ready_seen_q`` to ``u_export.done_q``
+     - ``u_export.ready_seen_q`` to ``u_export.took_q``
 
 Release 1.1's table counted a seventh clk_qtr to clk_core pair, the path from the last flop
 of chain 15 to the port ``scan_out[15]``. The clock report no longer counts port paths as
@@ -300,12 +300,12 @@ counts from the clk_core edge at the pin that coincides with a rising edge of th
 clock (the edge that ``half_phase`` or ``qtr_phase`` marks), and it already contains the
 block's clock insertion. It is the worst port of each group, with the 5% derates and
 without the clock uncertainty. The figures are those of ``merger_notes.rst`` from the views
-of r46, and the phase outputs come from the same records
+of r48, and the phase outputs come from the same records
 (``work/merger_func_<corner>_clock_pin.csv``). A negative setup means the data may arrive
-after the edge. They replace release 1.1's figures, and chip timing done with the views of
-r41, or of r43, which was not a release, must be redone.
+after the edge. They replace release 1.2's figures, and chip timing done with the views of
+r46 or of an earlier run must be redone.
 
-.. list-table:: Port figures at the clk_core pin, r46 (ps, estimates)
+.. list-table:: Port figures at the clk_core pin, r48 (ps, estimates)
    :header-rows: 1
    :widths: 28 10 26 12 12 12
 
@@ -318,87 +318,88 @@ r41, or of r43, which was not a release, must be redone.
    * - feed A inputs
      - clk_half
      - setup before the edge
-     - -36.1
-     - -31.9
-     - -32.1
+     - 57.2
+     - 47.6
+     - 38.8
    * - feed A inputs
      - clk_half
      - hold after the edge
-     - 208.2
-     - 164.9
-     - 143.1
+     - 212.3
+     - 168.6
+     - 145.8
    * - feed B inputs
      - clk_half
      - setup before the edge
-     - -45.9
-     - -44.1
-     - -40.6
+     - -38.1
+     - -36.0
+     - -34.4
    * - feed B inputs
      - clk_half
      - hold after the edge
-     - 217.7
-     - 171.7
-     - 150.9
+     - 210.2
+     - 166.4
+     - 147.4
    * - ``feed_a_ready``, ``feed_b_ready``
      - clk_half
      - clock to output, max
-     - 703.5
-     - 516.0
-     - 412.1
+     - 610.5
+     - 458.2
+     - 376.3
    * - ``feed_a_ready``, ``feed_b_ready``
      - clk_half
      - clock to output, min
-     - 383.9
-     - 286.1
-     - 232.1
+     - 382.0
+     - 285.4
+     - 232.4
    * - ``export_ready``
      - clk_qtr
      - setup before the edge
-     - 279.2
-     - 171.3
-     - 111.8
+     - 269.3
+     - 174.6
+     - 118.0
    * - ``export_ready``
      - clk_qtr
      - hold after the edge
-     - 172.9
-     - 153.2
-     - 143.1
+     - 177.2
+     - 155.7
+     - 144.4
    * - ``export_data``, ``export_valid``
      - clk_qtr
      - clock to output, max
-     - 521.4
-     - 387.0
-     - 312.7
+     - 530.7
+     - 391.4
+     - 314.6
    * - ``export_data``, ``export_valid``
      - clk_qtr
      - clock to output, min
-     - 329.6
-     - 251.6
-     - 208.6
-   * - ``half_phase``, ``qtr_phase``
-     - clk_core
-     - clock to output, max
-     - 519.6
-     - 389.7
-     - 318.9
-   * - ``half_phase``, ``qtr_phase``
-     - clk_core
-     - clock to output, min
-     - 327.4
+     - 327.6
      - 249.7
-     - 208.8
+     - 207.0
+   * - ``half_phase``, ``qtr_phase``
+     - clk_core
+     - clock to output, max
+     - 579.5
+     - 434.4
+     - 354.1
+   * - ``half_phase``, ``qtr_phase``
+     - clk_core
+     - clock to output, min
+     - 363.9
+     - 270.2
+     - 220.2
 
-As an example, at SS a feed A input must be stable from 36.1 ps to 208.2 ps after the
-clk_core edge at the pin that starts a clk_half cycle. The two phase outputs differ by
-about 130 ps. The ``half_phase`` flop drives its pin through two wire buffers, and at SS its
-clock to output is 445.2 to 519.6 ps, against 327.4 to 389.0 ps for ``qtr_phase``.
+As an example, at SS a feed A input must be stable from 57.2 ps before to 212.3 ps after
+the clk_core edge at the pin that starts a clk_half cycle. The two phase outputs differ by
+133 to 149 ps at SS. The ``half_phase`` flop drives its pin through three wire buffers, and
+at SS its clock to output is 497.3 to 579.5 ps, against 363.9 to 430.8 ps for
+``qtr_phase``.
 
 The budgets of the port table were signed off against one port register per clock, and
 the standalone SDC writes each delay as the budget plus that register's clock arrival,
 counted from the ideal edge at the clock pin. These are the arrivals (``merger_notes.rst``,
 Constraints):
 
-.. list-table:: Clock arrival at the reference port register, r46, mode func (ps)
+.. list-table:: Clock arrival at the reference port register, r48, mode func (ps)
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -410,63 +411,63 @@ Constraints):
      - Output max
    * - clk_half
      - SS
-     - 223.7
-     - 263.5
-     - 247.4
-     - 239.8
+     - 222.9
+     - 262.6
+     - 246.8
+     - 238.8
    * - clk_qtr
      - SS
-     - 231.3
-     - 272.1
-     - 249.2
-     - 254.2
+     - 228.4
+     - 269.4
+     - 246.3
+     - 251.5
    * - clk_core
      - SS
-     - 229.4
-     - 274.0
-     - 229.4
-     - 274.0
+     - 225.5
+     - 270.5
+     - 225.5
+     - 270.5
    * - clk_half
      - TT
-     - 173.6
-     - 202.8
-     - 191.2
-     - 185.2
+     - 172.9
+     - 202.2
+     - 190.7
+     - 184.5
    * - clk_qtr
      - TT
-     - 183.6
-     - 215.8
-     - 196.3
-     - 203.1
+     - 181.2
+     - 212.4
+     - 193.9
+     - 199.7
    * - clk_core
      - TT
-     - 184.7
-     - 220.6
-     - 184.7
-     - 220.6
+     - 180.7
+     - 216.1
+     - 180.7
+     - 216.1
    * - clk_half
      - FF
-     - 147.1
-     - 171.3
-     - 161.6
-     - 156.8
+     - 146.6
+     - 171.0
+     - 161.2
+     - 156.4
    * - clk_qtr
      - FF
-     - 159.8
-     - 186.7
-     - 169.8
-     - 176.7
+     - 157.1
+     - 183.7
+     - 167.1
+     - 173.7
    * - clk_core
      - FF
-     - 163.5
-     - 194.6
-     - 163.5
-     - 194.6
+     - 159.4
+     - 189.4
+     - 159.4
+     - 189.4
 
-The reference registers are a feed B input register (a bit of ``u_ingress_b.beat_data_q``),
-an export register on clk_qtr (a bit of ``u_export.export_data`` at SS and TT,
-``u_export.offered_q`` at FF) and a core register, and each SDC names its own in a comment
-above the group of delays.
+The reference registers are a feed input register (a bit of ``u_ingress_a.beat_data_q`` at
+SS, of ``u_ingress_b.beat_data_q`` at TT and FF), an export register on clk_qtr (a bit of
+``u_export.export_data``) and a core register, and each SDC names its own in a comment above
+the group of delays.
 
 Liberty models
 --------------
@@ -478,8 +479,8 @@ together as the maximum and minimum library of the corner, in OpenSTA with
 scan interfaces has arcs on the rising edge of ``clk_core``: setup and hold at the inputs
 and clock-to-output at the outputs. The two models differ only in the clock-to-output
 tables, which give the latest and the earliest delay. Read alone, the late model makes hold
-at the outputs optimistic by the spread between the two. At SS in r46 that is 63 and 73 ps
-at the sampled bits ``export_data[511]`` and ``[0]``, 150 ps at ``export_valid`` and 287 ps
+at the outputs optimistic by the spread between the two. At SS in r48 that is 66 and 74 ps
+at the sampled bits ``export_data[511]`` and ``[0]``, 149 ps at ``export_valid`` and 201 ps
 at ``feed_a_ready``, whose latest path runs from the clk_half reset synchronizer.
 
 The arcs are the block's own timing. ``write_timing_model`` gives no arc to a port whose
@@ -495,7 +496,7 @@ and ``test_mode`` and ``scan_en``, which func holds at 0, have no arcs. Like the
 the arcs contain the block's 5% derates and none of its clock uncertainty. The models are
 meant for propagated clocks. With ideal clocks, OpenSTA took the clock pin's insertion
 delay off the clock-to-output of ``export_valid`` in our trial below, which ran on release
-1.1's SS models (369 ps there). r46's SS model gives that arc as 283.8 ps on the rising
+1.1's SS models (369 ps there). r48's SS model gives that arc as 277.4 ps on the rising
 edge.
 
 A feed arc counts from the clk_core edge that is also a rising clk_half edge, and an export
@@ -532,11 +533,11 @@ We tried them in OpenSTA on release 1.1's SS models (r41), with a clk_half regis
 ``feed_a_data[0]`` and a clk_qtr register capturing ``export_valid``, both on generated clocks
 of the chip's clk_core. The feed input's setup was then checked two clk_core periods after
 the launch and its hold at the launch edge, and ``export_valid`` had four periods for setup
-and none for hold. The trial was not repeated on r46's models.
+and none for hold. The trial was not repeated on the models of r46 or r48.
 
 In func the scan ports carry no data. Chains 14 and 15 are clocked by clk_half and clk_qtr,
 and their scan ports keep the block's timing of those crossings (``scan_in[15]`` has a setup
-of 2,731 ps at SS), so the chip can set false paths on the scan ports in func.
+of 2,751 ps at SS), so the chip can set false paths on the scan ports in func.
 
 ``make views`` checks the models in OpenSTA (``scripts/check_views.py``). Both are read
 into a wrapper with the constraints' drivers and loads, and each sample port is timed at
@@ -549,11 +550,11 @@ a small model whose late clock-to-output of ``export_data[0]`` was made 20 ps ea
 
     FAIL liberty_ss: export_data[0] delay_max: the model is 18.7 ps optimistic (block 568.9, model 550.2)
 
-and passes ``tests/cases/views_liberty``, the same model without that change. On r46's views
+and passes ``tests/cases/views_liberty``, the same model without that change. On r48's views
 all 34 sample arcs of each corner agree with the block within 0.01 ps
 (``work/check/check_liberty_<corner>_figures.txt``):
 
-.. list-table:: Largest difference of the models from the block at the sample ports, r46
+.. list-table:: Largest difference of the models from the block at the sample ports, r48
    :header-rows: 1
    :widths: 26 20 8 16 16 16
 
@@ -584,20 +585,20 @@ all 34 sample arcs of each corner agree with the block within 0.01 ps
    * - feed B inputs
      - hold
      - 3
-     - 0.01 ps pessimistic
+     - exact
      - exact
      - exact
    * - ``feed_a_ready``, ``feed_b_ready``
      - clock to output, max
      - 2
      - exact
-     - 0.01 ps pessimistic
+     - exact
      - exact
    * - ``feed_a_ready``, ``feed_b_ready``
      - clock to output, min
      - 2
      - exact
-     - exact
+     - 0.01 ps pessimistic
      - exact
    * - ``export_ready``
      - setup
@@ -621,31 +622,31 @@ all 34 sample arcs of each corner agree with the block within 0.01 ps
      - clock to output, min
      - 3
      - exact
-     - exact
-     - exact
+     - 0.01 ps pessimistic
+     - 0.01 ps pessimistic
    * - ``half_phase``, ``qtr_phase``
      - clock to output, max
-     - 2
-     - exact
-     - 0.01 ps pessimistic
-     - exact
-   * - ``half_phase``, ``qtr_phase``
-     - clock to output, min
-     - 2
-     - exact
-     - exact
-     - exact
-   * - ``scan_in`` 0 and 15
-     - setup
-     - 2
-     - exact
-     - exact
-     - exact
-   * - ``scan_in`` 0 and 15
-     - hold
      - 2
      - exact
      - 0.01 ps optimistic
+     - exact
+   * - ``half_phase``, ``qtr_phase``
+     - clock to output, min
+     - 2
+     - exact
+     - exact
+     - exact
+   * - ``scan_in`` 0 and 15
+     - setup
+     - 2
+     - exact
+     - exact
+     - exact
+   * - ``scan_in`` 0 and 15
+     - hold
+     - 2
+     - exact
+     - exact
      - exact
    * - ``scan_out`` 0 and 15
      - clock to output, max
@@ -673,7 +674,7 @@ Every signal pin sits on the outline on its layer's tracks and is placed FIXED. 
 has 1,073 signal pins. Order counts from the west end of a horizontal edge and from the
 south end of a vertical one.
 
-.. list-table:: Signal pins by edge, r46 (``merger_pins.csv``)
+.. list-table:: Signal pins by edge, r48 (``merger_pins.csv``)
    :header-rows: 1
    :widths: 18 8 8 18 48
 
@@ -717,16 +718,17 @@ the vertical notch edge and 0.432 um in the south window. The full table, with e
 edge, order, layer and position, is ``merger_pins.csv``, which ``make views`` writes from
 the final database.
 
-Against release 1.1 the pins moved on the south edge only, so the LEF changed there. In
-release 1.1 all 41 south pins sat in the window at a pitch of 0.384 um, from x = 179.436 to
-194.796 um, with ``clk_core`` and ``scan_clk`` between ``rst_qtr_n`` and ``test_mode`` at
-x = 186.732 and 187.116 um. Release 1.2 moves these two about 78.4 um west, to x = 108.300
-and 108.588 um in front of bank 6's channel, and the chip's clock must reach x = 108.3 um.
-The other 39 south pins keep their order and spread over the window at the wider pitch.
-``scan_in[7]`` stays at x = 179.436 um, and every other window pin moves east by 0.048 um
-(``scan_in[6]``) up to 1.056 um (``scan_out[8]``, now at x = 195.852 um). The feed pins on
-the west edge and the export pins on the notch edges are where release 1.1 had them, on the
-same layers, in the same order, over the same spans at the same pitches.
+Release 1.3 keeps the pins of release 1.2. Against release 1.1 the pins moved on the south
+edge only, so the LEF changed there. In release 1.1 all 41 south pins sat in the window at a
+pitch of 0.384 um, from x = 179.436 to 194.796 um, with ``clk_core`` and ``scan_clk`` between
+``rst_qtr_n`` and ``test_mode`` at x = 186.732 and 187.116 um. Release 1.2 moves these two
+about 78.4 um west, to x = 108.300 and 108.588 um in front of bank 6's channel, and the
+chip's clock must reach x = 108.3 um. The other 39 south pins keep their order and spread
+over the window at the wider pitch. ``scan_in[7]`` stays at x = 179.436 um, and every other
+window pin moves east by 0.048 um (``scan_in[6]``) up to 1.056 um (``scan_out[8]``, now at
+x = 195.852 um). The feed pins on the west edge and the export pins on the notch edges are
+where release 1.1 had them, on the same layers, in the same order, over the same spans at
+the same pitches.
 
 Power
 =====
@@ -736,12 +738,12 @@ pitch per rail and running north to south. The LEF also gives the M8 straps of t
 which run east to west, as pin shapes. Signals route on M2 to M7 inside the block, and the
 LEF obstructs M1 to M7 over the whole L.
 
-The static IR drop of r46 is 2.06% on VDD (14.4 mV) and 2.16% on VSS (15.1 mV) against the
+The static IR drop of r48 is 2.09% on VDD (14.6 mV) and 2.16% on VSS (15.1 mV) against the
 specification's 3% per rail, with the supplies ideal at the M9 pins. The chip grid's drop up
 to those pins adds to it. The analysis takes the macro powers that the specification gives
 (2.0, 1.2 and 3.5 mW per 256x64, 256x32 and 256x128 macro). Power at TT on the full-rate
-workload is 139.9 mW, 3.0 mW of it leakage and 104.5 mW in the SRAM macros, an estimate
-(r46).
+workload is 140.6 mW, 3.0 mW of it leakage and 104.5 mW in the SRAM macros, an estimate
+(r48).
 
 Test mode and scan
 ==================
@@ -771,18 +773,18 @@ are blocked at the muxes. Only the modes func and shift are constrained.
 After global routing, the flow moves the select inverters of ``test_mode`` next to their
 clock muxes and adds a buffer that drives the net's far pins. With the BUFx4 driver that
 the constraints assume at the port, every pin of the net meets the 320 ps slew limit at
-every corner (r46).
+every corner (r48).
 
 ``test_mode`` must change only while ``scan_clk`` is high. Leaving test mode is a core
 reset, because ``test_mode`` also clears the core reset synchronizer. The synchronizer
 releases three clk_core edges after ``test_mode`` falls, so ``clk_core`` must run then, and
 the block restarts as after a release of ``rst_core_n``. The neighbors then realign to the
 phase outputs. This rule came with commit bace557, and r20 is the first routed run with it.
-The four-state reset simulation checks it on r46's final netlist (56 test-mode exits).
+The four-state reset simulation checks it on r48's final netlist (56 test-mode exits).
 
 Full scan uses 16 chains, each inside one clock domain, so no lockup latch is needed.
 
-.. list-table:: Scan chains, r46
+.. list-table:: Scan chains, r48
    :header-rows: 1
    :widths: 30 20 20
 
@@ -791,7 +793,7 @@ Full scan uses 16 chains, each inside one clock domain, so no lockup latch is ne
      - Flops per chain
    * - 0 to 13
      - clk_core
-     - 1,353 (chains 6 and 13: 1,354)
+     - 1,359 (chains 0 and 7: 1,358)
    * - 14
      - clk_half
      - 520
@@ -799,19 +801,19 @@ Full scan uses 16 chains, each inside one clock domain, so no lockup latch is ne
      - clk_qtr
      - 515
 
-That makes 19,979 scanned flops. Each ``scan_in`` pin drives a buffer beside it and then
+That makes 20,059 scanned flops. Each ``scan_in`` pin drives a buffer beside it and then
 the chain. The flops are SDFH cells, which have only an inverted output, so every flop
 inverts the bit that it passes on, and patterns must allow for it. The
 scan shift simulation (``scripts/scan_shift/scan_shift.py``) passes through all 16 chains
-of r46's final netlist. In shift, every data port is timed on scan_clk with 1,500 ps each
+of r48's final netlist. In shift, every data port is timed on scan_clk with 1,500 ps each
 way, counted from the clock arrival at the register nearest the mean scan_clk arrival of
 all registers. The export registers, on the clk_qtr tree, are clocked earlier than that
 mean. A threshold swap changes a register's clock-pin load, so it moves the mean and can
 change the reference register. The ECO therefore repairs hold in rounds and reads the SDC
 again before each round. In release 1.1 (r41) 70 of the 533 outputs missed their 0 ps hold
-in shift at FF before the ECO, which repaired them in two rounds. In r46 the rounds found
-nothing to repair in shift, and the closest output hold in shift is ``export_data[489]`` at
-+11.6 ps at FF.
+in shift at FF before the ECO, which repaired them in two rounds. In r48 the rounds found
+nothing to repair in shift, and the closest output hold in shift is ``export_data[356]`` at
++14.1 ps at FF.
 
 Hand-off views
 ==============
@@ -858,15 +860,16 @@ target depends on ``make final``, so it runs any flow stage whose inputs have ch
      - port figures at the clk_core pin and the clock arrivals behind the SDC
      - header check
 
-The current set was written from r46's final database by these scripts (``make views
-FLOW_DIR=build/flow_r46`` in r46's clone, once scripts/handoff_views.tcl read shift with the
-libraries below, at commit 6bd76f2; ``make signoff`` had written a first set). It holds 18 views and passed
-all 15 checks of the read-back (logs in the views' ``work/check``). With the netlist and SPEF, the
+The current set was written from r48's final database by these scripts, in the ``make
+views`` step of ``make signoff FLOW_DIR=build/flow_r48``. It holds 18 views and passed all 15
+checks of the read-back (logs in the views' ``work/check``). With the netlist and SPEF, the
 standalone SDC gives every port slack of the views' own timing session
 (``work/merger_<mode>_<corner>_ports.csv``) within 0.0 ps in each mode and corner. These
-are sign-off's slacks in both modes (in shift, with the libraries below). The timing runs in OpenSTA,
-which also removes the common-path pessimism on the port paths, and a timer that does not
-will see those paths worse by that amount. The read-back fails on a Liberty file cut short.
+slacks agree with sign-off's timing of r48 (``timing/<mode>/<corner>/sta.tsv``) within
+0.001 ps on all 1,066 timed port sides of each mode and corner, in shift with the libraries
+below. The timing runs in OpenSTA, which also removes the common-path pessimism on the port
+paths, and a timer that does not will see those paths worse by that amount. The read-back
+fails on a Liberty file cut short.
 
 The views have these limits:
 
@@ -884,39 +887,37 @@ The views have these limits:
   through the kit's ICG cells, whose arc to GCLK carries ``when : "(ENA) + (!ENA * SE)"``.
   The shift SDCs were written, and are read back, with run-time copies of the kit's
   sequential libraries without that line. A chip-level shift run in OpenSTA needs the same
-  copies, or every gated register loses its clock. The views that ``make signoff`` first
-  wrote for r46 were written without them: their scan_clk delays counted from other
-  reference registers than sign-off's, every timed shift port was off by 7 to 13 ps, and
-  23 scan ports had no timed path. Those shift SDCs are replaced (runs/r46-release.rst).
+  copies, or every gated register loses its clock.
 
 Known limits
 ============
 
-The full ``signoff run`` on r46 gives SIGNOFF PASS, with 28 checks passing, the lock
+The full ``signoff run`` on r48 gives SIGNOFF PASS, with 28 checks passing, the lock
 included. Frozen, antenna, rebuilt, levels and faults do not apply. Neither does record,
 because the run wrote its figures into runs/signoff.csv with ``--record`` instead of
 comparing them. ``make acceptance`` passes: the clock report in func and shift at SS and FF,
 scan shift through all 16 chains, and the reset simulation on the RTL, the synthesized and
-the final netlist. No row is left in ``signoff/pending``, and the file was removed. These
-limits remain:
+the final netlist. These limits remain:
 
 * Setup and hold meet in every mode and corner, but with little to spare. The worst setup
-  slack is +0.515 ps at SS in func, from ``g_bank[5].u_bank.wb_expected_q[8]`` to
-  ``g_bank[5].u_bank.result_kind[4]``. The worst hold slack is +0.71 ps at FF in func, the
-  input hold from ``feed_b_data[2]`` to ``u_ingress_b.beat_data_q[2]``, and between
-  registers +0.77 ps at FF in shift. Flat timing at the chip, with its own parasitics
-  around the block, can take more than that, and the hold at ``feed_b_data[2]`` depends on
-  the chip's driver and wire at that pin.
-* The block has 97,828 synthesized cells and 114,186 placed cells after routing and ECO,
+  slack is +0.577 ps at SS in func, from ``g_bank[3].u_bank.result_kind[1]`` to
+  ``g_bank[3].u_bank.express_valid_q``. The worst hold slack is +0.741 ps at FF, in func and
+  in shift alike, from ``u_ingress_b.entry_q[0][203]`` to the scan input of
+  ``u_ingress_b.entry_q[1][452]``. The closest input hold is +3.7 ps at FF in func, at
+  ``feed_b_data[71]``. Flat timing at the chip, with its own parasitics around the block,
+  can take more than that, and the input holds depend on the chip's driver and wire at each
+  feed pin.
+* The block has 99,982 synthesized cells and 116,716 placed cells after routing and ECO,
   against the requirements' estimate of about 50,000 and the limits file's 100,000. The
-  specification takes the measured size as its planned size.
+  specification's planned size is the 97,849 cells of run r16's synthesis, which release
+  1.3's RTL exceeds by 2.2%.
 * The Liberty models relate the feed and export ports to clk_core, so the chip must add the
   multicycle paths of Port timing (Liberty models). Their setup and hold are scalars that do
   not follow the slew at the pins.
 
-The routed clk_core paths are still long against their distance from the pin. Of the 16,462
-sinks at least 100 um from the pin, 5,267 have a path ratio above 1.3, and the worst is 2.11
-(``u_hash.record_a[290]``, 212.1 um of clock wire over 100.5 um). The 1.3 is a target of the
+The routed clk_core paths are still long against their distance from the pin. Of the 16,632
+sinks at least 100 um from the pin, 1,900 have a path ratio above 1.3, and the worst is 1.67
+(``u_hash.record_b[82]``, 169.3 um of clock wire over 101.5 um). The 1.3 is a target of the
 tree's construction and not a limit, and the insertion and skew limits are met.
 
 Estimates
@@ -925,12 +926,12 @@ Estimates
 The kit has only typical Liberty views for the SRAM macros, and the constraints give them a
 10% derate each way at every corner. These figures rest on those views and are estimates:
 
-* every timing figure through a macro (r46's worst setup path, +0.515 ps from
-  ``g_bank[5].u_bank.wb_expected_q[8]`` to ``g_bank[5].u_bank.result_kind[4]``, does not pass
+* every timing figure through a macro (r48's worst setup path, +0.577 ps from
+  ``g_bank[3].u_bank.result_kind[1]`` to ``g_bank[3].u_bank.express_valid_q``, does not pass
   through one, but r20's setup miss of 1.9 ps did),
 * every timing view (Liberty models, the arrivals in the standalone SDC, the port figures at
   the clk_core pin),
-* the power of 139.9 mW at TT, as far as the macros contribute to it (104.5 mW).
+* the power of 140.6 mW at TT, as far as the macros contribute to it (104.5 mW).
 
 The static IR drop takes the macro powers that the specification assumes (see Power), so it
 is an estimate as well.
