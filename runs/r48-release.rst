@@ -196,7 +196,11 @@ Release run
 Commit c4f5a77 writes r48's sign-off figures into runs/signoff.csv. The clone was moved to
 that commit, whose flow files are those of d7d5ced, and ``signoff run signoff/merger.toml
 -D flow=build/flow_r48 --release --out build/signoff/release`` ran on r48's databases with
-the locked limits beside it (excerpts/r48/release.txt).
+the locked limits beside it (excerpts/r48/release.txt). It ends ``SIGNOFF PASS merger: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and its report marks the
+run as a release. The record check compared the 19 figures with runs/signoff.csv and passed.
+The run took 27 minutes beside ``.ci/run`` at the lowest priority, which passed on commit
+6ac0df1 in 22 minutes.
 
 What failed or went unchecked
 -----------------------------
